@@ -1,0 +1,753 @@
+Corer-BTB interface specification
+=================================
+
+Corer-BTB predicts fetch streams for the two SMT threads of one core. The fetch
+unit sends a redirect for a thread, and the block answers with one prediction a
+lookup: the stream that starts at the thread's address, its length, its exit and
+the next fetch address. It then goes on predicting from that next address until
+the thread is redirected again, stopped by an exit that it cannot follow, or
+held by a full prediction queue. Entries are written only by prefill, which
+predecodes each line that the instruction cache fills, guided by a footprint of
+the taken branches that retired.
+
+Every figure that a test needs is given here once. Addresses are byte addresses
+of 42 bits. Instructions are 4 bytes (RV64 without the compressed extension),
+so a 64-byte line holds sixteen instruction slots, numbered 0 to 15 by
+``A[5:2]``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - port
+     - 900.9 ps (func, bist), 10 ns (shift)
+     - lookups, prefill, BIST, all partitions
+   * - ``aclk``
+     - ``clk`` gated by the ``aclk_en`` port
+     - 1,801.8 ps
+     - AXI4-Lite interface and its registers
+
+``aclk_en`` is high in every other ``clk`` cycle, in the cycle that ends with an
+``aclk`` rising edge. It drives the enable of the block's ``aclk`` clock gate
+directly, with no register, so the block's ``aclk`` rises on the same ``clk``
+edge as the AXI4-Lite master's clock. The master must clock itself by the same
+rule. Paths between ``clk`` and ``aclk`` are ordinary single-cycle paths of one
+``clk`` period. There is no asynchronous clock and no synchronizer.
+
+Both resets are synchronous and active low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - What it clears
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - thread state, prediction queues, every partition pipeline, queue and
+       credit counter, BIST controller, fail bits, retire counters; then each
+       partition sweeps its SRAMs to zero
+   * - ``ctl_aresetn``
+     - ``aclk``
+     - 2 ``aclk`` cycles (4 ``clk`` cycles)
+     - the AXI4-Lite channels and any transfer in progress on them
+
+``rst_n`` is registered at the top's port and again at each partition's pin,
+on the partition's ungated clock. Four cycles cover the two register stages,
+the root clock gate's enable and one active edge inside the partition. The
+prediction and prefill credit handshakes need no more, because both ends of
+every handshake are reset on the same edge.
+
+After ``rst_n`` rises, each partition writes zeros to every word of its SRAMs
+(256 cycles). Until the last partition has finished, ``ftq_redir_ready`` and
+``fill_ready`` are 0, retire records are ignored (not counted), and
+``STATUS.core_ready`` is 0. ``core_ready`` rises at most 270 ``clk`` cycles
+after ``rst_n`` rises.
+
+What each domain sees while the other is in reset:
+
+* During ``rst_n`` low and the sweep, the AXI4-Lite interface keeps working.
+  ``ID``, ``CONFIG`` and ``STATUS`` read normally. A read of any other register
+  answers SLVERR with data 0, and a write to ``BIST_CTRL`` answers SLVERR and has
+  no effect. Writes to other registers answer OKAY and have no effect, as they
+  always do.
+* During ``ctl_aresetn`` low, ``ctl_awready``, ``ctl_wready``, ``ctl_arready``,
+  ``ctl_bvalid`` and ``ctl_rvalid`` are 0. A write or read that was accepted but
+  not answered is lost. The core runs on, and a BIST run in progress completes.
+  Its result can be read once the reset has ended.
+* An access in the first ``aclk`` cycle after ``ctl_aresetn`` rises is accepted
+  normally. A redirect or fill offered in the first cycle that
+  ``ftq_redir_ready`` or ``fill_ready`` is 1 after ``rst_n`` is accepted.
+
+Top ports
+---------
+
+All ports are synchronous to ``clk`` except the ``ctl_`` ports, which are
+synchronous to ``aclk``. Outputs come from registers through at most a small
+mux and a port buffer.
+
+Fetch target queue (north)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``ftq_redir_valid``
+     - in
+     - 1
+     - a redirect is offered
+   * - ``ftq_redir_ready``
+     - out
+     - 1
+     - a register; 1 when the core is ready and no BIST runs
+   * - ``ftq_redir_tid``
+     - in
+     - 1
+     - thread
+   * - ``ftq_redir_addr``
+     - in
+     - 42
+     - new fetch address of the thread
+   * - ``ftq_pred_valid``
+     - out
+     - 1
+     - a prediction is offered
+   * - ``ftq_pred_ready``
+     - in
+     - 1
+     - the fetch unit takes it
+   * - ``ftq_pred_tid``
+     - out
+     - 1
+     - thread
+   * - ``ftq_pred_hit``
+     - out
+     - 1
+     - 1 when the stream came from a table entry, 0 for a miss
+   * - ``ftq_pred_start``
+     - out
+     - 42
+     - start address of the stream (the lookup address)
+   * - ``ftq_pred_length``
+     - out
+     - 6
+     - instructions in the stream, 1 to 32
+   * - ``ftq_pred_exit``
+     - out
+     - 3
+     - exit type (table below); 0 on a miss
+   * - ``ftq_pred_next``
+     - out
+     - 42
+     - next fetch address of the thread; 0 when the thread stops
+   * - ``ftq_pred_target``
+     - out
+     - 42
+     - the exit's target from the entry; 0 on a miss and for return and
+       indirect exits
+
+A transfer takes place in a cycle where valid and ready are both 1. A redirect
+is taken whenever ``ftq_redir_valid`` and ``ftq_redir_ready`` are both 1.
+``ftq_pred_valid`` stays 1 until the prediction is taken, with one exception:
+a redirect of the offered prediction's thread removes it, and
+``ftq_pred_valid`` may then fall without a transfer.
+
+Exit types (``ftq_pred_exit`` and the entry's exit field):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Exit
+     - RV64 instruction
+     - Next address
+   * - 0
+     - none (miss)
+     - 
+     - next line
+   * - 1
+     - conditional
+     - any B-type branch
+     - target
+   * - 2
+     - jump
+     - ``jal`` with rd other than x1 and x5
+     - target
+   * - 3
+     - call
+     - ``jal`` with rd x1 or x5
+     - target
+   * - 4
+     - return
+     - ``jalr`` with rd x0 and rs1 x1 or x5
+     - thread stops
+   * - 5
+     - indirect
+     - any other ``jalr``
+     - thread stops
+
+Cache fill (east)
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``fill_valid``
+     - in
+     - 1
+     - a filled line is offered
+   * - ``fill_ready``
+     - out
+     - 1
+     - a register: 1 when the line would be taken
+   * - ``fill_addr``
+     - in
+     - 42
+     - line address; bits 5:0 are ignored
+   * - ``fill_data``
+     - in
+     - 512
+     - the line; slot i is bits 32i+31 to 32i
+
+``fill_ready`` is a register output. It never depends on ``fill_valid``,
+``fill_addr`` or ``fill_data`` in the same cycle, and a line offered while
+``fill_ready`` is 1 is always taken. ``fill_ready`` is 0 during reset, the sweep
+and BIST.
+
+Retire (south)
+~~~~~~~~~~~~~~
+
+Two records a cycle, record r in bits of index r. There is no back-pressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``ret_valid``
+     - in
+     - 2
+     - record r is valid in this cycle only
+   * - ``ret_tid``
+     - in
+     - 2
+     - thread (not used by the footprint)
+   * - ``ret_pc``
+     - in
+     - 84
+     - address of the branch, record r in bits 42r+41 to 42r
+   * - ``ret_target``
+     - in
+     - 84
+     - its target (not used by the footprint)
+   * - ``ret_type``
+     - in
+     - 6
+     - exit type of the branch, record r in bits 3r+2 to 3r; 0 for none
+   * - ``ret_taken``
+     - in
+     - 2
+     - the branch was taken
+
+A record is a footprint record when it is valid, taken and of type 1 to 5.
+Other records are ignored and not counted. The thread and the target are part
+of the retire interface for other units of the core and are not read here.
+
+Control (west)
+~~~~~~~~~~~~~~
+
+A 32-bit AXI4-Lite slave on ``aclk`` with 12-bit addresses: ``ctl_awvalid``,
+``ctl_awready``, ``ctl_awaddr[11:0]``, ``ctl_wvalid``, ``ctl_wready``,
+``ctl_wdata[31:0]``, ``ctl_wstrb[3:0]``, ``ctl_bvalid``, ``ctl_bready``,
+``ctl_bresp[1:0]``, ``ctl_arvalid``, ``ctl_arready``, ``ctl_araddr[11:0]``,
+``ctl_rvalid``, ``ctl_rready``, ``ctl_rdata[31:0]``, ``ctl_rresp[1:0]`` and
+``ctl_aresetn``. The protection signals are not implemented.
+
+The slave takes one write and one read at a time. The write address and data
+may arrive in either order or together; the response follows both. Address
+bits 1:0 are ignored. ``ctl_wstrb`` is honoured for ``BIST_CTRL``, which is the
+only writable register (byte 0 must be strobed for a start).
+
+Clock, reset and scan (west)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset
+   * - ``aclk_en``
+     - in
+     - 1
+     - phase of the divided clock
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; also opens every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode
+   * - ``scan_in``
+     - in
+     - 40
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 40
+     - chain outputs
+
+Chains 0 to 3 are the top's, 4 to 31 are slice s's chains 4 + 7s to 10 + 7s,
+and 32 to 39 are the prefill's. Until the chains are stitched, ``scan_out``
+is 0.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x42544201
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - [4:0] ways per slice (12), [12:8] streams a line keeps (12),
+       [18:16] slices (4)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - [0] ``core_ready``, [1] ``bist_running``, [2] ``bist_done``,
+       [3] ``bist_pass``
+   * - 0x010
+     - ``BIST_CTRL``
+     - WO
+     - write 1 to bit 0 to start BIST; reads 0
+   * - 0x014
+     - ``BIST_CYCLES``
+     - RO
+     - ``clk`` cycles of the last BIST run, from start to done
+   * - 0x020 + 4s
+     - ``BIST_FAIL_S0`` to ``_S3``
+     - RO
+     - [11:0] fail bit of each way's SRAM in slice s
+   * - 0x030
+     - ``BIST_FAIL_PF``
+     - RO
+     - [3:0] the bitmap SRAMs of footprint ways 0 to 3, [7:4] their tag SRAMs
+   * - 0x040
+     - ``RET_MERGED``
+     - RO
+     - footprint records taken into the merge buffer (wraps)
+   * - 0x044
+     - ``RET_DROPPED``
+     - RO
+     - footprint records dropped (wraps)
+
+Reads of an offset not listed answer DECERR with data 0. ``bist_done`` is set
+when a run ends and cleared when one starts, and ``bist_pass`` is 1 when
+``bist_done`` is 1 and every fail bit is 0. ``core_ready`` is 1 from the end of
+the sweep until ``rst_n`` falls. ``BIST_CTRL``, ``BIST_CYCLES``, the fail bits
+and the counters are core state (cleared by ``rst_n``), and the reset rule above
+applies to them.
+
+A write to ``BIST_CTRL`` while BIST runs, or while ``core_ready`` is 0, answers
+SLVERR and starts nothing.
+
+Lookups
+-------
+
+Entry format
+~~~~~~~~~~~~
+
+An entry is one 64-bit SRAM word. A word of zeros is invalid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - ``conf``
+     - 0 invalid, 2 conditional exit, 3 any other exit (1 is not written)
+   * - 61:52
+     - ``tag``
+     - ``A[25:16] ^ A[35:26] ^ {4'b0, A[41:36]}`` of the stream's line
+   * - 51:48
+     - ``start``
+     - first slot of the stream
+   * - 47:43
+     - ``len_m1``
+     - instructions minus one
+   * - 42:40
+     - ``exit``
+     - exit type, 1 to 5
+   * - 39:0
+     - ``target``
+     - target bits 41:2; 0 for return and indirect exits
+
+A stream lies inside one line. It ends in slot ``start + len_m1``, which holds
+its exit, and this slot is at most 15.
+
+Placement
+~~~~~~~~~
+
+For a lookup address ``A`` the slice is ``A[7:6]``, the set is ``A[15:8]`` and
+the tag is the fold above. Way w hits when its entry is valid, its tag equals
+the fold, and ``start <= A[5:2] <= start + len_m1``. Among hits the one with
+the largest ``start`` wins, then the one with the smaller ``len_m1``, then the
+lower way.
+
+A hit predicts:
+
+* ``ftq_pred_start = A``, ``hit = 1``;
+* ``length = start + len_m1 + 1 - A[5:2]``;
+* ``exit`` and ``target = {entry.target, 2'b00}``;
+* ``next = target`` for exits 1 to 3, and 0 for exits 4 and 5, which stop
+  the thread.
+
+A miss predicts ``hit = 0``, ``length = 16 - A[5:2]``, ``exit = 0``,
+``target = 0`` and ``next = {A[41:6] + 1, 6'b0}`` (the next line, wrapping at
+2^42). Every valid exit is predicted taken: the footprint holds only exits that
+retired taken.
+
+Threads
+~~~~~~~
+
+Each thread has a next address, a stopped flag, at most one lookup in flight,
+a kill flag and a two-entry prediction queue. After ``rst_n`` both threads are
+stopped.
+
+* A lookup is launched for a thread that is not stopped, has no lookup in
+  flight, whose queue will have room for the result, while the core is ready
+  and no BIST runs. Without contention a thread launches every fourth cycle.
+* When two threads launch to the same slice in the same cycle, the one that did
+  not win the last such tie goes first; the other launches in a later cycle. A
+  slice takes one lookup a cycle. Threads in different slices launch together.
+* The result of a lookup enters the thread's queue, and its ``next`` becomes
+  the thread's next address. An exit of type 4 or 5 stops the thread.
+* The queues share the ``ftq_pred_`` port. When both have a prediction, the
+  thread that was not last served goes first.
+* A queue has room for a result when it holds no more than one prediction
+  counting the one that returns in the same cycle. Predictions taken in the same
+  cycle are not counted, so a queue that the fetch unit drains every cycle
+  never stalls a thread.
+
+A redirect for thread t, taken at the port in cycle n, acts in cycle n+1:
+
+* t's next address becomes the redirect address, and t is no longer stopped;
+* every prediction of t is removed from the queue, including one on the port;
+* a lookup of t in flight is killed. Its result is discarded when it returns,
+  and the kill clears then, so any number of redirects during one flight leave
+  only the last address. A result that returns in cycle n+1 is discarded too.
+* the first prediction of t after the redirect starts at the redirect address.
+
+A redirect while t's queue is full removes both predictions; the thread then
+launches from the new address as soon as its lookup in flight, if any, has
+returned.
+
+Prefill
+-------
+
+Footprint table
+~~~~~~~~~~~~~~~
+
+The footprint has 1,024 regions of 512 bytes (eight lines) in four ways of 256
+sets. For an address ``A`` the region is ``A[41:9]``, the set ``A[16:9]`` and
+the region tag ``A[41:17]``. Each way has a 32-bit tag word and a 128-bit
+bitmap word at the set's address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - tag (256x32)
+     - 31
+     - valid
+   * -
+     - 30:29
+     - age, 0 newest to 3 oldest
+   * -
+     - 24:0
+     - region tag ``A[41:17]``
+   * - bitmap (256x128)
+     - 16l+15 to 16l
+     - exit bitmap of line l (``A[8:6]``); bit i marks slot i
+
+A footprint record with address ``P`` sets bit ``P[5:2]`` of line ``P[8:6]`` in
+region ``P[41:9]``. Records go into a merge buffer of four regions, each with a
+128-bit mask of new exits. Two records in one cycle are merged in order,
+record 0 first. A record whose region is in the buffer, or is being taken in
+the same cycle, merges into that entry; otherwise it takes a free entry, and if
+none is free it is dropped and counted in ``RET_DROPPED``. Every record that is
+not dropped is counted in ``RET_MERGED``.
+
+The oldest buffer entry is written back by read, modify and write while no fill
+reads the footprint; fills have priority. A region found in a way gets its
+mask ORed into the bitmap. A region not found takes the first invalid way, or
+else the way of age 3, and gets the tag and the mask; the new way's age is 0
+and every other valid way's age goes up by one, at most 3. Ages do not change
+on a hit.
+
+Line predecode and stream forming
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fill of line ``L`` (``fill_addr[41:6]``) reads its footprint set and takes
+the line's bitmap from the way whose tag matches; with no match the bitmap is
+zero. An exit is a slot whose bitmap bit is 1 and whose instruction decodes as
+one of the exit types above. Other marked slots are ignored.
+
+The line's streams start at slot 0 and after each exit, and each ends at the
+next exit. A stream with no exit after its start in this line is not written.
+So a line with k exits yields k streams. Each is written as an entry with
+``conf`` 2 for a conditional exit and 3 otherwise, the line's tag, its start,
+``len_m1`` and exit, and the target ``PC + imm`` of a B-type or ``jal``
+instruction (0 for a return or indirect exit). A line keeps at most 12 streams
+(``LINE_STREAMS``), the first twelve in slot order. A line with no exit writes
+nothing and leaves the table as it was.
+
+The fill sees the footprint as it stands in the cycle of its read. A merge
+write-back to the same region before that read is seen, one after it is not;
+records still in the merge buffer are not seen. The order between a fill and a
+retire record of one region is therefore free.
+
+Writing a line into its slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line's streams go to slice ``L[7:6]``, set ``L[15:8]``, and are written
+together. The slice reads the set, then writes each stream into its own way:
+
+1. ways that hold a valid entry with the line's tag, in way order;
+2. then invalid ways, in way order;
+3. then ways of ``conf`` 2, then of ``conf`` 3, in way order.
+
+Ways with the line's tag that are left over are written with zeros. Other ways
+are unchanged. Stream j (in slot order) goes to the j-th way of that order. A
+refilled line thus replaces its old streams. Two lines of one set whose tags
+fold alike count as one line.
+
+A lookup always takes the slice's SRAMs before a write. Since each thread has
+at most one lookup in flight, a slice sees at most two lookups in any four
+cycles, and a line waiting at the head of the write queue is written within
+eight cycles. No high-water mark is needed. A lookup to a set between the read
+and the write of a line in that set returns the entries as they were before
+the line's write, and the line's write then lands as if the lookup had not
+happened.
+
+Throughput
+~~~~~~~~~~
+
+One line is predecoded a cycle. Lines go to a buffer for each slice that holds
+one line, and each buffer sends one stream a cycle to its slice's write queue,
+which holds two lines. A burst of lines spread over the four slices, with at
+most four streams a line, is accepted at one line a cycle.
+
+BIST
+----
+
+A write of 1 to ``BIST_CTRL`` starts a March C- test of all 56 SRAMs:
+
+* ``ftq_redir_ready`` and ``fill_ready`` fall, retire records are dropped
+  and counted in ``RET_DROPPED``, and both threads stop, as if redirected,
+  with their predictions and lookups in flight removed;
+* the block waits until every partition's queues and pipelines are empty;
+* all SRAMs then run the same elements together on each of their 256 words:
+  up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0),
+  one operation a cycle;
+* each SRAM's read is compared with the expected word in its partition, and a
+  mismatch sets that SRAM's fail bit;
+* ``bist_done`` rises, ``BIST_CYCLES`` holds the count, and redirects and
+  fills are taken again. Both threads stay stopped until redirected.
+
+The test ends with every word zero, so the tables are empty. A run takes at
+most 2,700 cycles.
+
+Partition ports
+---------------
+
+Every partition input is registered next to its pin, and every output comes
+from a register next to its pin. Valids, credit returns, ``rst_n`` and the
+``bist_`` controls are registered on the partition's ungated clock. ``scan_in``
+and ``scan_out`` are tied through in the RTL until the chains are stitched
+(``scan_out`` is 0).
+
+btb_slice
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``lk_valid``
+     - in
+     - 1
+     - a lookup for this slice
+   * - ``lk_tid``
+     - in
+     - 1
+     - thread
+   * - ``lk_addr``
+     - in
+     - 42
+     - lookup address
+   * - ``rsp_valid``
+     - out
+     - 1
+     - result, three cycles after ``lk_valid``
+   * - ``rsp_tid``, ``rsp_hit``, ``rsp_start``, ``rsp_length``,
+       ``rsp_exit``, ``rsp_next``, ``rsp_target``
+     - out
+     - 1, 1, 42, 6, 3, 42, 42
+     - the prediction, as at ``ftq_pred_``
+   * - ``pw_valid``
+     - in
+     - 1
+     - a stream of a line
+   * - ``pw_set``
+     - in
+     - 8
+     - its set
+   * - ``pw_entry``
+     - in
+     - 64
+     - the entry
+   * - ``pw_last``
+     - in
+     - 1
+     - last stream of the line
+   * - ``pw_credit``
+     - out
+     - 1
+     - one pulse for each line slot of the write queue that is freed
+   * - ``bist_run``
+     - in
+     - 1
+     - BIST requested: finish queued work
+   * - ``bist_sel``
+     - in
+     - 1
+     - the collars own the SRAMs
+   * - ``bist_valid``, ``bist_we``, ``bist_addr``, ``bist_data``,
+       ``bist_cmp``
+     - in
+     - 1, 1, 8, 1, 1
+     - one March operation: write or read of the word at ``bist_addr`` with
+       every bit equal to ``bist_data``; ``bist_cmp`` asks for a compare
+   * - ``bist_clear``
+     - in
+     - 1
+     - clears the fail bits
+   * - ``bist_fail``
+     - out
+     - 12
+     - fail bit of each way's SRAM
+   * - ``bist_idle``
+     - out
+     - 1
+     - out of reset, swept, and the write queue and pipeline are empty
+   * - ``scan_en``, ``scan_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``,
+       ``clk``, ``rst_n``
+     -
+     -
+     - as at the top
+
+The top launches a lookup into a slice's input register in cycle D, and the
+result leaves the slice's output register three cycles later. The write queue
+holds two lines; the prefill starts a line only with a credit, and holds two
+credits for each slice after reset.
+
+btb_prefill
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``fill_valid``, ``fill_ready``, ``fill_addr``, ``fill_data``
+     -
+     - 1, 1, 42, 512
+     - as at the top
+   * - ``ret_valid``, ``ret_pc``, ``ret_type``, ``ret_taken``
+     - in
+     - 2, 84, 6, 2
+     - as at the top
+   * - ``ret_merged``, ``ret_dropped``
+     - out
+     - 32, 32
+     - the counters behind ``RET_MERGED`` and ``RET_DROPPED``
+   * - ``pw_valid``, ``pw_last``, ``pw_credit``
+     - out, out, in
+     - 4, 4, 4
+     - channel s in bit s
+   * - ``pw_set``, ``pw_entry``
+     - out
+     - 32, 256
+     - channel s in bits 8s+7 to 8s and 64s+63 to 64s
+   * - ``bist_run``, ``bist_sel``, ``bist_valid``, ``bist_we``,
+       ``bist_addr``, ``bist_data``, ``bist_cmp``, ``bist_clear``
+     - in
+     -
+     - as at the slice
+   * - ``bist_fail``
+     - out
+     - 8
+     - as in ``BIST_FAIL_PF``
+   * - ``bist_idle``
+     - out
+     - 1
+     - out of reset, swept, pipeline, buffers and merge buffer empty, and
+       every credit back
+   * - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``,
+       ``clk``, ``rst_n``
+     -
+     -
+     - as at the top
+
+``bist_run`` makes the prefill drop ``fill_ready`` and drop retire records;
+work already taken is finished. The top raises ``bist_sel`` once every
+``bist_idle`` is 1, sends the March operations, and lowers ``bist_sel`` and
+``bist_run`` together at the end.

@@ -1,0 +1,16 @@
+// Clock gate wrapper around the kit's integrated clock gate.
+module btb_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,   // scan_en: opens the gate during shift
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

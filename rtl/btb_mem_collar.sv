@@ -1,0 +1,70 @@
+// BIST collar: input select, local compare and sticky fail bit for one SRAM.
+module btb_mem_collar #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             rst_n,       // synchronous, already registered
+  input  logic             func_ce,
+  input  logic             func_we,
+  input  logic [7:0]       func_addr,
+  input  logic [WIDTH-1:0] func_wdata,
+  output logic [WIDTH-1:0] rdata,
+  input  logic             bist_sel,
+  input  logic             bist_valid,
+  input  logic             bist_we,
+  input  logic [7:0]       bist_addr,
+  input  logic             bist_data,
+  input  logic             bist_cmp,
+  input  logic             bist_clear,
+  output logic             fail
+);
+
+  logic             sram_ce;
+  logic             sram_we;
+  logic [7:0]       sram_addr;
+  logic [WIDTH-1:0] sram_wdata;
+  logic             check_pending;
+  logic             check_data;
+  logic             mismatch;
+
+  // INPUT SELECT
+  assign sram_ce    = bist_sel ? bist_valid : func_ce;
+  assign sram_we    = bist_sel ? bist_we : func_we;
+  assign sram_addr  = bist_sel ? bist_addr : func_addr;
+  assign sram_wdata = bist_sel ? {WIDTH{bist_data}} : func_wdata;
+
+  btb_sram #(.WIDTH(WIDTH)) u_sram (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (sram_wdata),
+    .rdata (rdata)
+  );
+
+  // COMPARE
+  // The read data appears one cycle after the command, so the expected
+  // background travels with it in check_pending and check_data.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_pending <= 1'b0;
+      check_data    <= 1'b0;
+    end else begin
+      check_pending <= bist_sel && bist_valid && !bist_we && bist_cmp;
+      check_data    <= bist_data;
+    end
+  end
+
+  assign mismatch = check_pending && (rdata != {WIDTH{check_data}});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+    end else if (bist_clear) begin
+      fail <= 1'b0;
+    end else if (mismatch) begin
+      fail <= 1'b1;
+    end
+  end
+
+endmodule
