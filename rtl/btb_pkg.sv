@@ -1,6 +1,12 @@
 // Shared field layouts, exit codes and address functions.
 package btb_pkg;
 
+  // SIZES
+  localparam int WAYS         = 12;    // ways per slice, 4 to 16
+  localparam int LINE_STREAMS = WAYS;  // streams that one line keeps, at most WAYS and 16
+  localparam int SLICES       = 4;
+  localparam int THREADS      = 2;
+
   // EXIT TYPES
   localparam logic [2:0] EXIT_NONE     = 3'd0;
   localparam logic [2:0] EXIT_COND     = 3'd1;
