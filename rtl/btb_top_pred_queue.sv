@@ -1,0 +1,65 @@
+// Two-entry prediction queue of one thread.
+module btb_top_pred_queue
+  import btb_top_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+  input  logic        push,
+  input  prediction_t push_data,
+  input  logic        pop,
+  output logic [1:0]  count,
+  output logic        filled_next,   // holds a prediction after this edge
+  output prediction_t head
+);
+
+  prediction_t tail;
+  logic [1:0]  count_next;
+  logic        head_from_tail;
+  logic        head_from_push;
+  logic        tail_from_push;
+
+  // OCCUPANCY
+  // A flush never meets a push or a pop, because the steering discards the
+  // returning result and the port withdraws the offer in that cycle.
+  always_comb begin
+    count_next = count;
+    if (flush) begin
+      count_next = 2'd0;
+    end else if (push && !pop) begin
+      count_next = count + 2'd1;
+    end else if (pop && !push) begin
+      count_next = count - 2'd1;
+    end
+  end
+
+  assign filled_next = (count_next != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+    end else begin
+      count <= count_next;
+    end
+  end
+
+  // ENTRIES
+  assign head_from_tail = pop && (count == 2'd2);
+  assign head_from_push = push && ((count == 2'd0) || (pop && (count == 2'd1)));
+  assign tail_from_push = push && (((count == 2'd1) && !pop) || ((count == 2'd2) && pop));
+
+  always_ff @(posedge clk) begin
+    if (head_from_tail) begin
+      head <= tail;
+    end else if (head_from_push) begin
+      head <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail_from_push) begin
+      tail <= push_data;
+    end
+  end
+
+endmodule
