@@ -1,0 +1,758 @@
+Corer-BTB plan
+==============
+
+Corer-BTB is the stream branch target buffer of one core of our server CPU.
+For each of the core's two SMT threads it predicts fetch streams, one lookup at
+a time. A stream runs from a start address to a taken exit, and a prediction
+gives the stream's length, its exit and the thread's next fetch address. The
+table is never trained by mispredicts. Entries are written by prefill, which
+predecodes each line that the instruction cache fills, guided by a footprint
+of the taken branches that retired.
+
+The block is built in ASAP7 for 1.11 GHz (900.9 ps at SS, 0.63 V, 100 C) as
+three levels: a slice partition placed four times, one prefill partition and
+the top that joins them. What is seen at the ports and registers is fixed by
+the interface specification, and this plan does not repeat it. Here we say how
+the block is built, where it sits on the die, how it is clocked and powered,
+and where its budgets come from.
+
+All figures in this plan are planned figures, derived from the targets and
+the estimates below. Measured figures are kept in the run records under
+``runs/``. Timing figures at SRAM pins rest on the SRAMs' typical-only Liberty
+and are estimates.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+     - SRAMs
+     - Cells at synthesis
+     - Placed cells
+   * - ``btb_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - lookup pipeline, per-way tag and length compare, 12-way select,
+       next-address candidates, prefill write queue, BIST collars
+     - 12 ``fakeram_256x64``
+     - 38,000 each
+     - 44,600 each
+   * - ``btb_prefill``
+     - ``u_prefill``
+     - footprint table, retire merge buffer, predecoder, stream former,
+       per-slice output buffers, BIST collars
+     - 4 ``fakeram_256x128``, 4 ``fakeram7_256x32``
+     - 42,000
+     - 49,300
+   * - ``btb_top``
+     - top
+     - thread steering, next-stream select, prediction queues, AXI4-Lite
+       registers, BIST controller, ``aclk`` gate
+     - none
+     - 25,000
+     - 29,300
+   * - all six instances
+     -
+     -
+     - 56
+     - 219,000
+     - 257,000
+
+The placed column is the synthesized one grown by 17% for scan flops, the
+clock trees and repair buffers (257,000 / 219,000 = 1.17). Placed cells are
+counted as sign-off's ``placed_cells`` counts them, without taps, endcaps,
+fill or decap, and summed over the six instances. Taps and endcaps come to
+about 30,000 cells over the three levels and are reported beside the count,
+not in it.
+
+The one sizing parameter is ``WAYS``, the ways per slice (4 to 16, planned
+12, giving 4 x 256 x 12 = 12,288 streams). ``LINE_STREAMS``, the streams that
+one line keeps, equals ``WAYS``. All other sizes are fixed: 4 slices, 256 sets,
+64-bit entries, 2 threads, and a footprint of 1,024 regions in 4 ways of 256
+sets.
+
+``WAYS`` is decided from counts, not estimates. Cells are counted at the first
+synthesis and again at the first placement, and ``WAYS`` is set to the value
+whose placed count comes nearest 257,000. Another value changes the macro
+count, so we take it only if 12 ways miss 257,000 by more than one way's worth
+of cells:
+
+* Going from 12 to 4 ways removes about a third of the cells, about 73,000 of
+  219,000 at synthesis, or 9,100 cells a way over the four slices.
+* At the 1.17 growth to placement that is about 10,700 placed cells, which we
+  round to 11,000.
+* ``WAYS`` therefore stays 12 while the placed count lies between 246,000 and
+  268,000. A change revises this plan and the limits.
+
+Table formats
+-------------
+
+A slice entry is one 64-bit SRAM word in the way's SRAM, at the set's address.
+It holds a confidence, a 10-bit partial tag folded from ``A[41:16]``, the
+stream's first slot in its line, its length minus one, the exit type and
+target bits 41:2. A confidence of zero marks an invalid entry, so a word of
+zeros is invalid, and both the reset sweep and the March test, which ends on
+zeros, leave the table empty. The bit table is in the interface specification,
+section Entry format.
+
+A lookup address ``A`` picks slice ``A[7:6]`` and set ``A[15:8]``. The slices
+are interleaved by line, so a thread's next stream usually lies in another
+slice, and the top must be able to send any lookup to any slice. The hit and
+select rules are in the interface specification, section Placement.
+
+The footprint is 4-way set associative over 512-byte regions (eight lines).
+Each way has a 32-bit word (valid, age and region tag ``A[41:17]``) in a
+``fakeram7_256x32`` and a 128-bit word with the eight lines' 16-bit exit
+bitmaps in a ``fakeram_256x128``, both at set ``A[16:9]``. The fields are in
+the interface specification, section Footprint table.
+
+Pipelines
+---------
+
+Lookup
+~~~~~~
+
+A thread's lookup goes round a four-cycle loop, three cycles in a slice and
+one in the top. Without contention a thread launches every fourth cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Level
+     - Work
+     - Why the register at its end is there
+   * - A
+     - slice
+     - input register at the ``lk_`` pins, collar mux, address and enable of
+       the 12 SRAMs
+     - the SRAM registers the address itself, so every path into an SRAM
+       starts at a register in the same partition
+   * - B
+     - slice
+     - SRAM read, per-way tag and length compare, per-way fall-through and
+       target candidates
+     - ends the SRAM output path within the cycle, with the 45 ps required at
+       SRAM pins (12 ways of about 95 bits are registered)
+   * - C
+     - slice
+     - 12-way select
+     - result register at the ``rsp_`` pins, so that the path across the die
+       starts next to the pin
+   * - D
+     - top
+     - result capture per thread, redirect priority, two-thread arbitration,
+       slice decode, route to the owning slice's ``lk_`` register
+     - the slice's input register at its pin closes the loop
+
+Cycle D is the only path that crosses the die. Its budget sets the floorplan,
+which brings all four slices' pins to the die center. Each thread has at most
+one lookup in flight, a kill flag for it, and a two-entry prediction queue in
+front of the shared ``ftq_pred_`` port. The rules for launches, ties,
+redirects and stops are in the interface specification, section Threads.
+
+Prefill
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Why
+   * - P0
+     - two-entry skid buffer at the ``fill_`` pins
+     - ``fill_ready`` is a register meaning a free entry (see the budgets
+       below), and two entries keep one line a cycle with a registered ready
+   * - P1
+     - reads all 8 footprint SRAMs at the line's set, predecodes the 16
+       instructions (opcode class, immediate, 16 target adders)
+     - the SRAM address comes from the P0 register
+   * - P2
+     - registers the SRAM data in the cycle after the read and holds it while
+       the pipeline stalls, then compares tags, selects the line's bitmap and
+       forms the streams
+     - the SRAM output ends at a register, and a stalled line keeps its
+       footprint when a merge write-back reuses the SRAMs
+   * - P3
+     - hands all of a line's streams to its slice's output buffer in one
+       cycle
+     - a line stalls here only while that slice's buffer is full
+
+Each of the four output buffers holds one line and sends one stream a cycle
+on the ``pw_`` channel to its slice. A credit stands for one line slot of the
+slice's write queue. A line of at most four streams leaves its buffer in four
+cycles, so a burst of such lines spread over the four slices is taken at one
+line a cycle.
+
+The write queue in each slice holds two lines. A line takes two SRAM slots:
+a read of its set in all ways, as for a lookup, and then one write cycle that
+puts each stream into its own way. The read is needed because the way order
+reuses the ways that already hold the line. Lookups always win the SRAMs. A
+slice sees at most two lookups in any four cycles, one a thread, so the line
+at the head of the queue is written within eight cycles and no high-water mark
+is needed. The way order and what a lookup sees between the two slots are in
+the interface specification, section Writing a line into its slice.
+
+Retire records (two a cycle, no back-pressure) go into a merge buffer of four
+regions, each with a 128-bit mask of new exits. The oldest entry is written
+back by read, modify and write in two footprint slots whenever no fill reads
+the footprint. Records that find no entry are dropped and counted.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+``clk`` enters at the west edge and clocks everything. ``aclk``, for the
+AXI4-Lite interface and its registers, is ``clk`` through a clock gate whose
+enable is the ``aclk_en`` port with no register in between. It is defined at
+the gate's output as a generated clock with edges 1, 2 and 5 of ``clk``, a
+period of 1,801.8 ps. The gate stands beside the ``aclk_en`` port so that the
+block's ``aclk`` rises on the same ``clk`` edge as the master's. Every rising
+edge of ``aclk`` is a rising edge of ``clk``, so paths between the two are
+ordinary single-cycle paths of 900.9 ps, and there is no synchronizer.
+
+The top's tree starts at the ``clk`` port and reaches the top's registers and
+the partitions' ``clk`` pins (the slices' at the die center, the prefill's on
+its west edge). Inside each partition the clock reaches the input stage
+directly and everything else through the root gate. The top's tree is balanced
+to the partitions' pins with each partition's internal latency included, as
+its timing view gives it, so the top's registers and the partitions' registers
+see the same arrival. The root gates lengthen that latency and tighten hold
+across partition edges, which is why hold is checked flat across the levels as
+well as in each level.
+
+Resets
+~~~~~~
+
+``rst_n`` (``clk`` domain) and ``ctl_aresetn`` (``aclk`` domain) are
+synchronous and active low. No flop has an asynchronous reset, because ASAP7
+has no scan flop with one. ``rst_n`` is registered at the top's port and again
+at each partition's pin, on the partition's ungated clock. After it rises,
+each partition writes zeros to all 256 words of its SRAMs, and the ports that
+lead into the tables stay not ready until all sweeps have ended. Minimum reset
+lengths and what each domain sees while the other is in reset are in the
+interface specification, section Clocks and resets.
+
+Modes
+~~~~~
+
+The constraints and limits files use these mode names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Settings
+     - Timed
+   * - ``func``
+     - ``scan_mode`` 0, ``scan_en`` 0
+     - every path at 900.9 ps, BIST paths included, because software may start
+       BIST at any time
+   * - ``bist``
+     - as ``func``, with the collar selects held at BIST by case analysis
+     - the at-speed memory test paths alone
+   * - ``shift``
+     - ``scan_mode`` 1, ``scan_en`` 1, all clocks at 10 ns
+     - scan shift, with all clock gates open through their test enables
+
+Idle power
+~~~~~~~~~~
+
+With both threads stalled on misses and no fills or retires, standard-cell
+power must fall to 15% of full load. We gate each partition's clock with one
+clock gate near its root, and the top gates its thread, queue and AXI4-Lite
+logic with gates that synthesis infers.
+
+Traffic can arrive without warning (a retire record is valid for one cycle),
+and a register behind a closed gate would miss it. The input stage therefore
+runs on the ungated clock:
+
+* the registers of the valids, handshakes, credit returns, ``bist_``
+  controls and ``rst_n`` sit ahead of the root gate
+* each payload register sits behind a small gate enabled by its own valid
+* the root enable is the OR of the registered valids, the registered reset,
+  the sweep, BIST activity and the partition's busy state (work in its
+  pipeline or queues, credits outstanding), all held in flops on the ungated
+  clock
+
+The wake rule follows. A request registered at edge n is processed from edge
+n+1 on, because its flop on the ungated clock opens the root gate, which then
+passes edge n+1. A reset reaches a sleeping partition in the same way, through
+its registered reset.
+
+Memory BIST
+-----------
+
+One controller in the top tests all 56 SRAMs at once with March C-, since all
+are 256 words deep. It broadcasts a registered command (operation, address,
+data background, compare) to the ``bist_`` port of each partition. Each collar
+compares its SRAM's read data with the background that travels one cycle
+behind the command and keeps a sticky fail bit. The slices return 12 fail
+bits each and the prefill 8, which the controller collects into AXI4-Lite
+registers. The sequence, the registers and what happens to traffic are in the
+interface specification, sections BIST and Registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of a run
+     - Cycles
+   * - drain before the first operation (worst case: six lines of 12 streams
+       for one slice at one stream a cycle, the write queues and the merge
+       buffer's four write-backs)
+     - about 100
+   * - March C-: 10 operations a word x 256 words
+     - 2,560
+   * - command, SRAM, compare and result registers
+     - about 10
+   * - total
+     - about 2,670
+
+The interface specification allows 2,700 cycles for a run and the limit is
+20,000. Without the drain a run takes about 2,570 cycles.
+
+Scan
+----
+
+Each level stitches its chains by location after global placement and brings
+them to its ports. A chain holds at most 750 flops, which leaves
+50 flops of margin under the limit of 800. The count is fixed at first
+synthesis as the level's flops divided by 750, rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops (estimate)
+     - Flops / 750
+     - Chains
+     - Flops a chain
+     - Holds up to
+   * - ``btb_slice``
+     - 4,600
+     - 6.1
+     - 7
+     - 660
+     - 5,250 flops
+   * - ``btb_prefill``
+     - 5,600
+     - 7.5
+     - 8
+     - 700
+     - 6,000 flops
+   * - ``btb_top``
+     - 2,300
+     - 3.1
+     - 4
+     - 575
+     - 3,000 flops
+   * - all
+     - 26,300
+     -
+     - 40
+     -
+     -
+
+The top's 40 ``scan_in`` and ``scan_out`` pins take the top's 4 chains,
+7 of each slice and 8 of the prefill, in the order given by the interface
+specification, section Clock, reset and scan. If first synthesis gives a level
+more flops than its column allows, the chains may run up to 800 flops (5,600,
+6,400 and 3,200 flops), and beyond that the split and the scan ports change.
+ASAP7's scan flop has only a QN output, so each chain inverts between flops.
+Clock gates open in shift through their test enable, driven by ``scan_en``.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle with its long side north, toward the fetch unit,
+and it is fixed at RTL freeze from the measured partition areas at 62%
+utilization. The planned outline is 452 x 281 um.
+
+::
+
+                    north: ftq_ pins, centred on the spine
+       +----------------------------------------------------------------+
+       |                    port-buffer row                             |
+       |  +------------------+     +------------------+   +----------+  |
+       |  | SRAM row         |     | SRAM row         |   |          |  |
+       |  | u_slice0 (MY)    |  s  | u_slice1 (R0)    |   | u_prefill|  |
+       |  |       logic band |  p  | logic band       |   |          |  |
+       |  |           [pins] |  i  | [pins]           |   | two      |  |
+       |  +------------------+  n  +------------------+   | facing   |  |  east:
+       |      central channel: steering logic             | SRAM     |  |  fill_
+       |  +------------------+  e  +------------------+   | columns  |  |
+       |  |           [pins] |     | [pins]           |   |          |  |
+       |  |       logic band |     | logic band       |   |          |  |
+       |  | u_slice2 (R180)  |     | u_slice3 (MX)    |   |          |  |
+       |  | SRAM row         |     | SRAM row         |   |          |  |
+       |  +------------------+     +------------------+   +----------+  |
+       |                    port-buffer row                             |
+       +----------------------------------------------------------------+
+        west: ctl_, scan_, clk,                    south: ret_ pins
+        rst_n, aclk_en                             under u_prefill
+
+        east-west:   6 + 168 + 20 + 168 + 10 + 74 + 6 = 452 um
+        north-south: 6 + 128.5 + 12 + 128.5 + 6       = 281 um   (452 / 281 = 1.61)
+
+The 6 um terms are the port-buffer rows along the die edges, 20 um is the
+spine, 12 um the central channel and 10 um the channel between the slices and
+the prefill.
+
+Slice outline
+~~~~~~~~~~~~~
+
+A slice is 168 x 128.5 um. The SRAMs block M1 to M4, and M2 and M4 are the
+only horizontal layers below M5, so no wire can cross an SRAM east to west.
+We keep all east-west traffic out of the macro area:
+
+* The 12 SRAMs stand in one row along the slice's outer edge, six columns of
+  two macros (2 x 42 = 84 um deep).
+* The columns form three facing pairs (MY and R0), each pair with its pins
+  toward a logic channel of about 22 um between them. Across the slice that is
+  6 x 16.72 + 3 x 22 = 166.3 um of the 168.
+* Each channel opens straight onto the logic band along the inner edge, about
+  128.5 - 84 = 44.5 um deep, which holds the port registers, the 12-way select
+  and the write queue. Vertical routes cross the macros on M5.
+
+The master is ``u_slice1`` (R0), with its SRAM row on the north edge and its
+pins on the south edge, in the west half. The mirrored copies ``u_slice0``
+(MY), ``u_slice2`` (R180) and ``u_slice3`` (MX) bring all four slices' pins to
+the die center, where the spine meets the central channel and the steering
+logic sits. The farthest pin is then about 84 um along the slice edge plus
+about 16 um across the spine and channel, so cycle D stays within about 100 um
+of the center. The copies are placed on the placement grid.
+
+A slice has 303 signal pins (``lk_`` 44, ``rsp_`` 138, ``pw_`` 75, ``bist_``
+28, ``scan_`` 16, ``clk`` and ``rst_n``). On the 84 um of its pin edge that is
+a pin pitch of 0.28 um, on the vertical layers M3 and M5.
+
+Prefill outline
+~~~~~~~~~~~~~~~
+
+``u_prefill`` is 74 x 269 um, inset from the north, east and south die edges by
+the port-buffer rows. Its eight SRAMs stand in two facing columns, each of two
+``fakeram_256x128`` and two ``fakeram7_256x32`` (84 + 84 + 42 + 42 = 252 um of
+the 269). The footprint compare, the predecoder and the merge buffer sit in the
+channel between the columns, 74 - 2 x 16.72 = 40.6 um wide. Fill data enters
+on the east edge and crosses the east column on M6. The ``ret_`` pins are on
+the south edge, and the ``pw_`` and ``bist_`` pins face the slices on the west
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prefill edge
+     - Ports
+     - Pins
+     - Spacing
+   * - east
+     - ``fill_``
+     - 556
+     - 0.48 um over 269 um
+   * - south
+     - ``ret_valid``, ``ret_pc``, ``ret_type``, ``ret_taken``
+     - 94
+     - 0.79 um over 74 um
+   * - west
+     - ``pw_`` (300), ``bist_`` (24), ``ret_merged`` and ``ret_dropped``
+       (64), ``scan_`` (18), ``clk``, ``rst_n``
+     - 408
+     - 0.66 um over 269 um
+
+Top and pins
+~~~~~~~~~~~~
+
+The top's cells sit in the spine, the central channel and the port-buffer rows,
+which hold a buffer for each top port. The central channel, which holds the
+steering logic, is 12 um wide, and the plain channel between the slices and the
+prefill is 10 um wide, within the 12 um allowed for plain channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - north
+     - ``ftq_``
+     - 184
+     - centred over the spine
+   * - east
+     - ``fill_``
+     - 556
+     - along ``u_prefill``, 0.48 um apart
+   * - south
+     - ``ret_``
+     - 180
+     - under ``u_prefill``, 0.41 um apart
+   * - west
+     - ``ctl_`` (107), ``scan_`` (82), ``clk``, ``rst_n``, ``aclk_en``
+     - 192
+     - ``aclk`` gate beside ``aclk_en``
+
+Layers and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Supply pins
+     - Grid
+   * - ``btb_slice``
+     - M1 to M5
+     - M5
+     - M1 and M2 rails, M5 straps over the SRAMs
+   * - ``btb_prefill``
+     - M1 to M6
+     - M6
+     - M1 and M2 rails, M5 straps over the SRAMs, M6 straps
+   * - ``btb_top``
+     - M1 to M7 (M6 and M7 over the slices, M7 over the prefill)
+     - fed on M9
+     - M8 and M9 mesh, macro grids down to the partitions' pins
+
+M8 and M9 carry only power. The SRAMs' supply rails run on M4 and are crossed
+by M5 straps in each partition. Each partition's supply pins are on its top
+strap layer, and the top joins them from the layer above (M6 over a slice, M7
+over the prefill) with a macro grid. The top's M9 straps run in VDD and VSS
+pairs every 25 um. For the drop analysis the top is fed on them at points
+25 um apart along each strap, which stand in for the core's bumps until their
+map is known.
+
+The static drop limit of 2.5% a rail is shared between the levels, because the
+drops add. The top's grid brings current to a partition's supply pins with a
+drop, and the partition's grid drops further from its pins to its
+cells, so a cell in a slice sees the sum. Each level is checked alone against
+its share. The top takes the larger share because it carries the current of
+all five partitions from the M9 feed points, while a partition carries only
+its current over a short distance from pins spread across its area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macro power
+     - Share of 2.5%
+     - At 0.7 V (typical corner)
+   * - ``btb_slice``, each
+     - 12 x 1.5 = 18.0 mW
+     - 1.0%
+     - 7.0 mV
+   * - ``btb_prefill``
+     - 4 x 2.8 + 4 x 0.9 = 14.8 mW
+     - 1.0%
+     - 7.0 mV
+   * - ``btb_top``
+     - carries 4 x 18.0 + 14.8 = 86.8 mW of macros (124 mA at 0.7 V)
+     - 1.5%
+     - 10.5 mV
+
+Standard-cell power comes on top of the macro figures and is taken from the
+workload run at each level.
+
+Budgets
+-------
+
+Top ports
+~~~~~~~~~
+
+The external delays, drivers (``BUFx2_ASAP7_75t_L``) and loads (5 fF) are the
+specification's limits for the top. What is left inside the block is the period
+less the external delay and the 27 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay
+     - Left inside the block
+   * - ``ftq_``
+     - ``clk``
+     - 360 ps
+     - 900.9 - 360 - 27 = 513.9 ps
+   * - ``fill_``
+     - ``clk``
+     - 450 ps
+     - 900.9 - 450 - 27 = 423.9 ps
+   * - ``ret_``
+     - ``clk``
+     - 495 ps
+     - 900.9 - 495 - 27 = 378.9 ps
+   * - ``ctl_``
+     - ``aclk``
+     - 810 ps
+     - 1,801.8 - 810 - 27 = 964.8 ps
+   * - ``rst_n``, ``aclk_en``, ``scan_``
+     - ``clk``
+     - 360 ps
+     - 513.9 ps
+   * - all, in ``shift``
+     - 10 ns
+     - 3 ns
+     - 10,000 - 3,000 - 27 = 6,973 ps
+
+The ``ctl_`` ports connect only to ``aclk`` registers. A ``ctl_`` input caught
+by a ``clk`` register at the next ``clk`` edge, half an ``aclk`` period later,
+would have 900.9 - 810 - 27 = 63.9 ps. The ``ctl_`` outputs come from ``aclk``
+registers for the same reason.
+
+Cycle D
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period less setup uncertainty, 900.9 - 27
+     - 873.9
+   * - slice output register to ``rsp_`` pin
+     - -150
+   * - ``lk_`` pin to slice input register, setup included
+     - -120
+   * - left for the top
+     - 603.9
+   * - two wire legs of up to 100 um each, about 60 ps a leg with repeaters
+       (estimate)
+     - -120
+   * - left for capture, redirect priority, arbitration and slice decode
+     - about 480
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Cycle D is the tightest path between partitions, and its split sets one rule for both
+partitions: each output has 150 ps from its register's clock to the pin, and
+each input has 120 ps from the pin to its register, setup included. The top
+keeps the rest of each path. Because each partition port is registered next to
+its pin, these shares do not depend on where the logic behind the register is
+placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Partition share
+     - Top's share
+   * - ``rsp_`` to ``lk_`` (cycle D)
+     - 150 + 120
+     - 603.9 ps
+   * - ``pw_`` from the prefill to a slice, ``pw_credit`` back, up to about
+       290 um
+     - 150 + 120
+     - 603.9 ps
+   * - ``bist_`` command from the top's register
+     - 120
+     - 753.9 ps
+   * - ``bist_fail``, ``bist_idle`` and the retire counters to the top's
+       registers
+     - 150
+     - 723.9 ps
+   * - ``fill_`` port to P0
+     - 120
+     - 423.9 - 120 = 303.9 ps
+   * - P0 to ``fill_ready`` port
+     - 150
+     - 423.9 - 150 = 273.9 ps
+   * - ``ret_`` port to the prefill's input registers
+     - 120
+     - 378.9 - 120 = 258.9 ps
+
+The ``fill_ready`` budget rules out a ready that depends on the offered line.
+Such a path would start 450 ps after the edge and must end 450 ps before the
+next, and 450 + 450 + 27 = 927 ps is more than the 900.9 ps period before any
+logic is counted. ``fill_ready`` is therefore a register that means a free
+entry in P0, and a line offered while it is 1 is always taken.
+
+SRAM pins
+~~~~~~~~~
+
+The ``fakeram`` Liberty gives an access time of 218 ps from ``clk`` to
+``rd_out`` and a setup of 50 ps on ``ce_in``, ``we_in``, ``addr_in`` and
+``wd_in``, and it has only a typical view. A macro with only a typical view is
+timed with a 10% derate, so we budget 218 x 1.1 = 239.8 ps and
+50 x 1.1 = 55 ps. Every functional path into or out of an SRAM must close with
+45 ps of slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Used by
+   * - register to SRAM input pin
+     - 900.9 - 27 - 55 - 45 = 773.9 ps
+     - cycle A, P1, merge write-back, sweep, BIST commands through the collar
+       mux
+   * - SRAM output to register, setup included
+     - 900.9 - 27 - 239.8 - 45 = 589.1 ps
+     - cycle B compare, P2 capture, collar compare
+
+These are estimates until the SRAMs have a slow-corner view. The SRAMs' clock
+pins are on the same tree as the registers around them, so a skew between
+them comes out of these budgets.
+
+Areas and utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+SRAM areas are from their LEF sizes: ``fakeram_256x64`` is 16.72 x 42 um
+(702.2 um2), ``fakeram_256x128`` 16.72 x 84 um (1,404.5 um2) and
+``fakeram7_256x32`` 8.36 x 42 um (351.1 um2). Utilization counts macros and
+cells against the partition's area, and the target is 62% in each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Area
+     - SRAMs
+     - Cells at 62%
+   * - ``btb_slice``
+     - 168 x 128.5 um
+     - 21,588 um2
+     - 12 x 702.2 = 8,427 um2
+     - 0.62 x 21,588 - 8,427 = 4,958 um2
+   * - ``btb_prefill``
+     - 74 x 269 um
+     - 19,906 um2
+     - 4 x 1,404.5 + 4 x 351.1 = 7,022 um2
+     - 0.62 x 19,906 - 7,022 = 5,319 um2
+   * - top
+     - 452 x 281 um
+     - 127,012 um2
+     - none
+     - 127,012 - 4 x 21,588 - 19,906 = 20,754 um2 outside the partitions
+
+The slice's cell area is about 0.11 um2 for each of its 44,600 placed cells,
+and the prefill's about the same for its 49,300. The die is derived from these
+areas and is fixed again at RTL freeze from the measured ones.
+
+Project checks
+--------------
+
+Sign-off measures most targets. Our own scripts measure the rest:
+
+* flat timing across the levels with extracted parasitics, including hold at
+  partition edges
+* 45 ps of slack at every SRAM pin in ``func``
+* utilization of each partition and the width of the plain top channels
+* the SLVT share, at most 28% of cells (LVT is free)
+* idle standard-cell power against full load, at most 15%, from the ``idle``
+  and ``workload`` runs
+* scan chain lengths and a shift simulation through each chain
+* a four-state simulation in which no control output is unknown after reset
+
+The testbench prints ``lookup_interval`` (at most 4), ``fill_interval`` (at
+most 1.0) and ``bist_cycles`` (at most 20,000), which the top's limits hold as
+goals.
