@@ -1,0 +1,169 @@
+Corer-BTB design review
+=======================
+
+The plan was reviewed before design work started, by reviewers who had no part
+in writing it and were given only the requirements and the plan. They worked
+concrete cases through it step by step: areas and pin counts against the
+floorplan, timing budgets across partition edges and corners, the clock and
+power plans, and the design's own hazards. They recomputed its budgets and
+reported only faults that they could show, each with its failing case. The
+plan was then fixed, and the table keeps the result. A later change to the
+architecture is reviewed in the same way.
+
+Tests are testbench runs, named by the plusarg that selects them. Every run
+also asserts two rules: the first prediction of a thread after a redirect
+starts at the redirect address (R3), and a line offered while ``fill_ready`` is
+1 is taken (R9). Runs are the records under ``runs/``. The table says which
+test or run covers each finding, not whether it passes. Results are kept in
+the run records and the testbench's output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Both threads stall on misses and the merge buffer drains, so the
+       prefill's root gate closes. A retire record valid for one cycle, or a
+       fill taken while the frozen ``fill_ready`` reads 1, gets no clock edge
+       at its port register and is lost without being counted. Credit returns
+       and the first lookup into a sleeping slice are lost the same way.
+     - serious
+     - The registers of valids, handshakes, credit returns, ``bist_`` controls
+       and ``rst_n`` run on the ungated clock ahead of the root gate, and each
+       payload sits behind a gate enabled by its own valid. The root enable is
+       the OR of the registered valids, reset, sweep, BIST and busy state,
+       credits outstanding included.
+     - ``wake``: from idle with the gates closed, a lone retire record, a
+       fill and a lookup to each slice, each seen taken. ``idle``.
+   * - R2
+     - ``rst_n`` is held low while all gates are closed. No partition samples
+       it, because the top's wake flops reset to 0 and busy is 0, so the sweep
+       never runs and a lookup after reset hits an old entry. With the kit's
+       SRAM model, which ORs a write into the word, the sweep would clear
+       nothing either.
+     - serious
+     - The registered reset and the sweep flag join every root enable, both on
+       the ungated clock and counted in the reset's minimum length. The
+       project's SRAM models replace the word on a write.
+     - ``resets``: each reset at its minimum length, alone and together, in
+       mid-traffic. ``random_start``: from a random state with every partition
+       idle, no lookup hits afterwards and no port is ready before the sweep
+       ends.
+   * - R3
+     - With a one-bit epoch, lookup L launches and redirects arrive in the
+       next two cycles. The epoch returns to L's value and L's result is
+       taken, so the second redirect is lost or the thread forks. A redirect
+       while the prediction queue is full leaves two stale predictions that
+       leave first.
+     - serious
+     - One lookup in flight a thread, with a kill flag that clears when the
+       killed lookup returns. Each redirect empties the thread's queue, and
+       the first prediction after it starts at the redirect address.
+     - ``redirects``: two and three redirects during one lookup, and a
+       redirect with the queue full and ``ftq_pred_ready`` low. The assertion
+       in every run.
+   * - R4
+     - A line first filled with an exit in slot 9 writes one stream over
+       slots 0 to 9. After an exit in slot 4 is learned, the refill writes
+       streams over slots 0 to 4 and 5 to 9 into other ways. A lookup at slot 2
+       hits both the old and the new stream, the lower way can be the stale
+       one, and each refill adds another copy of the line's streams to the
+       set.
+     - serious
+     - A line is written in two slots, a read of the set and one write of all
+       its streams into separate ways. Ways that hold the same line are reused
+       first and zeroed if left over. A line keeps at most ``LINE_STREAMS``
+       streams, line start first, and ties go to the shorter stream.
+     - ``refill``: a refill with a changed footprint predicts the new streams
+       and none of the old. A line of 16 taken branches keeps 12 streams.
+   * - R5
+     - A line with exits in slots 1, 3, 6 and 9 gives four or five streams,
+       all for one slice. A single P3 stage that sends one stream a cycle
+       needs about 14 cycles for a four-line burst, against one line a cycle.
+       Meanwhile the line
+       waiting in P1 has its footprint only on the SRAM outputs, which a merge
+       write-back then replaces, so its streams are formed from another
+       region's bitmap.
+     - serious
+     - P2 registers the SRAM data in the cycle after the read and holds it
+       while stalled. P3 hands a whole line to a per-slice output buffer, and
+       P0 is a two-entry skid buffer.
+     - ``workload`` and ``burst``: the ``fill_interval`` figure (at most 1.0)
+       on a burst spread over the slices. ``burst``: merge write-backs that
+       compete with stalled fills, checked against the model.
+   * - R6
+     - A stream ending in a return (``jalr x0, 0(ra)``) has a target of PC + 0,
+       so the next lookup hits the same stream and the thread emits it every
+       four cycles until the back end redirects. Indirect exits do the same,
+       and a stream without an exit has no code that says to fall through.
+     - serious
+     - A return or indirect exit stops the thread until the fetch unit, which
+       owns the return stack and the indirect predictor, redirects it.
+       Streams without a taken exit are not written, and a miss predicts the
+       next line.
+     - ``exits``: streams ending in return and indirect exits, after which the
+       thread emits nothing until its redirect.
+   * - R7
+     - If the block registers ``aclk_en`` and the core's clock controller uses
+       it for its own gate, the master's ``aclk`` rises at ``clk`` edge k and
+       the block's at k+1. A master launch at k is caught at k+1 with
+       900.9 - 810 - 27 = 63.9 ps, which static timing with edges 1, 2 and 5
+       cannot see.
+     - minor
+     - ``aclk_en`` is high in the ``clk`` cycle that ends with an ``aclk``
+       edge and drives the gate's enable with no register. The gate sits
+       beside the port.
+     - ``axi``: the testbench's master is clocked by the same rule, so a
+       one-cycle slip fails. The ``aclk_en`` path is timed in ``func`` at the
+       top.
+   * - R8
+     - With the SRAMs in four columns of three (126 um in a 132 um slice),
+       only 6 um at the column ends is left for horizontal routes, which run
+       on M2 and M4 only. That is about 270 tracks for about 1,390 wires
+       between the logic channels and the select (12 ways of about 95
+       registered bits, address, write data, enables, BIST command and fail
+       bits).
+     - serious
+     - One row of six columns of two (84 um) along the slice's outer edge, in
+       facing pairs whose channels open onto a logic band along the pin edge.
+       The slice outline is re-derived as 168 x 128.5 um.
+     - ``runs/placement-btb_slice.rst``: placement and global route with no
+       overflow, with the congestion map and a layout picture.
+   * - R9
+     - If ``fill_ready`` depends on the offered line's slice, the path has
+       900.9 - 450 - 450 - 27 = -26.1 ps before any cell, and about -180 ps
+       with the six or seven stages it needs.
+     - serious
+     - ``fill_ready`` is a register meaning a free entry of P0's two-entry skid
+       buffer, and never depends on ``fill_valid`` or ``fill_addr`` in the
+       same cycle.
+     - Port timing of ``fill_`` at the top in ``func`` and ``bist``. The
+       assertion in every run.
+   * - R10
+     - At 80 x 285 um the prefill holds 7,022 um2 of SRAM and about
+       5,400 um2 of cells, 54.6% against 62%. Spanning the full die height, its
+       north, east and south edges are die edges, so the top has no room for a
+       buffer on each of its 556 ``fill_`` and 180 ``ret_`` ports.
+     - serious
+     - The prefill is 74 x 269 um (19,906 um2 at 62%), inset from those die
+       edges by port-buffer rows. The die is re-derived as about
+       452 x 281 um.
+     - Placed utilization in ``runs/placement-btb_prefill.rst``. Sign-off's
+       electrical check at the top, which needs a buffer on every port.
+   * - R11
+     - Taps and endcaps come to about 30,000 cells over the three levels,
+       more than two ways' worth (about 11,000 placed cells a way). Counted as
+       placed cells, they alone would move the count across the threshold
+       that decides ``WAYS``, and with it the macro count.
+     - minor
+     - Placed cells are counted as sign-off's ``placed_cells`` counts them,
+       without taps, endcaps, fill or decap, and taps are reported beside them.
+     - ``runs/synthesis.rst`` for the first synthesis, and the first placement
+       record of each level (``runs/placement-btb_slice.rst``,
+       ``runs/placement-btb_prefill.rst``, ``runs/placement-btb_top.rst``),
+       taps shown apart.
