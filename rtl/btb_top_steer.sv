@@ -56,6 +56,7 @@ module btb_top_steer
   logic [THREADS-1:0]       in_flight_q;
   logic [THREADS-1:0]       kill_q;
   logic [THREADS-1:0][41:0] next_addr_q;
+  logic [THREADS-1:0][SLICES-1:0] flight_slice_q;   // one-hot, the slice holding the lookup in flight
   logic                     tie_first_q;   // thread that goes first at the next same-slice tie
 
   // RESULT CAPTURE
@@ -65,10 +66,13 @@ module btb_top_steer
   logic [THREADS-1:0]             accept;
   prediction_t [THREADS-1:0]      result;
 
+  // The result is taken from the slice that the thread launched into, which
+  // is known a cycle ahead, so rsp_valid and rsp_tid drive only the one-bit
+  // capture decision and not the select of 136 result bits.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       for (int s = 0; s < SLICES; s++) begin
-        from_slice[t][s] = rsp_valid[s] && (rsp_tid[s] == t[0]);
+        from_slice[t][s] = flight_slice_q[t][s] && rsp_valid[s] && (rsp_tid[s] == t[0]);
       end
       returning[t]    = in_flight_q[t] && (|from_slice[t]);
       redirect_now[t] = redirect_q && (redirect_tid_q == t[0]);
@@ -76,13 +80,11 @@ module btb_top_steer
     end
   end
 
-  // A thread has one lookup in flight, so at most one slice answers for it
-  // and the select can be a plain AND-OR.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       result[t] = '0;
       for (int s = 0; s < SLICES; s++) begin
-        if (from_slice[t][s]) begin
+        if (flight_slice_q[t][s]) begin
           result[t] = result[t] | rsp[s];
         end
       end
@@ -165,6 +167,20 @@ module btb_top_steer
     for (int t = 0; t < THREADS; t++) begin
       if (accept[t] || redirect_now[t]) begin
         next_addr_q[t] <= address[t];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_slice_q <= '0;
+    end else begin
+      for (int t = 0; t < THREADS; t++) begin
+        if (launch[t]) begin
+          for (int s = 0; s < SLICES; s++) begin
+            flight_slice_q[t][s] <= (target_slice[t] == s[1:0]);
+          end
+        end
       end
     end
   end
