@@ -1,0 +1,13 @@
+source constraints/btb_top.clocks.sdc
+
+# MODE
+# BIST mode: scan is off.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The controller's select register holds every partition's collars on their
+# BIST inputs, so only the March paths are reported. ASAP7 flops have only an
+# inverted output, so the select reads 1 when QN is 0.
+set_case_analysis 0 [get_pins -of_objects [get_cells u_bist.bist_sel*] -filter "direction == output"]
+
+source constraints/btb_top.budgets.sdc
