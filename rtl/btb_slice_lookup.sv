@@ -20,7 +20,13 @@ module btb_slice_lookup (
   output logic [41:0]                       rsp_target
 );
 
-  localparam int WAYS = btb_pkg::WAYS;
+  localparam int WAYS  = btb_pkg::WAYS;
+  localparam int PAIRS = WAYS * (WAYS - 1) / 2;
+
+  // Bit of the pair (w, v), v < w, in a triangle of pair results
+  function automatic int pair(input int w, input int v);
+    return w * (w - 1) / 2 + v;
+  endfunction
 
   // VALID CHAIN (ungated)
   logic read_valid;      // stage B
@@ -63,7 +69,7 @@ module btb_slice_lookup (
   btb_pkg::entry_t [WAYS-1:0] way_entry;
   logic [WAYS-1:0]            way_hit;
   logic [WAYS-1:0][8:0]       way_rank;          // {start, ~len_m1}: larger wins
-  logic [WAYS-1:0][WAYS-1:0]  way_lower_wins;    // [w][v]: way v beats way w, for v < w
+  logic [PAIRS-1:0]           way_lower_wins;    // way v beats way w, for v < w
   logic [WAYS-1:0][5:0]       way_end;
   logic [WAYS-1:0][5:0]       way_length;
 
@@ -81,17 +87,16 @@ module btb_slice_lookup (
                    && ({2'b00, read_offset} <= way_end[w]);
       way_rank[w]   = {way_entry[w].start, ~way_entry[w].len_m1};
     end
-    way_lower_wins = '0;
     for (int w = 0; w < WAYS; w++) begin
       for (int v = 0; v < w; v++) begin
-        way_lower_wins[w][v] = way_rank[v] >= way_rank[w];
+        way_lower_wins[pair(w, v)] = way_rank[v] >= way_rank[w];
       end
     end
   end
 
   // CANDIDATE REGISTERS
   logic [WAYS-1:0]        candidate_hit;
-  logic [WAYS-1:0][WAYS-1:0] candidate_lower_wins;
+  logic [PAIRS-1:0]       candidate_lower_wins;
   logic [WAYS-1:0][5:0]   candidate_length;
   logic [WAYS-1:0][2:0]   candidate_exit;
   logic [WAYS-1:0][39:0]  candidate_target;
@@ -121,10 +126,10 @@ module btb_slice_lookup (
     for (int w = 0; w < WAYS; w++) begin
       way_wins[w] = candidate_hit[w];
       for (int v = 0; v < WAYS; v++) begin
-        if ((v < w) && candidate_hit[v] && candidate_lower_wins[w][v]) begin
+        if ((v < w) && candidate_hit[v] && candidate_lower_wins[pair(w, v)]) begin
           way_wins[w] = 1'b0;
         end
-        if ((v > w) && candidate_hit[v] && !candidate_lower_wins[v][w]) begin
+        if ((v > w) && candidate_hit[v] && !candidate_lower_wins[pair(v, w)]) begin
           way_wins[w] = 1'b0;
         end
       end
@@ -150,14 +155,19 @@ module btb_slice_lookup (
   logic        select_hit;
   logic [35:0] next_line;
   logic [5:0]  miss_length;
-  logic [41:0] hit_target;
-  logic [41:0] hit_next;
+  logic [41:2] hit_next;
+  logic [41:2] next_word;
+  logic [41:2] target_word;
 
   assign select_hit  = |candidate_hit;
   assign next_line   = select_addr[41:6] + 36'd1;
   assign miss_length = 6'd16 - {2'b00, select_addr[5:2]};
-  assign hit_target  = {chosen_target, 2'b00};
-  assign hit_next    = btb_pkg::exit_stops(chosen_exit) ? 42'd0 : hit_target;
+  assign hit_next    = btb_pkg::exit_stops(chosen_exit) ? 40'd0 : chosen_target;
+
+  // Targets and next addresses are instruction addresses, so bits 1:0 are tied
+  // to zero instead of registered.
+  assign rsp_next   = {next_word, 2'b00};
+  assign rsp_target = {target_word, 2'b00};
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -166,16 +176,16 @@ module btb_slice_lookup (
       rsp_start  <= '0;
       rsp_length <= '0;
       rsp_exit   <= '0;
-      rsp_next   <= '0;
-      rsp_target <= '0;
+      next_word   <= '0;
+      target_word <= '0;
     end else if (select_valid) begin
       rsp_tid    <= select_tid;
       rsp_hit    <= select_hit;
       rsp_start  <= select_addr;
       rsp_length <= select_hit ? chosen_length : miss_length;
       rsp_exit   <= select_hit ? chosen_exit : btb_pkg::EXIT_NONE;
-      rsp_next   <= select_hit ? hit_next : {next_line, 6'd0};
-      rsp_target <= select_hit ? hit_target : 42'd0;
+      next_word   <= select_hit ? hit_next : {next_line, 4'd0};
+      target_word <= select_hit ? chosen_target : 40'd0;
     end
   end
 

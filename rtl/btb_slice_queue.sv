@@ -24,6 +24,12 @@ module btb_slice_queue (
   localparam int STREAMS    = btb_pkg::LINE_STREAMS;
   localparam int COUNT_BITS = $clog2(STREAMS + 1);
   localparam int RANK_BITS  = $clog2(WAYS);
+  localparam int PAIRS      = WAYS * (WAYS - 1) / 2;
+
+  // Bit of the pair (w, v), v < w, in a triangle of pair results
+  function automatic int pair(input int w, input int v);
+    return w * (w - 1) / 2 + v;
+  endfunction
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -153,14 +159,13 @@ module btb_slice_queue (
   // cycle holds only the counting.
   logic [9:0]                 line_tag;
   logic [WAYS-1:0][2:0]       read_category;
-  logic [WAYS-1:0][WAYS-1:0]  read_ahead;     // [w][v]: way v comes before way w, for v < w
-  logic [WAYS-1:0][WAYS-1:0]  ahead;
+  logic [PAIRS-1:0]           read_ahead;     // way v comes before way w, for v < w
+  logic [PAIRS-1:0]           ahead;
   logic [WAYS-1:0]            line_way;
 
   assign line_tag = slot_stream[head][0][61:52];
 
   always_comb begin
-    read_ahead = '0;
     for (int w = 0; w < WAYS; w++) begin
       if ((read_data[w][63:62] != 2'd0) && (read_data[w][61:52] == line_tag)) begin
         read_category[w] = 3'd0;
@@ -170,7 +175,7 @@ module btb_slice_queue (
     end
     for (int w = 0; w < WAYS; w++) begin
       for (int v = 0; v < w; v++) begin
-        read_ahead[w][v] = read_category[v] <= read_category[w];
+        read_ahead[pair(w, v)] = read_category[v] <= read_category[w];
       end
     end
   end
@@ -193,10 +198,10 @@ module btb_slice_queue (
     for (int w = 0; w < WAYS; w++) begin
       rank[w] = '0;
       for (int v = 0; v < WAYS; v++) begin
-        if ((v < w) && ahead[w][v]) begin
+        if ((v < w) && ahead[pair(w, v)]) begin
           rank[w] = rank[w] + 1'b1;
         end
-        if ((v > w) && !ahead[v][w]) begin
+        if ((v > w) && !ahead[pair(v, w)]) begin
           rank[w] = rank[w] + 1'b1;
         end
       end
