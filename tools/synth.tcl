@@ -54,6 +54,10 @@ if {$level eq "btb_top"} {
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Port budgets count from the registers' mean clock arrival once the tree is
+# built. A zero latency keeps the tree's depth out of the port paths here too.
+set_clock_latency 0 [all_clocks]
+
 set_dont_touch [get_cells *u_icg]
 
 # BUILD
