@@ -99,6 +99,8 @@ module btb_prefill
   logic         p1_advance;
   logic         p1_can_take;
   logic         p1_valid_next;
+  logic [20:0]  p1_high_up;
+  logic [20:0]  p1_high_down;
   logic [2:0]   slot_exit [16];
   logic [39:0]  slot_target [16];
 
@@ -116,8 +118,9 @@ module btb_prefill
   logic         p2_advance;
   logic         p2_can_take;
   logic [35:0]  form_line;
-  logic [3:0]   way_match;
-  logic [15:0]  line_map;
+  logic [3:0]   way_match [2];
+  logic [15:0]  line_map [2];
+  logic [15:0]  entry_exits [2];
   logic [15:0]  exits;
   logic [15:0]  stream_end [LINE_STREAMS];
   logic [4:0]   stream_count;
@@ -355,12 +358,18 @@ module btb_prefill
     end
   end
 
+  assign p1_high_up   = p1_line[35:15] + 21'd1;
+  assign p1_high_down = p1_line[35:15] - 21'd1;
+
   for (genvar i = 0; i < 16; i++) begin : g_slot
     btb_prefill_decode u_decode (
-      .instr     (p1_data[32*i +: 32]),
-      .pc_word   ({p1_line, 4'(i)}),
-      .exit_type (slot_exit[i]),
-      .target    (slot_target[i])
+      .instr        (p1_data[32*i +: 32]),
+      .pc_low       ({p1_line[14:0], 4'(i)}),
+      .pc_high      (p1_line[35:15]),
+      .pc_high_up   (p1_high_up),
+      .pc_high_down (p1_high_down),
+      .exit_type    (slot_exit[i]),
+      .target       (slot_target[i])
     );
   end
 
@@ -403,18 +412,24 @@ module btb_prefill
 
   assign form_line = p2_line[p2_read];
 
+  // Each entry finds its own exits, and only the 16-bit result is chosen
+  // by p2_read, to keep that select off the wide tag and bitmap words.
   always_comb begin
-    line_map = 16'd0;
-    for (int w = 0; w < 4; w++) begin
-      way_match[w] = p2_tag[p2_read][w][31] && (p2_tag[p2_read][w][24:0] == form_line[35:11]);
-      if (way_match[w]) begin
-        line_map = line_map | p2_map[p2_read][w][16*form_line[2:0] +: 16];
+    for (int e = 0; e < 2; e++) begin
+      line_map[e] = 16'd0;
+      for (int w = 0; w < 4; w++) begin
+        way_match[e][w] = p2_tag[e][w][31] && (p2_tag[e][w][24:0] == p2_line[e][35:11]);
+        if (way_match[e][w]) begin
+          line_map[e] = line_map[e] | p2_map[e][w][16*p2_line[e][2:0] +: 16];
+        end
+      end
+      for (int i = 0; i < 16; i++) begin
+        entry_exits[e][i] = line_map[e][i] && (p2_exit[e][i] != EXIT_NONE);
       end
     end
-    for (int i = 0; i < 16; i++) begin
-      exits[i] = line_map[i] && (p2_exit[p2_read][i] != EXIT_NONE);
-    end
   end
+
+  assign exits = entry_exits[p2_read];
 
   btb_prefill_form u_form (
     .exits        (exits),

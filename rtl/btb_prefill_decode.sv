@@ -5,7 +5,10 @@ module btb_prefill_decode
   // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] instr,       // bit 21 is offset bit 1
   // verilator lint_on UNUSEDSIGNAL
-  input  logic [39:0] pc_word,     // slot address bits 41:2
+  input  logic [18:0] pc_low,      // slot address bits 20:2
+  input  logic [20:0] pc_high,     // address bits 41:21 of the line
+  input  logic [20:0] pc_high_up,  // the same plus one
+  input  logic [20:0] pc_high_down,
   output logic [2:0]  exit_type,
   output logic [39:0] target       // target bits 41:2
 );
@@ -22,6 +25,7 @@ module btb_prefill_decode
   logic [18:0] branch_offset;       // immediate bits 20:2
   logic [18:0] jump_offset;
   logic [18:0] offset;
+  logic [19:0] low_sum;
 
   // FIELDS
   assign opcode = instr[6:0];
@@ -61,6 +65,17 @@ module btb_prefill_decode
   assign offset        = is_jal ? jump_offset : branch_offset;
 
   // TARGET ADDER
-  assign target = pc_word + {{21{offset[18]}}, offset};
+  // Only the low 19 bits are added per slot; the high part takes the
+  // line's own high bits, one more or one less, shared by all slots.
+  assign low_sum = {1'b0, pc_low} + {1'b0, offset};
+
+  always_comb begin
+    target = {pc_high, low_sum[18:0]};
+    if (low_sum[19] && !offset[18]) begin
+      target = {pc_high_up, low_sum[18:0]};
+    end else if (!low_sum[19] && offset[18]) begin
+      target = {pc_high_down, low_sum[18:0]};
+    end
+  end
 
 endmodule

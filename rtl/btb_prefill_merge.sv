@@ -65,6 +65,8 @@ module btb_prefill_merge (
   logic [ENTRIES-1:0] allocated;
   logic [1:0]         merged_now;
   logic [1:0]         dropped_now;
+  logic [1:0]         merged_add;                // counted one cycle later
+  logic [1:0]         dropped_add;
 
   logic [24:0]        head_tag;
   logic [127:0]       head_mask;
@@ -148,16 +150,28 @@ module btb_prefill_merge (
   end
 
   // COUNTERS
+  // The decisions are registered before the 32-bit adders, which would
+  // not fit behind the match logic in one cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      merged_add  <= 2'd0;
+      dropped_add <= 2'd0;
+    end else begin
+      merged_add  <= merged_now;
+      dropped_add <= dropped_now;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
       ret_merged  <= 32'd0;
       ret_dropped <= 32'd0;
     end else begin
-      if (merged_now != 2'd0) begin
-        ret_merged <= ret_merged + 32'(merged_now);
+      if (merged_add != 2'd0) begin
+        ret_merged <= ret_merged + 32'(merged_add);
       end
-      if (dropped_now != 2'd0) begin
-        ret_dropped <= ret_dropped + 32'(dropped_now);
+      if (dropped_add != 2'd0) begin
+        ret_dropped <= ret_dropped + 32'(dropped_add);
       end
     end
   end
@@ -167,7 +181,7 @@ module btb_prefill_merge (
   // whose earlier write is still pending.
   assign read_request  = (state == WB_IDLE) && (count != 3'd0);
   assign write_request = state == WB_CALC;
-  assign busy          = (count != 3'd0) || (state != WB_IDLE);
+  assign busy          = (count != 3'd0) || (state != WB_IDLE) || (merged_add != 2'd0) || (dropped_add != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
