@@ -160,6 +160,7 @@ module btb_prefill
   logic [3:0]   wb_map_we;
   logic [127:0] wb_map_wdata [4];
   logic         merge_busy;
+  logic         merge_counting;
 
   // SRAM COMMANDS
   logic         fill_read;
@@ -263,6 +264,7 @@ module btb_prefill
                     || fill_valid_q
                     || (record_valid_q != 2'b00)
                     || (credit_q != 4'd0)
+                    || merge_counting
                     || busy;
 
   btb_clock_gate u_root_gate (
@@ -543,6 +545,7 @@ module btb_prefill
     .map_we        (wb_map_we),
     .map_wdata     (wb_map_wdata),
     .busy          (merge_busy),
+    .counting      (merge_counting),
     .ret_merged    (ret_merged),
     .ret_dropped   (ret_dropped)
   );
@@ -655,11 +658,13 @@ module btb_prefill
              || merge_busy
              || (buffer_busy != 4'h0);
 
+  // Records that arrive once bist_run is registered are only counted, so
+  // they do not hold bist_idle low.
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
       bist_idle_q <= 1'b0;
     end else begin
-      bist_idle_q <= !sweep_q && !fill_valid_q && (record_valid_q == 2'b00) && !busy;
+      bist_idle_q <= !sweep_q && !fill_valid_q && ((record_valid_q == 2'b00) || bist_run_q) && !busy;
     end
   end
 

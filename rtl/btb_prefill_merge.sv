@@ -18,6 +18,7 @@ module btb_prefill_merge (
   output logic [3:0]   map_we,
   output logic [127:0] map_wdata [4],
   output logic         busy,
+  output logic         counting,                 // counter updates pending
   output logic [31:0]  ret_merged,
   output logic [31:0]  ret_dropped
 );
@@ -181,7 +182,8 @@ module btb_prefill_merge (
   // whose earlier write is still pending.
   assign read_request  = (state == WB_IDLE) && (count != 3'd0);
   assign write_request = state == WB_CALC;
-  assign busy          = (count != 3'd0) || (state != WB_IDLE) || (merged_add != 2'd0) || (dropped_add != 2'd0);
+  assign busy          = (count != 3'd0) || (state != WB_IDLE);
+  assign counting      = (merged_add != 2'd0) || (dropped_add != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
