@@ -1,0 +1,94 @@
+BUILD ?= build
+SDC_DIR ?= constraints
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+IMAGE_WIDTH ?= 900
+
+LEVELS := btb_slice btb_prefill btb_top
+PARTITIONS := btb_slice btb_prefill
+
+.PHONY: all FORCE
+all: $(foreach level,$(LEVELS),place-$(level))
+
+include $(wildcard tools/*.mk)
+
+# STAGE KEYS
+# A key holds the sums of a stage's inputs and is rewritten only when one
+# of them changes, so a stage runs again on new content, never on new dates.
+# The DEF of the stage before stands for its database.
+define write_key
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+endef
+
+FLOW_COMMON := flow/open.tcl flow/kit.tcl
+
+# $(1) level
+define level_rules
+flow_settings_$(1) := flow/levels/$(1).tcl flow/levels/$(1)_plan.tcl
+sdc_$(1) := $(SDC_DIR)/$(1).func.sdc
+stage_env_$(1) = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SDC=$$(sdc_$(1))
+
+$(BUILD)/$(1)/floorplan.key: FORCE $(BUILD)/$(1)/synth.v $$(sdc_$(1)) $(FLOW_COMMON) \
+    $$(flow_settings_$(1)) flow/floorplan.tcl $$(abstracts_$(1))
+	$$(write_key)
+$(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/floorplan.key
+	$$(call pnr_stage,$$(stage_env_$(1)) NETLIST=$(BUILD)/$(1)/synth.v,floorplan,$(BUILD)/$(1))
+
+$(BUILD)/$(1)/power.key: FORCE $(BUILD)/$(1)/floorplan.def $$(sdc_$(1)) $(FLOW_COMMON) \
+    $$(flow_settings_$(1)) flow/power.tcl
+	$$(write_key)
+$(BUILD)/$(1)/power.def: $(BUILD)/$(1)/power.key
+	$$(call pnr_stage,$$(stage_env_$(1)) IN_DB=$(BUILD)/$(1)/floorplan.odb,power,$(BUILD)/$(1))
+
+$(BUILD)/$(1)/scan.key: FORCE $(BUILD)/$(1)/power.def $$(sdc_$(1)) $(FLOW_COMMON) \
+    $$(flow_settings_$(1)) flow/scan.tcl
+	$$(write_key)
+$(BUILD)/$(1)/scan.def: $(BUILD)/$(1)/scan.key
+	$$(call pnr_stage,$$(stage_env_$(1)) IN_DB=$(BUILD)/$(1)/power.odb,scan,$(BUILD)/$(1))
+
+$(BUILD)/$(1)/place.key: FORCE $(BUILD)/$(1)/scan.def $$(sdc_$(1)) $(FLOW_COMMON) \
+    $$(flow_settings_$(1)) flow/place.tcl flow/report.tcl
+	$$(write_key)
+$(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.key
+	$$(call pnr_stage,$$(stage_env_$(1)) IN_DB=$(BUILD)/$(1)/scan.odb,place,$(BUILD)/$(1))
+
+$(BUILD)/$(1)/place.png.key: FORCE $(BUILD)/$(1)/place.def flow/kit.tcl flow/picture.tcl
+	$$(write_key)
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.png.key
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$(1)/place.def \
+	  IMAGE=$(CURDIR)/$(BUILD)/$(1)/place.png \
+	  CONGESTION_IMAGE=$(CURDIR)/$(BUILD)/$(1)/congestion.png \
+	  IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+
+.PHONY: floorplan-$(1) power-$(1) scan-$(1) place-$(1) picture-$(1) check-$(1)
+floorplan-$(1): $(BUILD)/$(1)/floorplan.def
+power-$(1): $(BUILD)/$(1)/power.def
+scan-$(1): $(BUILD)/$(1)/scan.def
+place-$(1): $(BUILD)/$(1)/place.def
+picture-$(1): $(BUILD)/$(1)/place.png
+check-$(1): $(BUILD)/$(1)/place.def
+	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place.def
+endef
+
+# PARTITION VIEWS
+# The top is placed against each partition's abstract and timing model,
+# taken for now from the partition's placed database.
+define partition_rules
+$(BUILD)/$(1)/abstract.key: FORCE $(BUILD)/$(1)/place.def $$(sdc_$(1)) $(FLOW_COMMON) \
+    $$(flow_settings_$(1)) flow/abstract.tcl
+	$$(write_key)
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib &: $(BUILD)/$(1)/abstract.key
+	$$(call pnr_stage,$$(stage_env_$(1)) IN_DB=$(BUILD)/$(1)/place.odb,abstract,$(BUILD)/$(1))
+
+.PHONY: abstract-$(1)
+abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib
+endef
+
+abstracts_btb_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef $(BUILD)/$(partition)/$(partition).lib)
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))

@@ -1,0 +1,33 @@
+# TIMING CONSTRAINTS
+# The model is written from a copy of the constraints without
+# set_driving_cell, which would add the port driver's delay to every arc.
+# Files that the constraints source from the project are copied in line.
+proc copy_without_drivers {path output} {
+  set input [open $path]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*set_driving_cell} $line]} {
+      continue
+    }
+    if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced] && [file pathtype $sourced] eq "relative"} {
+      copy_without_drivers $sourced $output
+    } else {
+      puts $output $line
+    }
+  }
+  close $input
+}
+
+set abstract_sdc $::env(BUILD_DIR)/abstract.sdc
+set output [open $abstract_sdc w]
+copy_without_drivers $::env(SDC) $output
+close $output
+set ::env(SDC) $abstract_sdc
+
+source [file join [file dirname [info script]] open.tcl]
+
+# VIEWS
+# One corner is loaded in this session, so the model has that corner's
+# delays alone.
+estimate_parasitics -placement
+write_abstract_lef -bloat_occupied_layers $build/$level.lef
+write_timing_model -library_name ${level}_ss $build/$level.lib

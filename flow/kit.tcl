@@ -1,0 +1,66 @@
+# LIBRARIES
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+# Only LVT and SLVT are loaded, so repair can never pick RVT or SRAM-Vt cells.
+set corner_tags {SS}
+proc corner_libs {corner} {
+  global lib_dir
+  set files {}
+  foreach vt {LVT SLVT} {
+    lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${corner}_nldm_2*.lib.gz]]
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+set macro_lefs {}
+set macro_libs {}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
+  lappend macro_lefs $platform/lef/$macro.lef
+  lappend macro_libs $lib_dir/$macro.lib
+}
+
+# CELL CHOICES
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* *DC_ASAP7*}
+
+# WIRES
+proc set_kit_rc {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+# SCAN FLOPS
+# Every DFFHQN flop has a scan twin (SDFH) of the same size and Vt, with
+# the same CLK, D and QN pins and SE and SI beside them.
+proc scan_twin {master} {
+  if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} [$master getName] -> size vt]} {
+    return ""
+  }
+  return [[ord::get_db] findMaster SDFH${size}_ASAP7_75t_$vt]
+}
+
+# MACRO INSTANCES
+# Instances of a macro, in the order of the way number in their names.
+proc way_index {inst} {
+  regexp {([0-9]+)} [$inst getName] -> way
+  return $way
+}
+
+proc ways_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {expr {[way_index $a] - [way_index $b]}}}} $found]
+}

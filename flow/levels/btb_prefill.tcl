@@ -1,0 +1,60 @@
+# PARTITIONS
+set partition_lefs {}
+set partition_libs {}
+
+# OUTLINE
+# The height spans both slices and the central channel between them. The
+# width follows from the cell area at the target utilization.
+set utilization 0.62
+set utilization_band 0.04
+set core_margin 1.08
+set outline_height 269.0
+set macro_halo 2.0
+set min_channel 30.0
+
+# MACROS
+# Two facing columns of footprint ways, ways 0 and 1 in the east column and
+# 2 and 3 in the west. Each way's tag macro sits next to its bitmap macro,
+# with the tags of a column in its middle, beside the compare logic.
+set bitmap_master fakeram_256x128
+set tag_master fakeram7_256x32
+set macro_orientations {R0 MY}
+set macro_channel 30.0
+
+# PINS
+# Fill data enters on the east edge and crosses the east column on M6.
+# Prefill writes and BIST face the slices on the west edge.
+set pin_groups {
+  {fill_* right 0.02 0.98}
+  {ret_* bottom 0.25 0.75}
+  {* left 0.02 0.98}
+}
+
+# LAYERS
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_horizontal M6
+set pin_layer_vertical M3
+
+# POWER
+set supply_pin_layer M6
+set straps {
+  {M5 0.12 0.072 5.4 0.3}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set strap_connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+}
+set macro_grids {
+  {sram {fakeram_256x128 fakeram7_256x32} M4 M5}
+}
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin 0
+set max_fanout 24
+
+# SCAN
+set scan_chains 8

@@ -1,0 +1,56 @@
+# PARTITIONS
+set partition_lefs {}
+set partition_libs {}
+
+# OUTLINE
+# The width holds three facing pairs of macro columns. The height follows
+# from the cell area at the target utilization.
+set utilization 0.62
+set utilization_band 0.04
+set core_margin 1.08
+set outline_width 168.48
+set macro_channel 22.0
+set macro_halo 2.0
+set min_logic_band 20.0
+
+# MACROS
+# Twelve 256x64 macros in one row at the north edge, six columns of two.
+# Each pair of columns faces a channel with its pins (MY west, R0 east).
+set macro_master fakeram_256x64
+set macro_rows 2
+set macro_columns 6
+set macro_orientations {R0 MY}
+
+# PINS
+# Every port leaves from the west half of the south edge, which the
+# mirrored copies bring to the middle of the top.
+set pin_groups {
+  {* bottom 0.0 0.5}
+}
+
+# LAYERS
+set signal_layers M2-M5
+set clock_layers M4-M5
+set pin_layer_horizontal M4
+set pin_layer_vertical M3
+
+# POWER
+set supply_pin_layer M5
+set straps {
+  {M5 0.12 0.072 5.4 0.3}
+}
+set strap_connects {
+  {M1 M2}
+  {M2 M5}
+}
+set macro_grids {
+  {sram fakeram_256x64 M4 M5}
+}
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin 0
+set max_fanout 24
+
+# SCAN
+set scan_chains 7

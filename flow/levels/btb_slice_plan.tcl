@@ -1,0 +1,45 @@
+# OUTLINE
+proc plan_outline {cell_area macro_area} {
+  global utilization core_margin outline_width macro_master macro_rows
+  global macro_halo min_logic_band
+  set master [[ord::get_db] findMaster $macro_master]
+  set macro_height [expr {[$master getHeight] / 1000.0}]
+  set core_width [expr {$outline_width - 2 * $core_margin}]
+  set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
+  set least [expr {$macro_rows * $macro_height + $macro_halo + $min_logic_band}]
+  if {$core_height < $least} {
+    set core_height $least
+  }
+  set core_height [expr {ceil($core_height / 0.27) * 0.27}]
+  return [list $outline_width [expr {$core_height + 2 * $core_margin}]]
+}
+
+# MACROS
+# Way w sits in column w / 2, the even way on top. Columns come in facing
+# pairs: the first of a pair is mirrored so that its pins face the second.
+proc plan_macros {} {
+  global macro_master macro_rows macro_channel
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $macro_master]
+  set width [expr {[$master getWidth] / 1000.0}]
+  set height [expr {[$master getHeight] / 1000.0}]
+  set core [$block getCoreArea]
+  set left [expr {[$core xMin] / 1000.0}]
+  set top [expr {[$core yMax] / 1000.0}]
+  set pair_width [expr {2 * $width + $macro_channel}]
+
+  foreach inst [ways_of $macro_master] {
+    set way [way_index $inst]
+    set column [expr {$way / $macro_rows}]
+    set row [expr {$way % $macro_rows}]
+    set x [expr {$left + ($column / 2) * $pair_width}]
+    if {$column % 2 == 1} {
+      set x [expr {$x + $width + $macro_channel}]
+      set orientation R0
+    } else {
+      set orientation MY
+    }
+    set y [expr {$top - ($row + 1) * $height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  }
+}
