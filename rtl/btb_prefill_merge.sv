@@ -75,6 +75,7 @@ module btb_prefill_merge (
   logic               found;
   logic [3:0]         way_invalid;
   logic [3:0]         way_oldest;
+  logic [3:0]         candidates;
   logic [3:0]         victim;
 
   // RECORD FIELDS
@@ -232,28 +233,10 @@ module btb_prefill_merge (
 
   assign found = |way_hit;
 
-  // First invalid way, else the first way of age 3. Way 0 stands in when
-  // neither exists, which consistent ages rule out.
-  always_comb begin
-    victim = 4'b0001;
-    if (way_invalid[0]) begin
-      victim = 4'b0001;
-    end else if (way_invalid[1]) begin
-      victim = 4'b0010;
-    end else if (way_invalid[2]) begin
-      victim = 4'b0100;
-    end else if (way_invalid[3]) begin
-      victim = 4'b1000;
-    end else if (way_oldest[0]) begin
-      victim = 4'b0001;
-    end else if (way_oldest[1]) begin
-      victim = 4'b0010;
-    end else if (way_oldest[2]) begin
-      victim = 4'b0100;
-    end else if (way_oldest[3]) begin
-      victim = 4'b1000;
-    end
-  end
+  // First invalid way, else the first way of age 3. Ages are kept so that
+  // exactly one way has age 3 once all four are valid.
+  assign candidates = (way_invalid != 4'b0000) ? way_invalid : way_oldest;
+  assign victim     = candidates & ~(candidates - 4'd1);
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
