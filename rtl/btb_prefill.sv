@@ -99,10 +99,8 @@ module btb_prefill
   logic         p1_advance;
   logic         p1_can_take;
   logic         p1_valid_next;
-  logic [20:0]  p1_high_up;
-  logic [20:0]  p1_high_down;
   logic [2:0]   slot_exit [16];
-  logic [39:0]  slot_target [16];
+  logic [20:0]  slot_target [16];      // high bits down and up, target bits 20:2
 
   // P2
   logic [1:0]   p2_valid;
@@ -111,7 +109,7 @@ module btb_prefill
   logic         p2_read;
   logic [35:0]  p2_line [2];
   logic [2:0]   p2_exit [2][16];
-  logic [39:0]  p2_target [2][16];
+  logic [20:0]  p2_target [2][16];
   logic [31:0]  p2_tag [2][4];
   logic [127:0] p2_map [2][4];
   logic         p2_ready;
@@ -131,13 +129,16 @@ module btb_prefill
   logic [4:0]   p3_count;
   logic [35:0]  p3_line;
   logic [2:0]   p3_exit [16];
-  logic [39:0]  p3_target [16];
+  logic [20:0]  p3_target [16];
+  logic [20:0]  p3_high_up;
+  logic [20:0]  p3_high_down;
   logic [15:0]  p3_end [LINE_STREAMS];
   logic         p3_advance;
   logic         p3_can_take;
   logic [3:0]   end_slot [LINE_STREAMS];
   logic [3:0]   start_slot [LINE_STREAMS];
   logic [2:0]   stream_exit [LINE_STREAMS];
+  logic [20:0]  stream_part [LINE_STREAMS];
   logic [39:0]  stream_target [LINE_STREAMS];
   logic [51:0]  line_streams [LINE_STREAMS];
   logic [9:0]   line_tag;
@@ -360,18 +361,14 @@ module btb_prefill
     end
   end
 
-  assign p1_high_up   = p1_line[35:15] + 21'd1;
-  assign p1_high_down = p1_line[35:15] - 21'd1;
-
   for (genvar i = 0; i < 16; i++) begin : g_slot
     btb_prefill_decode u_decode (
       .instr        (p1_data[32*i +: 32]),
-      .pc_low       ({p1_line[14:0], 4'(i)}),
-      .pc_high      (p1_line[35:15]),
-      .pc_high_up   (p1_high_up),
-      .pc_high_down (p1_high_down),
-      .exit_type    (slot_exit[i]),
-      .target       (slot_target[i])
+      .pc_low     ({p1_line[14:0], 4'(i)}),
+      .exit_type  (slot_exit[i]),
+      .target_low (slot_target[i][18:0]),
+      .high_up    (slot_target[i][19]),
+      .high_down  (slot_target[i][20])
     );
   end
 
@@ -468,20 +465,29 @@ module btb_prefill
     end
   end
 
+  assign p3_high_up   = p3_line[35:15] + 21'd1;
+  assign p3_high_down = p3_line[35:15] - 21'd1;
+
   always_comb begin
     for (int j = 0; j < LINE_STREAMS; j++) begin
-      end_slot[j]      = 4'd0;
-      stream_exit[j]   = EXIT_NONE;
-      stream_target[j] = 40'd0;
+      end_slot[j]    = 4'd0;
+      stream_exit[j] = EXIT_NONE;
+      stream_part[j] = 21'd0;
       for (int i = 0; i < 16; i++) begin
         if (p3_end[j][i]) begin
-          end_slot[j]      = end_slot[j] | 4'(i);
-          stream_exit[j]   = stream_exit[j] | p3_exit[i];
-          stream_target[j] = stream_target[j] | p3_target[i];
+          end_slot[j]    = end_slot[j] | 4'(i);
+          stream_exit[j] = stream_exit[j] | p3_exit[i];
+          stream_part[j] = stream_part[j] | p3_target[i];
         end
       end
       if (exit_stops(stream_exit[j])) begin
         stream_target[j] = 40'd0;
+      end else if (stream_part[j][19]) begin
+        stream_target[j] = {p3_high_up, stream_part[j][18:0]};
+      end else if (stream_part[j][20]) begin
+        stream_target[j] = {p3_high_down, stream_part[j][18:0]};
+      end else begin
+        stream_target[j] = {p3_line[35:15], stream_part[j][18:0]};
       end
     end
     start_slot[0] = 4'd0;

@@ -6,11 +6,10 @@ module btb_prefill_decode
   input  logic [31:0] instr,       // bit 21 is offset bit 1
   // verilator lint_on UNUSEDSIGNAL
   input  logic [18:0] pc_low,      // slot address bits 20:2
-  input  logic [20:0] pc_high,     // address bits 41:21 of the line
-  input  logic [20:0] pc_high_up,  // the same plus one
-  input  logic [20:0] pc_high_down,
   output logic [2:0]  exit_type,
-  output logic [39:0] target       // target bits 41:2
+  output logic [18:0] target_low,  // target bits 20:2
+  output logic        high_up,     // target bits 41:21 are the line's plus one
+  output logic        high_down    // or minus one
 );
 
   logic [6:0]  opcode;
@@ -65,17 +64,12 @@ module btb_prefill_decode
   assign offset        = is_jal ? jump_offset : branch_offset;
 
   // TARGET ADDER
-  // Only the low 19 bits are added per slot; the high part takes the
-  // line's own high bits, one more or one less, shared by all slots.
-  assign low_sum = {1'b0, pc_low} + {1'b0, offset};
-
-  always_comb begin
-    target = {pc_high, low_sum[18:0]};
-    if (low_sum[19] && !offset[18]) begin
-      target = {pc_high_up, low_sum[18:0]};
-    end else if (!low_sum[19] && offset[18]) begin
-      target = {pc_high_down, low_sum[18:0]};
-    end
-  end
+  // Only the low 19 bits are added per slot. The high bits are the line's
+  // own, one more or one less, and are put together once a stream has
+  // chosen its exit slot.
+  assign low_sum    = {1'b0, pc_low} + {1'b0, offset};
+  assign target_low = low_sum[18:0];
+  assign high_up    = low_sum[19] && !offset[18];
+  assign high_down  = !low_sum[19] && offset[18];
 
 endmodule
