@@ -68,6 +68,6 @@ write_hints $out_dir/hints
 report_results
 report_cell_usage > $out_dir/synth_cells.txt
 report_estimate > $out_dir/synth_estimate.txt
-report_checks -path_count 40 -group_path_count 10 > $out_dir/synth_paths.txt
+report_checks -path_count 1000 > $out_dir/synth_paths.txt
 
 write_netlist $out_dir/synth.v
