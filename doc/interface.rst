@@ -347,7 +347,7 @@ Registers
    * - 0x004
      - ``CONFIG``
      - RO
-     - [4:0] ways per slice (12), [12:8] streams a line keeps (12),
+     - [4:0] ways per slice (16), [12:8] streams a line keeps (16),
        [18:16] slices (4)
    * - 0x008
      - ``STATUS``
@@ -365,7 +365,7 @@ Registers
    * - 0x020 + 4s
      - ``BIST_FAIL_S0`` to ``_S3``
      - RO
-     - [11:0] fail bit of each way's SRAM in slice s
+     - [15:0] fail bit of each way's SRAM in slice s
    * - 0x030
      - ``BIST_FAIL_PF``
      - RO
@@ -540,8 +540,9 @@ next exit. A stream with no exit after its start in this line is not written.
 So a line with k exits yields k streams. Each is written as an entry with
 ``conf`` 2 for a conditional exit and 3 otherwise, the line's tag, its start,
 ``len_m1`` and exit, and the target ``PC + imm`` of a B-type or ``jal``
-instruction (0 for a return or indirect exit). A line keeps at most 12 streams
-(``LINE_STREAMS``), the first twelve in slot order. A line with no exit writes
+instruction (0 for a return or indirect exit). A line keeps at most
+``LINE_STREAMS`` streams, the first in slot order. With 16 ways
+``LINE_STREAMS`` is 16, so every exit of a line is kept. A line with no exit writes
 nothing and leaves the table as it was.
 
 The fill sees the footprint as it stands in the cycle of its read. A merge
@@ -583,7 +584,7 @@ most four streams a line, is accepted at one line a cycle.
 BIST
 ----
 
-A write of 1 to ``BIST_CTRL`` starts a March C- test of all 56 SRAMs:
+A write of 1 to ``BIST_CTRL`` starts a March C- test of all 72 SRAMs:
 
 * ``ftq_redir_ready`` and ``fill_ready`` fall, retire records are dropped
   and counted in ``RET_DROPPED``, and both threads stop, as if redirected,
@@ -680,7 +681,7 @@ btb_slice
      - clears the fail bits
    * - ``bist_fail``
      - out
-     - 12
+     - 16
      - fail bit of each way's SRAM
    * - ``bist_idle``
      - out

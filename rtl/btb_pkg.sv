@@ -2,7 +2,7 @@
 package btb_pkg;
 
   // SIZES
-  localparam int WAYS         = 12;    // ways per slice, 4 to 16
+  localparam int WAYS         = 16;    // ways per slice, 4 to 16
   localparam int LINE_STREAMS = WAYS;  // streams that one line keeps, at most WAYS and 16
   localparam int SLICES       = 4;
   localparam int THREADS      = 2;
