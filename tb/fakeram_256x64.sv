@@ -1,0 +1,52 @@
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  localparam int WIDTH = 64;
+
+  logic [WIDTH-1:0] memory [0:255];
+  string            path;
+  int               seen_change;
+  bit               faulty;
+
+  initial begin
+    path        = $sformatf("%m");
+    seen_change = -1;
+    faulty      = 1'b0;
+  end
+
+  // FAULT SELECTION
+  function automatic logic [WIDTH-1:0] with_fault(logic [WIDTH-1:0] word);
+    if (seen_change != btb_fault_pkg::change) begin
+      seen_change = btb_fault_pkg::change;
+      faulty      = btb_fault_pkg::selects(path, WIDTH);
+      if (faulty) btb_fault_pkg::matched = path;
+    end
+    if (!faulty) return word;
+    if (word[btb_fault_pkg::bit_index] != btb_fault_pkg::stuck) btb_fault_pkg::corrupted++;
+    word[btb_fault_pkg::bit_index] = btb_fault_pkg::stuck;
+    return word;
+  endfunction
+
+  // ACCESS
+  // An unknown enable, write enable or address spoils every word, and the read data is
+  // unknown after any cycle without an access.
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && ((^we_in) === 1'bx || (^addr_in) === 1'bx)) begin
+      for (int i = 0; i < 256; i++) memory[i] <= 'x;
+      rd_out <= 'x;
+    end else if (ce_in === 1'b1) begin
+      if (we_in) memory[addr_in] <= wd_in;
+      rd_out <= with_fault(memory[addr_in]);
+    end else begin
+      if (ce_in !== 1'b0) for (int i = 0; i < 256; i++) memory[i] <= 'x;
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
