@@ -32,7 +32,7 @@ stage_env_$(1) = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) SDC=$$(sdc_$(1))
 
 $(BUILD)/$(1)/floorplan.key: FORCE $(BUILD)/$(1)/synth.v $$(sdc_$(1)) $(FLOW_COMMON) \
-    $$(flow_settings_$(1)) flow/floorplan.tcl $$(abstracts_$(1))
+    $$(flow_settings_$(1)) flow/floorplan.tcl $$(floorplan_inputs_$(1))
 	$$(write_key)
 $(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/floorplan.key
 	$$(call pnr_stage,$$(stage_env_$(1)) NETLIST=$(BUILD)/$(1)/synth.v,floorplan,$(BUILD)/$(1))
@@ -55,20 +55,27 @@ $(BUILD)/$(1)/place.key: FORCE $(BUILD)/$(1)/scan.def $$(sdc_$(1)) $(FLOW_COMMON
 $(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.key
 	$$(call pnr_stage,$$(stage_env_$(1)) IN_DB=$(BUILD)/$(1)/scan.odb,place,$(BUILD)/$(1))
 
+$(BUILD)/$(1)/congestion.key: FORCE $(BUILD)/$(1)/place.def $$(sdc_$(1)) $(FLOW_COMMON) \
+    $$(flow_settings_$(1)) flow/congestion.tcl
+	$$(write_key)
+$(BUILD)/$(1)/congestion.rpt: $(BUILD)/$(1)/congestion.key
+	$$(call pnr_stage,$$(stage_env_$(1)) IN_DB=$(BUILD)/$(1)/place.odb,congestion,$(BUILD)/$(1))
+
 $(BUILD)/$(1)/place.png.key: FORCE $(BUILD)/$(1)/place.def flow/kit.tcl flow/picture.tcl
 	$$(write_key)
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.png.key
-	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$(1)/place.def \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$(1)/place.def \
 	  IMAGE=$(CURDIR)/$(BUILD)/$(1)/place.png \
 	  CONGESTION_IMAGE=$(CURDIR)/$(BUILD)/$(1)/congestion.png \
 	  IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
-.PHONY: floorplan-$(1) power-$(1) scan-$(1) place-$(1) picture-$(1) check-$(1)
+.PHONY: floorplan-$(1) power-$(1) scan-$(1) place-$(1) congestion-$(1) picture-$(1) check-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan.def
 power-$(1): $(BUILD)/$(1)/power.def
 scan-$(1): $(BUILD)/$(1)/scan.def
 place-$(1): $(BUILD)/$(1)/place.def
+congestion-$(1): $(BUILD)/$(1)/congestion.rpt
 picture-$(1): $(BUILD)/$(1)/place.png
 check-$(1): $(BUILD)/$(1)/place.def
 	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place.def
@@ -88,7 +95,22 @@ $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib &: $(BUILD)/$(1)/abstract.key
 abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib
 endef
 
-abstracts_btb_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef $(BUILD)/$(partition)/$(partition).lib)
+# The prefill spans two slices and the channel between them, and the top
+# is built around the partitions' views.
+floorplan_inputs_btb_prefill := $(BUILD)/btb_slice/floorplan.def
+floorplan_inputs_btb_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef $(BUILD)/$(partition)/$(partition).lib)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
+
+# FLOORPLAN CHECK ON A BAD CASE
+# The case breaks one rule of each kind; the check must fail on every one.
+.PHONY: check-floorplan-case
+check-floorplan-case:
+	@out=$$(python3 scripts/check_floorplan.py --level btb_slice --build $(BUILD)/btb_slice \
+	  --def tests/cases/btb_slice_bad.def); status=$$?; echo "$$out"; \
+	test $$status -ne 0 || { echo "the bad case passed"; exit 1; }; \
+	while read -r item; do \
+	  echo "$$out" | grep -q "^FAIL .*$$item" || { echo "not caught: $$item"; exit 1; }; \
+	done < tests/cases/btb_slice_bad.expected; \
+	echo "bad case caught on every rule"

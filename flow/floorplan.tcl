@@ -44,12 +44,10 @@ foreach inst [$block getInsts] {
 }
 
 # ROWS AND TAPS
-# Row pieces narrower than 14 um beside a macro would get no tap, so they
-# are cut away with the halo.
 tapcell -tapcell_master $tap_master -endcap_master $tap_master \
   -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo \
-  -row_min_width 14
+  -row_min_width $row_min_width
 
 # PINS
 # Each port goes to the first group whose pattern matches its name.

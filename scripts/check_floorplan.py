@@ -26,7 +26,7 @@ source flow/levels/[lindex $argv 1].tcl
 foreach name {utilization utilization_band macro_halo pin_groups
               signal_layers pin_layer_horizontal pin_layer_vertical
               macro_orientations partition_places scan_chains
-              plain_channel_limit macro_channel} {
+              plain_channel_limit plain_channels macro_channel} {
   if {[info exists $name]} {
     puts "$name\t[string map {\n " "} [set $name]]"
   }
@@ -293,18 +293,16 @@ def check(level, def_path, build_dir):
                     f"{len(flops)} scan flops fit {chains} chains of {CHAIN_LIMIT}")
 
     # CHANNELS
-    if "plain_channel_limit" in settings:
+    if "plain_channels" in settings:
         limit = float(settings["plain_channel_limit"])
-        gaps = []
-        for i, first in enumerate(boxes):
-            for second in boxes[i + 1:]:
-                if first[1] < second[3] and second[1] < first[3]:
-                    gap = max(second[0] - first[2], first[0] - second[2])
-                    if gap > 0:
-                        gaps.append(gap)
-        plain_gaps = [gap for gap in gaps if gap <= 2 * limit]
-        report.item(all(gap <= limit + 1e-3 for gap in plain_gaps),
-                    f"plain channels at most {limit} um ({', '.join(f'{g:.2f}' for g in sorted(set(round(g, 2) for g in plain_gaps)))})")
+        named = {m["name"]: box for m, box in zip(macros, boxes)}
+        for pair in tcl_list(settings["plain_channels"]):
+            first, second = (named.get(name) for name in tcl_list(pair))
+            if first is None or second is None:
+                report.item(False, f"channel {pair}: partition missing")
+                continue
+            gap = max(second[0] - first[2], first[0] - second[2], second[1] - first[3], first[1] - second[3])
+            report.item(0 <= gap <= limit + 1e-3, f"channel {pair} is {gap:.2f} um, at most {limit}")
 
     print(f"{level}: {report.failures} failed")
     return report

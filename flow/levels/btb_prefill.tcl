@@ -3,13 +3,17 @@ set partition_lefs {}
 set partition_libs {}
 
 # OUTLINE
-# The height spans both slices and the central channel between them. The
-# width follows from the cell area at the target utilization.
+# The height spans both slices and the 12 um central channel between them,
+# so it is taken from the slice's floorplan, unless the macro columns need
+# more. The width follows from the cell area at the target utilization.
 set utilization 0.62
 set utilization_band 0.04
 set core_margin 1.08
-set outline_height 269.0
+set slice_floorplan [file dirname $::env(BUILD_DIR)]/btb_slice/floorplan.def
+set central_channel 12.0
+set min_south_band 6.0                ;# below the macro columns, for the retire pins
 set macro_halo 2.0
+set row_min_width 14.0                ;# narrower row pieces beside a macro get no tap
 set min_channel 30.0
 
 # MACROS
@@ -52,9 +56,13 @@ set macro_grids {
 }
 
 # PLACEMENT
+set place_options {}
 set place_density 0.62
 set setup_margin 0
 set max_fanout 24
+
+# ROUTING
+set route_adjustment 0.25
 
 # SCAN
 set scan_chains 8

@@ -1,9 +1,19 @@
 # OUTLINE
 proc plan_outline {cell_area macro_area} {
-  global utilization core_margin outline_height bitmap_master min_channel
+  global utilization core_margin slice_floorplan central_channel
+  global bitmap_master tag_master min_channel min_south_band
+  set file [open $slice_floorplan]
+  regexp {DIEAREA \( 0 0 \) \( [0-9]+ ([0-9]+) \)} [read $file] -> slice_height
+  close $file
+  set outline_height [expr {2 * $slice_height / 1000.0 + $central_channel}]
   set master [[ord::get_db] findMaster $bitmap_master]
   set macro_width [expr {[$master getWidth] / 1000.0}]
+  set tag [[ord::get_db] findMaster $tag_master]
+  set column [expr {2 * ([$master getHeight] + [$tag getHeight]) / 1000.0 + $min_south_band}]
   set core_height [expr {floor(($outline_height - 2 * $core_margin) / 0.27) * 0.27}]
+  if {$core_height < $column} {
+    set core_height [expr {ceil($column / 0.27) * 0.27}]
+  }
   set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
   set least [expr {2 * $macro_width + $min_channel}]
   if {$core_width < $least} {

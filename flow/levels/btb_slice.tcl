@@ -3,22 +3,21 @@ set partition_lefs {}
 set partition_libs {}
 
 # OUTLINE
-# The width holds three facing pairs of macro columns. The height follows
-# from the cell area at the target utilization.
+# The width holds the facing pairs of macro columns, one column for every
+# two ways. The height follows from the cell area at the target utilization.
 set utilization 0.62
 set utilization_band 0.04
 set core_margin 1.08
-set outline_width 168.48
 set macro_channel 22.0
 set macro_halo 2.0
+set row_min_width 14.0                ;# narrower row pieces beside a macro get no tap
 set min_logic_band 20.0
 
 # MACROS
-# Twelve 256x64 macros in one row at the north edge, six columns of two.
+# One 256x64 macro a way, in one row at the north edge, in columns of two.
 # Each pair of columns faces a channel with its pins (MY west, R0 east).
 set macro_master fakeram_256x64
 set macro_rows 2
-set macro_columns 6
 set macro_orientations {R0 MY}
 
 # PINS
@@ -48,9 +47,13 @@ set macro_grids {
 }
 
 # PLACEMENT
+set place_options {}
 set place_density 0.62
 set setup_margin 0
 set max_fanout 24
+
+# ROUTING
+set route_adjustment 0.25
 
 # SCAN
 set scan_chains 7

@@ -1,17 +1,20 @@
 # OUTLINE
 proc plan_outline {cell_area macro_area} {
-  global utilization core_margin outline_width macro_master macro_rows
+  global utilization core_margin macro_master macro_rows macro_channel
   global macro_halo min_logic_band
   set master [[ord::get_db] findMaster $macro_master]
+  set macro_width [expr {[$master getWidth] / 1000.0}]
   set macro_height [expr {[$master getHeight] / 1000.0}]
-  set core_width [expr {$outline_width - 2 * $core_margin}]
+  set ways [llength [ways_of $macro_master]]
+  set pairs [expr {int(ceil($ways / (2.0 * $macro_rows)))}]
+  set core_width [expr {ceil($pairs * (2 * $macro_width + $macro_channel) / 0.054) * 0.054}]
   set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
   set least [expr {$macro_rows * $macro_height + $macro_halo + $min_logic_band}]
   if {$core_height < $least} {
     set core_height $least
   }
   set core_height [expr {ceil($core_height / 0.27) * 0.27}]
-  return [list $outline_width [expr {$core_height + 2 * $core_margin}]]
+  return [list [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
 }
 
 # MACROS

@@ -1,0 +1,89 @@
+# PARTITIONS
+# Each partition comes as the abstract and the timing model written from
+# its placed database.
+set partition_root [file dirname $::env(BUILD_DIR)]
+set partition_lefs {}
+set partition_libs {}
+foreach partition {btb_slice btb_prefill} {
+  lappend partition_lefs $partition_root/$partition/$partition.lef
+  lappend partition_libs $partition_root/$partition/$partition.lib
+}
+
+# OUTLINE
+# Port-buffer rows along every die edge, the spine between the west and
+# east slices, the central channel between north and south slices, and a
+# plain channel between the slices and the prefill partition.
+set core_margin 1.08
+set edge_rows 6.0
+set spine 20.0
+set central_channel 12.0
+set prefill_channel 10.0
+set plain_channel_limit 12.0
+set plain_channels {{u_slice1 u_prefill} {u_slice3 u_prefill}}
+set macro_halo 1.0
+set row_min_width 0
+
+# PARTITION PLACES
+# The master slice (u_slice1) is R0. Its copies are mirrored so that the
+# pins of all four slices meet at the end of the spine.
+set partition_places {
+  u_slice0 MY
+  u_slice1 R0
+  u_slice2 R180
+  u_slice3 MX
+  u_prefill R0
+}
+
+# PINS
+# Fractions of each edge: the fetch unit's ports sit over the spine, the
+# retire ports under the prefill partition, and the control ports where the
+# central channel meets the west edge.
+set pin_groups {
+  {ftq_* top 0.375 0.413}
+  {fill_* right 0.04 0.96}
+  {ret_* bottom 0.81 0.97}
+  {* left 0.30 0.70}
+}
+
+# LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M3
+
+# POWER
+# The grid runs up to M9, which carries only power. M6 straps join the
+# slices' M5 supply pins and M7 straps the prefill's M6 pins. Vias from M6
+# up and from M8 to M9 get a wider cut pitch to keep the cut spacing rule.
+set supply_pin_layer M9
+set straps {
+  {M5 0.12 0.072 5.4 0.3}
+  {M6 0.288 0.096 5.4 0.513}
+  {M7 0.544 0.096 10.8 1.0}
+  {M8 1.6 1.0 21.6 2.0}
+  {M9 1.6 1.0 21.6 2.0}
+}
+set strap_connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+  {M6 M7 {0.078 0.078}}
+  {M7 M8}
+  {M8 M9 {0.114 0.114}}
+}
+set macro_grids {
+  {slices btb_slice M5 M6}
+  {prefill btb_prefill M6 M7 {0.078 0.078}}
+}
+
+# PLACEMENT
+set place_options {}
+set place_density 0.6
+set setup_margin 0
+set max_fanout 24
+
+# ROUTING
+set route_adjustment 0.25
+
+# SCAN
+set scan_chains 4

@@ -1,0 +1,46 @@
+# OUTLINE
+# The die is the sum of the partitions, the spine and the channels, each
+# origin on the placement grid so that copies keep their rows and tracks.
+# The shorter of the slice stack and the prefill is centred on the other.
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc plan_outline {cell_area macro_area} {
+  global edge_rows spine central_channel prefill_channel partition_origin
+  set db [ord::get_db]
+  set slice [$db findMaster btb_slice]
+  set prefill [$db findMaster btb_prefill]
+  set slice_width [expr {[$slice getWidth] / 1000.0}]
+  set slice_height [expr {[$slice getHeight] / 1000.0}]
+  set prefill_width [expr {[$prefill getWidth] / 1000.0}]
+  set prefill_height [expr {[$prefill getHeight] / 1000.0}]
+
+  set west [snap $edge_rows 0.054]
+  set east_slices [snap [expr {$west + $slice_width + $spine}] 0.054]
+  set prefill_x [snap [expr {$east_slices + $slice_width + $prefill_channel}] 0.054]
+  set bottom [snap $edge_rows 0.27]
+  set stack [expr {2 * $slice_height + $central_channel}]
+  set south [snap [expr {$bottom + max(0.0, ($prefill_height - $stack) / 2)}] 0.27]
+  set north_slices [snap [expr {$south + $slice_height + $central_channel}] 0.27]
+  set prefill_y [snap [expr {$bottom + max(0.0, ($stack - $prefill_height) / 2)}] 0.27]
+
+  set partition_origin [dict create \
+    u_slice0 [list $west $north_slices] \
+    u_slice1 [list $east_slices $north_slices] \
+    u_slice2 [list $west $south] \
+    u_slice3 [list $east_slices $south] \
+    u_prefill [list $prefill_x $prefill_y]]
+  set width [snap [expr {$prefill_x + $prefill_width + $edge_rows}] 0.054]
+  set height [snap [expr {$bottom + max($stack, $prefill_height) + $edge_rows}] 0.27]
+  return [list $width $height]
+}
+
+# PARTITIONS
+proc plan_macros {} {
+  global partition_origin partition_places
+  foreach {name orientation} $partition_places {
+    place_macro -macro_name $name -location [dict get $partition_origin $name] \
+      -orientation $orientation -exact
+  }
+}
