@@ -1,0 +1,2198 @@
+module btb_tb;
+  import btb_model_pkg::*;
+
+  // REGISTER MAP
+  localparam bit [11:0] REG_ID          = 12'h000;
+  localparam bit [11:0] REG_CONFIG      = 12'h004;
+  localparam bit [11:0] REG_STATUS      = 12'h008;
+  localparam bit [11:0] REG_BIST_CTRL   = 12'h010;
+  localparam bit [11:0] REG_BIST_CYCLES = 12'h014;
+  localparam bit [11:0] REG_FAIL_S0     = 12'h020;
+  localparam bit [11:0] REG_FAIL_PF     = 12'h030;
+  localparam bit [11:0] REG_MERGED      = 12'h040;
+  localparam bit [11:0] REG_DROPPED     = 12'h044;
+
+  localparam bit [2:0] OKAY   = 3'b000;
+  localparam bit [2:0] SLVERR = 3'b010;
+  localparam bit [2:0] DECERR = 3'b011;
+  localparam bit [2:0] LOST   = 3'b100;   // the bench's own: ended by ctl_aresetn
+
+  localparam bit [31:0] ID_VALUE = 32'h4254_4201;
+
+  // ADDRESS PLAN
+  // Each area keeps to its own slice sets and footprint sets, so areas never evict each other.
+  localparam addr_t CODE_BASE  = 42'h15A_3C40_0000;   // 16 KB: slice sets 00-3f, footprint sets 00-1f
+  localparam int    CODE_LINES = 256;
+  localparam addr_t BURST_BASE = 42'h0C3_0000_8000;   // slice sets 80-8f, footprint sets 40-47
+  localparam addr_t PARK_BASE  = 42'h2F0_0001_C000;   // slice set c0, footprint set e0
+  localparam addr_t TEST_BASE  = 42'h05B_ED00_A000;   // slice sets a0-bf, footprint sets 50-6f
+
+  localparam int TIMEOUT = 4000;
+
+  // PORTS
+  logic         clk;
+  logic         rst_n;
+  logic         aclk_en;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+
+  logic         ftq_redir_valid;
+  logic         ftq_redir_ready;
+  logic         ftq_redir_tid;
+  logic [41:0]  ftq_redir_addr;
+  logic         ftq_pred_valid;
+  logic         ftq_pred_ready;
+  logic         ftq_pred_tid;
+  logic         ftq_pred_hit;
+  logic [41:0]  ftq_pred_start;
+  logic [5:0]   ftq_pred_length;
+  logic [2:0]   ftq_pred_exit;
+  logic [41:0]  ftq_pred_next;
+  logic [41:0]  ftq_pred_target;
+
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [41:0]  fill_addr;
+  logic [511:0] fill_data;
+
+  logic [1:0]   ret_valid;
+  logic [1:0]   ret_tid;
+  logic [83:0]  ret_pc;
+  logic [83:0]  ret_target;
+  logic [5:0]   ret_type;
+  logic [1:0]   ret_taken;
+
+  logic         ctl_awvalid;
+  logic         ctl_awready;
+  logic [11:0]  ctl_awaddr;
+  logic         ctl_wvalid;
+  logic         ctl_wready;
+  logic [31:0]  ctl_wdata;
+  logic [3:0]   ctl_wstrb;
+  logic         ctl_bvalid;
+  logic         ctl_bready;
+  logic [1:0]   ctl_bresp;
+  logic         ctl_arvalid;
+  logic         ctl_arready;
+  logic [11:0]  ctl_araddr;
+  logic         ctl_rvalid;
+  logic         ctl_rready;
+  logic [31:0]  ctl_rdata;
+  logic [1:0]   ctl_rresp;
+  logic         ctl_aresetn;
+
+  btb_top dut (
+    .ftq_redir_valid (ftq_redir_valid),
+    .ftq_redir_ready (ftq_redir_ready),
+    .ftq_redir_tid   (ftq_redir_tid),
+    .ftq_redir_addr  (ftq_redir_addr),
+    .ftq_pred_valid  (ftq_pred_valid),
+    .ftq_pred_ready  (ftq_pred_ready),
+    .ftq_pred_tid    (ftq_pred_tid),
+    .ftq_pred_hit    (ftq_pred_hit),
+    .ftq_pred_start  (ftq_pred_start),
+    .ftq_pred_length (ftq_pred_length),
+    .ftq_pred_exit   (ftq_pred_exit),
+    .ftq_pred_next   (ftq_pred_next),
+    .ftq_pred_target (ftq_pred_target),
+    .fill_valid      (fill_valid),
+    .fill_ready      (fill_ready),
+    .fill_addr       (fill_addr),
+    .fill_data       (fill_data),
+    .ret_valid       (ret_valid),
+    .ret_tid         (ret_tid),
+    .ret_pc          (ret_pc),
+    .ret_target      (ret_target),
+    .ret_type        (ret_type),
+    .ret_taken       (ret_taken),
+    .ctl_awvalid     (ctl_awvalid),
+    .ctl_awready     (ctl_awready),
+    .ctl_awaddr      (ctl_awaddr),
+    .ctl_wvalid      (ctl_wvalid),
+    .ctl_wready      (ctl_wready),
+    .ctl_wdata       (ctl_wdata),
+    .ctl_wstrb       (ctl_wstrb),
+    .ctl_bvalid      (ctl_bvalid),
+    .ctl_bready      (ctl_bready),
+    .ctl_bresp       (ctl_bresp),
+    .ctl_arvalid     (ctl_arvalid),
+    .ctl_arready     (ctl_arready),
+    .ctl_araddr      (ctl_araddr),
+    .ctl_rvalid      (ctl_rvalid),
+    .ctl_rready      (ctl_rready),
+    .ctl_rdata       (ctl_rdata),
+    .ctl_rresp       (ctl_rresp),
+    .ctl_aresetn     (ctl_aresetn),
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .aclk_en         (aclk_en),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // BENCH STATE
+  real       period_ns;
+  string     test;
+  btb_model  model;
+  longint    cycle;
+  longint    max_cycles;
+  longint    trace_from;   // cycles to print with +trace_from= and +trace_to=
+  longint    trace_to;
+  int        errors;
+  bit [63:0] rng;
+  bit        checks_on;
+  event      drive_ev;
+
+  // Values seen at the last clk edge, for the drivers.
+  bit        redir_taken;
+  bit        fill_taken;
+  bit        edge_is_aclk;
+  bit        aw_taken;
+  bit        w_taken;
+  bit        b_taken;
+  bit        ar_taken;
+  bit        r_taken;
+  bit [1:0]  seen_bresp;
+  bit [1:0]  seen_rresp;
+  bit [31:0] seen_rdata;
+
+  // Port checks
+  bit        mid_valid;
+  bit        mid_fill_ready;
+  bit        mid_redir_ready;
+  bit        held_valid;
+  bit [136:0] held_pred;
+  bit        redir_prev_taken;
+  bit        redir_prev_tid;
+  bit        prev_edge_aclk;
+  bit [38:0] prev_ctl;
+  int        ctl_reset_edges;
+  int        ctl_quiet;
+
+  // Threads as the monitor sees them
+  bit        thread_stopped [2];
+  bit        thread_first   [2];
+  addr_t     thread_expect  [2];
+  longint    thread_last    [2];
+  longint    last_redirect_cycle [2];
+  pred_t     last_pred      [2];
+  pred_t     first_pred     [2];
+  int        pred_count     [2];
+  int        first_count    [2];
+  int        hit_count;
+  int        miss_count;
+  bit        measure_interval;
+  int        interval_max;
+  int        interval_count;
+
+  // Resets and BIST as the monitor sees them
+  bit        in_reset;
+  longint    rst_fall_cycle;
+  longint    rst_rise_cycle;
+  longint    redir_rise_cycle;
+  longint    fill_rise_cycle;
+  bit        rst_released;
+  bit        bist_on;
+  bit        stop_on_bist;
+  int        ret_uncounted;
+  bit        ret_unknown_mode;
+  longint    first_redirect_cycle;
+  longint    first_fill_cycle;
+  longint    fill_cycles [$];
+  int        fill_count;
+
+  // Driver locks and modes
+  bit        redir_busy;
+  bit        fill_busy;
+  bit        ret_busy;
+  bit        axi_w_busy;
+  bit        axi_r_busy;
+  int        pred_ready_mode;   // 0 always ready, 1 random, 2 held low
+  bit        traffic_on;
+
+  // Line images
+  bit [511:0] image [addr_t];
+
+  // REPORTING
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  // RANDOM NUMBERS
+  // A bench-owned generator keeps the stimulus equal in every simulator.
+  function automatic bit [31:0] random32();
+    rng ^= rng << 13;
+    rng ^= rng >> 7;
+    rng ^= rng << 17;
+    return rng[31:0] ^ rng[63:32];
+  endfunction
+
+  function automatic int below(int bound);
+    return int'(random32() % bound);
+  endfunction
+
+  function automatic bit [63:0] mix(bit [63:0] value); /*verilator no_inline_task*/
+    value ^= value >> 30;
+    value *= 64'hbf58_476d_1ce4_e5b9;
+    value ^= value >> 27;
+    value *= 64'h94d0_49bb_1331_11eb;
+    value ^= value >> 31;
+    return value;
+  endfunction
+
+  // INSTRUCTION ENCODING
+  function automatic bit [31:0] op_addi(int rd, int rs1, int imm); /*verilator no_inline_task*/
+    return {12'(imm), 5'(rs1), 3'b000, 5'(rd), 7'b0010011};
+  endfunction
+
+  function automatic bit [31:0] op_load(int rd, int rs1, int imm); /*verilator no_inline_task*/
+    return {12'(imm), 5'(rs1), 3'b011, 5'(rd), 7'b0000011};
+  endfunction
+
+  function automatic bit [31:0] op_branch(addr_t pc, addr_t target, int funct3); /*verilator no_inline_task*/
+    bit [41:0] offset;
+    offset = target - pc;
+    return {offset[12], offset[10:5], 5'd11, 5'd10, 3'(funct3), offset[4:1], offset[11], 7'b1100011};
+  endfunction
+
+  function automatic bit [31:0] op_jal(addr_t pc, addr_t target, int rd); /*verilator no_inline_task*/
+    bit [41:0] offset;
+    offset = target - pc;
+    return {offset[20], offset[10:1], offset[11], offset[19:12], 5'(rd), 7'b1101111};
+  endfunction
+
+  function automatic bit [31:0] op_jalr(int rd, int rs1); /*verilator no_inline_task*/
+    return {12'd0, 5'(rs1), 3'b000, 5'(rd), 7'b1100111};
+  endfunction
+
+  function automatic bit [31:0] op_return(); /*verilator no_inline_task*/
+    return op_jalr(0, 1);
+  endfunction
+
+  function automatic addr_t slot_pc(addr_t line, int slot); /*verilator no_inline_task*/
+    return {line[41:6], 4'(slot), 2'b00};
+  endfunction
+
+  function automatic bit [31:0] slot_word(bit [511:0] data, int slot); /*verilator no_inline_task*/
+    return data[32*slot +: 32];
+  endfunction
+
+  // SYNTHETIC PROGRAM
+  // The instruction at any address of a code area is a fixed function of the address,
+  // with branch targets inside the area.
+  function automatic bit [31:0] code_word(addr_t pc, addr_t base, int lines); /*verilator no_inline_task*/
+    bit [63:0] hash;
+    int        kind;
+    int        size;
+    addr_t     target;
+    bit [41:0] offset;
+    hash = mix({22'd0, pc} ^ 64'h1234_5678_9abc_def0);
+    kind = int'(hash[7:0] % 100);
+    size = lines * 64;
+    if (kind < 50) return op_addi(1 + int'(hash[12:8] % 31), int'(hash[17:13]), int'(hash[29:18]));
+    if (kind < 66) return op_load(2 + int'(hash[12:8] % 29), int'(hash[17:13]), int'(hash[29:18]));
+    if (kind < 80) begin
+      offset = 42'(int'(hash[40:30] % 1024) * 4 - 2048);
+      target = pc + offset;
+      if (target < base || target >= base + 42'(size)) target = pc - offset;
+      return op_branch(pc, target, int'(hash[44:42] % 6) < 2 ? int'(hash[44:42] % 6) : int'(hash[44:42] % 6) + 2);
+    end
+    target = base + 42'(int'(hash[51:36] % (lines * 16)) * 4);
+    if (kind < 86) return op_jal(pc, target, hash[52] ? 0 : 6);
+    if (kind < 91) return op_jal(pc, target, hash[52] ? 1 : 5);
+    if (kind < 96) return op_jalr(0, hash[53] ? 1 : 5);
+    return op_jalr(hash[54] ? 1 : 0, 6 + int'(hash[56:55]));
+  endfunction
+
+  function automatic bit [511:0] code_line(addr_t line, addr_t base, int lines); /*verilator no_inline_task*/
+    bit [511:0] data;
+    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = code_word(slot_pc(line, slot), base, lines);
+    return data;
+  endfunction
+
+  function automatic bit [511:0] line_data(addr_t line);
+    addr_t key;
+    key = {line[41:6], 6'd0};
+    if (image.exists(key)) return image[key];
+    if (key >= BURST_BASE && key < BURST_BASE + 42'(64 * 32)) return code_line(key, BURST_BASE, 32);
+    return code_line(key, CODE_BASE, CODE_LINES);
+  endfunction
+
+  function automatic bit [2:0] exit_at(addr_t pc);
+    addr_t target;
+    return decode(slot_word(line_data(pc), int'(pc[5:2])), pc, target);
+  endfunction
+
+  // CLOCKS
+  // Drivers act a tenth of a period after each edge; aclk_en changes there too, while
+  // the clock gate's latch is closed.
+  initial begin
+    clk       = 1'b0;
+    period_ns = 0.9009;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    aclk_en = 1'b0;
+    forever begin
+      @(posedge clk);
+      #(period_ns * 0.05);
+      mid_fill_ready  = fill_ready;
+      mid_redir_ready = ftq_redir_ready;
+      mid_valid       = checks_on;
+      #(period_ns * 0.05);
+      aclk_en = ~aclk_en;
+      -> drive_ev;
+    end
+  end
+
+  task automatic next();
+    @(drive_ev);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(drive_ev);
+  endtask
+
+  task automatic aclk_next();
+    do @(drive_ev); while (!edge_is_aclk);
+  endtask
+
+  // MONITOR
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > max_cycles) begin
+      $display("ERROR cycle %0d: watchdog, test %s did not finish", cycle, test);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    redir_taken  = ftq_redir_valid === 1'b1 && ftq_redir_ready === 1'b1;
+    fill_taken   = fill_valid === 1'b1 && fill_ready === 1'b1;
+    edge_is_aclk = aclk_en;
+    aw_taken     = aclk_en && ctl_awvalid && ctl_awready === 1'b1;
+    w_taken      = aclk_en && ctl_wvalid && ctl_wready === 1'b1;
+    b_taken      = aclk_en && ctl_bvalid === 1'b1 && ctl_bready;
+    ar_taken     = aclk_en && ctl_arvalid && ctl_arready === 1'b1;
+    r_taken      = aclk_en && ctl_rvalid === 1'b1 && ctl_rready;
+    seen_bresp   = ctl_bresp;
+    seen_rresp   = ctl_rresp;
+    seen_rdata   = ctl_rdata;
+
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("TRACE %0d redir %b%b t%0d %h | pred %b%b t%0d hit %b start %h len %0d exit %0d next %h | fill %b%b | ret %b",
+               cycle, ftq_redir_valid, ftq_redir_ready, ftq_redir_tid, ftq_redir_addr, ftq_pred_valid, ftq_pred_ready,
+               ftq_pred_tid, ftq_pred_hit, ftq_pred_start, ftq_pred_length, ftq_pred_exit, ftq_pred_next, fill_valid,
+               fill_ready, ret_valid);
+    if (checks_on) begin
+      check_ready_registers();
+      check_axi_outputs();
+      check_reset_window();
+      check_held_prediction();
+      if (ftq_pred_valid && ftq_pred_ready) check_prediction();
+      if (fill_taken) take_fill();
+      take_retire();
+      if (redir_taken) take_redirect();
+      if (!in_reset) model.commit_before(cycle - 3000);
+    end
+
+    redir_prev_taken = redir_taken;
+    redir_prev_tid   = ftq_redir_tid;
+  end
+
+  // fill_ready and ftq_redir_ready are registers: they hold from just after an edge to the next
+  // edge, although the bench moves fill_valid and the redirect in between.
+  function automatic void check_ready_registers();
+    if (mid_valid && fill_ready !== mid_fill_ready) fail("fill_ready changed within a cycle");
+    if (mid_valid && ftq_redir_ready !== mid_redir_ready) fail("ftq_redir_ready changed within a cycle");
+  endfunction
+
+  // The block's aclk must rise with the master's: its outputs change only after aclk edges.
+  function automatic void check_axi_outputs();
+    bit [38:0] now;
+    now = {ctl_awready, ctl_wready, ctl_arready, ctl_bvalid, ctl_rvalid,
+           ctl_bvalid ? ctl_bresp : 2'b00, ctl_rvalid ? {ctl_rresp, ctl_rdata} : 34'd0};
+    if (!ctl_aresetn) ctl_quiet = 3;
+    else if (ctl_quiet > 0) ctl_quiet--;
+    if (!prev_edge_aclk && ctl_quiet == 0 && now !== prev_ctl)
+      fail($sformatf("AXI4-Lite outputs changed after a clk edge that is no aclk edge (%h to %h)", prev_ctl, now));
+    prev_ctl       = now;
+    prev_edge_aclk = aclk_en;
+
+    if (aclk_en) begin
+      if (!ctl_aresetn) ctl_reset_edges++;
+      else ctl_reset_edges = 0;
+      if (ctl_reset_edges >= 2 && (ctl_awready || ctl_wready || ctl_arready || ctl_bvalid || ctl_rvalid))
+        fail("an AXI4-Lite ready or valid is 1 during ctl_aresetn");
+    end
+  endfunction
+
+  // From the third edge of rst_n until the sweep ends no port is ready and nothing is offered.
+  function automatic void check_reset_window();
+    if (!in_reset) return;
+    if (!rst_released) begin
+      if (cycle >= rst_fall_cycle + 3 && (ftq_redir_ready || fill_ready)) fail("a ready is 1 during rst_n");
+      if (cycle >= rst_fall_cycle + 3 && ftq_pred_valid) fail("ftq_pred_valid is 1 during rst_n");
+      return;
+    end
+    if (ftq_pred_valid) fail("ftq_pred_valid is 1 during the sweep");
+    if (ftq_redir_ready && redir_rise_cycle < 0) redir_rise_cycle = cycle;
+    if (fill_ready && fill_rise_cycle < 0) fill_rise_cycle = cycle;
+    if (redir_rise_cycle >= 0 && fill_rise_cycle >= 0) begin
+      note($sformatf("ftq_redir_ready %0d and fill_ready %0d cycles after rst_n rose", redir_rise_cycle - rst_rise_cycle,
+                     fill_rise_cycle - rst_rise_cycle));
+      if (redir_rise_cycle - rst_rise_cycle > 272 || fill_rise_cycle - rst_rise_cycle > 272)
+        fail("a port was ready later than 270 cycles after rst_n");
+      in_reset = 1'b0;
+    end else if (cycle - rst_rise_cycle > 300) begin
+      fail("the ports are not ready 300 cycles after rst_n rose");
+      in_reset = 1'b0;
+    end
+  endfunction
+
+  // An offered prediction stays until taken, unless its thread was redirected.
+  function automatic void check_held_prediction();
+    bit [136:0] now;
+    now = {ftq_pred_tid, ftq_pred_hit, ftq_pred_start, ftq_pred_length, ftq_pred_exit,
+           ftq_pred_next, ftq_pred_target};
+    if (held_valid && !in_reset && !bist_on && !(redir_prev_taken && redir_prev_tid == held_pred[136])) begin
+      if (!ftq_pred_valid) fail($sformatf("an offered prediction of thread %0d was withdrawn without a redirect (last redirect of it taken at %0d, pred_ready %b)",
+                                          held_pred[136], last_redirect_cycle[held_pred[136]], ftq_pred_ready));
+      else if (now != held_pred) fail("an offered prediction changed before it was taken");
+    end
+    held_valid = ftq_pred_valid && !ftq_pred_ready;
+    held_pred  = now;
+  endfunction
+
+  function automatic void check_prediction();
+    pred_t seen;
+    pred_t expected;
+    int    t;
+    t              = int'(ftq_pred_tid);
+    seen.hit       = ftq_pred_hit;
+    seen.start     = ftq_pred_start;
+    seen.length    = ftq_pred_length;
+    seen.exit_type = ftq_pred_exit;
+    seen.next      = ftq_pred_next;
+    seen.target    = ftq_pred_target;
+    if (in_reset) return;
+
+    if (thread_stopped[t]) begin
+      fail($sformatf("thread %0d predicted while stopped: %s", t, pred_text(seen)));
+    end else if (seen.start != thread_expect[t]) begin
+      fail($sformatf("thread %0d prediction starts at %h, expected %h%s", t, seen.start, thread_expect[t],
+                     thread_first[t] ? " (the redirect address)" : ""));
+    end
+    if (!model.agrees(seen.start, seen, expected))
+      fail($sformatf("thread %0d prediction differs from the model\n  seen     %s\n  expected %s", t,
+                     pred_text(seen), pred_text(expected)));
+
+    if (!thread_first[t] && measure_interval && t == 0) begin
+      if (int'(cycle - thread_last[t]) > interval_max) interval_max = int'(cycle - thread_last[t]);
+      interval_count++;
+    end
+    if (thread_first[t]) begin
+      first_pred[t] = seen;
+      first_count[t]++;
+    end
+    thread_last[t]   = cycle;
+    thread_first[t]  = 1'b0;
+    thread_expect[t] = seen.next;
+    if (stops(seen.exit_type)) thread_stopped[t] = 1'b1;
+    last_pred[t] = seen;
+    pred_count[t]++;
+    if (seen.hit) hit_count++;
+    else miss_count++;
+  endfunction
+
+  function automatic void take_redirect();
+    int t;
+    if (in_reset && !rst_released) fail("a redirect was taken during rst_n");
+    t = int'(ftq_redir_tid);
+    thread_expect[t]  = ftq_redir_addr;
+    thread_stopped[t] = 1'b0;
+    thread_first[t]   = 1'b1;
+    last_redirect_cycle[t] = cycle;
+    if (first_redirect_cycle < 0) first_redirect_cycle = cycle;
+  endfunction
+
+  function automatic void take_fill();
+    if (in_reset && !rst_released) begin
+      if (cycle >= rst_fall_cycle + 3) fail("a fill was taken during rst_n");
+      return;
+    end
+    if (!model.footprint_known(fill_addr)) fail($sformatf("bench: fill of %h whose footprint is uncertain", fill_addr));
+    model.fill(fill_addr, fill_data, cycle);
+    fill_cycles.push_back(cycle);
+    fill_count++;
+    if (first_fill_cycle < 0) first_fill_cycle = cycle;
+  endfunction
+
+  // Footprint records count while the core is ready, count as dropped during BIST, and are
+  // ignored during reset and the sweep.
+  function automatic void take_retire();
+    for (int r = 0; r < 2; r++) begin
+      addr_t pc;
+      pc = ret_pc[42*r +: 42];
+      if (!model.is_footprint_record(ret_valid[r], ret_taken[r], ret_type[3*r +: 3])) continue;
+      if (ret_unknown_mode) begin
+        ret_uncounted++;
+        model.forget(pc);
+      end else if (in_reset) begin
+        continue;
+      end else if (ftq_redir_ready) begin
+        model.merge(pc);
+      end else if (bist_on) begin
+        model.drop(pc, 1'b1);
+      end
+    end
+  endfunction
+
+  // DRIVERS
+  task automatic redirect(bit tid, addr_t addr);
+    int waited;
+    while (redir_busy) next();
+    redir_busy      = 1'b1;
+    ftq_redir_valid = 1'b1;
+    ftq_redir_tid   = tid;
+    ftq_redir_addr  = addr;
+    waited          = 0;
+    do begin
+      next();
+      waited++;
+      if (waited > TIMEOUT) begin
+        fail($sformatf("redirect of thread %0d to %h not taken", tid, addr));
+        break;
+      end
+    end while (!redir_taken);
+    ftq_redir_valid = 1'b0;
+    ftq_redir_addr  = {random32()[9:0], random32()};
+    redir_busy      = 1'b0;
+  endtask
+
+  // Bits 5:0 of the fill address carry noise, since the block ignores them.
+  task automatic fill(addr_t line, bit [511:0] data);
+    int waited;
+    while (fill_busy) next();
+    fill_busy  = 1'b1;
+    fill_valid = 1'b1;
+    fill_addr  = {line[41:6], 6'(random32())};
+    fill_data  = data;
+    waited     = 0;
+    do begin
+      next();
+      waited++;
+      if (waited > TIMEOUT) begin
+        fail($sformatf("fill of %h not taken", line));
+        break;
+      end
+    end while (!fill_taken);
+    fill_valid = 1'b0;
+    fill_addr  = {random32()[9:0], random32()};
+    fill_busy  = 1'b0;
+  endtask
+
+  task automatic fill_line(addr_t line);
+    fill(line, line_data(line));
+  endtask
+
+  // Two records a cycle; the type follows the instruction at the address, or conditional
+  // where there is no branch.
+  task automatic retire_records(addr_t pcs[$], bit taken = 1'b1);
+    while (ret_busy) next();
+    ret_busy = 1'b1;
+    while (pcs.size() > 0) begin
+      ret_valid = '0;
+      for (int r = 0; r < 2 && pcs.size() > 0; r++) begin
+        addr_t    pc;
+        bit [2:0] kind;
+        pc   = pcs.pop_front();
+        kind = exit_at(pc);
+        ret_valid[r]           = 1'b1;
+        ret_tid[r]             = random32()[0];
+        ret_pc[42*r +: 42]     = pc;
+        ret_target[42*r +: 42] = {random32()[9:0], random32()};
+        ret_type[3*r +: 3]     = kind == EXIT_NONE ? EXIT_COND : kind;
+        ret_taken[r]           = taken;
+      end
+      next();
+    end
+    ret_valid = '0;
+    ret_busy  = 1'b0;
+  endtask
+
+  task automatic retire_one(addr_t pc, bit [2:0] kind, bit taken);
+    while (ret_busy) next();
+    ret_busy            = 1'b1;
+    ret_valid           = 2'b01;
+    ret_pc[41:0]        = pc;
+    ret_type[2:0]       = kind;
+    ret_taken[0]        = taken;
+    next();
+    ret_valid = '0;
+    ret_busy  = 1'b0;
+  endtask
+
+  // Records go out a few regions at a time, with a pause after each group, so that the
+  // merge buffer never runs out of entries.
+  task automatic mark(addr_t pcs[$]);
+    addr_t group[$];
+    addr_t regions[$];
+    while (pcs.size() > 0) begin
+      addr_t pc;
+      bit    known;
+      pc    = pcs[0];
+      known = 1'b0;
+      foreach (regions[i]) if (regions[i] == pc[41:9]) known = 1'b1;
+      if (!known && regions.size() == 3) begin
+        retire_records(group);
+        wait_cycles(24);
+        group.delete();
+        regions.delete();
+      end
+      if (!known) regions.push_back(pc[41:9]);
+      group.push_back(pcs.pop_front());
+    end
+    retire_records(group);
+    wait_cycles(24);
+  endtask
+
+  task automatic mark_line(addr_t line, bit [15:0] slots);
+    addr_t pcs[$];
+    for (int slot = 0; slot < 16; slot++) if (slots[slot]) pcs.push_back(slot_pc(line, slot));
+    mark(pcs);
+  endtask
+
+  // Marks a line's exits, fills it and waits until it is written.
+  task automatic install(addr_t line, bit [511:0] data, bit [15:0] slots);
+    image[{line[41:6], 6'd0}] = data;
+    mark_line(line, slots);
+    fill(line, data);
+  endtask
+
+  task automatic settle(int count = 120);
+    wait_cycles(count);
+    model.commit_all();
+  endtask
+
+  // Redirects a thread and returns the first prediction from the new address.
+  task automatic probe(bit tid, addr_t addr, output pred_t seen);
+    int count_before;
+    int waited;
+    count_before = first_count[tid];
+    redirect(tid, addr);
+    waited = 0;
+    while (first_count[tid] == count_before) begin
+      next();
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("no prediction of thread %0d after a redirect to %h", tid, addr));
+        break;
+      end
+    end
+    seen = first_pred[tid];
+  endtask
+
+  task automatic expect_pred(pred_t seen, bit hit, int length, bit [2:0] kind, addr_t next_addr, string what);
+    if (seen.hit != hit || int'(seen.length) != length || seen.exit_type != kind || seen.next != next_addr)
+      fail($sformatf("%s: %s, expected hit %0d length %0d exit %0d next %h", what, pred_text(seen), hit, length,
+                     kind, next_addr));
+  endtask
+
+  // Stops a thread on the return at slot 0 of its parking line.
+  task automatic park(bit tid, int slice = -1);
+    pred_t seen;
+    addr_t line;
+    line = PARK_BASE + 42'(64 * (slice < 0 ? int'(tid) : slice));
+    probe(tid, line, seen);
+    expect_pred(seen, 1'b1, 1, EXIT_RETURN, '0, "parking");
+    wait_cycles(8);
+    if (!thread_stopped[tid]) fail($sformatf("thread %0d did not stop on its parking line", tid));
+  endtask
+
+  task automatic install_parking();
+    for (int s = 0; s < 4; s++) begin
+      bit [511:0] data;
+      addr_t      line;
+      line = PARK_BASE + 42'(64 * s);
+      for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_addi(5, 5, slot);
+      data[31:0] = op_return();
+      image[line] = data;
+    end
+    mark({slot_pc(PARK_BASE, 0), slot_pc(PARK_BASE + 64, 0), slot_pc(PARK_BASE + 128, 0),
+          slot_pc(PARK_BASE + 192, 0)});
+    for (int s = 0; s < 4; s++) fill_line(PARK_BASE + 42'(64 * s));
+    settle(60);
+  endtask
+
+  // AXI4-LITE MASTER
+  // The master runs on aclk edges only: it samples at an aclk edge and drives a tenth of a
+  // clk period after it.
+  task automatic axi_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb, output bit [2:0] resp,
+                           input int order = 0, input int hold_b = 0);
+    bit addr_done;
+    bit data_done;
+    int waited;
+    while (axi_w_busy) next();
+    axi_w_busy = 1'b1;
+    resp       = LOST;
+    aclk_next();
+    if (order != 2) begin
+      ctl_awvalid = 1'b1;
+      ctl_awaddr  = addr;
+    end
+    if (order != 1) begin
+      ctl_wvalid = 1'b1;
+      ctl_wdata  = data;
+      ctl_wstrb  = strb;
+    end
+    addr_done = 1'b0;
+    data_done = 1'b0;
+    waited    = 0;
+    while (!(addr_done && data_done)) begin
+      aclk_next();
+      if (!ctl_aresetn) begin
+        axi_abort_write();
+        return;
+      end
+      if (ctl_awvalid && aw_taken) begin
+        addr_done   = 1'b1;
+        ctl_awvalid = 1'b0;
+      end
+      if (ctl_wvalid && w_taken) begin
+        data_done  = 1'b1;
+        ctl_wvalid = 1'b0;
+      end
+      if (order == 1 && addr_done && !data_done && !ctl_wvalid) begin
+        ctl_wvalid = 1'b1;
+        ctl_wdata  = data;
+        ctl_wstrb  = strb;
+      end
+      if (order == 2 && data_done && !addr_done && !ctl_awvalid) begin
+        ctl_awvalid = 1'b1;
+        ctl_awaddr  = addr;
+      end
+      if (++waited > TIMEOUT) begin
+        fail($sformatf("AXI4-Lite write of %h not taken", addr));
+        axi_abort_write();
+        return;
+      end
+    end
+    repeat (hold_b) begin
+      aclk_next();
+      if (!ctl_aresetn) begin
+        axi_abort_write();
+        return;
+      end
+      if (ctl_bvalid !== 1'b1) fail("bvalid fell before bready");
+    end
+    ctl_bready = 1'b1;
+    do begin
+      aclk_next();
+      if (!ctl_aresetn) begin
+        axi_abort_write();
+        return;
+      end
+      if (++waited > TIMEOUT) begin
+        fail($sformatf("AXI4-Lite write of %h got no response", addr));
+        break;
+      end
+    end while (!b_taken);
+    resp       = {1'b0, seen_bresp};
+    ctl_bready = 1'b0;
+    axi_w_busy = 1'b0;
+  endtask
+
+  task automatic axi_abort_write();
+    ctl_awvalid = 1'b0;
+    ctl_wvalid  = 1'b0;
+    ctl_bready  = 1'b0;
+    axi_w_busy  = 1'b0;
+  endtask
+
+  task automatic axi_read(bit [11:0] addr, output bit [31:0] data, output bit [2:0] resp, input int hold_r = 0,
+                          input bit now = 1'b0);
+    int waited;
+    while (axi_r_busy) next();
+    axi_r_busy  = 1'b1;
+    resp        = LOST;
+    data        = '0;
+    if (!now) aclk_next();
+    ctl_arvalid = 1'b1;
+    ctl_araddr  = addr;
+    waited      = 0;
+    do begin
+      aclk_next();
+      if (!ctl_aresetn) begin
+        axi_abort_read();
+        return;
+      end
+      if (++waited > TIMEOUT) begin
+        fail($sformatf("AXI4-Lite read of %h not taken", addr));
+        axi_abort_read();
+        return;
+      end
+    end while (!ar_taken);
+    ctl_arvalid = 1'b0;
+    repeat (hold_r) begin
+      aclk_next();
+      if (!ctl_aresetn) begin
+        axi_abort_read();
+        return;
+      end
+    end
+    ctl_rready = 1'b1;
+    do begin
+      aclk_next();
+      if (!ctl_aresetn) begin
+        axi_abort_read();
+        return;
+      end
+      if (++waited > TIMEOUT) begin
+        fail($sformatf("AXI4-Lite read of %h got no response", addr));
+        break;
+      end
+    end while (!r_taken);
+    data       = seen_rdata;
+    resp       = {1'b0, seen_rresp};
+    ctl_rready = 1'b0;
+    axi_r_busy = 1'b0;
+  endtask
+
+  task automatic axi_abort_read();
+    ctl_arvalid = 1'b0;
+    ctl_rready  = 1'b0;
+    axi_r_busy  = 1'b0;
+  endtask
+
+  task automatic read_expect(bit [11:0] addr, bit [31:0] value, bit [2:0] resp_expected = OKAY, bit [31:0] care = '1,
+                             bit now = 1'b0);
+    bit [31:0] data;
+    bit [2:0]  resp;
+    axi_read(addr, data, resp, 0, now);
+    if (resp !== resp_expected || (data & care) !== (value & care))
+      fail($sformatf("read of %h gave %h resp %0d, expected %h resp %0d", addr, data, resp, value & care,
+                     resp_expected));
+  endtask
+
+  task automatic write_expect(bit [11:0] addr, bit [31:0] data, bit [3:0] strb, bit [2:0] resp_expected);
+    bit [2:0] resp;
+    axi_write(addr, data, strb, resp);
+    if (resp !== resp_expected)
+      fail($sformatf("write of %h to %h gave resp %0d, expected %0d", data, addr, resp, resp_expected));
+  endtask
+
+  task automatic read_reg(bit [11:0] addr, output bit [31:0] data);
+    bit [2:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== OKAY) fail($sformatf("read of %h answered %0d", addr, resp));
+  endtask
+
+  task automatic check_counters(string where);
+    bit [31:0] merged;
+    bit [31:0] dropped;
+    read_reg(REG_MERGED, merged);
+    read_reg(REG_DROPPED, dropped);
+    if (merged != model.merged || dropped != model.dropped)
+      fail($sformatf("%s: RET_MERGED %0d RET_DROPPED %0d, expected %0d and %0d", where, merged, dropped,
+                     model.merged, model.dropped));
+  endtask
+
+  // RESETS
+  task automatic core_reset_start();
+    in_reset         = 1'b1;
+    rst_released     = 1'b0;
+    rst_fall_cycle   = cycle + 1;
+    redir_rise_cycle = -1;
+    fill_rise_cycle  = -1;
+    rst_n            = 1'b0;
+  endtask
+
+  task automatic core_reset_end();
+    rst_n                = 1'b1;
+    rst_released         = 1'b1;
+    rst_rise_cycle       = cycle + 1;
+    first_redirect_cycle = -1;
+    first_fill_cycle     = -1;
+    model.clear_tables();
+    model.reset_counters();
+    bist_on = 1'b0;
+    for (int t = 0; t < 2; t++) begin
+      thread_stopped[t] = 1'b1;
+      thread_first[t]   = 1'b1;
+    end
+  endtask
+
+  task automatic core_reset(int length = 4);
+    core_reset_start();
+    wait_cycles(length);
+    core_reset_end();
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (in_reset) begin
+      next();
+      if (++waited > 400) begin
+        fail("the block did not become ready after reset");
+        in_reset = 1'b0;
+      end
+    end
+  endtask
+
+  // Aligned, the reset falls and rises just after aclk edges; otherwise it falls in the
+  // current clk cycle. Either way it is low at exactly aclk_cycles aclk edges.
+  task automatic axi_reset(int aclk_cycles = 2, bit aligned = 1'b1);
+    if (aligned) aclk_next();
+    ctl_aresetn = 1'b0;
+    axi_abort_write();
+    axi_abort_read();
+    if (aligned) repeat (aclk_cycles) aclk_next();
+    else wait_cycles(2 * aclk_cycles);
+    ctl_aresetn = 1'b1;
+  endtask
+
+  // BIST
+  task automatic bist_run(bit [31:0] fail_expected [5], output int cycles);
+    bit [31:0] status;
+    bit [31:0] value;
+    bit [2:0]  resp;
+    bit        seen_running;
+    int        polls;
+    bist_on = 1'b1;
+    axi_write(REG_BIST_CTRL, 32'h1, 4'hf, resp);
+    if (resp !== OKAY) fail($sformatf("BIST start answered %0d", resp));
+    wait_cycles(4);
+    for (int t = 0; t < 2; t++) thread_stopped[t] = 1'b1;
+    seen_running = 1'b0;
+    polls        = 0;
+    do begin
+      read_reg(REG_STATUS, status);
+      if (status[1]) seen_running = 1'b1;
+      if (status[1] && status[2]) fail("STATUS shows bist_running and bist_done together");
+      if (status[1] && (ftq_redir_ready || fill_ready)) fail("a port is ready while BIST runs");
+      wait_cycles(40);
+      if (++polls > 200) begin
+        fail("BIST did not finish");
+        break;
+      end
+    end while (!status[2]);
+    if (!seen_running) fail("STATUS never showed bist_running");
+    model.clear_tables();
+    bist_on = 1'b0;
+    read_reg(REG_BIST_CYCLES, value);
+    cycles = int'(value);
+    if (cycles < 2560 || cycles > 2700) fail($sformatf("BIST took %0d cycles, outside 2,560 to 2,700", cycles));
+    for (int r = 0; r < 5; r++) begin
+      read_reg(r < 4 ? REG_FAIL_S0 + 12'(4 * r) : REG_FAIL_PF, value);
+      if (value !== fail_expected[r])
+        fail($sformatf("BIST fail register %0d reads %h, expected %h", r, value, fail_expected[r]));
+    end
+    read_reg(REG_STATUS, status);
+    if (status[3:0] !== {fail_expected[0] == 0 && fail_expected[1] == 0 && fail_expected[2] == 0 &&
+                         fail_expected[3] == 0 && fail_expected[4] == 0, 3'b101})
+      fail($sformatf("STATUS after BIST reads %h", status));
+    wait_cycles(4);
+    if (!ftq_redir_ready || !fill_ready) fail("ports not ready again after BIST");
+  endtask
+
+  // PREDICTION READY
+  initial begin
+    @(drive_ev);
+    forever begin
+      case (pred_ready_mode)
+        0: ftq_pred_ready = 1'b1;
+        1: ftq_pred_ready = below(10) != 0;
+        default: ftq_pred_ready = 1'b0;
+      endcase
+      next();
+    end
+  end
+
+  // TRAFFIC
+  // Threads wander over the code area with random redirects, and restart soon after a stop.
+  task automatic thread_traffic(bit tid, int mean_gap);
+    int since;
+    since = 0;
+    while (traffic_on) begin
+      next();
+      since++;
+      if (thread_stopped[tid] && since > 3 + below(8) || since > mean_gap / 2 + below(mean_gap)) begin
+        redirect(tid, CODE_BASE + 42'(4 * below(CODE_LINES * 16)));
+        if (below(8) == 0) redirect(tid, CODE_BASE + 42'(4 * below(CODE_LINES * 16)));
+        since = 0;
+      end
+    end
+  endtask
+
+  // The footprint sets of the code area are split by region parity. In each half period one
+  // group takes retire records and the other takes fills, with a pause between, so a fill
+  // never meets a write-back of its own footprint set.
+  int  fill_group;
+  int  retire_group;
+
+  function automatic addr_t group_line(int group);
+    int region;
+    region = 2 * below(CODE_LINES / 16) + group;
+    return CODE_BASE + 42'(512 * region + 64 * below(8));
+  endfunction
+
+  task automatic fill_traffic(int gap);
+    while (traffic_on) begin
+      if (fill_group >= 0) fill_line(group_line(fill_group));
+      wait_cycles(1 + below(gap));
+    end
+  endtask
+
+  task automatic retire_traffic();
+    while (traffic_on) begin
+      if (retire_group >= 0) begin
+        addr_t line;
+        addr_t pcs[$];
+        line = group_line(retire_group);
+        repeat (1 + below(4)) begin
+          addr_t pc;
+          pc = slot_pc(line, below(16));
+          for (int tries = 0; tries < 8 && exit_at(pc) == EXIT_NONE; tries++) pc = slot_pc(line, below(16));
+          pcs.push_back(pc);
+        end
+        retire_records(pcs, below(10) != 0);
+      end
+      wait_cycles(16 + below(8));
+    end
+  endtask
+
+  task automatic run_epochs(int epochs, int half);
+    for (int e = 0; e < 2 * epochs; e++) begin
+      fill_group   = e % 2;
+      retire_group = 1 - e % 2;
+      wait_cycles(half);
+      fill_group   = -1;
+      retire_group = -1;
+      wait_cycles(64);
+    end
+  endtask
+
+  // Fills every line of the code area with its exits marked a region at a time.
+  task automatic prepare_code(int percent);
+    for (int region = 0; region < CODE_LINES / 8; region++) begin
+      addr_t pcs[$];
+      for (int line = 0; line < 8; line++)
+        for (int slot = 0; slot < 16; slot++) begin
+          addr_t pc;
+          pc = CODE_BASE + 42'(512 * region + 64 * line + 4 * slot);
+          if (exit_at(pc) != EXIT_NONE && below(100) < percent) pcs.push_back(pc);
+        end
+      retire_records(pcs);
+    end
+    wait_cycles(40);
+    for (int line = 0; line < CODE_LINES; line++) fill_line(CODE_BASE + 42'(64 * line));
+  endtask
+
+  // Marks up to four exits in each burst line, so a burst never needs more than four
+  // streams a line.
+  task automatic prepare_burst();
+    addr_t pcs[$];
+    for (int line = 0; line < 32; line++) begin
+      int count;
+      count = 0;
+      for (int slot = 0; slot < 16 && count < 1 + line % 4; slot++) begin
+        addr_t pc;
+        pc = BURST_BASE + 42'(64 * line + 4 * slot);
+        if (exit_at(pc) != EXIT_NONE) begin
+          pcs.push_back(pc);
+          count++;
+        end
+      end
+    end
+    mark(pcs);
+  endtask
+
+  task automatic measure_burst(output real interval);
+    longint first;
+    int     start;
+    start = fill_cycles.size();
+    for (int line = 0; line < 32; line++) fill_line(BURST_BASE + 42'(64 * line));
+    first    = fill_cycles[start];
+    interval = real'(fill_cycles[fill_cycles.size() - 1] - first) / 31.0;
+  endtask
+
+  // Looks up every stream start of the given lines, and one address past each start.
+  task automatic probe_lines(addr_t lines[$]);
+    pred_t seen;
+    foreach (lines[i]) begin
+      addr_t starts[$];
+      model.stream_starts(lines[i], starts);
+      foreach (starts[j]) begin
+        probe(bit'(j % 2), starts[j], seen);
+        if (!seen.hit) fail($sformatf("no hit at stream start %h", starts[j]));
+        if (starts[j][5:2] != 4'hf) probe(bit'(j % 2), starts[j] + 4, seen);
+      end
+      if (starts.size() == 0) probe(1'b0, lines[i], seen);
+    end
+    park(1'b0);
+    park(1'b1);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    real    interval;
+    addr_t  lines[$];
+    install_parking();
+    prepare_burst();
+    prepare_code(40);
+    settle(600);
+    note($sformatf("code area filled, %0d valid entries in the model", model.valid_entries()));
+
+    traffic_on      = 1'b1;
+    pred_ready_mode = 1;
+    fill_group      = -1;
+    retire_group    = -1;
+    fork
+      thread_traffic(1'b0, 160);
+      thread_traffic(1'b1, 220);
+      fill_traffic(10);
+      retire_traffic();
+      run_epochs(3, 500);
+    join_any
+    traffic_on = 1'b0;
+    wait_cycles(40);
+
+    // One thread alone with the port always ready gives the launch interval.
+    park(1'b1);
+    pred_ready_mode  = 0;
+    measure_interval = 1'b1;
+    interval_max     = 0;
+    interval_count   = 0;
+    traffic_on       = 1'b1;
+    fork
+      thread_traffic(1'b0, 200);
+    join_none
+    wait_cycles(600);
+    traffic_on = 1'b0;
+    wait_cycles(20);
+    measure_interval = 1'b0;
+    $display("FIGURE lookup_interval %0d", interval_max);
+    note($sformatf("%0d launch intervals measured", interval_count));
+    if (interval_count < 50 || interval_max != 4) fail($sformatf("lookup interval %0d over %0d launches, expected 4",
+                                                                interval_max, interval_count));
+
+    park(1'b0);
+    park(1'b1);
+    settle(200);
+    measure_burst(interval);
+    $display("FIGURE fill_interval %0.2f", interval);
+    if (interval > 1.0) fail($sformatf("a burst over the slices took %0.2f cycles a line", interval));
+    settle(200);
+    for (int line = 0; line < 32; line++) lines.push_back(BURST_BASE + 42'(64 * line));
+    probe_lines(lines);
+    settle(40);
+    check_counters("workload");
+    note($sformatf("%0d predictions, %0d hits, %0d fills", pred_count[0] + pred_count[1], hit_count, fill_count));
+    if (hit_count < 500 || miss_count < 100) fail("too few hits or misses for a meaningful workload");
+  endtask
+
+  task automatic test_idle();
+    install_parking();
+    prepare_code(40);
+    settle(400);
+    traffic_on      = 1'b1;
+    pred_ready_mode = 1;
+    fork
+      thread_traffic(1'b0, 100);
+      thread_traffic(1'b1, 100);
+    join_none
+    wait_cycles(400);
+    traffic_on = 1'b0;
+    wait_cycles(20);
+    park(1'b0);
+    park(1'b1);
+    wait_cycles(100);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    for (int i = 0; i < 3000; i++) begin
+      next();
+      if (ftq_pred_valid) fail("a prediction while both threads are stopped");
+    end
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    check_counters("idle");
+  endtask
+
+  task automatic test_bist();
+    bit [31:0] clean [5];
+    bit [31:0] expected [5];
+    bit [31:0] value;
+    bit [2:0]  resp;
+    pred_t     seen;
+    int        cycles;
+    addr_t     lines[$];
+    addr_t     pcs[$];
+    clean = '{default: 0};
+
+    install_parking();
+    for (int line = 0; line < 16; line++) lines.push_back(CODE_BASE + 42'(64 * line));
+    foreach (lines[i]) for (int slot = 0; slot < 16; slot++)
+      if (exit_at(slot_pc(lines[i], slot)) != EXIT_NONE) pcs.push_back(slot_pc(lines[i], slot));
+    mark(pcs);
+    foreach (lines[i]) fill_line(lines[i]);
+    settle(200);
+    if (model.valid_entries() < 20) fail("bench: too few entries before BIST");
+    probe_lines(lines);
+
+    // Clean run
+    read_expect(REG_BIST_CTRL, 32'h0);
+    bist_run(clean, cycles);
+    $display("FIGURE bist_cycles %0d", cycles);
+    write_expect(REG_BIST_CTRL, 32'h1, 4'he, OKAY);
+    wait_cycles(20);
+    read_expect(REG_STATUS, 32'h5, OKAY, 32'h6);
+    lines.push_back(PARK_BASE);
+    foreach (lines[i]) begin
+      probe(1'b0, lines[i], seen);
+      if (seen.hit) fail($sformatf("lookup of %h hit after BIST", lines[i]));
+    end
+    fill_line(lines[0]);
+    settle(60);
+    probe(1'b1, lines[0], seen);
+    if (seen.hit) fail("a refill after BIST found footprint left from before");
+
+    // Faults
+    btb_fault_pkg::arm("u_slice2", 5, 64, 17, 1'b1);
+    expected    = clean;
+    expected[2] = 32'h20;
+    bist_run(expected, cycles);
+    note($sformatf("slice fault in %s changed %0d reads", btb_fault_pkg::matched, btb_fault_pkg::corrupted));
+    btb_fault_pkg::disarm();
+
+    btb_fault_pkg::arm("u_prefill", 2, 128, 77, 1'b0);
+    expected    = clean;
+    expected[4] = 32'h04;
+    bist_run(expected, cycles);
+    note($sformatf("bitmap fault in %s changed %0d reads", btb_fault_pkg::matched, btb_fault_pkg::corrupted));
+    btb_fault_pkg::disarm();
+
+    btb_fault_pkg::arm("u_prefill", 1, 32, 3, 1'b1);
+    expected    = clean;
+    expected[4] = 32'h20;
+    bist_run(expected, cycles);
+    note($sformatf("tag fault in %s changed %0d reads", btb_fault_pkg::matched, btb_fault_pkg::corrupted));
+    btb_fault_pkg::disarm();
+    for (int s = 0; s < 4; s++) begin
+      probe(bit'(s % 2), CODE_BASE + 42'(64 * s + 8), seen);
+      if (seen.hit) fail("a lookup hit after a BIST run with a fault");
+    end
+    install_parking();
+    park(1'b0);
+    park(1'b1);
+
+    // BIST during traffic
+    install_parking();
+    mark(pcs);
+    foreach (lines[i]) if (lines[i] != PARK_BASE) fill_line(lines[i]);
+    settle(200);
+    traffic_on      = 1'b1;
+    pred_ready_mode = 1;
+    fork
+      thread_traffic(1'b0, 80);
+      thread_traffic(1'b1, 80);
+      fill_traffic(6);
+    join_none
+    fill_group = 0;
+    wait_cycles(300);
+
+    // Stop offering redirects and fills just before the start, so none waits out the run,
+    // but leave lookups in flight and lines in the prefill.
+    traffic_on = 1'b0;
+    fill_group = -1;
+    while (redir_busy || fill_busy) next();
+    fill_line(CODE_BASE + 42'h400);
+    fill_line(CODE_BASE + 42'h440);
+    bist_on = 1'b1;
+    axi_write(REG_BIST_CTRL, 32'h1, 4'h1, resp);
+    if (resp !== OKAY) fail("BIST start during traffic refused");
+    wait_cycles(4);
+    for (int t = 0; t < 2; t++) thread_stopped[t] = 1'b1;
+    read_expect(REG_STATUS, 32'h2, OKAY, 32'h6);
+    write_expect(REG_BIST_CTRL, 32'h1, 4'hf, SLVERR);
+    pcs.delete();
+    for (int i = 0; i < 10; i++) pcs.push_back(CODE_BASE + 42'(64 * i + 4));
+    retire_records(pcs);
+    retire_records(pcs, 1'b0);
+    do begin
+      read_reg(REG_STATUS, value);
+      wait_cycles(50);
+    end while (!value[2]);
+    model.clear_tables();
+    bist_on = 1'b0;
+    read_expect(REG_FAIL_S0 + 12'h8, 32'h0);
+    check_counters("records during BIST");
+    for (int i = 0; i < 8; i++) begin
+      probe(bit'(i % 2), CODE_BASE + 42'(64 * i), seen);
+      if (seen.hit) fail("a lookup hit after BIST during traffic");
+    end
+    install_parking();
+    park(1'b0);
+    park(1'b1);
+    settle(40);
+  endtask
+
+  task automatic test_axi();
+    bit [31:0] value;
+    bit [2:0]  resp;
+    bit [31:0] config_expected;
+    addr_t     pcs[$];
+    int        total;
+    bit [31:0] merged;
+    bit [31:0] dropped;
+    config_expected = {13'd0, 3'd4, 3'd0, 5'(LINE_STREAMS), 3'd0, 5'(WAYS)};
+    read_expect(REG_ID, ID_VALUE);
+    read_expect(REG_ID | 12'h003, ID_VALUE);
+    read_expect(REG_CONFIG, config_expected);
+    read_expect(REG_STATUS, 32'h1);
+    read_expect(REG_BIST_CTRL, 32'h0);
+    read_expect(REG_BIST_CYCLES, 32'h0);
+    for (int r = 0; r < 4; r++) read_expect(REG_FAIL_S0 + 12'(4 * r), 32'h0);
+    read_expect(REG_FAIL_PF, 32'h0);
+    read_expect(12'h00c, 32'h0, DECERR);
+    read_expect(12'h018, 32'h0, DECERR);
+    read_expect(12'h034, 32'h0, DECERR);
+    read_expect(12'h048, 32'h0, DECERR);
+    read_expect(12'hffc, 32'h0, DECERR);
+
+    // Writes in every order
+    for (int order = 0; order < 3; order++) begin
+      axi_write(REG_ID, 32'hffff_ffff, 4'hf, resp, order, order);
+      if (resp !== OKAY) fail($sformatf("write to ID in order %0d answered %0d", order, resp));
+      axi_write(12'h100, 32'h1, 4'hf, resp, order);
+      if (resp !== OKAY) fail("write to an unlisted offset did not answer OKAY");
+    end
+    read_expect(REG_ID, ID_VALUE);
+    write_expect(REG_BIST_CTRL, 32'h1, 4'he, OKAY);
+    write_expect(REG_BIST_CTRL, 32'h0, 4'hf, OKAY);
+    write_expect(REG_BIST_CTRL, 32'h100, 4'hf, OKAY);
+    wait_cycles(20);
+    read_expect(REG_STATUS, 32'h1);
+
+    // Read held by rready, and a read beside a write
+    axi_read(REG_CONFIG, value, resp, 5);
+    if (value !== config_expected || resp !== OKAY) fail("read of CONFIG held by rready gave the wrong data");
+    fork
+      read_expect(REG_ID, ID_VALUE);
+      write_expect(REG_CONFIG, 32'h0, 4'hf, OKAY);
+    join
+    fork
+      read_expect(REG_STATUS, 32'h1);
+      begin
+        axi_write(REG_BIST_CYCLES, 32'h5, 4'hf, resp, 1, 3);
+        if (resp !== OKAY) fail("write to BIST_CYCLES did not answer OKAY");
+      end
+    join
+
+    // Retire counters
+    model.reset_counters();
+    check_counters("after reset");
+    retire_one(TEST_BASE + 4, EXIT_COND, 1'b1);
+    retire_one(TEST_BASE + 8, EXIT_NONE, 1'b1);
+    retire_one(TEST_BASE + 12, EXIT_JUMP, 1'b0);
+    retire_one(TEST_BASE + 16, 3'd6, 1'b1);
+    retire_one(TEST_BASE + 20, 3'd7, 1'b1);
+    retire_one(TEST_BASE + 24, EXIT_INDIRECT, 1'b1);
+    wait_cycles(30);
+    check_counters("single records");
+
+    // Sixteen regions in eight cycles overflow the four merge entries.
+    for (int i = 0; i < 16; i++) pcs.push_back(TEST_BASE + 42'(512 * (i + 8)) + 42'(4 * i));
+    ret_uncounted    = 0;
+    ret_unknown_mode = 1'b1;
+    retire_records(pcs);
+    ret_unknown_mode = 1'b0;
+    wait_cycles(60);
+    read_reg(REG_MERGED, merged);
+    read_reg(REG_DROPPED, dropped);
+    total = int'(merged - model.merged) + int'(dropped - model.dropped);
+    note($sformatf("16 records over 16 regions: %0d merged, %0d dropped", merged - model.merged,
+                   dropped - model.dropped));
+    if (total != 16) fail($sformatf("merged and dropped records add up to %0d, not 16", total));
+    if (dropped == model.dropped) fail("no record was dropped with sixteen regions in eight cycles");
+    if (int'(merged - model.merged) < 4) fail("fewer than four records were merged");
+    model.merged  = merged;
+    model.dropped = dropped;
+
+    // BIST start rules
+    bist_on = 1'b1;
+    write_expect(REG_BIST_CTRL, 32'h1, 4'h1, OKAY);
+    wait_cycles(10);
+    read_expect(REG_STATUS, 32'h2, OKAY, 32'h6);
+    write_expect(REG_BIST_CTRL, 32'h1, 4'hf, SLVERR);
+    bist_on = 1'b1;
+    do begin
+      read_reg(REG_STATUS, value);
+      wait_cycles(60);
+    end while (!value[2]);
+    bist_on = 1'b0;
+    model.clear_tables();
+    read_expect(REG_STATUS, 32'hd);
+    read_expect(REG_BIST_CTRL, 32'h0);
+    check_counters("after BIST");
+  endtask
+
+  task automatic test_redirects();
+    pred_t seen;
+    addr_t loop [8];
+    addr_t pcs[$];
+    install_parking();
+
+    // Eight lines that call one another, so every lookup hits.
+    for (int i = 0; i < 8; i++) loop[i] = TEST_BASE + 42'(64 * 5 * i);
+    for (int i = 0; i < 8; i++) begin
+      bit [511:0] data;
+      for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_addi(7, 7, i);
+      data[32*(3 + i) +: 32] = op_jal(slot_pc(loop[i], 3 + i), loop[(i + 1) % 8] + 42'(4 * (i % 3)), i % 2 ? 1 : 0);
+      data[32*1 +: 32]       = op_branch(slot_pc(loop[i], 1), loop[(i + 3) % 8] + 8, 1);
+      image[loop[i]] = data;
+      pcs.push_back(slot_pc(loop[i], 3 + i));
+    end
+    mark(pcs);
+    for (int i = 0; i < 8; i++) fill_line(loop[i]);
+    settle(100);
+
+    // Two and three redirects during one lookup, at every phase of the loop.
+    redirect(1'b1, loop[4]);
+    for (int count = 2; count <= 3; count++)
+      for (int gap = 0; gap <= 2; gap++)
+        for (int phase = 0; phase <= 4; phase++) begin
+          int count_before;
+          redirect(1'b0, loop[phase]);
+          count_before = pred_count[0];
+          while (pred_count[0] < count_before + 2) next();
+          wait_cycles(phase);
+          for (int r = 0; r < count; r++) begin
+            redirect(1'b0, loop[(phase + r + 1) % 8] + 42'(4 * r));
+            wait_cycles(gap);
+          end
+          wait_cycles(12);
+          if (first_count[0] == 0) fail("no prediction after redirects");
+        end
+
+    // A redirect while the queue is full and the port is held.
+    for (int t = 0; t < 2; t++) begin
+      redirect(bit'(t), loop[2]);
+      redirect(bit'(1 - t), loop[6]);
+      pred_ready_mode = 2;
+      wait_cycles(30);
+      if (!ftq_pred_valid) fail("no prediction offered while the port is held");
+
+      // The port opens in the cycle where the redirect acts: no old prediction may pass.
+      redirect(bit'(t), loop[1] + 8);
+      pred_ready_mode = 0;
+      ftq_pred_ready  = 1'b1;
+      wait_cycles(20);
+      if (first_pred[t].start != loop[1] + 8) fail("the first prediction after a redirect with the port held is wrong");
+      pred_ready_mode = 2;
+      wait_cycles(30);
+      redirect(bit'(t), loop[5] + 4);
+      wait_cycles(3);
+      redirect(bit'(t), loop[7]);
+      wait_cycles(10);
+      pred_ready_mode = 0;
+      wait_cycles(20);
+      if (first_pred[t].start != loop[7]) fail("the first prediction after the held redirect is wrong");
+    end
+
+    // A redirect in the same cycle as the prediction is taken, and random ready.
+    pred_ready_mode = 1;
+    for (int i = 0; i < 60; i++) begin
+      redirect(bit'(below(2)), loop[below(8)] + 42'(4 * below(12)));
+      wait_cycles(below(9));
+    end
+    pred_ready_mode = 0;
+
+    // Both threads in one loop contend for the same slices.
+    redirect(1'b0, loop[0]);
+    redirect(1'b1, loop[0]);
+    wait_cycles(200);
+    if (pred_count[0] < 20 || pred_count[1] < 20) fail("a thread starved in contention");
+    probe(1'b0, loop[3], seen);
+    expect_pred(seen, 1'b1, 4 + 3, i_exit(3), loop[4] + 0, "loop line 3");
+    park(1'b0);
+    park(1'b1);
+  endtask
+
+  function automatic bit [2:0] i_exit(int i); /*verilator no_inline_task*/
+    return i % 2 ? EXIT_CALL : EXIT_JUMP;
+  endfunction
+
+  task automatic test_exits();
+    pred_t      seen;
+    bit [511:0] data;
+    addr_t      line;
+    addr_t      last_line;
+    addr_t      pcs[$];
+    install_parking();
+    line = TEST_BASE + 42'h400;
+
+    // Returns, indirect jumps, calls and jumps, a marked slot that is no branch, and a
+    // branch that is not marked.
+    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_addi(9, 9, slot);
+    data[32*1 +: 32]  = op_branch(slot_pc(line, 1), line + 42'h200, 5);
+    data[32*2 +: 32]  = op_jalr(0, 1);
+    data[32*4 +: 32]  = op_jalr(0, 5);
+    data[32*6 +: 32]  = op_jalr(0, 6);
+    data[32*8 +: 32]  = op_jalr(1, 7);
+    data[32*10 +: 32] = op_jal(slot_pc(line, 10), line - 42'h800, 1);
+    data[32*11 +: 32] = op_jal(slot_pc(line, 11), line + 42'h40, 5);
+    data[32*13 +: 32] = op_jal(slot_pc(line, 13), line + 42'h80, 2);
+    data[32*14 +: 32] = op_jal(slot_pc(line, 14), line, 0);
+    install(line, data, 16'h6f54);
+    settle(60);
+
+    probe(1'b0, line, seen);
+    expect_pred(seen, 1'b1, 3, EXIT_RETURN, '0, "return via x1");
+    if (seen.target != 0) fail("a return predicted a target");
+    wait_cycles(60);
+    if (!thread_stopped[0]) fail("a return did not stop the thread");
+    probe(1'b0, line + 12, seen);
+    expect_pred(seen, 1'b1, 2, EXIT_RETURN, '0, "return via x5");
+    wait_cycles(40);
+    probe(1'b1, line + 20, seen);
+    expect_pred(seen, 1'b1, 2, EXIT_INDIRECT, '0, "indirect jump");
+    wait_cycles(40);
+    probe(1'b1, line + 28, seen);
+    expect_pred(seen, 1'b1, 2, EXIT_INDIRECT, '0, "indirect call");
+    wait_cycles(40);
+    probe(1'b0, line + 36, seen);
+    expect_pred(seen, 1'b1, 2, EXIT_CALL, line - 42'h800, "call");
+    probe(1'b0, line + 44, seen);
+    expect_pred(seen, 1'b1, 1, EXIT_CALL, line + 42'h40, "call via x5");
+    probe(1'b0, line + 48, seen);
+    expect_pred(seen, 1'b1, 2, EXIT_JUMP, line + 42'h80, "jump after a marked add");
+    probe(1'b0, line + 56, seen);
+    expect_pred(seen, 1'b1, 1, EXIT_JUMP, line, "jump to its own line");
+    probe(1'b0, line + 60, seen);
+    expect_pred(seen, 1'b0, 1, EXIT_NONE, line + 64, "slot after the last exit");
+
+    // A stream with no exit after it is not written, and a miss falls through.
+    data[32*14 +: 32] = op_addi(1, 1, 1);
+    data[32*15 +: 32] = op_addi(1, 1, 1);
+    install(line + 64, data, 16'h0000);
+    settle(60);
+    probe(1'b1, line + 64, seen);
+    expect_pred(seen, 1'b0, 16, EXIT_NONE, line + 128, "a line with no marked exit");
+    probe(1'b1, line + 64 + 60, seen);
+    expect_pred(seen, 1'b0, 1, EXIT_NONE, line + 128, "a miss in the last slot");
+    park(1'b1);
+
+    // The last line of the address space wraps to zero, and a target below zero wraps too.
+    last_line = '1;
+    last_line[5:0] = 6'd0;
+    probe(1'b0, last_line + 8, seen);
+    expect_pred(seen, 1'b0, 14, EXIT_NONE, '0, "miss in the last line");
+    wait_cycles(6);
+    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_addi(3, 3, 1);
+    data[32*3 +: 32] = op_branch(slot_pc('0, 3), '1 - 42'h3f, 0);
+    install('0, data, 16'h0008);
+    settle(60);
+    probe(1'b0, '0, seen);
+    expect_pred(seen, 1'b1, 4, EXIT_COND, {40'hff_ffff_fff0, 2'b0}, "branch below address zero");
+    park(1'b0);
+  endtask
+
+  task automatic test_refill();
+    pred_t      seen;
+    bit [511:0] data;
+    addr_t      line;
+    addr_t      alias_line;
+    addr_t      lines[$];
+    line = TEST_BASE + 42'h1800;
+    install_parking();
+
+    // Exit 9, then exit 4 learned: the refill splits the stream.
+    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_branch(slot_pc(line, slot), line + 42'h800 + 42'(4 * slot), slot % 8);
+    for (int slot = 0; slot < 16; slot++) if (slot % 8 == 2 || slot % 8 == 3) data[32*slot +: 32] = op_jal(slot_pc(line, slot), line + 42'h40, 0);
+    install(line, data, 16'h0200);
+    settle(60);
+    probe(1'b0, line + 8, seen);
+    expect_pred(seen, 1'b1, 8, EXIT_COND, line + 42'h800 + 36, "first fill, exit 9");
+    mark_line(line, 16'h0010);
+    fill(line, data);
+    settle(60);
+    probe(1'b0, line + 8, seen);
+    expect_pred(seen, 1'b1, 3, EXIT_COND, line + 42'h800 + 16, "refill, exit 4");
+    probe(1'b0, line + 24, seen);
+    expect_pred(seen, 1'b1, 4, EXIT_COND, line + 42'h800 + 36, "refill, exit 9");
+
+    // The region leaves the footprint, then comes back with exit 12 alone: the refill writes
+    // one stream and zeroes the line's other ways.
+    for (int region = 1; region <= 4; region++) begin
+      addr_t other;
+      other = line + 42'(region * 32'h20000);
+      mark({slot_pc(other, 0)});
+    end
+    fill(line, data);
+    settle(60);
+    probe(1'b1, line + 24, seen);
+    expect_pred(seen, 1'b1, 4, EXIT_COND, line + 42'h800 + 36, "a refill without footprint keeps the line");
+    mark_line(line, 16'h1000);
+    fill(line, data);
+    settle(60);
+    probe(1'b1, line + 24, seen);
+    expect_pred(seen, 1'b1, 7, EXIT_COND, line + 42'h800 + 48, "refill with exit 12 alone");
+    probe(1'b1, line, seen);
+    expect_pred(seen, 1'b1, 13, EXIT_COND, line + 42'h800 + 48, "line start after the shrink");
+
+    // Sixteen taken branches: the first LINE_STREAMS streams are kept.
+    line = TEST_BASE + 42'h1840;
+    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_branch(slot_pc(line, slot), line - 42'h800, 1);
+    install(line, data, 16'hffff);
+    settle(80);
+    for (int slot = 0; slot < 16; slot++) begin
+      probe(bit'(slot % 2), slot_pc(line, slot), seen);
+      if (slot < LINE_STREAMS) expect_pred(seen, 1'b1, 1, EXIT_COND, line - 42'h800, "one of sixteen exits");
+      else expect_pred(seen, 1'b0, 16 - slot, EXIT_NONE, line + 64, "past the last stream kept");
+    end
+
+    // A line whose tag folds like another's replaces its streams.
+    alias_line = line ^ 42'h0000_0401_0000;
+    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_addi(4, 4, 4);
+    data[32*6 +: 32] = op_jal(slot_pc(alias_line, 6), alias_line + 42'h100, 1);
+    install(alias_line, data, 16'h0040);
+    settle(60);
+    probe(1'b0, line + 8, seen);
+    expect_pred(seen, 1'b1, 5, EXIT_CALL, alias_line + 42'h100, "folded alias");
+    probe(1'b0, line + 40, seen);
+    expect_pred(seen, 1'b0, 6, EXIT_NONE, line + 64, "alias left no stream past slot 6");
+
+    // Fill one set with lines of other tags until conf 2 and conf 3 ways are replaced.
+    for (int i = 1; i <= 9; i++) begin
+      addr_t other;
+      bit [15:0] slots;
+      other = TEST_BASE + 42'h1800 + 42'(i * 32'h10000);
+      for (int slot = 0; slot < 16; slot++)
+        data[32*slot +: 32] = (slot + i) % 3 == 0 ? op_jal(slot_pc(other, slot), other + 42'h80, 0)
+                                                  : op_branch(slot_pc(other, slot), other + 42'h80, 0);
+      slots = 16'h0 | (16'h1 << (i % 4)) | (16'h20 << (i % 5)) | (16'h800 << (i % 3));
+      install(other, data, slots);
+      lines.push_back(other);
+    end
+    settle(100);
+    lines.push_back(TEST_BASE + 42'h1800);
+    lines.push_back(alias_line);
+    probe_lines(lines);
+  endtask
+
+  task automatic test_burst();
+    real        interval;
+    addr_t      lines[$];
+    addr_t      retire_lines[$];
+    addr_t      pcs[$];
+    pred_t      seen;
+    bit [511:0] data;
+    addr_t      example;
+    install_parking();
+
+    // The example line 401c40 with exits 1, 3, 6 and 9.
+    example = 42'h401c40;
+    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_addi(2, 2, 2);
+    data[32*1 +: 32] = op_branch(slot_pc(example, 1), example + 42'h100, 0);
+    data[32*3 +: 32] = op_jal(slot_pc(example, 3), example + 42'h200, 0);
+    data[32*6 +: 32] = op_jal(slot_pc(example, 6), example + 42'h300, 1);
+    data[32*9 +: 32] = op_jalr(0, 1);
+    install(example, data, 16'h024a);
+    settle(60);
+    probe(1'b0, example, seen);
+    expect_pred(seen, 1'b1, 2, EXIT_COND, example + 42'h100, "example stream 0");
+    probe(1'b0, example + 8, seen);
+    expect_pred(seen, 1'b1, 2, EXIT_JUMP, example + 42'h200, "example stream 1");
+    probe(1'b0, example + 16, seen);
+    expect_pred(seen, 1'b1, 3, EXIT_CALL, example + 42'h300, "example stream 2");
+    probe(1'b0, example + 28, seen);
+    expect_pred(seen, 1'b1, 3, EXIT_RETURN, '0, "example stream 3");
+    probe(1'b0, example + 40, seen);
+    expect_pred(seen, 1'b0, 6, EXIT_NONE, example + 64, "example tail");
+
+    // A burst over the slices is taken at one line a cycle.
+    prepare_burst();
+    settle(40);
+    measure_burst(interval);
+    $display("FIGURE fill_interval %0.2f", interval);
+    if (interval > 1.0) fail($sformatf("a burst over the slices took %0.2f cycles a line", interval));
+    settle(200);
+    for (int line = 0; line < 32; line++) lines.push_back(BURST_BASE + 42'(64 * line));
+    probe_lines(lines);
+
+    // Sixteen lines of one slice with eight to twelve streams each stall the fills, while
+    // records of three other regions keep the write-back busy.
+    lines.delete();
+    for (int i = 0; i < 16; i++) lines.push_back(TEST_BASE + 42'h4000 + 42'(256 * i));
+    foreach (lines[i]) begin
+      for (int slot = 0; slot < 16; slot++)
+        data[32*slot +: 32] = slot % 4 == 3 ? op_jal(slot_pc(lines[i], slot), lines[(i + 1) % 16], 0)
+                                            : op_branch(slot_pc(lines[i], slot), lines[(i + 5) % 16] + 42'(4 * slot), slot % 2 ? 1 : 5);
+      image[lines[i]] = data;
+      pcs.delete();
+      for (int slot = 0; slot < 8 + i % 5; slot++) pcs.push_back(slot_pc(lines[i], (slot * 7 + i) % 16));
+      mark(pcs);
+    end
+    for (int r = 0; r < 3; r++) retire_lines.push_back(TEST_BASE + 42'h6000 + 42'(512 * r));
+    fork
+      foreach (lines[i]) fill_line(lines[i]);
+      begin
+        wait_cycles(3);
+        for (int cycle_index = 0; cycle_index < 40; cycle_index++) begin
+          pcs.delete();
+          pcs.push_back(slot_pc(retire_lines[cycle_index % 3] + 42'(64 * (cycle_index % 8)), cycle_index % 16));
+          pcs.push_back(slot_pc(retire_lines[(cycle_index + 1) % 3] + 42'(64 * (cycle_index % 7)), (cycle_index * 5) % 16));
+          retire_records(pcs);
+        end
+      end
+    join
+    settle(600);
+    probe_lines(lines);
+
+    // The write-backs reached the footprint: fill the record regions and look them up.
+    for (int r = 0; r < 3; r++)
+      for (int line = 0; line < 8; line++) begin
+        for (int slot = 0; slot < 16; slot++)
+          data[32*slot +: 32] = op_branch(slot_pc(retire_lines[r] + 42'(64 * line), slot), retire_lines[r], 0);
+        image[retire_lines[r] + 42'(64 * line)] = data;
+        fill_line(retire_lines[r] + 42'(64 * line));
+      end
+    settle(400);
+    lines.delete();
+    for (int r = 0; r < 3; r++) for (int line = 0; line < 8; line += 3) lines.push_back(retire_lines[r] + 42'(64 * line));
+    probe_lines(lines);
+    check_counters("burst");
+  endtask
+
+  task automatic test_wake();
+    pred_t      seen;
+    bit [511:0] data;
+    addr_t      line;
+    install_parking();
+    wait_cycles(300);
+
+    // A lone record into a sleeping prefill, then a pair, then one that is not taken.
+    retire_one(TEST_BASE + 42'h3004, EXIT_COND, 1'b1);
+    wait_cycles(300);
+    check_counters("one record from idle");
+    wait_cycles(300);
+    retire_records({TEST_BASE + 42'h3010, TEST_BASE + 42'h3048});
+    wait_cycles(300);
+    check_counters("two records from idle");
+    wait_cycles(300);
+    retire_one(TEST_BASE + 42'h3020, EXIT_COND, 1'b0);
+    wait_cycles(300);
+    check_counters("a record not taken");
+
+    // A lone fill from idle, then three more lines into one slice with idle gaps, which
+    // need the credits returned while the prefill sleeps.
+    for (int i = 0; i < 4; i++) begin
+      line = TEST_BASE + 42'h3000 + 42'(256 * i);
+      for (int slot = 0; slot < 16; slot++)
+        data[32*slot +: 32] = op_branch(slot_pc(line, slot), line + 42'h40, 1);
+      image[line] = data;
+      if (i > 0) begin
+        mark_line(line, 16'h0101 << i);
+        wait_cycles(300);
+      end
+      fill(line, data);
+      wait_cycles(300);
+    end
+    model.commit_all();
+    probe(1'b0, TEST_BASE + 42'h3000, seen);
+    expect_pred(seen, 1'b1, 2, EXIT_COND, TEST_BASE + 42'h3040, "line filled from idle");
+    park(1'b0);
+    for (int i = 1; i < 4; i++) begin
+      wait_cycles(300);
+      probe(1'b0, TEST_BASE + 42'h3000 + 42'(256 * i), seen);
+      expect_pred(seen, 1'b1, i + 1, EXIT_COND, TEST_BASE + 42'h3000 + 42'(256 * i) + 42'h40, "line of one slice");
+      park(1'b0);
+    end
+
+    // A lookup into each sleeping slice.
+    for (int s = 0; s < 4; s++) begin
+      int count_before;
+      wait_cycles(300);
+      count_before = pred_count[s % 2];
+      redirect(bit'(s % 2), PARK_BASE + 42'(64 * s));
+      wait_cycles(20);
+      if (pred_count[s % 2] != count_before + 1) fail($sformatf("no prediction from sleeping slice %0d within 20 cycles", s));
+    end
+    wait_cycles(20);
+    check_counters("wake");
+  endtask
+
+  // Traffic across the resets, with the model reset when rst_n rises.
+  task automatic reset_traffic_start();
+    traffic_on      = 1'b1;
+    pred_ready_mode = 1;
+    fork
+      thread_traffic(1'b0, 60);
+      thread_traffic(1'b1, 60);
+    join_none
+  endtask
+
+  task automatic check_registers_in_reset();
+    bit [2:0] resp;
+    read_expect(REG_ID, ID_VALUE);
+    read_expect(REG_CONFIG, {13'd0, 3'd4, 3'd0, 5'(LINE_STREAMS), 3'd0, 5'(WAYS)});
+    read_expect(REG_STATUS, 32'h0, OKAY, 32'h1);
+    read_expect(REG_MERGED, 32'h0, SLVERR);
+    read_expect(REG_BIST_CYCLES, 32'h0, SLVERR);
+    read_expect(REG_FAIL_S0, 32'h0, SLVERR);
+    write_expect(REG_BIST_CTRL, 32'h1, 4'hf, SLVERR);
+    write_expect(REG_ID, 32'h1, 4'hf, OKAY);
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    bit [2:0]  resp;
+    pred_t     seen;
+    int        offset;
+    install_parking();
+    prepare_code(30);
+    settle(300);
+
+    // rst_n alone in traffic, with a redirect and a fill held across it
+    reset_traffic_start();
+    fork
+      fill_traffic(4);
+    join_none
+    fill_group = 0;
+    wait_cycles(200);
+    core_reset_start();
+    fill_group = -1;
+    wait_cycles(4);
+    core_reset_end();
+    traffic_on = 1'b0;
+    fork
+      redirect(1'b0, CODE_BASE + 42'h88);
+      fill_line(CODE_BASE + 42'h100);
+      check_registers_in_reset();
+    join
+    wait_ready();
+    if (first_redirect_cycle != redir_rise_cycle || first_fill_cycle != fill_rise_cycle)
+      fail($sformatf("held redirect taken in cycle %0d and fill in %0d, ready from %0d and %0d", first_redirect_cycle,
+                     first_fill_cycle, redir_rise_cycle, fill_rise_cycle));
+    wait_cycles(20);
+    read_expect(REG_STATUS, 32'h1);
+    check_counters("after rst_n");
+    install_parking();
+    park(1'b0);
+    park(1'b1);
+
+    // ctl_aresetn alone in traffic, with a read and a write in flight
+    reset_traffic_start();
+    fork
+      begin
+        axi_read(REG_ID, value, resp, 20);
+        if (resp !== LOST) fail("a read survived ctl_aresetn");
+      end
+      begin
+        axi_write(REG_BIST_CYCLES, 32'h1, 4'hf, resp, 0, 20);
+        if (resp !== LOST) fail("a write survived ctl_aresetn");
+      end
+      begin
+        wait_cycles(14);
+        axi_reset(2);
+      end
+    join
+    // The access starts in the first aclk cycle after the reset.
+    read_expect(REG_ID, ID_VALUE, OKAY, '1, 1'b1);
+    read_expect(REG_STATUS, 32'h1);
+    wait_cycles(100);
+    traffic_on = 1'b0;
+    park(1'b0);
+    park(1'b1);
+
+    // ctl_aresetn while BIST runs: the run completes and is read afterwards.
+    bist_on = 1'b1;
+    write_expect(REG_BIST_CTRL, 32'h1, 4'h1, OKAY);
+    wait_cycles(200);
+    axi_reset(2);
+    do begin
+      read_reg(REG_STATUS, value);
+      wait_cycles(100);
+    end while (!value[2]);
+    bist_on = 1'b0;
+    model.clear_tables();
+    read_expect(REG_STATUS, 32'hd);
+    read_reg(REG_BIST_CYCLES, value);
+    if (value < 2560 || value > 2700) fail($sformatf("BIST_CYCLES %0d after ctl_aresetn during BIST", value));
+
+    // Both resets together in traffic
+    install_parking();
+    reset_traffic_start();
+    wait_cycles(150);
+    fork
+      begin
+        core_reset_start();
+        wait_cycles(4);
+        core_reset_end();
+      end
+      axi_reset(2);
+    join
+    traffic_on = 1'b0;
+    fork
+      redirect(1'b1, CODE_BASE + 42'h3c);
+      read_expect(REG_ID, ID_VALUE, OKAY, '1, 1'b1);
+    join
+    wait_ready();
+    if (first_redirect_cycle != redir_rise_cycle) fail("the redirect held over both resets was not taken at once");
+    wait_cycles(10);
+    read_expect(REG_STATUS, 32'h1);
+    install_parking();
+    park(1'b1);
+    park(1'b0);
+
+    // rst_n falling in each clk cycle of a BIST start and of a counter read, both of which
+    // cross between clk and aclk.
+    for (offset = 0; offset < 8; offset++) begin
+      bit [2:0] write_resp;
+      bit [2:0] read_resp;
+      bit [31:0] data;
+      fork
+        axi_write(REG_BIST_CTRL, 32'h1, 4'hf, write_resp);
+        axi_read(REG_MERGED, data, read_resp);
+        begin
+          wait_cycles(offset);
+          core_reset(4);
+        end
+      join
+      if (write_resp !== OKAY && write_resp !== SLVERR) fail($sformatf("BIST start with rst_n at %0d answered %0d", offset, write_resp));
+      if (read_resp === SLVERR && data !== 0) fail("a SLVERR read returned data");
+      if (read_resp !== OKAY && read_resp !== SLVERR) fail("a counter read across rst_n answered neither OKAY nor SLVERR");
+      wait_ready();
+      wait_cycles(40);
+      read_expect(REG_STATUS, 32'h1);
+      read_expect(REG_BIST_CYCLES, 32'h0);
+    end
+
+    // ctl_aresetn in each clk cycle of a BIST start
+    for (offset = 0; offset < 6; offset++) begin
+      bit [2:0] write_resp;
+      fork
+        axi_write(REG_BIST_CTRL, 32'h1, 4'hf, write_resp);
+        begin
+          wait_cycles(offset);
+          axi_reset(2, 1'b0);
+        end
+      join
+      wait_cycles(4);
+      read_reg(REG_STATUS, value);
+      if (value[1]) begin
+        bist_on = 1'b1;
+        do begin
+          wait_cycles(100);
+          read_reg(REG_STATUS, value);
+        end while (!value[2]);
+        bist_on = 1'b0;
+        model.clear_tables();
+        read_reg(REG_STATUS, value);
+        if (value[3:0] != 4'hd) fail("BIST after ctl_aresetn did not pass");
+      end else if (write_resp === OKAY) begin
+        fail("BIST start answered OKAY but BIST did not run");
+      end
+    end
+
+    // The core and the AXI side still work.
+    install_parking();
+    probe(1'b0, PARK_BASE + 64, seen);
+    expect_pred(seen, 1'b1, 1, EXIT_RETURN, '0, "after the reset runs");
+    check_counters("resets");
+  endtask
+
+  // From a random state: the minimum reset, then the sweep must leave every table empty.
+  task automatic test_random_start();
+    pred_t seen;
+    addr_t line;
+    int    lookups;
+    bit [511:0] data;
+    wait_cycles(2);
+    checks_on = 1'b1;
+    fork
+      core_reset(4);
+      axi_reset(2);
+    join
+    fork
+      redirect(1'b0, CODE_BASE);
+      fill_line(CODE_BASE + 42'h40);
+    join
+    wait_ready();
+    read_expect(REG_STATUS, 32'h1);
+    read_expect(REG_BIST_CYCLES, 32'h0);
+    read_expect(REG_FAIL_PF, 32'h0);
+    check_counters("random start");
+
+    // Two walks over all 1,024 lines of two tags; every lookup must miss.
+    redirect(1'b1, CODE_BASE ^ 42'h3ff_0000_0000);
+    lookups = pred_count[1];
+    wait_cycles(4400);
+    note($sformatf("%0d and %0d lookups after the sweep, %0d hits", pred_count[0], pred_count[1], hit_count));
+    if (pred_count[0] < 1024 || pred_count[1] - lookups < 1024) fail("the walks did not cover every set");
+    if (hit_count != 0) fail("a lookup hit after the sweep");
+
+    // The footprint is empty too: a fill without records writes nothing.
+    line = CODE_BASE + 42'h80;
+    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_jal(slot_pc(line, slot), line, 0);
+    image[line] = data;
+    fill(line, data);
+    settle(60);
+    probe(1'b0, line + 4, seen);
+    expect_pred(seen, 1'b0, 15, EXIT_NONE, line + 64, "fill without footprint");
+    install_parking();
+    park(1'b0);
+    park(1'b1);
+    install(line, data, 16'h0210);
+    settle(60);
+    probe(1'b0, line + 4, seen);
+    expect_pred(seen, 1'b1, 4, EXIT_JUMP, line, "fill after records");
+    park(1'b0);
+    check_counters("random start, end");
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    cycle            = 0;
+    errors           = 0;
+    checks_on        = 1'b0;
+    mid_valid        = 1'b0;
+    held_valid       = 1'b0;
+    redir_prev_taken = 1'b0;
+    redir_prev_tid   = 1'b0;
+    prev_edge_aclk   = 1'b1;
+    prev_ctl         = '0;
+    ctl_reset_edges  = 0;
+    ctl_quiet        = 3;
+    hit_count        = 0;
+    miss_count       = 0;
+    measure_interval = 1'b0;
+    interval_max     = 0;
+    interval_count   = 0;
+    in_reset         = 1'b0;
+    rst_released     = 1'b0;
+    rst_fall_cycle   = 0;
+    rst_rise_cycle   = 0;
+    redir_rise_cycle = -1;
+    fill_rise_cycle  = -1;
+    bist_on          = 1'b0;
+    stop_on_bist     = 1'b0;
+    ret_uncounted    = 0;
+    ret_unknown_mode = 1'b0;
+    first_redirect_cycle = -1;
+    first_fill_cycle = -1;
+    fill_count       = 0;
+    redir_busy       = 1'b0;
+    fill_busy        = 1'b0;
+    ret_busy         = 1'b0;
+    axi_w_busy       = 1'b0;
+    axi_r_busy       = 1'b0;
+    pred_ready_mode  = 0;
+    traffic_on       = 1'b0;
+    fill_group       = -1;
+    retire_group     = -1;
+    for (int t = 0; t < 2; t++) begin
+      thread_stopped[t] = 1'b1;
+      thread_first[t]   = 1'b1;
+      thread_expect[t]  = '0;
+      thread_last[t]    = 0;
+      pred_count[t]     = 0;
+      first_count[t]    = 0;
+    end
+    btb_fault_pkg::armed     = 1'b0;
+    btb_fault_pkg::change    = 0;
+    btb_fault_pkg::corrupted = 0;
+
+    rst_n           = 1'b0;
+    ctl_aresetn     = 1'b0;
+    scan_en         = 1'b0;
+    scan_mode       = 1'b0;
+    scan_in         = '0;
+    ftq_redir_valid = 1'b0;
+    ftq_redir_tid   = 1'b0;
+    ftq_redir_addr  = '0;
+    ftq_pred_ready  = 1'b1;
+    fill_valid      = 1'b0;
+    fill_addr       = '0;
+    fill_data       = '0;
+    ret_valid       = '0;
+    ret_tid         = '0;
+    ret_pc          = '0;
+    ret_target      = '0;
+    ret_type        = '0;
+    ret_taken       = '0;
+    ctl_awvalid     = 1'b0;
+    ctl_awaddr      = '0;
+    ctl_wvalid      = 1'b0;
+    ctl_wdata       = '0;
+    ctl_wstrb       = '0;
+    ctl_bready      = 1'b0;
+    ctl_arvalid     = 1'b0;
+    ctl_araddr      = '0;
+    ctl_rready      = 1'b0;
+
+    model = new();
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng = mix(64'(seed) ^ 64'h9e37_79b9_7f4a_7c15);
+    foreach (test[i]) rng = mix(rng ^ 64'(test[i]));
+    max_cycles = 60000;
+    trace_from = -1;
+    trace_to   = -1;
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    note($sformatf("test %s, clk period %0.4f ns", test, period_ns));
+
+    if (test == "random_start") begin
+      // Inputs are quiet and the first reset is exactly the minimum.
+      rst_n       = 1'b1;
+      ctl_aresetn = 1'b1;
+      test_random_start();
+    end else begin
+      wait_cycles(2);
+      checks_on = 1'b1;
+      fork
+        core_reset(6);
+        axi_reset(3);
+      join
+      wait_ready();
+      case (test)
+        "workload":  test_workload();
+        "idle":      test_idle();
+        "bist":      test_bist();
+        "axi":       test_axi();
+        "redirects": test_redirects();
+        "exits":     test_exits();
+        "refill":    test_refill();
+        "burst":     test_burst();
+        "wake":      test_wake();
+        "resets":    test_resets();
+        default:     fail($sformatf("unknown test %s", test));
+      endcase
+    end
+
+    wait_cycles(20);
+    note($sformatf("%0d cycles, %0d predictions (%0d hits), %0d fills", cycle, pred_count[0] + pred_count[1],
+                   hit_count, fill_count));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", errors, test);
+    $finish;
+  end
+
+endmodule
