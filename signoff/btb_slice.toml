@@ -21,3 +21,59 @@ model = ["tb/fakeram7_256x32.sv"]
 
 [power]
 workload = "test=workload"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/btb_slice.func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/btb_slice.bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/btb_slice.shift.sdc"]
+
+# PORT BUDGETS
+# Every pin meets the top's steering or BIST logic within cycle D, which
+# leaves the slice 150 ps from an output register to its pin and 120 ps from
+# a pin to an input register, after 27 ps of uncertainty.
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.7539]
+output_ns = [0.0, 0.7239]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in the scan flops and stitches the chains, and until then scan_in is open and scan_out is tied low"
+
+# ALLOWED
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "tied low until the chains are stitched"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_next[0]", "rsp_next[1]", "rsp_target[0]", "rsp_target[1]"]
+reason = "instructions are 4 bytes, so next and target addresses are word aligned"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in", "scan_mode"]
+reason = "read once the chains are stitched"

@@ -21,3 +21,49 @@ model = ["tb/fakeram7_256x32.sv"]
 
 [power]
 workload = "test=workload"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/btb_top.func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/btb_top.bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/btb_top.shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in the scan flops and stitches the chains, and until then scan_in is open and scan_out is tied low"
+
+# ALLOWED
+[[allow]]
+what = "constant_output"
+names = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+reason = "the top's own chains, tied low until they are stitched"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
+reason = "the top's own chains, read once they are stitched"
+
+[[allow]]
+what = "unread_input"
+names = ["ret_tid", "ret_target"]
+reason = "part of the retire interface for other units of the core"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_awaddr[0]", "ctl_awaddr[1]", "ctl_araddr[0]", "ctl_araddr[1]", "ctl_wstrb[1]", "ctl_wstrb[2]", "ctl_wstrb[3]"]
+reason = "AXI4-Lite address bits 1:0 are ignored, and only byte 0 of BIST_CTRL is written"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_wdata[1]", "ctl_wdata[2]", "ctl_wdata[3]", "ctl_wdata[4]", "ctl_wdata[5]", "ctl_wdata[6]", "ctl_wdata[7]", "ctl_wdata[8]", "ctl_wdata[9]", "ctl_wdata[10]", "ctl_wdata[11]", "ctl_wdata[12]", "ctl_wdata[13]", "ctl_wdata[14]", "ctl_wdata[15]", "ctl_wdata[16]", "ctl_wdata[17]", "ctl_wdata[18]", "ctl_wdata[19]", "ctl_wdata[20]", "ctl_wdata[21]", "ctl_wdata[22]", "ctl_wdata[23]", "ctl_wdata[24]", "ctl_wdata[25]", "ctl_wdata[26]", "ctl_wdata[27]", "ctl_wdata[28]", "ctl_wdata[29]", "ctl_wdata[30]", "ctl_wdata[31]"]
+reason = "BIST_CTRL, the only writable register, has one bit"
