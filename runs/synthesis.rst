@@ -202,6 +202,11 @@ outputs are taken off both sides, ``scan_en`` is held at 0, and the top's
 partitions and every SRAM are compared at their pins. All three levels came
 out equivalent at 9faf3e6, in under a minute each.
 
+The layout does not write ``place.v`` yet. We wrote each level's first
+placed DEF out as Verilog in a scratch folder and proved it the same way. With
+its scan flops, SLVT repair cells and tap cells (which are left out), each
+level came out equivalent too.
+
 To see that a fault is caught, we changed one AND2 of the slice's netlist to
 an OR2 in a scratch copy. The check failed with exit code 1 and pointed at
 way 8's SRAM write data (``wd_in[63]``).
