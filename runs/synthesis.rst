@@ -208,8 +208,8 @@ its scan flops, SLVT repair cells and tap cells (which are left out), each
 level came out equivalent too.
 
 To see that a fault is caught, we changed one AND2 of the slice's netlist to
-an OR2 in a scratch copy. The check failed with exit code 1 and pointed at
-way 8's SRAM write data (``wd_in[63]``).
+an OR2 in a scratch copy. The check failed with exit code 1 and named a bit of
+the SRAMs' write data as the first output that differs.
 
 Early sign-off
 --------------
