@@ -1,6 +1,5 @@
 lassign $argv level out_dir sdc
 set sources [lrange $argv 3 end]
-set partitions {btb_slice btb_prefill}
 
 set_thread_count 4
 
@@ -52,12 +51,14 @@ if {$level eq "btb_top"} {
     set_clock_gating -cells ICGx2_ASAP7_75t_L
 }
 
+# CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
 
 # Port budgets count from the registers' mean clock arrival once the tree is
 # built. A zero latency keeps the tree's depth out of the port paths here too.
 set_clock_latency 0 [all_clocks]
 
+# Gates of the RTL stay as written, also one whose enable turns out constant.
 set_dont_touch [get_cells *u_icg]
 
 # BUILD
