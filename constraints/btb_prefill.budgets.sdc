@@ -8,7 +8,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM models have a typical view only, so they are derated 10% each way.
+# The SRAM models have only a typical view and take 10% each way.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
@@ -18,7 +18,7 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 
 # Cache fill and retire come from the die edge through the top's port buffer
-# rows, which take 45 ps on top of the core's own 450 ps and 495 ps.
+# rows, which take 45 ps beyond the 450 ps and 495 ps of the core outside.
 set fill_inputs [get_ports fill_* -filter "direction == input"]
 set_input_delay {*}$clk_outside -max 495 $fill_inputs
 set_input_delay {*}$clk_outside -min 0 $fill_inputs
