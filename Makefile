@@ -28,34 +28,35 @@ FLOW_COMMON := flow/open.tcl flow/kit.tcl
 define level_rules
 flow_settings_$(1) := flow/levels/$(1).tcl flow/levels/$(1)_plan.tcl
 sdc_$(1) := $(SDC_DIR)/$(1).func.sdc
+sdc_files_$(1) := $(wildcard $(SDC_DIR)/$(1).*.sdc)
 stage_env_$(1) = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) SDC=$$(sdc_$(1))
 
-$(BUILD)/$(1)/floorplan.key: FORCE $(BUILD)/$(1)/synth.v $$(sdc_$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/floorplan.key: FORCE $(BUILD)/$(1)/synth.v $$(sdc_files_$(1)) $(FLOW_COMMON) \
     $$(flow_settings_$(1)) flow/floorplan.tcl $$(floorplan_inputs_$(1))
 	$$(write_key)
 $(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/floorplan.key
 	$$(call pnr_stage,$$(stage_env_$(1)) NETLIST=$(BUILD)/$(1)/synth.v,floorplan,$(BUILD)/$(1))
 
-$(BUILD)/$(1)/power.key: FORCE $(BUILD)/$(1)/floorplan.def $$(sdc_$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/power.key: FORCE $(BUILD)/$(1)/floorplan.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
     $$(flow_settings_$(1)) flow/power.tcl
 	$$(write_key)
 $(BUILD)/$(1)/power.def: $(BUILD)/$(1)/power.key
 	$$(call pnr_stage,$$(stage_env_$(1)) IN_DB=$(BUILD)/$(1)/floorplan.odb,power,$(BUILD)/$(1))
 
-$(BUILD)/$(1)/scan.key: FORCE $(BUILD)/$(1)/power.def $$(sdc_$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/scan.key: FORCE $(BUILD)/$(1)/power.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
     $$(flow_settings_$(1)) flow/scan.tcl
 	$$(write_key)
 $(BUILD)/$(1)/scan.def: $(BUILD)/$(1)/scan.key
 	$$(call pnr_stage,$$(stage_env_$(1)) IN_DB=$(BUILD)/$(1)/power.odb,scan,$(BUILD)/$(1))
 
-$(BUILD)/$(1)/place.key: FORCE $(BUILD)/$(1)/scan.def $$(sdc_$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/place.key: FORCE $(BUILD)/$(1)/scan.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
     $$(flow_settings_$(1)) flow/place.tcl flow/report.tcl
 	$$(write_key)
 $(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.key
 	$$(call pnr_stage,$$(stage_env_$(1)) IN_DB=$(BUILD)/$(1)/scan.odb,place,$(BUILD)/$(1))
 
-$(BUILD)/$(1)/congestion.key: FORCE $(BUILD)/$(1)/place.def $$(sdc_$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/congestion.key: FORCE $(BUILD)/$(1)/place.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
     $$(flow_settings_$(1)) flow/congestion.tcl
 	$$(write_key)
 $(BUILD)/$(1)/congestion.rpt: $(BUILD)/$(1)/congestion.key
@@ -85,7 +86,7 @@ endef
 # The top is placed against each partition's abstract and timing model,
 # taken for now from the partition's placed database.
 define partition_rules
-$(BUILD)/$(1)/abstract.key: FORCE $(BUILD)/$(1)/place.def $$(sdc_$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/abstract.key: FORCE $(BUILD)/$(1)/place.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
     $$(flow_settings_$(1)) flow/abstract.tcl
 	$$(write_key)
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib &: $(BUILD)/$(1)/abstract.key
