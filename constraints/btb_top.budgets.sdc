@@ -8,6 +8,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# A partition whose timing view is of one corner only takes 10% each way.
+set partition_cells [get_lib_cells -quiet {*/btb_slice */btb_prefill}]
+if {[llength $partition_cells]} {
+    set_timing_derate -early -cell_delay 0.90 $partition_cells
+    set_timing_derate -late -cell_delay 1.10 $partition_cells
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
