@@ -225,10 +225,10 @@ name alone. Its configuration does not declare them yet, and without that the
 run stops (ERROR) because the layout tool finds no LEF master for
 ``u_prefill``. With them, 36 scan outputs have no driver yet and the
 partitions have no Liberty, so paths through them were not judged. Given the
-partitions' first timing views from placement, the constrained check passed
-too, but the sdc check failed, since each partition then has one view and
-needs the 10% derate of a typical-only instance. Views for the slow and fast
-corners avoid that.
+partitions' first timing views from placement, the sdc check failed at first,
+since each partition then has a view of one corner and needs the 10% derate of
+a typical-only instance. The top's constraints now derate the partitions so
+where their views are loaded, and the four checks pass with and without them.
 
 Structure
 ---------
