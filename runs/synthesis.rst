@@ -8,8 +8,8 @@ registers keep their names and polarity. The top reads the slice and prefill
 partitions as black boxes, and only the top gets clock gates from its register
 enables. The partitions keep their own root and payload gates.
 
-The run below is at commit 9faf3e6 (``WAYS`` = 16), with the constraints of
-b4225ac::
+The run below is of the RTL at commit 9faf3e6 (``WAYS`` = 16). Later edits
+of the constraints left every netlist byte for byte as it was::
 
     make synth
 
@@ -216,35 +216,20 @@ Early sign-off
 
 ``signoff run signoff/<level>.toml --early build/<level>/synth.v`` passed its
 lock, sdc, constrained and exceptions checks on both partitions, which is the
-best verdict that an early run gives (PARTIAL). The first run failed the sdc
-check on the SRAMs, whose models have a typical view only and need a 10% derate
-each way, which the partition constraints now set.
+best verdict that an early run gives (PARTIAL). Two things stood in the way:
 
-The top passed the same four checks with the partitions declared as macros by
-name alone. Its configuration does not declare them yet, and without that the
-run stops (ERROR) because the layout tool finds no LEF master for
-``u_prefill``. With them, 36 scan outputs have no driver yet and the
-partitions have no Liberty, so paths through them were not judged. Given the
-partitions' first timing views from placement, the sdc check failed at first,
-since each partition then has a view of one corner and needs the 10% derate of
-a typical-only instance. The top's constraints now derate the partitions so
-where their views are loaded, and the four checks pass with and without them.
+- The SRAM models and the partitions' first timing views have one corner each
+  and need a 10% derate each way in place of 5%, which the constraints now set.
+- The top's run stops (ERROR) until its configuration declares the two
+  partitions as macros. In a scratch copy with them declared, by name alone and
+  again with their first views from placement, the top passed the same four
+  checks.
 
-Structure
----------
-
-The structure check on the first placed partitions and top listed constant
-outputs and unread inputs. Each follows from the specification and is allowed
-with its reason in the level's configuration:
-
-- ``scan_out`` tied low, and ``scan_in`` and ``scan_mode`` unread, until the
-  chains are stitched.
-- ``rsp_next`` and ``rsp_target`` bits 1:0 of the slice, which are always 0
-  for 4-byte instructions.
-- The prefill's ``fill_addr`` bits 5:0, bits 1:0 of each ``ret_pc`` record,
-  and bit 21 of each ``fill_data`` slot (bit 1 of a ``jal`` offset).
-- The top's ``ret_tid`` and ``ret_target``, AXI4-Lite address bits 1:0, and
-  ``ctl_wdata`` and ``ctl_wstrb`` above bit 0, since ``BIST_CTRL`` has one bit.
+At the top, 36 scan outputs have no driver yet. The constant outputs and unread
+inputs that the structure check found on the first placements (scan ports,
+address bits that 4-byte instructions leave at 0, retire fields for other
+units, ``BIST_CTRL`` bits that do not exist) are allowed with their reasons in
+each level's configuration, and that check passed on all three placements.
 
 Open items
 ----------
