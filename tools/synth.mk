@@ -23,5 +23,14 @@ build/$(1)/synth.v: tools/synth.tcl $(wildcard constraints/$(1).*.sdc) $(SYNTH_R
 	    constraints/$(1).func.sdc $(SYNTH_RTL_$(1)) > build/$(1)/synth.log 2>&1 \
 	    || { tail -n 30 build/$(1)/synth.log; exit 1; }
 	@grep -h "FLOW-040" build/$(1)/synth.log
+
+# Timing look: the same run with buffer trees on wide nets, in build/LEVEL/look.
+.PHONY: synth-look-$(1)
+synth-look-$(1):
+	@mkdir -p build/$(1)/look
+	SYNTH_BUFFER_TREES=1 gatesyn tools/synth.tcl $(1) build/$(1)/look \
+	    constraints/$(1).func.sdc $(SYNTH_RTL_$(1)) > build/$(1)/look/synth.log 2>&1 \
+	    || { tail -n 30 build/$(1)/look/synth.log; exit 1; }
+	@grep -h "FLOW-040\|worst slack" build/$(1)/look/synth.log
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))

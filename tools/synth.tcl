@@ -62,6 +62,12 @@ set_clock_latency 0 [all_clocks]
 set_dont_touch [get_cells *u_icg]
 
 # BUILD
+# A timing look asks for the buffer trees that layout builds on wide nets, so
+# that the paths it lists are those of the logic.
+if {[info exists ::env(SYNTH_BUFFER_TREES)]} {
+    set_layout_estimate -figures {pin_trees 4}
+}
+
 synthesize -effort high -stages $out_dir/stages
 write_hints $out_dir/hints
 
