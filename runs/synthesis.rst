@@ -111,7 +111,8 @@ Timing at synthesis
 
 The table lists every register group that misses 900.9 ps, with ideal clocks,
 wires by fan-out, and the buffer trees on wide nets built as layout will
-build them. Without those trees, the slice's ``lk_valid_q`` reaches the 128
+build them (``make synth-look-<level>``, paths in
+``build/<level>/look/synth_paths.txt``). Without those trees, the slice's ``lk_valid_q`` reaches the 128
 address pins of its 16 SRAMs through one cell and misses by 142 ps, which is
 left to the layout's buffering. The estimate of the layout that synthesis
 builds by meets the clock at every level (slice +7 ps, prefill +3 ps, top
