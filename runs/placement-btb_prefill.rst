@@ -7,7 +7,7 @@ The prefill partition is placed from the netlist of ``make synth-btb_prefill``
     make place-btb_prefill congestion-btb_prefill picture-btb_prefill
 
 on four threads. The stages took 3 s (floorplan), 1 s (power grid), 1 s (scan
-flop swap), 24 to 31 s (placement and repair) and 5 s (trial global route).
+flop swap), 20 to 31 s (placement and repair) and 5 s (trial global route).
 Timing is at SS with scan flops, clock gates, 5% derates and the 27 ps setup
 uncertainty, on ideal clocks and estimated wires.
 
@@ -83,5 +83,7 @@ Open
   ``scan_out`` widths must grow, or flops must go.
 - The outline is taller than two slices and the central channel, so the die
   grows by 18 um and the slices sit 9 um off the edge rows.
-- Detailed routing, the clock tree, hold and ``signoff run --early`` were not
-  run on this placement.
+- Detailed routing, the clock tree and hold were not run.
+- ``signoff run signoff/btb_prefill.toml --early build/btb_prefill/place.def`` gave
+  SIGNOFF PARTIAL with lock, placement (taps, over all 48,173 cells),
+  exceptions, constrained and sdc passed.

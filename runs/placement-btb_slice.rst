@@ -117,11 +117,13 @@ pre-select of each facing pair in its own channel (four candidates into the
 band instead of sixteen ways), or a signal layer above M5 in the slice, which
 the plan gives to the top.
 
-Not checked
------------
+Other checks and gaps
+---------------------
 
 - Detailed routing, the clock tree and hold were not run.
-- ``signoff run --early`` was not run on this placement.
 - The scan chains are not stitched. Each flop's SI is tied to its own QN and
   SE to ``scan_en``. The floorplan check finds 4,730 scan flops, which fit the
   slice's seven chains of at most 750.
+- ``signoff run signoff/btb_slice.toml --early build/btb_slice/place.def`` gave
+  SIGNOFF PARTIAL with lock, placement (taps, over all 32,123 cells),
+  exceptions, constrained and sdc passed.

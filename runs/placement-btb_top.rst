@@ -6,10 +6,12 @@ and the prefill as hardened blocks described by the abstracts and timing
 models that ``make abstract-btb_slice abstract-btb_prefill`` writes from their
 placed databases, by::
 
-    make place-btb_top picture-btb_top
+    make place-btb_top congestion-btb_top picture-btb_top
 
-on four threads. The stages took 1 s (floorplan), 3 s (power grid), 1 s (scan
-flop swap) and 11 to 14 s (placement and repair). The partitions' models come
+on four threads. The stages took 1 s (floorplan), 2 to 3 s (power grid), 1 s
+(scan flop swap), 9 to 14 s (placement and repair) and 3 s (trial global
+route). The figures are from the constraints of commit 24493f7, which derate
+the partitions' timing views 10% each way. The partitions' models come
 from placements without a clock tree, at SS with one corner loaded and from
 their constraints without ``set_driving_cell``, so every figure here that
 crosses a partition is an estimate.
@@ -68,27 +70,29 @@ Results
    * - Figure
      - Value
    * - placed cells (no taps, endcaps, fill or decap)
-     - 7,666 (970 um2), 796 of them scan flops
+     - 7,642 (970 um2), 796 of them scan flops
    * - taps and endcaps
      - 8,837 (258 um2)
    * - SLVT
-     - 1,073 cells, 14.0%
+     - 1,118 cells, 14.6%
    * - setup WNS / TNS, func
-     - -14.8 ps / -184.7 ps
+     - -6.7 ps / -56.9 ps
    * - cycle D (slice output to slice input through the steering)
-     - +194.4 ps
+     - +216.9 ps
+   * - global route overflow
+     - 615, at most 103% of capacity, where the slices' pins meet
 
 The taps outnumber the top's own cells, because every row piece in the spine,
 the channels and the edge rows ends in a tap cell.
 
 Worst paths::
 
-    PATH ports        -14.8 ps  rst_n -> u_axi.ctl_rdata[29]$_DFFE_PP_/D  depth 15  cells  396.9  wires  103.3
-    PATH ports        -14.0 ps  rst_n -> u_axi.ctl_rdata[24]$_DFFE_PP_/D  depth 15  cells  396.4  wires  103.1
-    PATH registers    184.3 ps  u_steer.flight_slice_q[6]$_DFFE_PP_/QN -> u_slice2/lk_addr[5]  depth 15  cells  527.7  wires   32.1
+    PATH ports         -6.7 ps  rst_n -> u_axi.ctl_rdata[24]$_DFFE_PP_/D  depth 14  cells  382.8  wires  109.6
+    PATH ports         -6.5 ps  rst_n -> u_axi.ctl_rdata[28]$_DFFE_PP_/D  depth 14  cells  382.3  wires  109.9
+    PATH registers    179.3 ps  u_steer.flight_slice_q[2]$_DFFE_PP_/QN -> u_slice3/lk_addr[34]  depth 11  cells  552.5  wires   28.1
 
 The only failing paths run from the ``rst_n`` port, with its 360 ps budget,
-through 15 levels of logic into the AXI4-Lite read data registers on
+through 14 levels of logic into the AXI4-Lite read data registers on
 ``aclk``. The read data depends on the raw port, although the specification
 has ``rst_n`` registered at the top's port. Registering it before the read
 mux, in the RTL, removes these paths.
@@ -101,22 +105,32 @@ AXI4-Lite logic is placed:
    :header-rows: 1
 
    * - West pins
+     - Constraints
      - Setup WNS
      - TNS
    * - over 4% to 96% of the edge
+     - before 24493f7
      - -134.3 ps
      - -1,200 ps
    * - over 30% to 70%, around the central channel (kept)
+     - before 24493f7
      - -14.8 ps
      - -184.7 ps
+   * - the same
+     - 24493f7
+     - -6.7 ps
+     - -56.9 ps
 
 Open
 ----
 
-- ``rst_n`` into ``u_axi.ctl_rdata`` misses by 14.8 ps, within the -45 ps
+- ``rst_n`` into ``u_axi.ctl_rdata`` misses by 6.7 ps, within the -45 ps
   allowed at placement, and is for the RTL.
 - The outline is 2.13:1, not 1.6:1.
-- The trial global route of the top, detailed routing, the clock tree and
-  ``signoff run --early`` were not run.
+- Detailed routing and the clock tree were not run.
+- ``signoff run --early`` on this DEF fails before it judges anything: the
+  top's configuration names no LEF for ``btb_slice`` and ``btb_prefill``
+  (ODB-0092, unknown library cell). Its ``[[macro]]`` entries need the
+  abstracts and timing models under build/.
 - The partitions' abstracts block every layer they use over their whole area,
   and were written before their clock trees.
