@@ -28,6 +28,7 @@
     "top": "btb_tb",
     "files": [
       "rtl/btb_top_pkg.sv",
+      "rtl/btb_slice_group.sv",
       "rtl/btb_slice_lookup.sv",
       "rtl/btb_slice_queue.sv",
       "rtl/btb_slice.sv",

@@ -5,6 +5,7 @@
     "rtl/btb_clock_gate.sv",
     "rtl/btb_sram.sv",
     "rtl/btb_mem_collar.sv",
+    "rtl/btb_slice_group.sv",
     "rtl/btb_slice_lookup.sv",
     "rtl/btb_slice_queue.sv",
     "rtl/btb_slice.sv",

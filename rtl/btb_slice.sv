@@ -253,7 +253,19 @@ module btb_slice (
   end
 
   // LOOKUP PIPELINE
-  btb_slice_lookup u_lookup (
+  localparam int GROUPS = WAYS / 4;
+
+  logic                     read_valid;
+  logic                     read_done;
+  logic [9:0]               read_tag;
+  logic [3:0]               read_offset;
+  logic [GROUPS-1:0]        group_hit;
+  logic [GROUPS-1:0][8:0]   group_rank;
+  logic [GROUPS-1:0][5:0]   group_length;
+  logic [GROUPS-1:0][2:0]   group_exit;
+  logic [GROUPS-1:0][39:0]  group_target;
+
+  btb_slice_lookup #(.GROUPS(GROUPS)) u_lookup (
     .clk          (clk),
     .gated_clk    (core_clk),
     .rst_n        (rst_n_q),
@@ -262,7 +274,15 @@ module btb_slice (
     .lookup_tid   (lk_tid_q),
     .lookup_addr  (lk_addr_q),
     .bist_sel     (bist_sel_q),
-    .read_data    (read_data),
+    .read_valid   (read_valid),
+    .read_done    (read_done),
+    .read_tag     (read_tag),
+    .read_offset  (read_offset),
+    .group_hit    (group_hit),
+    .group_rank   (group_rank),
+    .group_length (group_length),
+    .group_exit   (group_exit),
+    .group_target (group_target),
     .busy         (lookup_busy),
     .rsp_valid    (rsp_valid),
     .rsp_tid      (rsp_tid),
@@ -274,28 +294,47 @@ module btb_slice (
     .rsp_target   (rsp_target)
   );
 
+  // WAY GROUPS
+  // Ways 4g to 4g+3 face channel g. Each group reduces its ways' reads to
+  // one lookup candidate, so that only four cross the logic band.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    btb_slice_group u_group (
+      .gated_clk        (core_clk),
+      .read_valid       (read_valid),
+      .read_done        (read_done),
+      .read_tag         (read_tag),
+      .read_offset      (read_offset),
+      .read_data        (read_data[4*g+3:4*g]),
+      .candidate_hit    (group_hit[g]),
+      .candidate_rank   (group_rank[g]),
+      .candidate_length (group_length[g]),
+      .candidate_exit   (group_exit[g]),
+      .candidate_target (group_target[g])
+    );
+  end
+
   // WRITE QUEUE
   logic queue_empty;
 
   btb_slice_queue u_queue (
-    .clk          (clk),
-    .gated_clk    (core_clk),
-    .rst_n        (rst_n_q),
-    .stream_valid (pw_valid_q),
-    .stream_set   (pw_set_q),
-    .stream_entry (pw_entry_q),
-    .stream_last  (pw_last_q),
-    .hold         (sweeping || bist_sel_q),
-    .slot_lost    (lk_valid_q || bist_sel_q),
-    .read_data    (read_data),
-    .op_read      (queue_read),
-    .op_write     (queue_write),
-    .op_set       (queue_set),
-    .op_mask      (queue_mask),
-    .write_data   (write_data),
-    .credit       (pw_credit),
-    .busy         (queue_busy),
-    .empty        (queue_empty)
+    .clk           (clk),
+    .gated_clk     (core_clk),
+    .rst_n         (rst_n_q),
+    .stream_valid  (pw_valid_q),
+    .stream_set    (pw_set_q),
+    .stream_entry  (pw_entry_q),
+    .stream_last   (pw_last_q),
+    .hold          (sweeping || bist_sel_q),
+    .slot_lost     (lk_valid_q || bist_sel_q),
+    .read_data     (read_data),
+    .op_read       (queue_read),
+    .op_write      (queue_write),
+    .op_set        (queue_set),
+    .op_mask       (queue_mask),
+    .write_data    (write_data),
+    .credit        (pw_credit),
+    .busy          (queue_busy),
+    .empty         (queue_empty)
   );
 
   // STATUS OUTPUTS

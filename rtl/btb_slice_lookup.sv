@@ -1,5 +1,7 @@
-// Lookup stages B and C of a slice: per-way compare, way select and result registers.
-module btb_slice_lookup (
+// Lookup pipeline of a slice around the groups: address registers, group select and result registers.
+module btb_slice_lookup #(
+  parameter int GROUPS = btb_pkg::WAYS / 4
+) (
   input  logic                              clk,
   input  logic                              gated_clk,
   input  logic                              rst_n,           // registered at the pin
@@ -8,7 +10,15 @@ module btb_slice_lookup (
   input  logic                              lookup_tid,
   input  logic [41:0]                       lookup_addr,
   input  logic                              bist_sel,
-  input  logic [btb_pkg::WAYS-1:0][63:0]    read_data,
+  output logic                              read_valid,      // stage B
+  output logic                              read_done,       // stage B read the SRAMs for this lookup
+  output logic [9:0]                        read_tag,
+  output logic [3:0]                        read_offset,
+  input  logic [GROUPS-1:0]                 group_hit,       // stage C, one winner a group
+  input  logic [GROUPS-1:0][8:0]            group_rank,
+  input  logic [GROUPS-1:0][5:0]            group_length,
+  input  logic [GROUPS-1:0][2:0]            group_exit,
+  input  logic [GROUPS-1:0][39:0]           group_target,
   output logic                              busy,
   output logic                              rsp_valid,
   output logic                              rsp_tid,
@@ -20,17 +30,7 @@ module btb_slice_lookup (
   output logic [41:0]                       rsp_target
 );
 
-  localparam int WAYS  = btb_pkg::WAYS;
-  localparam int PAIRS = WAYS * (WAYS - 1) / 2;
-
-  // Bit of the pair (w, v), v < w, in a triangle of pair results
-  function automatic int pair(input int w, input int v);
-    return w * (w - 1) / 2 + v;
-  endfunction
-
   // VALID CHAIN (ungated)
-  logic read_valid;      // stage B
-  logic read_done;       // stage B read the SRAMs for this lookup
   logic select_valid;    // stage C
 
   always_ff @(posedge clk) begin
@@ -50,6 +50,8 @@ module btb_slice_lookup (
   assign busy = read_valid || select_valid;
 
   // STAGE B
+  // The compare and the pre-select of each group of four ways sit in the
+  // group's own channel, and only the group winners come back here.
   logic        read_tid;
   logic [41:0] read_addr;
 
@@ -60,77 +62,32 @@ module btb_slice_lookup (
     end
   end
 
-  logic [9:0] read_tag;
-  logic [3:0] read_offset;
-
   assign read_tag    = btb_pkg::tag_fold(read_addr);
   assign read_offset = read_addr[5:2];
 
-  btb_pkg::entry_t [WAYS-1:0] way_entry;
-  logic [WAYS-1:0]            way_hit;
-  logic [WAYS-1:0][8:0]       way_rank;          // {start, ~len_m1}: larger wins
-  logic [PAIRS-1:0]           way_lower_wins;    // way v beats way w, for v < w
-  logic [WAYS-1:0][5:0]       way_end;
-  logic [WAYS-1:0][5:0]       way_length;
-
-  // A lookup that lost its slot to the sweep or to BIST sees X on the
-  // SRAM outputs, so its hits are forced off and it answers a miss.
-  always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
-      way_entry[w]  = btb_pkg::entry_t'(read_data[w]);
-      way_end[w]    = {2'b00, way_entry[w].start} + {1'b0, way_entry[w].len_m1};
-      way_length[w] = way_end[w] + 6'd1 - {2'b00, read_offset};
-      way_hit[w]    = read_done
-                   && (way_entry[w].conf != 2'd0)
-                   && (way_entry[w].tag == read_tag)
-                   && (way_entry[w].start <= read_offset)
-                   && ({2'b00, read_offset} <= way_end[w]);
-      way_rank[w]   = {way_entry[w].start, ~way_entry[w].len_m1};
-    end
-    for (int w = 0; w < WAYS; w++) begin
-      for (int v = 0; v < w; v++) begin
-        way_lower_wins[pair(w, v)] = way_rank[v] >= way_rank[w];
-      end
-    end
-  end
-
-  // CANDIDATE REGISTERS
-  logic [WAYS-1:0]        candidate_hit;
-  logic [PAIRS-1:0]       candidate_lower_wins;
-  logic [WAYS-1:0][5:0]   candidate_length;
-  logic [WAYS-1:0][2:0]   candidate_exit;
-  logic [WAYS-1:0][39:0]  candidate_target;
-  logic                   select_tid;
-  logic [41:0]            select_addr;
+  logic        select_tid;
+  logic [41:0] select_addr;
 
   always_ff @(posedge gated_clk) begin
     if (read_valid) begin
       select_tid  <= read_tid;
       select_addr <= read_addr;
-      candidate_lower_wins <= way_lower_wins;
-      for (int w = 0; w < WAYS; w++) begin
-        candidate_hit[w]    <= way_hit[w];
-        candidate_length[w] <= way_length[w];
-        candidate_exit[w]   <= way_entry[w].exit_type;
-        candidate_target[w] <= way_entry[w].target;
-      end
     end
   end
 
-  // STAGE C WAY SELECT
-  // Every pair of ways is ranked in stage B, beside the compare, so stage C
-  // holds only the AND of the pair results and the data mux.
-  logic [WAYS-1:0] way_wins;
+  // STAGE C GROUP SELECT
+  // Same order as inside a group: a lower group wins a tie of rank.
+  logic [GROUPS-1:0] group_wins;
 
   always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
-      way_wins[w] = candidate_hit[w];
-      for (int v = 0; v < WAYS; v++) begin
-        if ((v < w) && candidate_hit[v] && candidate_lower_wins[pair(w, v)]) begin
-          way_wins[w] = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_wins[g] = group_hit[g];
+      for (int h = 0; h < GROUPS; h++) begin
+        if ((h < g) && group_hit[h] && (group_rank[h] >= group_rank[g])) begin
+          group_wins[g] = 1'b0;
         end
-        if ((v > w) && candidate_hit[v] && !candidate_lower_wins[pair(v, w)]) begin
-          way_wins[w] = 1'b0;
+        if ((h > g) && group_hit[h] && (group_rank[h] > group_rank[g])) begin
+          group_wins[g] = 1'b0;
         end
       end
     end
@@ -144,10 +101,10 @@ module btb_slice_lookup (
     chosen_length = '0;
     chosen_exit   = '0;
     chosen_target = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      chosen_length = chosen_length | ({6{way_wins[w]}} & candidate_length[w]);
-      chosen_exit   = chosen_exit | ({3{way_wins[w]}} & candidate_exit[w]);
-      chosen_target = chosen_target | ({40{way_wins[w]}} & candidate_target[w]);
+    for (int g = 0; g < GROUPS; g++) begin
+      chosen_length = chosen_length | ({6{group_wins[g]}} & group_length[g]);
+      chosen_exit   = chosen_exit | ({3{group_wins[g]}} & group_exit[g]);
+      chosen_target = chosen_target | ({40{group_wins[g]}} & group_target[g]);
     end
   end
 
@@ -159,7 +116,7 @@ module btb_slice_lookup (
   logic [41:2] next_word;
   logic [41:2] target_word;
 
-  assign select_hit  = |candidate_hit;
+  assign select_hit  = |group_hit;
   assign next_line   = select_addr[41:6] + 36'd1;
   assign miss_length = 6'd16 - {2'b00, select_addr[5:2]};
   assign hit_next    = btb_pkg::exit_stops(chosen_exit) ? 40'd0 : chosen_target;
