@@ -264,6 +264,8 @@ module btb_slice (
   logic [GROUPS-1:0][5:0]   group_length;
   logic [GROUPS-1:0][2:0]   group_exit;
   logic [GROUPS-1:0][39:0]  group_target;
+  logic [WAYS-1:0][2:0]     way_category;
+  logic [9:0]               line_tag;
 
   btb_slice_lookup #(.GROUPS(GROUPS)) u_lookup (
     .clk          (clk),
@@ -296,7 +298,8 @@ module btb_slice (
 
   // WAY GROUPS
   // Ways 4g to 4g+3 face channel g. Each group reduces its ways' reads to
-  // one lookup candidate, so that only four cross the logic band.
+  // one lookup candidate and four write-order classes, so that only these
+  // cross the logic band.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     btb_slice_group u_group (
       .gated_clk        (core_clk),
@@ -305,11 +308,13 @@ module btb_slice (
       .read_tag         (read_tag),
       .read_offset      (read_offset),
       .read_data        (read_data[4*g+3:4*g]),
+      .line_tag         (line_tag),
       .candidate_hit    (group_hit[g]),
       .candidate_rank   (group_rank[g]),
       .candidate_length (group_length[g]),
       .candidate_exit   (group_exit[g]),
-      .candidate_target (group_target[g])
+      .candidate_target (group_target[g]),
+      .way_category     (way_category[4*g+3:4*g])
     );
   end
 
@@ -326,7 +331,8 @@ module btb_slice (
     .stream_last   (pw_last_q),
     .hold          (sweeping || bist_sel_q),
     .slot_lost     (lk_valid_q || bist_sel_q),
-    .read_data     (read_data),
+    .read_category (way_category),
+    .line_tag      (line_tag),
     .op_read       (queue_read),
     .op_write      (queue_write),
     .op_set        (queue_set),

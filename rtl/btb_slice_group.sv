@@ -1,4 +1,4 @@
-// Stage B of the four ways that share one macro channel: compare and group winner.
+// Stage B of the four ways that share one macro channel: compare, group winner and write-order class.
 module btb_slice_group (
   input  logic                 gated_clk,
   input  logic                 read_valid,      // stage B
@@ -6,11 +6,13 @@ module btb_slice_group (
   input  logic [9:0]           read_tag,
   input  logic [3:0]           read_offset,
   input  logic [3:0][63:0]     read_data,
+  input  logic [9:0]           line_tag,        // line at the head of the write queue
   output logic                 candidate_hit,
   output logic [8:0]           candidate_rank,  // {start, ~len_m1}: larger wins
   output logic [5:0]           candidate_length,
   output logic [2:0]           candidate_exit,
-  output logic [39:0]          candidate_target
+  output logic [39:0]          candidate_target,
+  output logic [3:0][2:0]      way_category
 );
 
   // WAY COMPARE
@@ -80,6 +82,19 @@ module btb_slice_group (
       candidate_length <= chosen_length;
       candidate_exit   <= chosen_exit;
       candidate_target <= chosen_target;
+    end
+  end
+
+  // WRITE ORDER CLASS
+  // 0 for a valid entry of the queued line, else conf + 1. Only these three
+  // bits of each way go on to the queue.
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      if ((read_data[w][63:62] != 2'd0) && (read_data[w][61:52] == line_tag)) begin
+        way_category[w] = 3'd0;
+      end else begin
+        way_category[w] = {1'b0, read_data[w][63:62]} + 3'd1;
+      end
     end
   end
 

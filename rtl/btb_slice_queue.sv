@@ -9,7 +9,8 @@ module btb_slice_queue (
   input  logic                              stream_last,
   input  logic                              hold,            // sweep or BIST owns the SRAMs
   input  logic                              slot_lost,       // the slot offered last cycle went to a lookup or to BIST
-  input  logic [btb_pkg::WAYS-1:0][63:0]    read_data,
+  input  logic [btb_pkg::WAYS-1:0][2:0]     read_category,   // classed against line_tag in the groups
+  output logic [9:0]                        line_tag,
   output logic                              op_read,
   output logic                              op_write,
   output logic [7:0]                        op_set,
@@ -155,10 +156,8 @@ module btb_slice_queue (
 
   // WAY CATEGORIES
   // Order of use: ways of this line, then invalid, then conf 1, 2 and 3.
-  // The pairwise order is compared here, beside the read, so that the next
-  // cycle holds only the counting.
-  logic [9:0]                 line_tag;
-  logic [WAYS-1:0][2:0]       read_category;
+  // Each group classes its own ways, and the pairwise order is compared
+  // here, beside the read, so that the next cycle holds only the counting.
   logic [PAIRS-1:0]           read_ahead;     // way v comes before way w, for v < w
   logic [PAIRS-1:0]           ahead;
   logic [WAYS-1:0]            line_way;
@@ -166,13 +165,6 @@ module btb_slice_queue (
   assign line_tag = slot_stream[head][0][61:52];
 
   always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
-      if ((read_data[w][63:62] != 2'd0) && (read_data[w][61:52] == line_tag)) begin
-        read_category[w] = 3'd0;
-      end else begin
-        read_category[w] = {1'b0, read_data[w][63:62]} + 3'd1;
-      end
-    end
     for (int w = 0; w < WAYS; w++) begin
       for (int v = 0; v < w; v++) begin
         read_ahead[pair(w, v)] = read_category[v] <= read_category[w];
