@@ -108,9 +108,15 @@ candidates of every way converge on one select and one queue.
      - 64.2%
      - 104,141
      - +37.2 ps
+   * - 10 um routing gap between the middle pairs (band 23 um)
+     - 63.9%
+     - 94,912
+     - +22.9 ps
 
 A taller band helps little and costs the utilization target. Spreading cells
-into the outer channels lengthens the same wires and makes it worse. A
+into the outer channels lengthens the same wires and makes it worse. A gap
+for routes across the heaviest cut makes the slice wider and, at the same
+utilization, its band lower. A
 router reserve of 10% in place of 25% still left 45,993. None of these was
 kept. R8 stays open. It needs fewer wires across the band, for example a
 pre-select of each facing pair in its own channel (four candidates into the
