@@ -4,7 +4,6 @@ source $flow_dir/levels/${level}_plan.tcl
 # CELL AREA
 # Flops are counted at the area of their scan twins, which replace them
 # right after this stage.
-set db [ord::get_db]
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0

@@ -9,7 +9,7 @@ buffer_ports -inputs -outputs
 # GLOBAL PLACEMENT
 # Clocks stay ideal until the tree is built, so slack here is read against
 # the constraints' uncertainty alone.
-global_placement -timing_driven -density $place_density {*}$place_options
+global_placement -timing_driven -density $place_density
 
 # REPAIR
 # The fanout bound gives scan_en and the wide enables a buffer tree.

@@ -47,7 +47,6 @@ set macro_grids {
 }
 
 # PLACEMENT
-set place_options {}
 set place_density 0.62
 set setup_margin 0
 set max_fanout 24

@@ -77,7 +77,6 @@ set macro_grids {
 }
 
 # PLACEMENT
-set place_options {}
 set place_density 0.6
 set setup_margin 0
 set max_fanout 24
