@@ -40,11 +40,12 @@
       "rtl/btb_top.sv",
       "model/btb_model_pkg.sv",
       "tb/btb_fault_pkg.sv",
+      "tb/btb_tb_pkg.sv",
       "tb/btb_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=idle",

@@ -43,11 +43,11 @@ package btb_model_pkg;
     return addr[25:16] ^ addr[35:26] ^ {4'b0, addr[41:36]};
   endfunction
 
-  function automatic int slice_of(addr_t addr); /*verilator no_inline_task*/
+  function automatic int slice_of(addr_t addr);
     return int'(addr[7:6]);
   endfunction
 
-  function automatic int set_of(addr_t addr); /*verilator no_inline_task*/
+  function automatic int set_of(addr_t addr);
     return int'(addr[15:8]);
   endfunction
 
@@ -57,11 +57,11 @@ package btb_model_pkg;
     return line;
   endfunction
 
-  function automatic bit stops(bit [2:0] exit_type); /*verilator no_inline_task*/
+  function automatic bit stops(bit [2:0] exit_type);
     return exit_type == EXIT_RETURN || exit_type == EXIT_INDIRECT;
   endfunction
 
-  function automatic string pred_text(pred_t pred); /*verilator no_inline_task*/
+  function automatic string pred_text(pred_t pred);
     return $sformatf("hit %0d start %h length %0d exit %0d next %h target %h",
                      pred.hit, pred.start, pred.length, pred.exit_type, pred.next, pred.target);
   endfunction

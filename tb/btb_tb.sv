@@ -1,5 +1,6 @@
 module btb_tb;
   import btb_model_pkg::*;
+  import btb_tb_pkg::*;
 
   // REGISTER MAP
   localparam bit [11:0] REG_ID          = 12'h000;
@@ -217,6 +218,10 @@ module btb_tb;
   // Line images
   bit [511:0] image [addr_t];
 
+  // A variable bound keeps the simulator from unrolling slot loops around large functions,
+  // which made the compiled bench grow past any use.
+  int         line_slots;
+
   // REPORTING
   function automatic void fail(string text);
     errors++;
@@ -242,85 +247,6 @@ module btb_tb;
 
   function automatic int below(int bound);
     return int'(random32() % bound);
-  endfunction
-
-  function automatic bit [63:0] mix(bit [63:0] value); /*verilator no_inline_task*/
-    value ^= value >> 30;
-    value *= 64'hbf58_476d_1ce4_e5b9;
-    value ^= value >> 27;
-    value *= 64'h94d0_49bb_1331_11eb;
-    value ^= value >> 31;
-    return value;
-  endfunction
-
-  // INSTRUCTION ENCODING
-  function automatic bit [31:0] op_addi(int rd, int rs1, int imm); /*verilator no_inline_task*/
-    return {12'(imm), 5'(rs1), 3'b000, 5'(rd), 7'b0010011};
-  endfunction
-
-  function automatic bit [31:0] op_load(int rd, int rs1, int imm); /*verilator no_inline_task*/
-    return {12'(imm), 5'(rs1), 3'b011, 5'(rd), 7'b0000011};
-  endfunction
-
-  function automatic bit [31:0] op_branch(addr_t pc, addr_t target, int funct3); /*verilator no_inline_task*/
-    bit [41:0] offset;
-    offset = target - pc;
-    return {offset[12], offset[10:5], 5'd11, 5'd10, 3'(funct3), offset[4:1], offset[11], 7'b1100011};
-  endfunction
-
-  function automatic bit [31:0] op_jal(addr_t pc, addr_t target, int rd); /*verilator no_inline_task*/
-    bit [41:0] offset;
-    offset = target - pc;
-    return {offset[20], offset[10:1], offset[11], offset[19:12], 5'(rd), 7'b1101111};
-  endfunction
-
-  function automatic bit [31:0] op_jalr(int rd, int rs1); /*verilator no_inline_task*/
-    return {12'd0, 5'(rs1), 3'b000, 5'(rd), 7'b1100111};
-  endfunction
-
-  function automatic bit [31:0] op_return(); /*verilator no_inline_task*/
-    return op_jalr(0, 1);
-  endfunction
-
-  function automatic addr_t slot_pc(addr_t line, int slot); /*verilator no_inline_task*/
-    return {line[41:6], 4'(slot), 2'b00};
-  endfunction
-
-  function automatic bit [31:0] slot_word(bit [511:0] data, int slot); /*verilator no_inline_task*/
-    return data[32*slot +: 32];
-  endfunction
-
-  // SYNTHETIC PROGRAM
-  // The instruction at any address of a code area is a fixed function of the address,
-  // with branch targets inside the area.
-  function automatic bit [31:0] code_word(addr_t pc, addr_t base, int lines); /*verilator no_inline_task*/
-    bit [63:0] hash;
-    int        kind;
-    int        size;
-    addr_t     target;
-    bit [41:0] offset;
-    hash = mix({22'd0, pc} ^ 64'h1234_5678_9abc_def0);
-    kind = int'(hash[7:0] % 100);
-    size = lines * 64;
-    if (kind < 50) return op_addi(1 + int'(hash[12:8] % 31), int'(hash[17:13]), int'(hash[29:18]));
-    if (kind < 66) return op_load(2 + int'(hash[12:8] % 29), int'(hash[17:13]), int'(hash[29:18]));
-    if (kind < 80) begin
-      offset = 42'(int'(hash[40:30] % 1024) * 4 - 2048);
-      target = pc + offset;
-      if (target < base || target >= base + 42'(size)) target = pc - offset;
-      return op_branch(pc, target, int'(hash[44:42] % 6) < 2 ? int'(hash[44:42] % 6) : int'(hash[44:42] % 6) + 2);
-    end
-    target = base + 42'(int'(hash[51:36] % (lines * 16)) * 4);
-    if (kind < 86) return op_jal(pc, target, hash[52] ? 0 : 6);
-    if (kind < 91) return op_jal(pc, target, hash[52] ? 1 : 5);
-    if (kind < 96) return op_jalr(0, hash[53] ? 1 : 5);
-    return op_jalr(hash[54] ? 1 : 0, 6 + int'(hash[56:55]));
-  endfunction
-
-  function automatic bit [511:0] code_line(addr_t line, addr_t base, int lines); /*verilator no_inline_task*/
-    bit [511:0] data;
-    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = code_word(slot_pc(line, slot), base, lines);
-    return data;
   endfunction
 
   function automatic bit [511:0] line_data(addr_t line);
@@ -673,7 +599,7 @@ module btb_tb;
 
   task automatic mark_line(addr_t line, bit [15:0] slots);
     addr_t pcs[$];
-    for (int slot = 0; slot < 16; slot++) if (slots[slot]) pcs.push_back(slot_pc(line, slot));
+    for (int slot = 0; slot < line_slots; slot++) if (slots[slot]) pcs.push_back(slot_pc(line, slot));
     mark(pcs);
   endtask
 
@@ -729,7 +655,7 @@ module btb_tb;
       bit [511:0] data;
       addr_t      line;
       line = PARK_BASE + 42'(64 * s);
-      for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_addi(5, 5, slot);
+      for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(5, 5, slot);
       data[31:0] = op_return();
       image[line] = data;
     end
@@ -1093,7 +1019,7 @@ module btb_tb;
     for (int region = 0; region < CODE_LINES / 8; region++) begin
       addr_t pcs[$];
       for (int line = 0; line < 8; line++)
-        for (int slot = 0; slot < 16; slot++) begin
+        for (int slot = 0; slot < line_slots; slot++) begin
           addr_t pc;
           pc = CODE_BASE + 42'(512 * region + 64 * line + 4 * slot);
           if (exit_at(pc) != EXIT_NONE && below(100) < percent) pcs.push_back(pc);
@@ -1111,7 +1037,7 @@ module btb_tb;
     for (int line = 0; line < 32; line++) begin
       int count;
       count = 0;
-      for (int slot = 0; slot < 16 && count < 1 + line % 4; slot++) begin
+      for (int slot = 0; slot < line_slots && count < 1 + line % 4; slot++) begin
         addr_t pc;
         pc = BURST_BASE + 42'(64 * line + 4 * slot);
         if (exit_at(pc) != EXIT_NONE) begin
@@ -1245,7 +1171,7 @@ module btb_tb;
 
     install_parking();
     for (int line = 0; line < 16; line++) lines.push_back(CODE_BASE + 42'(64 * line));
-    foreach (lines[i]) for (int slot = 0; slot < 16; slot++)
+    foreach (lines[i]) for (int slot = 0; slot < line_slots; slot++)
       if (exit_at(slot_pc(lines[i], slot)) != EXIT_NONE) pcs.push_back(slot_pc(lines[i], slot));
     mark(pcs);
     foreach (lines[i]) fill_line(lines[i]);
@@ -1460,7 +1386,7 @@ module btb_tb;
     for (int i = 0; i < 8; i++) loop[i] = TEST_BASE + 42'(64 * 5 * i);
     for (int i = 0; i < 8; i++) begin
       bit [511:0] data;
-      for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_addi(7, 7, i);
+      for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(7, 7, i);
       data[32*(3 + i) +: 32] = op_jal(slot_pc(loop[i], 3 + i), loop[(i + 1) % 8] + 42'(4 * (i % 3)), i % 2 ? 1 : 0);
       data[32*1 +: 32]       = op_branch(slot_pc(loop[i], 1), loop[(i + 3) % 8] + 8, 1);
       image[loop[i]] = data;
@@ -1532,7 +1458,7 @@ module btb_tb;
     park(1'b1);
   endtask
 
-  function automatic bit [2:0] i_exit(int i); /*verilator no_inline_task*/
+  function automatic bit [2:0] i_exit(int i);
     return i % 2 ? EXIT_CALL : EXIT_JUMP;
   endfunction
 
@@ -1547,7 +1473,7 @@ module btb_tb;
 
     // Returns, indirect jumps, calls and jumps, a marked slot that is no branch, and a
     // branch that is not marked.
-    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_addi(9, 9, slot);
+    for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(9, 9, slot);
     data[32*1 +: 32]  = op_branch(slot_pc(line, 1), line + 42'h200, 5);
     data[32*2 +: 32]  = op_jalr(0, 1);
     data[32*4 +: 32]  = op_jalr(0, 5);
@@ -1602,7 +1528,7 @@ module btb_tb;
     probe(1'b0, last_line + 8, seen);
     expect_pred(seen, 1'b0, 14, EXIT_NONE, '0, "miss in the last line");
     wait_cycles(6);
-    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_addi(3, 3, 1);
+    for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(3, 3, 1);
     data[32*3 +: 32] = op_branch(slot_pc('0, 3), '1 - 42'h3f, 0);
     install('0, data, 16'h0008);
     settle(60);
@@ -1621,8 +1547,8 @@ module btb_tb;
     install_parking();
 
     // Exit 9, then exit 4 learned: the refill splits the stream.
-    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_branch(slot_pc(line, slot), line + 42'h800 + 42'(4 * slot), slot % 8);
-    for (int slot = 0; slot < 16; slot++) if (slot % 8 == 2 || slot % 8 == 3) data[32*slot +: 32] = op_jal(slot_pc(line, slot), line + 42'h40, 0);
+    for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_branch(slot_pc(line, slot), line + 42'h800 + 42'(4 * slot), slot % 8);
+    for (int slot = 0; slot < line_slots; slot++) if (slot % 8 == 2 || slot % 8 == 3) data[32*slot +: 32] = op_jal(slot_pc(line, slot), line + 42'h40, 0);
     install(line, data, 16'h0200);
     settle(60);
     probe(1'b0, line + 8, seen);
@@ -1656,10 +1582,10 @@ module btb_tb;
 
     // Sixteen taken branches: the first LINE_STREAMS streams are kept.
     line = TEST_BASE + 42'h1840;
-    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_branch(slot_pc(line, slot), line - 42'h800, 1);
+    for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_branch(slot_pc(line, slot), line - 42'h800, 1);
     install(line, data, 16'hffff);
     settle(80);
-    for (int slot = 0; slot < 16; slot++) begin
+    for (int slot = 0; slot < line_slots; slot++) begin
       probe(bit'(slot % 2), slot_pc(line, slot), seen);
       if (slot < LINE_STREAMS) expect_pred(seen, 1'b1, 1, EXIT_COND, line - 42'h800, "one of sixteen exits");
       else expect_pred(seen, 1'b0, 16 - slot, EXIT_NONE, line + 64, "past the last stream kept");
@@ -1667,7 +1593,7 @@ module btb_tb;
 
     // A line whose tag folds like another's replaces its streams.
     alias_line = line ^ 42'h0000_0401_0000;
-    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_addi(4, 4, 4);
+    for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(4, 4, 4);
     data[32*6 +: 32] = op_jal(slot_pc(alias_line, 6), alias_line + 42'h100, 1);
     install(alias_line, data, 16'h0040);
     settle(60);
@@ -1681,7 +1607,7 @@ module btb_tb;
       addr_t other;
       bit [15:0] slots;
       other = TEST_BASE + 42'h1800 + 42'(i * 32'h10000);
-      for (int slot = 0; slot < 16; slot++)
+      for (int slot = 0; slot < line_slots; slot++)
         data[32*slot +: 32] = (slot + i) % 3 == 0 ? op_jal(slot_pc(other, slot), other + 42'h80, 0)
                                                   : op_branch(slot_pc(other, slot), other + 42'h80, 0);
       slots = 16'h0 | (16'h1 << (i % 4)) | (16'h20 << (i % 5)) | (16'h800 << (i % 3));
@@ -1706,7 +1632,7 @@ module btb_tb;
 
     // The example line 401c40 with exits 1, 3, 6 and 9.
     example = 42'h401c40;
-    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_addi(2, 2, 2);
+    for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(2, 2, 2);
     data[32*1 +: 32] = op_branch(slot_pc(example, 1), example + 42'h100, 0);
     data[32*3 +: 32] = op_jal(slot_pc(example, 3), example + 42'h200, 0);
     data[32*6 +: 32] = op_jal(slot_pc(example, 6), example + 42'h300, 1);
@@ -1739,7 +1665,7 @@ module btb_tb;
     lines.delete();
     for (int i = 0; i < 16; i++) lines.push_back(TEST_BASE + 42'h4000 + 42'(256 * i));
     foreach (lines[i]) begin
-      for (int slot = 0; slot < 16; slot++)
+      for (int slot = 0; slot < line_slots; slot++)
         data[32*slot +: 32] = slot % 4 == 3 ? op_jal(slot_pc(lines[i], slot), lines[(i + 1) % 16], 0)
                                             : op_branch(slot_pc(lines[i], slot), lines[(i + 5) % 16] + 42'(4 * slot), slot % 2 ? 1 : 5);
       image[lines[i]] = data;
@@ -1766,7 +1692,7 @@ module btb_tb;
     // The write-backs reached the footprint: fill the record regions and look them up.
     for (int r = 0; r < 3; r++)
       for (int line = 0; line < 8; line++) begin
-        for (int slot = 0; slot < 16; slot++)
+        for (int slot = 0; slot < line_slots; slot++)
           data[32*slot +: 32] = op_branch(slot_pc(retire_lines[r] + 42'(64 * line), slot), retire_lines[r], 0);
         image[retire_lines[r] + 42'(64 * line)] = data;
         fill_line(retire_lines[r] + 42'(64 * line));
@@ -1802,7 +1728,7 @@ module btb_tb;
     // need the credits returned while the prefill sleeps.
     for (int i = 0; i < 4; i++) begin
       line = TEST_BASE + 42'h3000 + 42'(256 * i);
-      for (int slot = 0; slot < 16; slot++)
+      for (int slot = 0; slot < line_slots; slot++)
         data[32*slot +: 32] = op_branch(slot_pc(line, slot), line + 42'h40, 1);
       image[line] = data;
       if (i > 0) begin
@@ -2048,7 +1974,7 @@ module btb_tb;
 
     // The footprint is empty too: a fill without records writes nothing.
     line = CODE_BASE + 42'h80;
-    for (int slot = 0; slot < 16; slot++) data[32*slot +: 32] = op_jal(slot_pc(line, slot), line, 0);
+    for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_jal(slot_pc(line, slot), line, 0);
     image[line] = data;
     fill(line, data);
     settle(60);
@@ -2069,6 +1995,7 @@ module btb_tb;
   initial begin
     int seed;
     cycle            = 0;
+    line_slots       = 16;
     errors           = 0;
     checks_on        = 1'b0;
     mid_valid        = 1'b0;
