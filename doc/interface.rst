@@ -76,10 +76,10 @@ after ``rst_n`` rises.
 What each domain sees while the other is in reset:
 
 * During ``rst_n`` low and the sweep, the AXI4-Lite interface keeps working.
-  ``ID``, ``CONFIG`` and ``STATUS`` read normally. A read of any other register
-  answers SLVERR with data 0, and a write to ``BIST_CTRL`` answers SLVERR and has
-  no effect. Writes to other registers answer OKAY and have no effect, as they
-  always do.
+  ``ID``, ``CONFIG`` and ``STATUS`` read normally. From the first cycle after
+  ``rst_n`` is registered low, a read of any other register answers SLVERR with
+  data 0, and a write to ``BIST_CTRL`` answers SLVERR and has no effect.
+  Writes to other registers answer OKAY and have no effect, as they always do.
 * During ``ctl_aresetn`` low, ``ctl_awready``, ``ctl_wready``, ``ctl_arready``,
   ``ctl_bvalid`` and ``ctl_rvalid`` are 0. A write or read that was accepted but
   not answered is lost. The core runs on, and a BIST run in progress completes.
@@ -382,8 +382,8 @@ Registers
 Reads of an offset not listed answer DECERR with data 0. ``bist_done`` is set
 when a run ends and cleared when one starts, and ``bist_pass`` is 1 when
 ``bist_done`` is 1 and every fail bit is 0. ``core_ready`` is 1 from the end of
-the sweep until ``rst_n`` falls. ``BIST_CTRL``, ``BIST_CYCLES``, the fail bits
-and the counters are core state (cleared by ``rst_n``), and the reset rule above
+the sweep until ``rst_n`` is registered low. ``BIST_CTRL``, ``BIST_CYCLES``,
+the fail bits and the counters are core state (cleared by ``rst_n``), and the reset rule above
 applies to them.
 
 A write to ``BIST_CTRL`` while BIST runs, or while ``core_ready`` is 0, answers

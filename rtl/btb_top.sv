@@ -236,8 +236,8 @@ module btb_top
 
   // CONTROL REGISTERS
   // Core state is read across to aclk directly, since both clocks come from
-  // clk. The raw rst_n joins core_ready so that reads answer SLVERR from the
-  // first cycle of a reset.
+  // clk. core_ready falls on the edge that registers rst_n low, so reads
+  // answer SLVERR from the next cycle on and the port stays off the read data.
   btb_top_axi u_axi (
     .aclk         (aclk),
     .ctl_aresetn  (ctl_aresetn),
@@ -258,7 +258,7 @@ module btb_top
     .ctl_rready   (ctl_rready),
     .ctl_rdata    (ctl_rdata),
     .ctl_rresp    (ctl_rresp),
-    .core_ready   (core_ready && rst_n),
+    .core_ready   (core_ready),
     .bist_running (bist_running),
     .bist_done    (bist_done),
     .bist_cycles  (bist_cycles),
