@@ -1,7 +1,8 @@
 Top placement
 =============
 
-The top is placed from the netlist of ``make synth-btb_top``, with the slices
+The top is placed from the netlist of ``make synth-btb_top`` (RTL of commit
+9bf78a8), with the slices
 and the prefill as hardened blocks described by the abstracts and timing
 models that ``make abstract-btb_slice abstract-btb_prefill`` writes from their
 placed databases, by::
@@ -42,7 +43,7 @@ their pins meet at the end of the spine.
      - 2.13
    * - slice
      - 168 x 128.5 um
-     - 223.94 x 115.02 um
+     - 223.94 x 111.78 um
    * - prefill
      - 74 x 269 um
      - 91.37 x 260.28 um
@@ -70,29 +71,29 @@ Results
    * - Figure
      - Value
    * - placed cells (no taps, endcaps, fill or decap)
-     - 7,642 (970 um2), 796 of them scan flops
+     - 7,128 (922 um2), 796 of them scan flops
    * - taps and endcaps
-     - 8,837 (258 um2)
+     - 8,969 (262 um2)
    * - SLVT
-     - 1,118 cells, 14.6%
+     - 940 cells, 13.2%
    * - setup WNS / TNS, func
-     - -6.7 ps / -56.9 ps
+     - -33.2 ps / -405.5 ps
    * - cycle D (slice output to slice input through the steering)
-     - +216.9 ps
+     - +227.6 ps
    * - global route overflow
-     - 615, at most 103% of capacity, where the slices' pins meet
+     - 291, at most 105% of capacity, where the slices' pins meet
 
 The taps outnumber the top's own cells, because every row piece in the spine,
 the channels and the edge rows ends in a tap cell.
 
 Worst paths::
 
-    PATH ports         -6.7 ps  rst_n -> u_axi.ctl_rdata[24]$_DFFE_PP_/D  depth 14  cells  382.8  wires  109.6
-    PATH ports         -6.5 ps  rst_n -> u_axi.ctl_rdata[28]$_DFFE_PP_/D  depth 14  cells  382.3  wires  109.9
-    PATH registers    179.3 ps  u_steer.flight_slice_q[2]$_DFFE_PP_/QN -> u_slice3/lk_addr[34]  depth 11  cells  552.5  wires   28.1
+    PATH ports        -33.2 ps  rst_n -> u_axi.ctl_rdata[20]$_DFFE_PP_/D  depth 16  cells  416.2  wires  103.0
+    PATH ports        -32.7 ps  rst_n -> u_axi.ctl_rdata[22]$_DFFE_PP_/D  depth 16  cells  415.6  wires  103.0
+    PATH registers    127.4 ps  u_slice0/bist_fail[9] -> u_axi.ctl_rdata[3]$_DFFE_PP_/D  depth 13  cells  563.7  wires   58.7
 
 The only failing paths run from the ``rst_n`` port, with its 360 ps budget,
-through 14 levels of logic into the AXI4-Lite read data registers on
+through 14 to 16 levels of logic into the AXI4-Lite read data registers on
 ``aclk``. The read data depends on the raw port, although the specification
 has ``rst_n`` registered at the top's port. Registering it before the read
 mux, in the RTL, removes these paths.
@@ -120,12 +121,18 @@ AXI4-Lite logic is placed:
      - 24493f7
      - -6.7 ps
      - -56.9 ps
+   * - the same, slices of RTL fed2f1a (3.2 um lower)
+     - 24493f7
+     - -33.2 ps
+     - -405.5 ps
 
 Open
 ----
 
-- ``rst_n`` into ``u_axi.ctl_rdata`` misses by 6.7 ps, within the -45 ps
-  allowed at placement, and is for the RTL.
+- ``rst_n`` into ``u_axi.ctl_rdata`` misses by 33.2 ps, within the -45 ps
+  allowed at placement, and is for the RTL. With 16 levels and 100 ps of wire
+  from a port on a 360 ps budget it swings by 25 ps when the slices' outline
+  changes by 3 um, so it must be mended in the RTL, not held by placement.
 - The outline is 2.13:1, not 1.6:1.
 - Detailed routing and the clock tree were not run.
 - ``signoff run --early`` on this DEF fails before it judges anything: the
