@@ -2,7 +2,7 @@ Top placement
 =============
 
 The top is placed from the netlist of ``make synth-btb_top`` (RTL of commit
-9bf78a8), with the slices
+20ba688), with the slices
 and the prefill as hardened blocks described by the abstracts and timing
 models that ``make abstract-btb_slice abstract-btb_prefill`` writes from their
 placed databases, by::
@@ -71,36 +71,39 @@ Results
    * - Figure
      - Value
    * - placed cells (no taps, endcaps, fill or decap)
-     - 7,128 (922 um2), 796 of them scan flops
+     - 7,255 (937 um2), 796 of them scan flops
    * - taps and endcaps
      - 8,969 (262 um2)
    * - SLVT
-     - 940 cells, 13.2%
+     - 267 cells, 3.7%
    * - setup WNS / TNS, func
-     - -33.2 ps / -405.5 ps
+     - +82.8 ps / 0
    * - cycle D (slice output to slice input through the steering)
-     - +227.6 ps
+     - +178.4 ps
    * - global route overflow
-     - 291, at most 105% of capacity, where the slices' pins meet
+     - 265, at most 107% of capacity, where the slices' pins meet
 
 The taps outnumber the top's own cells, because every row piece in the spine,
 the channels and the edge rows ends in a tap cell.
 
 Worst paths::
 
-    PATH ports        -33.2 ps  rst_n -> u_axi.ctl_rdata[20]$_DFFE_PP_/D  depth 16  cells  416.2  wires  103.0
-    PATH ports        -32.7 ps  rst_n -> u_axi.ctl_rdata[22]$_DFFE_PP_/D  depth 16  cells  415.6  wires  103.0
-    PATH registers    127.4 ps  u_slice0/bist_fail[9] -> u_axi.ctl_rdata[3]$_DFFE_PP_/D  depth 13  cells  563.7  wires   58.7
+    PATH ports         82.8 ps  ctl_aresetn -> ctl_awready  depth  4  cells   67.7  wires    0.4
+    PATH ports        127.4 ps  u_pred_port.offer_tid_q$_DFFE_PP_/QN -> ftq_pred_target[4]  depth  8  cells  298.7  wires   21.5
+    PATH registers    142.3 ps  u_steer.flight_slice_q[7]$_DFFE_PP_/QN -> u_slice3/lk_addr[22]  depth 11  cells  583.4  wires   31.3
 
-The only failing paths run from the ``rst_n`` port, with its 360 ps budget,
-through 14 to 16 levels of logic into the AXI4-Lite read data registers on
-``aclk``. The read data depends on the raw port, although the specification
-has ``rst_n`` registered at the top's port. Registering it before the read
-mux, in the RTL, removes these paths.
+Timing is met. The tightest paths are the AXI4-Lite handshakes behind
+``ctl_aresetn`` against their 810 ps budgets, and the steering from a thread's
+flight register to a slice's lookup address in cycle D.
 
-The first placement spread the west pins over the whole edge, so the reset and
-control pins could end far from the central channel, along which the
-AXI4-Lite logic is placed:
+Until 20ba688 the read data of ``u_axi`` depended on the raw ``rst_n`` port,
+through 14 to 16 levels of logic from a 360 ps budget into ``aclk``
+registers, and those paths failed. The first placement spread the west pins
+over the whole edge, so the reset and control pins could end far from the
+central channel, along which the AXI4-Lite logic is placed. Keeping the pins
+to the middle of the edge took most of the miss off, but the remainder swung
+by 25 ps with a 3 um change of the slices' outline. With the reset registered
+ahead of the read mux, as the specification has it, the paths are gone.
 
 .. list-table::
    :header-rows: 1
@@ -125,14 +128,14 @@ AXI4-Lite logic is placed:
      - 24493f7
      - -33.2 ps
      - -405.5 ps
+   * - the same, top RTL 20ba688 (kept)
+     - 24493f7
+     - +82.8 ps
+     - 0
 
 Open
 ----
 
-- ``rst_n`` into ``u_axi.ctl_rdata`` misses by 33.2 ps, within the -45 ps
-  allowed at placement, and is for the RTL. With 16 levels and 100 ps of wire
-  from a port on a 360 ps budget it swings by 25 ps when the slices' outline
-  changes by 3 um, so it must be mended in the RTL, not held by placement.
 - The outline is 2.13:1, not 1.6:1.
 - Detailed routing and the clock tree were not run.
 - ``signoff run --early`` on this DEF fails before it judges anything: the
