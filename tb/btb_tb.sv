@@ -163,8 +163,8 @@ module btb_tb;
 
   // Port checks
   bit        mid_valid;
-  bit        mid_fill_ready;
-  bit        mid_redir_ready;
+  logic      mid_fill_ready;
+  logic      mid_redir_ready;
   bit        held_valid;
   bit [136:0] held_pred;
   bit        redir_prev_taken;
