@@ -2,7 +2,8 @@ Prefill placement
 =================
 
 The prefill partition is placed from the netlist of ``make synth-btb_prefill``
-(``LINE_STREAMS`` = 16) with ``constraints/btb_prefill.func.sdc``, by::
+at RTL commit 9faf3e6 (``LINE_STREAMS`` = 16), with
+``constraints/btb_prefill.func.sdc``, by::
 
     make place-btb_prefill congestion-btb_prefill picture-btb_prefill
 
@@ -17,7 +18,7 @@ Floorplan
 ---------
 
 The height should span both slices and the 12 um central channel, which is
-2 x 115.02 + 12 = 242.0 um with the present slice. The two facing macro
+2 x 111.78 + 12 = 235.6 um with the present slice. The two facing macro
 columns do not fit in that: each holds two ``fakeram_256x128`` (84 um) and two
 ``fakeram7_256x32`` (42 um), 252 um, and 6 um of rows are kept under them for
 the retire pins. The columns therefore set the height, 260.3 um, and the top
@@ -82,7 +83,7 @@ Open
   800 a chain they need 14 chains. The chain count and the ``scan_in`` and
   ``scan_out`` widths must grow, or flops must go.
 - The outline is taller than two slices and the central channel, so the die
-  grows by 18 um and the slices sit 9 um off the edge rows.
+  grows by 25 um and the slices sit 12 um off the edge rows.
 - Detailed routing, the clock tree and hold were not run.
 - ``signoff run signoff/btb_prefill.toml --early build/btb_prefill/place.def`` gave
   SIGNOFF PARTIAL with lock, placement (taps, over all 48,173 cells),

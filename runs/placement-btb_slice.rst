@@ -122,8 +122,12 @@ what the band carries.
      - 64.0%
      - 57,733
      - +52.5 ps
+   * - the same RTL, band of 44 um
+     - 53.8%
+     - 44,174
+     - +54.6 ps
 
-The first six rows are of the first netlist. A taller band helps little and
+The first six rows are of the first netlist, the last two of fed2f1a. A taller band helps little and
 costs the utilization target. Spreading cells into the outer channels
 lengthens the same wires and makes it worse. A gap for routes across the
 heaviest cut makes the slice wider and, at the same utilization, its band
@@ -131,6 +135,8 @@ lower. A router reserve of 10% in place of 25% still left 45,993. None of these
 flow changes was kept. The pre-select in the RTL took a fifth off, and R8
 stays open. The remaining overflow still centres on the two middle channels,
 where the four groups, the final select, the write queue and the pins meet.
+With the plan's 44 um band as well, the worst place is at the pins of the
+upper macros in the second channel, and 44,174 tracks are still missing.
 It needs fewer wires across the middle of the band, or a signal layer above
 M5 in the slice, which the plan gives to the top.
 
