@@ -65,6 +65,7 @@
   "spec": "doc/interface.rst",
   "model": "model/btb_model_pkg.sv",
   "macros": [
+    "fakeram_256x64",
     "fakeram_256x128",
     "fakeram7_256x32"
   ],

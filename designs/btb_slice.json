@@ -65,7 +65,9 @@
   "spec": "doc/interface.rst",
   "model": "model/btb_model_pkg.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32"
   ],
   "platform": "asap7",
   "flow": {
