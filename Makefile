@@ -89,17 +89,23 @@ define partition_rules
 $(BUILD)/$(1)/abstract.key: FORCE $(BUILD)/$(1)/place.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
     $$(flow_settings_$(1)) flow/abstract.tcl
 	$$(write_key)
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib &: $(BUILD)/$(1)/abstract.key
-	$$(call pnr_stage,$$(stage_env_$(1)) IN_DB=$(BUILD)/$(1)/place.odb,abstract,$(BUILD)/$(1))
+# Each corner's model is written in a session of its own, so that the fast
+# model does not take the slow corner's delays; the SS session writes the LEF.
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib &: $(BUILD)/$(1)/abstract.key
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=SS IN_DB=$(BUILD)/$(1)/place.odb,abstract,$(BUILD)/$(1))
+$(BUILD)/$(1)/$(1)_TT.lib: $(BUILD)/$(1)/abstract.key $(BUILD)/$(1)/$(1)_SS.lib
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=TT IN_DB=$(BUILD)/$(1)/place.odb,abstract,$(BUILD)/$(1))
+$(BUILD)/$(1)/$(1)_FF.lib: $(BUILD)/$(1)/abstract.key $(BUILD)/$(1)/$(1)_TT.lib
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=FF IN_DB=$(BUILD)/$(1)/place.odb,abstract,$(BUILD)/$(1))
 
 .PHONY: abstract-$(1)
-abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).lib
+abstract-$(1): $(BUILD)/$(1)/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib)
 endef
 
 # The prefill spans two slices and the channel between them, and the top
 # is built around the partitions' views.
 floorplan_inputs_btb_prefill := $(BUILD)/btb_slice/floorplan.def
-floorplan_inputs_btb_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef $(BUILD)/$(partition)/$(partition).lib)
+floorplan_inputs_btb_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef $(BUILD)/$(partition)/$(partition)_SS.lib)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))

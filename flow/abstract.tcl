@@ -17,7 +17,7 @@ proc copy_without_drivers {path output} {
   close $input
 }
 
-set abstract_sdc $::env(BUILD_DIR)/abstract.sdc
+set abstract_sdc $::env(BUILD_DIR)/abstract_$::env(CORNER).sdc
 set output [open $abstract_sdc w]
 copy_without_drivers $::env(SDC) $output
 close $output
@@ -29,5 +29,7 @@ source [file join [file dirname [info script]] open.tcl]
 # One corner is loaded in this session, so the model has that corner's
 # delays alone.
 estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $build/$level.lef
-write_timing_model -library_name ${level}_ss $build/$level.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}
+write_timing_model -library_name ${level}_[string tolower $corner] $build/${level}_$corner.lib

@@ -7,7 +7,9 @@ source $flow_dir/levels/$level.tcl
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
-foreach file [corner_libs SS] {
+# Timing is at SS unless a stage asks for another corner.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+foreach file [corner_libs $corner] {
   read_liberty $file
 }
 foreach file $macro_libs {
@@ -37,4 +39,5 @@ proc save_stage {name} {
   global build
   write_db $build/$name.odb
   write_def $build/$name.def
+  write_verilog $build/$name.v
 }

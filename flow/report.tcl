@@ -44,6 +44,55 @@ puts [format "REPORT utilization %.1f%% (cells, taps and macros over the core)" 
   [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 puts [format "REPORT SLVT %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
 
+# MACROS AND SUPPLIES
+# A macro must lie inside the die, on the manufacturing grid, apart from
+# every other macro, and each of its supply pins must be on a supply net.
+set faults {}
+set die [$block getDieArea]
+set tech [[ord::get_db] getTech]
+set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+set blocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || \
+      [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend faults "macro [$inst getName] lies outside the die"
+  }
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    lappend faults "macro [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $blocks {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && \
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend faults "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend blocks $inst
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend faults "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    lappend faults "supply net [$net getName] reaches nothing"
+  }
+}
+puts [format "REPORT macro and supply faults %d" [llength $faults]]
+foreach fault $faults {
+  puts "FAULT $fault"
+}
+
 # TIMING
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

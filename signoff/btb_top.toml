@@ -19,6 +19,21 @@ model = ["tb/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/fakeram7_256x32.sv"]
 
+# PARTITIONS
+# Hardened blocks: the abstract and timing model written from each placed
+# partition until the routed views exist.
+[[macro]]
+name = "btb_slice"
+lef = "build/btb_slice/btb_slice.lef"
+gds = "build/btb_slice/final.gds"
+lib = { slow = "build/btb_slice/btb_slice_SS.lib", typical = "build/btb_slice/btb_slice_TT.lib", fast = "build/btb_slice/btb_slice_FF.lib" }
+
+[[macro]]
+name = "btb_prefill"
+lef = "build/btb_prefill/btb_prefill.lef"
+gds = "build/btb_prefill/final.gds"
+lib = { slow = "build/btb_prefill/btb_prefill_SS.lib", typical = "build/btb_prefill/btb_prefill_TT.lib", fast = "build/btb_prefill/btb_prefill_FF.lib" }
+
 [power]
 workload = "test=workload"
 

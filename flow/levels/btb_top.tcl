@@ -6,7 +6,7 @@ set partition_lefs {}
 set partition_libs {}
 foreach partition {btb_slice btb_prefill} {
   lappend partition_lefs $partition_root/$partition/$partition.lef
-  lappend partition_libs $partition_root/$partition/$partition.lib
+  lappend partition_libs $partition_root/$partition/${partition}_SS.lib
 }
 
 # OUTLINE
