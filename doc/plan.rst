@@ -16,10 +16,13 @@ the interface specification, and this plan does not repeat it. Here we say how
 the block is built, where it sits on the die, how it is clocked and powered,
 and where its budgets come from.
 
-All figures in this plan are planned figures, derived from the targets and
-the estimates below. Measured figures are kept in the run records under
-``runs/``. Timing figures at SRAM pins rest on the SRAMs' typical-only Liberty
-and are estimates.
+Figures in this plan are planned figures, derived from the targets and the
+estimates below, unless they are marked as measured. A measured figure names
+the run record under ``runs/`` that holds it. The plan was made for 12 ways.
+The first counts set ``WAYS`` to 16, so every figure that depends on the way
+count is given here for 16 ways. Timing figures at SRAM pins, and those of the
+top that cross a partition, rest on typical-only or one-corner models and are
+estimates.
 
 Levels and sizes
 ----------------
@@ -31,61 +34,89 @@ Levels and sizes
      - Instances
      - Contents
      - SRAMs
-     - Cells at synthesis
-     - Placed cells
    * - ``btb_slice``
      - ``u_slice0`` to ``u_slice3``
-     - lookup pipeline, per-way tag and length compare, 12-way select,
-       next-address candidates, prefill write queue, BIST collars
-     - 12 ``fakeram_256x64``
-     - 38,000 each
-     - 44,600 each
+     - lookup pipeline, per-way tag and length compare with a four-way
+       pre-select in each macro channel, select among the four group
+       winners, next-address candidates, prefill write queue, BIST collars
+     - 16 ``fakeram_256x64``
    * - ``btb_prefill``
      - ``u_prefill``
      - footprint table, retire merge buffer, predecoder, stream former,
        per-slice output buffers, BIST collars
      - 4 ``fakeram_256x128``, 4 ``fakeram7_256x32``
-     - 42,000
-     - 49,300
    * - ``btb_top``
      - top
      - thread steering, next-stream select, prediction queues, AXI4-Lite
        registers, BIST controller, ``aclk`` gate
      - none
-     - 25,000
-     - 29,300
    * - all six instances
      -
      -
-     - 56
+     - 64 + 8 = 72
+
+Cell counts are given for one copy of each level and summed over the six
+instances. The planned columns are the estimates made for 12 ways. The
+measured synthesis is of RTL commit 9faf3e6 at 16 ways (``runs/synthesis.rst``).
+The measured placed counts are from the first placement of each level
+(``runs/placement-btb_slice.rst``, ``runs/placement-btb_prefill.rst``,
+``runs/placement-btb_top.rst``). The slice was placed from RTL commit fed2f1a,
+which moved the four-way pre-select into the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized, plan
+     - Synthesized, measured
+     - Placed, plan
+     - Placed, measured
+     - Taps and endcaps, measured
+   * - ``btb_slice``
+     - 38,000
+     - 27,617
+     - 44,600
+     - 29,309
+     - 3,082
+   * - ``btb_prefill``
+     - 42,000
+     - 41,526
+     - 49,300
+     - 48,173
+     - 2,879
+   * - ``btb_top``
+     - 25,000
+     - 3,650
+     - 29,300
+     - 7,255
+     - 8,969
+   * - all six instances
      - 219,000
+     - 155,644
      - 257,000
+     - 172,664
+     - 24,176
 
-The placed column is the synthesized one grown by 17% for scan flops, the
-clock trees and repair buffers (257,000 / 219,000 = 1.17). Placed cells are
-counted as sign-off's ``placed_cells`` counts them, without taps, endcaps,
-fill or decap, and summed over the six instances. Taps and endcaps come to
-about 30,000 cells over the three levels and are reported beside the count,
-not in it.
+The planned placed column is the synthesized one grown by 17% for scan flops,
+the clock trees and repair buffers. Placed cells are counted as sign-off's
+``placed_cells`` counts them, without taps, endcaps, fill or decap. Taps and
+endcaps are reported beside the count, not in it. The plan expected about
+30,000 of them, and the placements give 24,176.
 
-The one sizing parameter is ``WAYS``, the ways per slice (4 to 16, planned
-12, giving 4 x 256 x 12 = 12,288 streams). ``LINE_STREAMS``, the streams that
-one line keeps, equals ``WAYS``. All other sizes are fixed: 4 slices, 256 sets,
-64-bit entries, 2 threads, and a footprint of 1,024 regions in 4 ways of 256
-sets.
+The one sizing parameter is ``WAYS``, the ways per slice (4 to 16). The plan
+set 12 and decided the value from counts: ``WAYS`` takes the value whose placed
+count over the six instances comes nearest 257,000, and a value other than 12
+only if 12 misses by more than one way's worth (about 11,000 placed cells over
+the four slices). At 12 ways the first counts came to about 134,000 placed
+cells, eleven ways' worth short, so ``WAYS`` is 16, the largest accepted value
+(``runs/ways.rst``). That gives 4 x 256 x 16 = 16,384 streams and 72 SRAMs in
+place of 56. ``LINE_STREAMS``, the streams that one line keeps, equals ``WAYS``,
+so a line keeps every exit. All other sizes are fixed:
+4 slices, 256 sets, 64-bit entries, 2 threads, and a footprint of 1,024
+regions in 4 ways of 256 sets.
 
-``WAYS`` is decided from counts, not estimates. Cells are counted at the first
-synthesis and again at the first placement, and ``WAYS`` is set to the value
-whose placed count comes nearest 257,000. Another value changes the macro
-count, so we take it only if 12 ways miss 257,000 by more than one way's worth
-of cells:
-
-* Going from 12 to 4 ways removes about a third of the cells, about 73,000 of
-  219,000 at synthesis, or 9,100 cells a way over the four slices.
-* At the 1.17 growth to placement that is about 10,700 placed cells, which we
-  round to 11,000.
-* ``WAYS`` therefore stays 12 while the placed count lies between 246,000 and
-  268,000. A change revises this plan and the limits.
+At 16 ways the block still comes to 172,664 placed cells, about 84,300 short
+of 257,000. The shortfall stays open. We add no logic to reach a size.
 
 Table formats
 -------------
@@ -128,18 +159,23 @@ one in the top. Without contention a thread launches every fourth cycle.
    * - A
      - slice
      - input register at the ``lk_`` pins, collar mux, address and enable of
-       the 12 SRAMs
+       the 16 SRAMs
      - the SRAM registers the address itself, so every path into an SRAM
        starts at a register in the same partition
    * - B
      - slice
-     - SRAM read, per-way tag and length compare, per-way fall-through and
-       target candidates
-     - ends the SRAM output path within the cycle, with the 45 ps required at
-       SRAM pins (12 ways of about 95 bits are registered)
+     - SRAM read, then in each macro channel the tag and length compare of
+       its four ways and the pre-select of the group's winner
+       (``btb_slice_group``)
+     - ends the SRAM output path within the cycle, next to the macros, with
+       the 45 ps required at SRAM pins. Each channel registers its winner
+       (hit, rank, length, exit and target, 59 bits) and three write-order
+       bits a way, so four candidates cross the logic band instead of 16
+       ways' reads
    * - C
      - slice
-     - 12-way select
+     - select among the four group winners, by the same rank, with the
+       lower group winning a tie
      - result register at the ``rsp_`` pins, so that the path across the die
        starts next to the pin
    * - D
@@ -148,11 +184,13 @@ one in the top. Without contention a thread launches every fourth cycle.
        slice decode, route to the owning slice's ``lk_`` register
      - the slice's input register at its pin closes the loop
 
-Cycle D is the only path that crosses the die. Its budget sets the floorplan,
-which brings all four slices' pins to the die center. Each thread has at most
-one lookup in flight, a kill flag for it, and a two-entry prediction queue in
-front of the shared ``ftq_pred_`` port. The rules for launches, ties,
-redirects and stops are in the interface specification, section Threads.
+Group g holds ways 4g to 4g+3 and a lower way wins a tie inside a group, so
+the two steps keep the lower-way rule of a single select. Cycle D is the only
+path that crosses the die. Its budget sets the floorplan, which brings all
+four slices' pins to the die center. Each thread has at most one lookup in
+flight, a kill flag for it, and a two-entry prediction queue in front of the
+shared ``ftq_pred_`` port. The rules for launches, ties, redirects and stops
+are in the interface specification, section Threads.
 
 Prefill
 ~~~~~~~
@@ -289,11 +327,11 @@ its registered reset.
 Memory BIST
 -----------
 
-One controller in the top tests all 56 SRAMs at once with March C-, since all
+One controller in the top tests all 72 SRAMs at once with March C-, since all
 are 256 words deep. It broadcasts a registered command (operation, address,
 data background, compare) to the ``bist_`` port of each partition. Each collar
 compares its SRAM's read data with the background that travels one cycle
-behind the command and keeps a sticky fail bit. The slices return 12 fail
+behind the command and keeps a sticky fail bit. The slices return 16 fail
 bits each and the prefill 8, which the controller collects into AXI4-Lite
 registers. The sequence, the registers and what happens to traffic are in the
 interface specification, sections BIST and Registers.
@@ -303,76 +341,91 @@ interface specification, sections BIST and Registers.
 
    * - Part of a run
      - Cycles
-   * - drain before the first operation (worst case: six lines of 12 streams
+   * - drain before the first operation (worst case: six lines of 16 streams
        for one slice at one stream a cycle, the write queues and the merge
        buffer's four write-backs)
-     - about 100
+     - about 125, planned
    * - March C-: 10 operations a word x 256 words
      - 2,560
-   * - command, SRAM, compare and result registers
-     - about 10
-   * - total
-     - about 2,670
+   * - command, SRAM, compare and result registers, and the wait for every
+       partition's ``bist_idle``
+     - 18, measured
+   * - total with every partition idle
+     - 2,578, measured
+   * - total in the worst case
+     - about 2,700, planned
 
-The interface specification allows 2,700 cycles for a run and the limit is
-20,000. Without the drain a run takes about 2,570 cycles.
+The measured run is the testbench's ``bist`` run on the RTL, which starts
+BIST with every partition idle and prints ``bist_cycles`` 2578. The limit is
+20,000 cycles. Note that the worst-case drain at 16 ways brings a run to about
+the 2,700 cycles that the interface specification allows, so that bound has
+little or no margin until the drain is measured.
 
 Scan
 ----
 
 Each level stitches its chains by location after global placement and brings
-them to its ports. A chain holds at most 750 flops, which leaves
-50 flops of margin under the limit of 800. The count is fixed at first
-synthesis as the level's flops divided by 750, rounded up.
+them to its ports. A chain holds at most 750 flops, which leaves 50 flops of
+margin under the limit of 800. The chain count of each level is fixed from the
+flop count of the first synthesis (``runs/synthesis.rst``), divided by 750 and
+rounded up.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Flops (estimate)
-     - Flops / 750
+     - Flops, plan
+     - Flops, first synthesis
      - Chains
      - Flops a chain
-     - Holds up to
-   * - ``btb_slice``
-     - 4,600
-     - 6.1
-     - 7
-     - 660
-     - 5,250 flops
-   * - ``btb_prefill``
-     - 5,600
-     - 7.5
-     - 8
-     - 700
-     - 6,000 flops
+     - Chains at the top
    * - ``btb_top``
      - 2,300
-     - 3.1
-     - 4
-     - 575
-     - 3,000 flops
+     - 796
+     - 2
+     - at most 398
+     - 0 and 1
+   * - ``btb_slice``, each
+     - 4,600
+     - 4,730
+     - 7
+     - at most 676
+     - slice s: 2 + 7s to 8 + 7s
+   * - ``btb_prefill``
+     - 5,600
+     - 10,866
+     - 15
+     - at most 725
+     - 30 to 44
    * - all
      - 26,300
-     -
-     - 40
+     - 30,582
+     - 45
      -
      -
 
-The top's 40 ``scan_in`` and ``scan_out`` pins take the top's 4 chains,
-7 of each slice and 8 of the prefill, in the order given by the interface
-specification, section Clock, reset and scan. If first synthesis gives a level
-more flops than its column allows, the chains may run up to 800 flops (5,600,
-6,400 and 3,200 flops), and beyond that the split and the scan ports change.
+The plan had 40 chains (4 in the top, 7 a slice, 8 in the prefill). The
+prefill has about twice its estimate of flops and would need 1,359 a chain in
+eight, so it takes 15. The top has a third of its estimate and needs only 2.
+The top's ports are therefore ``scan_in[44:0]`` and ``scan_out[44:0]``, in the
+order of the last column, and the prefill's are ``scan_in[14:0]`` and
+``scan_out[14:0]``. The slices keep ``scan_in[6:0]`` and ``scan_out[6:0]``.
+The slice netlist that was placed (RTL commit fed2f1a) has 4,046 flops, 578 a
+chain in its seven chains (``runs/placement-btb_slice.rst``). The chains are
+not stitched yet.
+
 ASAP7's scan flop has only a QN output, so each chain inverts between flops.
 Clock gates open in shift through their test enable, driven by ``scan_en``.
 
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle with its long side north, toward the fetch unit,
-and it is fixed at RTL freeze from the measured partition areas at 62%
-utilization. The planned outline is 452 x 281 um.
+The die is a rectangle with its long side north, toward the fetch unit. The
+plan asks for 1.6:1, fixed at RTL freeze from the measured partition areas at
+62% utilization, and for 12 ways it gave an outline of 452 x 281 um. The first
+placement at 16 ways gives 581.42 x 272.70 um, or 2.13:1
+(``runs/placement-btb_top.rst``), because each slice is now eight macro
+columns wide. The 1.6:1 outline stays open until RTL freeze.
 
 ::
 
@@ -397,52 +450,71 @@ utilization. The planned outline is 452 x 281 um.
         west: ctl_, scan_, clk,                    south: ret_ pins
         rst_n, aclk_en                             under u_prefill
 
-        east-west:   6 + 168 + 20 + 168 + 10 + 74 + 6 = 452 um
-        north-south: 6 + 128.5 + 12 + 128.5 + 6       = 281 um   (452 / 281 = 1.61)
+        placed, east-west:   6 + 223.94 + 20 + 223.94 + 10.04 + 91.37 + 6 = 581.3 um
+        placed, north-south: 6 + 260.28 + 6                              = 272.3 um
+        plan (12 ways):      6 + 168 + 20 + 168 + 10 + 74 + 6 = 452 um by
+                             6 + 128.5 + 12 + 128.5 + 6 = 281 um
 
 The 6 um terms are the port-buffer rows along the die edges, 20 um is the
-spine, 12 um the central channel and 10 um the channel between the slices and
-the prefill.
+spine, 12 um the central channel and about 10 um the channel between the
+slices and the prefill. Each origin is put on the placement grid, which
+rounds the placed die up to 581.42 x 272.70 um. The prefill is taller than the
+slice stack (2 x 111.78 + 12 = 235.6 um), so the stack is centred on it.
 
 Slice outline
 ~~~~~~~~~~~~~
 
-A slice is 168 x 128.5 um. The SRAMs block M1 to M4, and M2 and M4 are the
-only horizontal layers below M5, so no wire can cross an SRAM east to west.
-We keep all east-west traffic out of the macro area:
+The SRAMs block M1 to M4, and M2 and M4 are the only horizontal layers below
+M5, so no wire can cross an SRAM east to west. We keep all east-west traffic
+out of the macro area:
 
-* The 12 SRAMs stand in one row along the slice's outer edge, six columns of
+* The 16 SRAMs stand in one row along the slice's outer edge, eight columns of
   two macros (2 x 42 = 84 um deep).
-* The columns form three facing pairs (MY and R0), each pair with its pins
-  toward a logic channel of about 22 um between them. Across the slice that is
-  6 x 16.72 + 3 x 22 = 166.3 um of the 168.
-* Each channel opens straight onto the logic band along the inner edge, about
-  128.5 - 84 = 44.5 um deep, which holds the port registers, the 12-way select
-  and the write queue. Vertical routes cross the macros on M5.
+* The columns form four facing pairs (MY and R0), each pair with its pins
+  toward a channel of 22 um between them. Across the slice that is
+  8 x 16.72 + 4 x 22 = 221.8 um, so the macros set the width.
+* Channel g serves ways 4g to 4g+3. Their compare and the four-way pre-select
+  sit in the channel, so only the group's registered winner and three
+  write-order bits a way leave it.
+* Each channel opens straight onto the logic band along the inner edge, which
+  holds the port registers, the select among the four group winners and the
+  write queue. Vertical routes cross the macros on M5.
+
+The height follows from the cell area at 62%. The plan drew a band of 44.5 um
+for 12 ways and a larger cell estimate. As placed, the slice is
+223.94 x 111.78 um at 64.0% utilization, with a band of about 25 um
+(``runs/placement-btb_slice.rst``). Its trial global route still overflows by
+57,733 tracks, centred on the two middle channels, so the slice floorplan is
+open (design review, R8).
 
 The master is ``u_slice1`` (R0), with its SRAM row on the north edge and its
 pins on the south edge, in the west half. The mirrored copies ``u_slice0``
 (MY), ``u_slice2`` (R180) and ``u_slice3`` (MX) bring all four slices' pins to
 the die center, where the spine meets the central channel and the steering
-logic sits. The farthest pin is then about 84 um along the slice edge plus
-about 16 um across the spine and channel, so cycle D stays within about 100 um
-of the center. The copies are placed on the placement grid.
+logic sits. The farthest pin is then about 112 um along the slice edge plus
+about 16 um across the spine and channel, so cycle D stays within about
+130 um of the center. The copies are placed on the placement grid.
 
-A slice has 303 signal pins (``lk_`` 44, ``rsp_`` 138, ``pw_`` 75, ``bist_``
-28, ``scan_`` 16, ``clk`` and ``rst_n``). On the 84 um of its pin edge that is
-a pin pitch of 0.28 um, on the vertical layers M3 and M5.
+A slice has 307 signal pins (``lk_`` 44, ``rsp_`` 138, ``pw_`` 75, ``bist_``
+32, ``scan_`` 16, ``clk`` and ``rst_n``). On the 112 um of its pin edge that is
+a pin pitch of 0.36 um, and as placed they are all on M3.
 
 Prefill outline
 ~~~~~~~~~~~~~~~
 
-``u_prefill`` is 74 x 269 um, inset from the north, east and south die edges by
-the port-buffer rows. Its eight SRAMs stand in two facing columns, each of two
-``fakeram_256x128`` and two ``fakeram7_256x32`` (84 + 84 + 42 + 42 = 252 um of
-the 269). The footprint compare, the predecoder and the merge buffer sit in the
-channel between the columns, 74 - 2 x 16.72 = 40.6 um wide. Fill data enters
-on the east edge and crosses the east column on M6. The ``ret_`` pins are on
-the south edge, and the ``pw_`` and ``bist_`` pins face the slices on the west
-edge.
+``u_prefill`` is inset from the north, east and south die edges by the
+port-buffer rows. Its eight SRAMs stand in two facing columns, each of two
+``fakeram_256x128`` and two ``fakeram7_256x32`` (84 + 84 + 42 + 42 = 252 um).
+The columns set the prefill's height. With 6 um of rows under them for the
+retire pins and the core margins, it is 260.28 um high as placed. The width
+follows from the cell area at 62%. The plan had 74 x 269 um for a smaller cell
+estimate, and as placed the prefill is 91.37 x 260.28 um at 64.7%
+(``runs/placement-btb_prefill.rst``).
+
+The footprint compare, the predecoder and the merge buffer sit in the channel
+between the columns, about 56 um wide as placed. Fill data enters on the east
+edge and crosses the east column on M6. The ``ret_`` pins are on the south
+edge, and the ``pw_`` and ``bist_`` pins face the slices on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -450,20 +522,20 @@ edge.
    * - Prefill edge
      - Ports
      - Pins
-     - Spacing
+     - Spacing over the placed edge
    * - east
      - ``fill_``
      - 556
-     - 0.48 um over 269 um
+     - 0.47 um over 260.28 um
    * - south
      - ``ret_valid``, ``ret_pc``, ``ret_type``, ``ret_taken``
      - 94
-     - 0.79 um over 74 um
+     - 0.97 um over 91.37 um
    * - west
      - ``pw_`` (300), ``bist_`` (24), ``ret_merged`` and ``ret_dropped``
-       (64), ``scan_`` (18), ``clk``, ``rst_n``
-     - 408
-     - 0.66 um over 269 um
+       (64), ``scan_`` (32), ``clk``, ``rst_n``
+     - 422
+     - 0.62 um over 260.28 um
 
 Top and pins
 ~~~~~~~~~~~~
@@ -471,7 +543,8 @@ Top and pins
 The top's cells sit in the spine, the central channel and the port-buffer rows,
 which hold a buffer for each top port. The central channel, which holds the
 steering logic, is 12 um wide, and the plain channel between the slices and the
-prefill is 10 um wide, within the 12 um allowed for plain channels.
+prefill is 10.04 um wide as placed, within the 12 um allowed for plain
+channels.
 
 .. list-table::
    :header-rows: 1
@@ -487,14 +560,14 @@ prefill is 10 um wide, within the 12 um allowed for plain channels.
    * - east
      - ``fill_``
      - 556
-     - along ``u_prefill``, 0.48 um apart
+     - along ``u_prefill``, 0.45 um apart as placed
    * - south
      - ``ret_``
      - 180
-     - under ``u_prefill``, 0.41 um apart
+     - under ``u_prefill``, 0.52 um apart as placed
    * - west
-     - ``ctl_`` (107), ``scan_`` (82), ``clk``, ``rst_n``, ``aclk_en``
-     - 192
+     - ``ctl_`` (107), ``scan_`` (92), ``clk``, ``rst_n``, ``aclk_en``
+     - 202
      - ``aclk`` gate beside ``aclk_en``
 
 Layers and power
@@ -544,7 +617,7 @@ its current over a short distance from pins spread across its area.
      - Share of 2.5%
      - At 0.7 V (typical corner)
    * - ``btb_slice``, each
-     - 12 x 1.5 = 18.0 mW
+     - 16 x 1.5 = 24.0 mW
      - 1.0%
      - 7.0 mV
    * - ``btb_prefill``
@@ -552,7 +625,7 @@ its current over a short distance from pins spread across its area.
      - 1.0%
      - 7.0 mV
    * - ``btb_top``
-     - carries 4 x 18.0 + 14.8 = 86.8 mW of macros (124 mA at 0.7 V)
+     - carries 4 x 24.0 + 14.8 = 110.8 mW of macros (158 mA at 0.7 V)
      - 1.5%
      - 10.5 mV
 
@@ -620,59 +693,67 @@ Cycle D
      - -150
    * - ``lk_`` pin to slice input register, setup included
      - -120
-   * - left for the top
+   * - left for the top's wires, capture, redirect priority, arbitration and
+       slice decode
      - 603.9
-   * - two wire legs of up to 100 um each, about 60 ps a leg with repeaters
-       (estimate)
-     - -120
-   * - left for capture, redirect priority, arbitration and slice decode
-     - about 480
+
+The top's placement gives cycle D +178.4 ps of slack
+(``runs/placement-btb_top.rst``). That rests on the partitions' one-corner
+timing views, ideal clocks and estimated wires, so it is an estimate.
 
 Partition ports
 ~~~~~~~~~~~~~~~
 
-Cycle D is the tightest path between partitions, and its split sets one rule for both
-partitions: each output has 150 ps from its register's clock to the pin, and
-each input has 120 ps from the pin to its register, setup included. The top
-keeps the rest of each path. Because each partition port is registered next to
-its pin, these shares do not depend on where the logic behind the register is
-placed.
+Cycle D is the tightest path between partitions, and its split sets one rule
+for both partitions: each output has 150 ps from its register's clock to the
+pin, and each input has 120 ps from the pin to its register, setup included.
+The top keeps the rest of each path. Because each partition port is registered
+next to its pin, these shares do not depend on where the logic behind the
+register is placed.
+
+The prefill's ``fill_`` and ``ret_`` ports are the exception. They come from
+the die edge through the top's port-buffer rows, which take 45 ps, so the
+prefill's constraints put the outside at 450 + 45 = 495 ps on ``fill_`` and
+495 + 45 = 540 ps on ``ret_``, and the prefill has the rest of the cycle.
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
+   * - Ports
      - Partition share
      - Top's share
-   * - ``rsp_`` to ``lk_`` (cycle D)
+   * - slice ``rsp_`` to slice ``lk_`` (cycle D), and ``pw_`` from the
+       prefill to a slice with ``pw_credit`` back
      - 150 + 120
      - 603.9 ps
-   * - ``pw_`` from the prefill to a slice, ``pw_credit`` back, up to about
-       290 um
-     - 150 + 120
-     - 603.9 ps
-   * - ``bist_`` command from the top's register
+   * - other partition inputs (``bist_`` commands, ``rst_n``, ``scan_``)
      - 120
      - 753.9 ps
-   * - ``bist_fail``, ``bist_idle`` and the retire counters to the top's
-       registers
+   * - other partition outputs (``bist_fail``, ``bist_idle``, the retire
+       counters, ``scan_out``)
      - 150
      - 723.9 ps
    * - ``fill_`` port to P0
-     - 120
-     - 423.9 - 120 = 303.9 ps
+     - 900.9 - 27 - 495 = 378.9 ps
+     - 45 ps
    * - P0 to ``fill_ready`` port
-     - 150
-     - 423.9 - 150 = 273.9 ps
+     - 378.9 ps
+     - 45 ps
    * - ``ret_`` port to the prefill's input registers
-     - 120
-     - 378.9 - 120 = 258.9 ps
+     - 900.9 - 27 - 540 = 333.9 ps
+     - 45 ps
 
 The ``fill_ready`` budget rules out a ready that depends on the offered line.
 Such a path would start 450 ps after the edge and must end 450 ps before the
 next, and 450 + 450 + 27 = 927 ps is more than the 900.9 ps period before any
 logic is counted. ``fill_ready`` is therefore a register that means a free
 entry in P0, and a line offered while it is 1 is always taken.
+
+At placement the tightest port paths keep +52.5 ps in the slice (``pw_entry``)
+and +24.9 ps in the prefill (``bist_run``) against these shares
+(``runs/placement-btb_slice.rst``, ``runs/placement-btb_prefill.rst``), on
+ideal clocks and estimated wires. Flat timing across the levels, which must
+confirm the split, has not been run yet.
 
 SRAM pins
 ~~~~~~~~~
@@ -702,41 +783,51 @@ These are estimates until the SRAMs have a slow-corner view. The SRAMs' clock
 pins are on the same tree as the registers around them, so a skew between
 them comes out of these budgets.
 
+At placement, on ideal clocks, the worst paths into and out of an SRAM keep
++149.4 ps and +85.2 ps in the slice and +260.7 ps and +166.1 ps in the prefill
+(``runs/placement-btb_slice.rst``, ``runs/placement-btb_prefill.rst``).
+
 Areas and utilization
 ~~~~~~~~~~~~~~~~~~~~~
 
 SRAM areas are from their LEF sizes: ``fakeram_256x64`` is 16.72 x 42 um
 (702.2 um2), ``fakeram_256x128`` 16.72 x 84 um (1,404.5 um2) and
-``fakeram7_256x32`` 8.36 x 42 um (351.1 um2). Utilization counts macros and
-cells against the partition's area, and the target is 62% in each partition.
+``fakeram7_256x32`` 8.36 x 42 um (351.1 um2). Utilization counts macros, cells
+and taps against the partition's core area, and the target is 62% in each
+partition.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Outline
-     - Area
+     - Outline, plan (12 ways)
+     - Outline, placed
      - SRAMs
-     - Cells at 62%
+     - Cells and taps, placed
+     - Utilization, placed
    * - ``btb_slice``
      - 168 x 128.5 um
-     - 21,588 um2
-     - 12 x 702.2 = 8,427 um2
-     - 0.62 x 21,588 - 8,427 = 4,958 um2
+     - 223.94 x 111.78 um
+     - 16 x 702.2 = 11,235 um2
+     - 4,231 + 90 um2
+     - 64.0%
    * - ``btb_prefill``
      - 74 x 269 um
-     - 19,906 um2
+     - 91.37 x 260.28 um
      - 4 x 1,404.5 + 4 x 351.1 = 7,022 um2
-     - 0.62 x 19,906 - 7,022 = 5,319 um2
+     - 7,786 + 84 um2
+     - 64.7%
    * - top
      - 452 x 281 um
-     - 127,012 um2
+     - 581.42 x 272.70 um
      - none
-     - 127,012 - 4 x 21,588 - 19,906 = 20,754 um2 outside the partitions
+     - 937 + 262 um2
+     - not measured
 
-The slice's cell area is about 0.11 um2 for each of its 44,600 placed cells,
-and the prefill's about the same for its 49,300. The die is derived from these
-areas and is fixed again at RTL freeze from the measured ones.
+The placed figures are from the placement records of each level. The plan
+took about 0.11 um2 a placed cell, and the placements give 0.144 um2 in the
+slice and 0.162 um2 in the prefill, with every flop counted as its scan twin.
+The die is fixed again at RTL freeze from the measured areas.
 
 Project checks
 --------------
