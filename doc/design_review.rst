@@ -14,8 +14,9 @@ Tests are testbench runs, named by the plusarg that selects them. Every run
 also asserts two rules: the first prediction of a thread after a redirect
 starts at the redirect address (R3), and a line offered while ``fill_ready`` is
 1 is taken (R9). Runs are the records under ``runs/``. The table says which
-test or run covers each finding, not whether it passes. Results are kept in
-the run records and the testbench's output.
+test or run covers each finding, not whether it passes, except that R8, R10
+and R11 also give the measured figures of their runs. Results are kept in the
+run records and the testbench's output.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +81,8 @@ the run records and the testbench's output.
        first and zeroed if left over. A line keeps at most ``LINE_STREAMS``
        streams, line start first, and ties go to the shorter stream.
      - ``refill``: a refill with a changed footprint predicts the new streams
-       and none of the old. A line of 16 taken branches keeps 12 streams.
+       and none of the old. A line of 16 taken branches keeps all 16 streams
+       (``LINE_STREAMS`` is 16 at 16 ways).
    * - R5
      - A line with exits in slots 1, 3, 6 and 9 gives four or five streams,
        all for one slice. A single P3 stage that sends one stream a cycle
@@ -122,18 +124,24 @@ the run records and the testbench's output.
        one-cycle slip fails. The ``aclk_en`` path is timed in ``func`` at the
        top.
    * - R8
-     - With the SRAMs in four columns of three (126 um in a 132 um slice),
+     - In the plan for 12 ways, with the SRAMs in four columns of three
+       (126 um in a 132 um slice),
        only 6 um at the column ends is left for horizontal routes, which run
        on M2 and M4 only. That is about 270 tracks for about 1,390 wires
        between the logic channels and the select (12 ways of about 95
        registered bits, address, write data, enables, BIST command and fail
        bits).
      - serious
-     - One row of six columns of two (84 um) along the slice's outer edge, in
-       facing pairs whose channels open onto a logic band along the pin edge.
-       The slice outline is re-derived as 168 x 128.5 um.
-     - ``runs/placement-btb_slice.rst``: placement and global route with no
-       overflow, with the congestion map and a layout picture.
+     - As built for 16 ways: one row of eight columns of two (84 um deep)
+       along the slice's outer edge, in four facing pairs whose channels open
+       onto a logic band along the pin edge. Each channel compares its four
+       ways and pre-selects a winner, so four registered candidates cross the
+       band in place of 16 ways' reads. The slice is 223.94 x 111.78 um as
+       placed.
+     - ``runs/placement-btb_slice.rst``, trial global route, which must show
+       no overflow. It still overflows: 74,386 tracks before the pre-select
+       and 57,733 after. A trial with the macros four high in two facing pairs
+       (``runs/floorplan-trial-btb_slice.rst``) gave 43,683. Open.
    * - R9
      - If ``fill_ready`` depends on the offered line's slice, the path has
        900.9 - 450 - 450 - 27 = -26.1 ps before any cell, and about -180 ps
@@ -150,11 +158,13 @@ the run records and the testbench's output.
        north, east and south edges are die edges, so the top has no room for a
        buffer on each of its 556 ``fill_`` and 180 ``ret_`` ports.
      - serious
-     - The prefill is 74 x 269 um (19,906 um2 at 62%), inset from those die
-       edges by port-buffer rows. The die is re-derived as about
-       452 x 281 um.
-     - Placed utilization in ``runs/placement-btb_prefill.rst``. Sign-off's
-       electrical check at the top, which needs a buffer on every port.
+     - The prefill is inset from those die edges by port-buffer rows. The
+       plan gave it 74 x 269 um (19,906 um2 at 62%) in a die of about
+       452 x 281 um. As placed it is 91.37 x 260.28 um, its height set by
+       the two macro columns (252 um), in a die of 581.42 x 272.70 um.
+     - Placed utilization in ``runs/placement-btb_prefill.rst``: 64.7%.
+       Sign-off's electrical check at the top, which needs a buffer on every
+       port, has not run yet.
    * - R11
      - Taps and endcaps come to about 30,000 cells over the three levels,
        more than two ways' worth (about 11,000 placed cells a way). Counted as
@@ -163,7 +173,8 @@ the run records and the testbench's output.
      - minor
      - Placed cells are counted as sign-off's ``placed_cells`` counts them,
        without taps, endcaps, fill or decap, and taps are reported beside them.
-     - ``runs/synthesis.rst`` for the first synthesis, and the first placement
-       record of each level (``runs/placement-btb_slice.rst``,
-       ``runs/placement-btb_prefill.rst``, ``runs/placement-btb_top.rst``),
-       taps shown apart.
+     - ``runs/synthesis.rst``: 155,644 cells over the six instances. The
+       first placement record of each level (``runs/placement-btb_slice.rst``,
+       ``runs/placement-btb_prefill.rst``, ``runs/placement-btb_top.rst``):
+       172,664 placed cells, with 24,176 taps and endcaps apart. ``WAYS`` is
+       16 (``runs/ways.rst``).
