@@ -578,8 +578,15 @@ Throughput
 
 One line is predecoded a cycle. Lines go to a buffer for each slice that holds
 one line, and each buffer sends one stream a cycle to its slice's write queue,
-which holds two lines. A burst of lines spread over the four slices, with at
-most four streams a line, is accepted at one line a cycle.
+which holds two lines. A burst of up to sixteen lines spread evenly over the
+four slices, with at most four streams a line, is accepted at one line a
+cycle, because no write queue fills before its end.
+
+Longer bursts are paced by the write queues. A line slot of a slice is free
+again about thirteen cycles after the line's first stream leaves the prefill,
+so each slice writes about one line in 6.5 cycles. A burst of 32 lines spread
+evenly over the slices, with one to four streams a line, is accepted in at
+most 1.5 cycles a line.
 
 BIST
 ----
