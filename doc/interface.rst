@@ -319,16 +319,16 @@ Clock, reset and scan (west)
      - test mode
    * - ``scan_in``
      - in
-     - 40
+     - 45
      - chain inputs
    * - ``scan_out``
      - out
-     - 40
+     - 45
      - chain outputs
 
-Chains 0 to 3 are the top's, 4 to 31 are slice s's chains 4 + 7s to 10 + 7s,
-and 32 to 39 are the prefill's. Until the chains are stitched, ``scan_out``
-is 0.
+Chains 0 and 1 are the top's, slice s has chains 2 + 7s to 8 + 7s, and 30 to
+44 are the prefill's. The count was fixed from the first synthesis at no more
+than 750 flops a chain. Until the chains are stitched, ``scan_out`` is 0.
 
 Registers
 ---------
@@ -749,7 +749,7 @@ btb_prefill
      - 1
      - out of reset, swept, pipeline, buffers and merge buffer empty, and
        every credit back
-   * - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``,
+   * - ``scan_en``, ``scan_mode``, ``scan_in[14:0]``, ``scan_out[14:0]``,
        ``clk``, ``rst_n``
      -
      -

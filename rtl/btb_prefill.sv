@@ -41,9 +41,9 @@ module btb_prefill
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  logic         scan_mode,       // read once the chains are stitched
-  input  logic [7:0]   scan_in,
+  input  logic [14:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [7:0]   scan_out
+  output logic [14:0]  scan_out
 );
 
   // PORT REGISTERS
@@ -678,6 +678,6 @@ module btb_prefill
 
   // SCAN
   // The chains are stitched after placement; until then the outputs are 0.
-  assign scan_out = 8'h00;
+  assign scan_out = 15'd0;
 
 endmodule

@@ -63,9 +63,9 @@ module btb_top
   input  logic         scan_en,
   input  logic         scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [39:0]  scan_in,       // bits 3:0 wait for the top's chains
+  input  logic [44:0]  scan_in,       // bits 1:0 wait for the top's chains
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [39:0]  scan_out
+  output logic [44:0]  scan_out
 );
 
   // RESET AND CLOCKS
@@ -301,8 +301,8 @@ module btb_top
     .bist_idle  (partition_idle[0]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[10:4]),
-    .scan_out   (scan_out[10:4])
+    .scan_in    (scan_in[8:2]),
+    .scan_out   (scan_out[8:2])
   );
 
   btb_slice u_slice1 (
@@ -336,8 +336,8 @@ module btb_top
     .bist_idle  (partition_idle[1]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[17:11]),
-    .scan_out   (scan_out[17:11])
+    .scan_in    (scan_in[15:9]),
+    .scan_out   (scan_out[15:9])
   );
 
   btb_slice u_slice2 (
@@ -371,8 +371,8 @@ module btb_top
     .bist_idle  (partition_idle[2]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[24:18]),
-    .scan_out   (scan_out[24:18])
+    .scan_in    (scan_in[22:16]),
+    .scan_out   (scan_out[22:16])
   );
 
   btb_slice u_slice3 (
@@ -406,8 +406,8 @@ module btb_top
     .bist_idle  (partition_idle[3]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[31:25]),
-    .scan_out   (scan_out[31:25])
+    .scan_in    (scan_in[29:23]),
+    .scan_out   (scan_out[29:23])
   );
 
   // PREFILL
@@ -441,12 +441,12 @@ module btb_top
     .bist_idle   (partition_idle[4]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
-    .scan_in     (scan_in[39:32]),
-    .scan_out    (scan_out[39:32])
+    .scan_in     (scan_in[44:30]),
+    .scan_out    (scan_out[44:30])
   );
 
   // TOP SCAN CHAINS
   // Chains 0 to 3 are stitched after placement; until then their outputs are 0.
-  assign scan_out[3:0] = 4'd0;
+  assign scan_out[1:0] = 2'd0;
 
 endmodule

@@ -60,12 +60,12 @@ reason = "the layout swaps in the scan flops and stitches the chains, and until 
 # ALLOWED
 [[allow]]
 what = "constant_output"
-names = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+names = ["scan_out[0]", "scan_out[1]"]
 reason = "the top's own chains, tied low until they are stitched"
 
 [[allow]]
 what = "unread_input"
-names = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
+names = ["scan_in[0]", "scan_in[1]"]
 reason = "the top's own chains, read once they are stitched"
 
 [[allow]]

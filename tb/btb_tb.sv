@@ -36,8 +36,8 @@ module btb_tb;
   logic         aclk_en;
   logic         scan_en;
   logic         scan_mode;
-  logic [39:0]  scan_in;
-  logic [39:0]  scan_out;
+  logic [44:0]  scan_in;
+  logic [44:0]  scan_out;
 
   logic         ftq_redir_valid;
   logic         ftq_redir_ready;

@@ -64,4 +64,4 @@ set max_fanout 24
 set route_adjustment 0.25
 
 # SCAN
-set scan_chains 8
+set scan_chains 15

@@ -85,4 +85,4 @@ set max_fanout 24
 set route_adjustment 0.25
 
 # SCAN
-set scan_chains 4
+set scan_chains 2
