@@ -121,3 +121,38 @@ check-floorplan-case:
 	  echo "$$out" | grep -q "^FAIL .*$$item" || { echo "not caught: $$item"; exit 1; }; \
 	done < tests/cases/btb_slice_bad.expected; \
 	echo "bad case caught on every rule"
+
+# PLACED REPORT CHECK
+# Macros, supplies and setup slack of each placed level; the bad case must fail.
+.PHONY: $(foreach level,$(LEVELS),check-placed-$(level)) check-placed-case
+$(foreach level,$(LEVELS),check-placed-$(level)): check-placed-%: $(BUILD)/%/place.def
+	python3 scripts/check_placed.py --level $* --log $(BUILD)/$*/place.log
+
+check-placed-case:
+	@if python3 scripts/check_placed.py --level btb_bad --log tests/cases/placed_bad.log; then \
+	  echo "the bad placed report passed"; exit 1; \
+	else \
+	  echo "bad placed report caught"; \
+	fi
+
+# SIGN-OFF
+# Each run writes to a folder of its own, since a run empties its folder.
+SIGNOFF_BENCH_CHECKS ?= lock,design,bench
+
+.PHONY: $(foreach level,$(LEVELS),bench-$(level) early-$(level))
+$(foreach level,$(LEVELS),bench-$(level)): bench-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_BENCH_CHECKS) --out $(BUILD)/ci/$*.bench
+
+$(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/place.def
+	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def --out $(BUILD)/ci/$*.early
+
+# CONTINUOUS INTEGRATION
+# The benches and the flow run side by side; the flow's checks follow the
+# placement of each level.
+.PHONY: ci ci-bench ci-flow
+ci: ci-bench ci-flow
+
+ci-bench: $(foreach level,$(LEVELS),bench-$(level))
+
+ci-flow: $(foreach level,$(LEVELS),check-$(level) check-placed-$(level) early-$(level) eqcheck-$(level)) \
+    check-floorplan-case check-placed-case
