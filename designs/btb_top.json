@@ -73,7 +73,9 @@
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "btb_slice",
+    "btb_prefill"
   ],
   "platform": "asap7",
   "flow": {
