@@ -60,3 +60,12 @@ stays open, since logic is never added to reach a size.
 
 The placed counts at 16 ways, from the first placement of every level, are
 recorded in the placement records.
+
+Placed counts at 16 ways
+------------------------
+
+The first placement of every level at 16 ways (runs/trial-placement.rst,
+commit 743550e): ``btb_slice`` 29,309 placed cells, ``btb_prefill`` 46,932,
+``btb_top`` 7,373, so 171,541 over the six instances with 24,176 taps and
+endcaps apart. That is about 85,000 short of 257,000; twelve ways would be
+about 35,000 further away, so the decision stands.
