@@ -137,14 +137,18 @@ check-placed-case:
 
 # SIGN-OFF
 # Each run writes to a folder of its own, since a run empties its folder.
-SIGNOFF_BENCH_CHECKS ?= lock,design,bench
+SIGNOFF_BENCH_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 4
 
 .PHONY: $(foreach level,$(LEVELS),bench-$(level) early-$(level))
 $(foreach level,$(LEVELS),bench-$(level)): bench-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_BENCH_CHECKS) --out $(BUILD)/ci/$*.bench
+	signoff run signoff/$*.toml --only $(SIGNOFF_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/$*.bench
 
 $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/place.def
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def --out $(BUILD)/ci/$*.early
+
+# The top's run times the partitions at every corner.
+early-btb_top: $(foreach partition,$(PARTITIONS),abstract-$(partition))
 
 # CONTINUOUS INTEGRATION
 # The benches and the flow run side by side; the flow's checks follow the
