@@ -44,3 +44,8 @@ eqcheck-$(1): build/$(1)/synth.v build/$(1)/place.def
 	    status=$$$$?; grep "Verdict" eqcheck.out; exit $$$$status
 endef
 $(foreach level,$(EQCHECK_LEVELS),$(eval $(call eqcheck_level,$(level))))
+
+# Names that the rest of the project uses.
+.PHONY: equiv $(addprefix equiv-,$(EQCHECK_LEVELS))
+equiv: eqcheck
+$(foreach level,$(EQCHECK_LEVELS),$(eval equiv-$(level): eqcheck-$(level)))

@@ -51,3 +51,7 @@ endef
 $(foreach run,$(SIM_RUNS),$(eval $(call sim_poppy_run,$(run))))
 
 sim-poppy: $(addprefix sim-poppy-,$(SIM_RUNS))
+
+# Names that the rest of the project uses.
+.PHONY: sim-four-state
+sim-four-state: sim-poppy
