@@ -154,9 +154,10 @@ early-btb_top: $(foreach partition,$(PARTITIONS),abstract-$(partition))
 # The benches and the flow run side by side; the flow's checks follow the
 # placement of each level.
 .PHONY: ci ci-bench ci-flow
-ci: ci-bench ci-flow
+ci: check-tools
+	$(MAKE) ci-bench ci-flow
 
 ci-bench: $(foreach level,$(LEVELS),bench-$(level))
 
-ci-flow: $(foreach level,$(LEVELS),check-$(level) check-placed-$(level) early-$(level) eqcheck-$(level)) \
+ci-flow: $(foreach level,$(LEVELS),check-$(level) check-placed-$(level) early-$(level) equiv-$(level)) \
     check-floorplan-case check-placed-case

@@ -197,7 +197,7 @@ against the 45 ps that they need.
 Equivalence
 -----------
 
-``make eqcheck`` proves each level's last netlist (``synth.v`` until the
+``make equiv`` proves each level's last netlist (``synth.v`` until the
 layout writes ``place.v``) against a reference built from the RTL. The scan
 outputs are taken off both sides, ``scan_en`` is held at 0, and the top's
 partitions and every SRAM are compared at their pins. All three levels came
