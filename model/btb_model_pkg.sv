@@ -135,6 +135,29 @@ package btb_model_pkg;
     end
   endfunction
 
+  // STUCK BIT
+  // A bit of one way's SRAM of one slice that reads as a constant, to match a fault that
+  // the bench places in that macro. Words are stored as written, so only reads change.
+  typedef struct packed {
+    bit       armed;
+    bit [1:0] slice;
+    bit [3:0] way;
+    bit [5:0] data_bit;
+    bit       value;
+  } stuck_t;
+
+  function automatic set_t read_set(set_t ways, int slice, stuck_t stuck); /*verilator no_inline_task*/
+    set_t      seen;
+    bit [63:0] word;
+    seen = ways;
+    if (stuck.armed && slice == int'(stuck.slice)) begin
+      word                 = 64'(ways[stuck.way]);
+      word[stuck.data_bit] = stuck.value;
+      seen[stuck.way]      = entry_t'(word);
+    end
+    return seen;
+  endfunction
+
   // LOOKUP IN ONE SET
   function automatic pred_t lookup_set(addr_t addr, set_t ways); /*verilator no_inline_task*/
     pred_t pred;
@@ -177,23 +200,25 @@ package btb_model_pkg;
   // LINE WRITE INTO ONE SET
   // Ways of the same line first, then invalid ways, then conf 2, then conf 3; same-line
   // ways left over are zeroed.
-  function automatic void write_set(inout set_t ways, input line_write write); /*verilator no_inline_task*/
+  function automatic void write_set(inout set_t ways, input line_write write, input stuck_t stuck); /*verilator no_inline_task*/
     int       order[$];
     int       same;
     bit [9:0] tag;
-    tag = write.tag;
+    set_t     seen;
+    tag  = write.tag;
+    seen = read_set(ways, write.slice, stuck);
     if (write.streams.size() == 0) return;
     for (int way = 0; way < WAYS; way++)
-      if (ways[way].conf != 2'd0 && ways[way].tag == tag) order.push_back(way);
+      if (seen[way].conf != 2'd0 && seen[way].tag == tag) order.push_back(way);
     same = order.size();
     for (int way = 0; way < WAYS; way++)
-      if (ways[way].conf == 2'd0) order.push_back(way);
+      if (seen[way].conf == 2'd0) order.push_back(way);
     for (int way = 0; way < WAYS; way++)
-      if (ways[way].conf == 2'd2 && ways[way].tag != tag) order.push_back(way);
+      if (seen[way].conf == 2'd2 && seen[way].tag != tag) order.push_back(way);
     for (int way = 0; way < WAYS; way++)
-      if (ways[way].conf == 2'd3 && ways[way].tag != tag) order.push_back(way);
+      if (seen[way].conf == 2'd3 && seen[way].tag != tag) order.push_back(way);
     for (int way = 0; way < WAYS; way++)
-      if (ways[way].conf == 2'd1 && ways[way].tag != tag) order.push_back(way);
+      if (seen[way].conf == 2'd1 && seen[way].tag != tag) order.push_back(way);
     for (int j = 0; j < write.streams.size(); j++) ways[order[j]] = write.streams[j];
     for (int j = write.streams.size(); j < same; j++) ways[order[j]] = '0;
   endfunction
@@ -212,11 +237,25 @@ package btb_model_pkg;
 
     int unsigned merged;
     int unsigned dropped;
+    stuck_t      stuck;
 
     function new();
       clear_tables();
       merged  = 0;
       dropped = 0;
+      stuck   = '0;
+    endfunction
+
+    function void set_fault(int slice, int way, int data_bit, bit value);
+      stuck.armed    = 1'b1;
+      stuck.slice    = 2'(slice);
+      stuck.way      = 4'(way);
+      stuck.data_bit = 6'(data_bit);
+      stuck.value    = value;
+    endfunction
+
+    function void clear_fault();
+      stuck.armed = 1'b0;
     endfunction
 
     // Reset sweep and the end of a March test both leave every word zero.
@@ -330,7 +369,7 @@ package btb_model_pkg;
           set_t      ways;
           write = pending[s].pop_front();
           ways  = table_ways[s][write.set];
-          write_set(ways, write);
+          write_set(ways, write, stuck);
           table_ways[s][write.set] = ways;
         end
     endfunction
@@ -350,7 +389,7 @@ package btb_model_pkg;
     function pred_t lookup(addr_t addr);
       set_t ways;
       ways = table_ways[slice_of(addr)][set_of(addr)];
-      return lookup_set(addr, ways);
+      return lookup_set(addr, read_set(ways, slice_of(addr), stuck));
     endfunction
 
     // A lookup may see any prefix of the lines of its set that are still pending.
@@ -361,13 +400,13 @@ package btb_model_pkg;
       s        = slice_of(addr);
       set      = set_of(addr);
       ways     = table_ways[s][set];
-      expected = lookup_set(addr, ways);
+      expected = lookup_set(addr, read_set(ways, s, stuck));
       if (expected == seen) return 1'b1;
       foreach (pending[s][i]) begin
         pred_t later;
         if (pending[s][i].set != set) continue;
-        write_set(ways, pending[s][i]);
-        later = lookup_set(addr, ways);
+        write_set(ways, pending[s][i], stuck);
+        later = lookup_set(addr, read_set(ways, s, stuck));
         if (later == seen) return 1'b1;
       end
       return 1'b0;
