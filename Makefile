@@ -51,7 +51,7 @@ $(BUILD)/$(1)/scan.def: $(BUILD)/$(1)/scan.key
 	$$(call pnr_stage,$$(stage_env_$(1)) IN_DB=$(BUILD)/$(1)/power.odb,scan,$(BUILD)/$(1))
 
 $(BUILD)/$(1)/place.key: FORCE $(BUILD)/$(1)/scan.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
-    $$(flow_settings_$(1)) flow/place.tcl flow/report.tcl
+    $$(flow_settings_$(1)) flow/place.tcl flow/stitch.tcl flow/report.tcl
 	$$(write_key)
 $(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.key
 	$$(call pnr_stage,$$(stage_env_$(1)) IN_DB=$(BUILD)/$(1)/scan.odb,place,$(BUILD)/$(1))

@@ -11,6 +11,9 @@ buffer_ports -inputs -outputs
 # the constraints' uncertainty alone.
 global_placement -timing_driven -density $place_density
 
+# SCAN CHAINS
+source $flow_dir/stitch.tcl
+
 # REPAIR
 # The fanout bound gives scan_en and the wide enables a buffer tree.
 estimate_parasitics -placement
