@@ -136,8 +136,62 @@ def read_def(path):
         pins.append({"name": name, "layer": layer.group(1) if layer else None,
                      "x": int(place.group(1)) / units if place else None,
                      "y": int(place.group(2)) / units if place else None})
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    for entry in section.group(1).split(";") if section else []:
+        name = re.search(r"-\s+(\S+)", entry)
+        if name:
+            connections = entry.split(" + ")[0]
+            nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
     return {"die": die, "rows": rows, "units": units,
-            "components": components, "pins": pins}
+            "components": components, "pins": pins, "nets": nets}
+
+
+# SCAN CHAINS
+def trace_chains(layout, chains):
+    """Follow each chain from its input port, through buffers and inverters,
+    to the port it ends at. Returns the flops and the end of each chain."""
+    masters = {c["name"]: c["master"] for c in layout["components"]}
+    net_of = {}
+    for net, connections in layout["nets"].items():
+        for connection in connections:
+            net_of[connection] = net
+
+    def next_stops(net):
+        stops = []
+        pending = [net]
+        while pending:
+            for inst, pin in layout["nets"].get(pending.pop(), []):
+                master = masters.get(inst, "")
+                if inst == "PIN" and pin.startswith("scan_out"):
+                    stops.append(("port", pin))
+                elif pin == "SI" and master.startswith("SDF"):
+                    stops.append(("flop", inst))
+                elif pin == "A" and re.match(r"(BUF|INV|HB)", master) and (inst, "Y") in net_of:
+                    pending.append(net_of[(inst, "Y")])
+        return stops
+
+    traced = []
+    for chain in range(chains):
+        flops = []
+        end = "nothing"
+        net = net_of.get(("PIN", f"scan_in[{chain}]"))
+        while net is not None:
+            stops = next_stops(net)
+            if len(stops) != 1:
+                end = "nothing" if not stops else "a fork"
+                break
+            kind, name = stops[0]
+            if kind == "port":
+                end = name
+                break
+            if name in flops:
+                end = "a loop"
+                break
+            flops.append(name)
+            net = net_of.get((name, "QN"))
+        traced.append((flops, end))
+    return traced
 
 
 # CHECKS
@@ -289,8 +343,25 @@ def check(level, def_path, build_dir):
     report.item(not plain, f"every flop is a scan flop ({len(plain)} are not, e.g. {plain[:2]})")
     if "scan_chains" in settings:
         chains = int(settings["scan_chains"])
-        report.item(len(flops) <= chains * CHAIN_LIMIT,
-                    f"{len(flops)} scan flops fit {chains} chains of {CHAIN_LIMIT}")
+        traced = trace_chains(layout, chains)
+        broken = [f"{chain} ends at {end}" for chain, (_, end) in enumerate(traced)
+                  if end != f"scan_out[{chain}]"]
+        lengths = [len(chain_flops) for chain_flops, _ in traced]
+        report.item(not broken,
+                    f"{chains - len(broken)} of {chains} scan chains run from scan_in to scan_out "
+                    f"of the same bit {broken[:2] if broken else ''}")
+        report.item(max(lengths, default=0) <= CHAIN_LIMIT,
+                    f"scan chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
+                    f"at most {CHAIN_LIMIT}")
+        seen = {}
+        for chain_flops, _ in traced:
+            for name in chain_flops:
+                seen[name] = seen.get(name, 0) + 1
+        missing = [c["name"] for c in flops if c["name"] not in seen]
+        repeated = [name for name, count in seen.items() if count > 1]
+        report.item(not missing and not repeated,
+                    f"every scan flop on exactly one chain ({len(missing)} on none, "
+                    f"{len(repeated)} on more, e.g. {(missing + repeated)[:2]})")
 
     # CHANNELS
     if "plain_channels" in settings:

@@ -14,7 +14,7 @@ COMPONENTS 6 ;
     - plain_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 60000 10000 ) N ;
     - scan_flop SDFHx1_ASAP7_75t_L + PLACED ( 70000 10000 ) N ;
 END COMPONENTS
-PINS 3 ;
+PINS 5 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M3 ( -9 0 ) ( 9 36 )
@@ -27,5 +27,18 @@ PINS 3 ;
       + PORT
         + LAYER M6 ( -9 0 ) ( 9 36 )
         + PLACED ( 70000 0 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M3 ( -9 0 ) ( 9 36 )
+        + PLACED ( 80000 0 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M3 ( -9 0 ) ( 9 36 )
+        + PLACED ( 90000 0 ) N ;
 END PINS
+NETS 3 ;
+    - scan_in[0] ( PIN scan_in[0] ) ( scan_flop SI ) + USE SIGNAL ;
+    - scan_loop ( scan_flop QN ) ( plain_flop D ) + USE SIGNAL ;
+    - scan_out[0] ( PIN scan_out[0] ) + USE SIGNAL ;
+END NETS
 END DESIGN
