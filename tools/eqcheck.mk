@@ -1,7 +1,8 @@
 # EQUIVALENCE
 # The last netlist of a level is the one that its last layout stage wrote,
-# the placed one for now. Scan outputs are tied low until the chains are
-# stitched, so they leave both sides, and scan_en is held low.
+# the placed one for now. The RTL ties the scan outputs low and the netlist
+# drives them from the stitched chains, so they leave both sides, and scan_en
+# is held low.
 EQCHECK_LEVELS := btb_slice btb_prefill btb_top
 
 # SLVT comes in with the layout's timing repair.
