@@ -57,7 +57,8 @@
       "+test=exits",
       "+test=refill",
       "+test=burst",
-      "+test=wake"
+      "+test=wake",
+      "+test=select"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_prefill"

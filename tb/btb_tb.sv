@@ -189,6 +189,8 @@ module btb_tb;
   bit        measure_interval;
   int        interval_max;
   int        interval_count;
+  bit        record_cycles;
+  longint    pred_cycles [2][$];
 
   // Resets and BIST as the monitor sees them
   bit        in_reset;
@@ -431,6 +433,7 @@ module btb_tb;
       if (int'(cycle - thread_last[t]) > interval_max) interval_max = int'(cycle - thread_last[t]);
       interval_count++;
     end
+    if (record_cycles) pred_cycles[t].push_back(cycle);
     if (thread_first[t]) begin
       first_pred[t] = seen;
       first_count[t]++;
@@ -568,6 +571,19 @@ module btb_tb;
     ret_pc[41:0]        = pc;
     ret_type[2:0]       = kind;
     ret_taken[0]        = taken;
+    next();
+    ret_valid = '0;
+    ret_busy  = 1'b0;
+  endtask
+
+  task automatic retire_lane(int lane, addr_t pc, bit [2:0] kind, bit taken);
+    while (ret_busy) next();
+    ret_busy                  = 1'b1;
+    ret_valid                 = 2'b00;
+    ret_valid[lane]           = 1'b1;
+    ret_pc[42*lane +: 42]     = pc;
+    ret_type[3*lane +: 3]     = kind;
+    ret_taken[lane]           = taken;
     next();
     ret_valid = '0;
     ret_busy  = 1'b0;
@@ -836,6 +852,51 @@ module btb_tb;
     if (merged != model.merged || dropped != model.dropped)
       fail($sformatf("%s: RET_MERGED %0d RET_DROPPED %0d, expected %0d and %0d", where, merged, dropped,
                      model.merged, model.dropped));
+  endtask
+
+  // Reads every word offset of the first 320 bytes and the last 16, and compares each with the
+  // register map. During rst_n the core registers answer SLVERR and the others as usual.
+  task automatic check_register_map(bit during_reset);
+    bit [11:0] offsets[$];
+    for (int offset = 0; offset < 'h140; offset += 4) offsets.push_back(12'(offset));
+    for (int offset = 'hff0; offset < 'h1000; offset += 4) offsets.push_back(12'(offset));
+    foreach (offsets[i]) begin
+      bit [11:0] addr;
+      bit [31:0] value;
+      bit [2:0]  resp;
+      bit        core_state;
+      addr       = offsets[i];
+      value      = '0;
+      resp       = OKAY;
+      core_state = 1'b1;
+      case (addr)
+        REG_ID: begin
+          value      = ID_VALUE;
+          core_state = 1'b0;
+        end
+        REG_CONFIG: begin
+          value      = {13'd0, 3'd4, 3'd0, 5'(LINE_STREAMS), 3'd0, 5'(WAYS)};
+          core_state = 1'b0;
+        end
+        REG_STATUS: begin
+          value      = during_reset ? 32'h0 : 32'h1;
+          core_state = 1'b0;
+        end
+        REG_BIST_CTRL, REG_BIST_CYCLES, REG_FAIL_S0, REG_FAIL_S0 + 12'h4, REG_FAIL_S0 + 12'h8,
+        REG_FAIL_S0 + 12'hc, REG_FAIL_PF: value = '0;
+        REG_MERGED:  value = model.merged;
+        REG_DROPPED: value = model.dropped;
+        default: begin
+          resp       = DECERR;
+          core_state = 1'b0;
+        end
+      endcase
+      if (during_reset && core_state) begin
+        value = '0;
+        resp  = SLVERR;
+      end
+      read_expect(addr | 12'(below(4)), value, resp);
+    end
   endtask
 
   // RESETS
@@ -1297,6 +1358,7 @@ module btb_tb;
     bit [31:0] merged;
     bit [31:0] dropped;
     config_expected = {13'd0, 3'd4, 3'd0, 5'(LINE_STREAMS), 3'd0, 5'(WAYS)};
+    check_register_map(1'b0);
     read_expect(REG_ID, ID_VALUE);
     read_expect(REG_ID | 12'h003, ID_VALUE);
     read_expect(REG_CONFIG, config_expected);
@@ -1349,6 +1411,10 @@ module btb_tb;
     retire_one(TEST_BASE + 16, 3'd6, 1'b1);
     retire_one(TEST_BASE + 20, 3'd7, 1'b1);
     retire_one(TEST_BASE + 24, EXIT_INDIRECT, 1'b1);
+    retire_lane(1, TEST_BASE + 28, EXIT_NONE, 1'b1);
+    retire_lane(1, TEST_BASE + 32, 3'd6, 1'b1);
+    retire_lane(1, TEST_BASE + 36, EXIT_CALL, 1'b0);
+    retire_lane(1, TEST_BASE + 40, EXIT_RETURN, 1'b1);
     wait_cycles(30);
     check_counters("single records");
 
@@ -1386,6 +1452,40 @@ module btb_tb;
     read_expect(REG_STATUS, 32'hd);
     read_expect(REG_BIST_CTRL, 32'h0);
     check_counters("after BIST");
+
+    // Footprint in eight sets before a reset, and the same records again during the sweep:
+    // the sweep must clear every set and the records must be ignored.
+    pcs.delete();
+    for (int i = 0; i < 8; i++) begin
+      addr_t      line;
+      bit [511:0] data;
+      line = TEST_BASE + 42'h2_0000 + 42'(512 * i + 64 * i);
+      for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_jal(slot_pc(line, slot), line, 0);
+      image[line] = data;
+      pcs.push_back(slot_pc(line, 3 + i));
+    end
+    mark(pcs);
+    check_counters("before the reset");
+
+    // Register map with rst_n held low, then after the sweep
+    core_reset_start();
+    wait_cycles(8);
+    check_register_map(1'b1);
+    core_reset_end();
+    wait_cycles(20);
+    retire_records(pcs);
+    wait_ready();
+    wait_cycles(4);
+    check_register_map(1'b0);
+    install_parking();
+    foreach (pcs[i]) begin
+      pred_t seen;
+      fill_line({pcs[i][41:6], 6'd0});
+      settle(40);
+      probe(1'b0, {pcs[i][41:6], 6'd0}, seen);
+      if (seen.hit) fail("a fill after the reset found footprint from before it or from the sweep");
+    end
+    park(1'b0);
   endtask
 
   task automatic test_redirects();
@@ -1771,6 +1871,382 @@ module btb_tb;
     check_counters("wake");
   endtask
 
+  // SELECTION AND PLACEMENT
+  // A line of the given slice and set with random upper bits.
+  function automatic addr_t random_line(int set, int slice);
+    return {random32()[9:0], random32()[31:16], 8'(set), 2'(slice), 6'd0};
+  endfunction
+
+  // Exits in the given slots and adds elsewhere. A slot set in jumps holds a jal, a call, a
+  // return or an indirect jump, any other exit a branch; targets reach up to 1 MB away.
+  function automatic bit [511:0] exit_line(addr_t line, bit [15:0] exits, bit [15:0] jumps);
+    bit [511:0] data;
+    for (int slot = 0; slot < line_slots; slot++) begin
+      addr_t pc;
+      addr_t target;
+      pc = slot_pc(line, slot);
+      data[32*slot +: 32] = op_addi(12, 12, slot);
+      if (!exits[slot]) continue;
+      if (!jumps[slot]) begin
+        target = pc + 42'(4 * (below(2048) - 1024));
+        data[32*slot +: 32] = op_branch(pc, target, below(2) ? 0 : 5);
+      end else begin
+        target = pc + 42'(4 * (below(1 << 19) - (1 << 18)));
+        case (below(5))
+          0:       data[32*slot +: 32] = op_return();
+          1:       data[32*slot +: 32] = op_jalr(0, 7);
+          2:       data[32*slot +: 32] = op_jal(pc, target, 1);
+          default: data[32*slot +: 32] = op_jal(pc, target, 0);
+        endcase
+      end
+    end
+    return data;
+  endfunction
+
+  function automatic bit [15:0] stream_starts_of(bit [15:0] exits);
+    bit [15:0] starts;
+    starts = 16'h0001;
+    for (int slot = 0; slot < 15; slot++) if (exits[slot]) starts[slot + 1] = 1'b1;
+    return starts;
+  endfunction
+
+  function automatic bit [15:0] random_exits(int count);
+    bit [15:0] exits;
+    exits = '0;
+    while ($countones(exits) < count) exits[below(16)] = 1'b1;
+    return exits;
+  endfunction
+
+  // Looks up the given slots of a line, two threads at a time; the monitor compares each
+  // prediction with the model.
+  task automatic probe_slots(addr_t line, bit [15:0] slots);
+    addr_t addrs[$];
+    for (int slot = 0; slot < line_slots; slot++) if (slots[slot]) addrs.push_back(slot_pc(line, slot));
+    while (addrs.size() > 0) begin
+      addr_t first;
+      addr_t second;
+      pred_t seen_first;
+      pred_t seen_second;
+      first = addrs.pop_front();
+      if (addrs.size() == 0) begin
+        probe(1'b0, first, seen_first);
+        break;
+      end
+      second = addrs.pop_front();
+      fork
+        probe(1'b0, first, seen_first);
+        probe(1'b1, second, seen_second);
+      join
+    end
+  endtask
+
+  // Sixteen streams a line fill every way of a set, each with its own target.
+  task automatic check_targets();
+    addr_t lines[$];
+    for (int s = 0; s < 4; s++) begin
+      addr_t group[$];
+      for (int i = 0; i < 3; i++) begin
+        addr_t line;
+        line = random_line(8'h10 + i, s);
+        image[line] = exit_line(line, 16'hffff, 16'(random32()));
+        mark_line(line, 16'hffff);
+        group.push_back(line);
+      end
+      foreach (group[i]) fill_line(group[i]);
+      settle(150);
+      foreach (group[i]) begin
+        probe_slots(group[i], 16'hffff);
+        lines.push_back(group[i]);
+      end
+    end
+    park(1'b0);
+    park(1'b1);
+
+    // A target bit stuck at 1 under a return or an indirect exit: the thread must still stop.
+    foreach (lines[i]) begin
+      int    s;
+      int    way;
+      int    data_bit;
+      entry_t entry;
+      s   = slice_of(lines[i]);
+      way = -1;
+      for (int w = 0; w < WAYS && way < 0; w++)
+        if (model.table_ways[s][set_of(lines[i])][w].exit_type >= EXIT_RETURN) way = w;
+      if (way < 0) continue;
+      entry    = model.table_ways[s][set_of(lines[i])][way];
+      data_bit = below(40);
+      btb_fault_pkg::arm($sformatf("u_slice%0d", s), way, 64, data_bit, 1'b1);
+      model.set_fault(s, way, data_bit, 1'b1);
+      probe_slots(lines[i], 16'h1 << entry.start);
+      wait_cycles(10);
+      if (!thread_stopped[0]) fail("a return or indirect exit with a target did not stop the thread");
+      btb_fault_pkg::disarm();
+      model.clear_fault();
+    end
+  endtask
+
+  // A line of sixteen streams holds every way of its set; refilled with three streams, it
+  // must leave thirteen ways zeroed. Folds of all zeros and all ones show a stuck tag bit.
+  task automatic check_refill_all_ways();
+    for (int s = 0; s < 4; s++)
+      for (int ones = 0; ones < 2; ones++) begin
+        addr_t     line;
+        bit [15:0] exits;
+        line        = random_line(8'h50 + ones, s);
+        line[25:16] = (ones ? 10'h3ff : 10'h000) ^ line[35:26] ^ {4'b0, line[41:36]};
+        install(line, exit_line(line, 16'hffff, 16'(random32())), 16'hffff);
+        settle(80);
+        exits = random_exits(3);
+        install(line, exit_line(line, exits, 16'(random32())), exits);
+        settle(60);
+        probe_slots(line, 16'hffff);
+      end
+    park(1'b0);
+    park(1'b1);
+  endtask
+
+  // Line Z holds the first ways and line X the rest, all of conf 3, all of conf 2 or mixed.
+  // Z then comes back with one to three more streams, which must replace the first ways of
+  // X in class order.
+  task automatic check_class_order();
+    for (int s = 0; s < 4; s++)
+      for (int variant = 0; variant < 4; variant++) begin
+        addr_t     line_z;
+        addr_t     line_x;
+        bit [15:0] exits;
+        bit [15:0] jumps;
+        int        first;
+        first  = variant == 0 ? 1 : variant == 1 ? 4 + below(8) : 1 + below(12);
+        line_z = random_line(8'hb0 + variant, s);
+        line_x = line_z ^ 42'h0000_0e00_0000;
+        exits  = '0;
+        for (int slot = 0; slot < first; slot++) exits[slot] = 1'b1;
+        install(line_z, exit_line(line_z, exits, 16'(random32())), exits);
+        exits = '0;
+        for (int slot = 0; slot < 16 - first; slot++) exits[slot] = 1'b1;
+        jumps = variant < 2 ? 16'hffff : variant == 2 ? 16'h0000 : 16'(random32());
+        install(line_x, exit_line(line_x, exits, jumps), exits);
+        settle(80);
+        exits = '0;
+        for (int slot = 0; slot < first + 1 + below(3); slot++) exits[slot] = 1'b1;
+        install(line_z, exit_line(line_z, exits, 16'(random32())), exits);
+        settle(80);
+        probe_slots(line_x, 16'hffff);
+        probe_slots(line_z, 16'hffff);
+      end
+    park(1'b0);
+    park(1'b1);
+  endtask
+
+  // Six regions of one footprint set: every footprint way is written, and two are reused.
+  task automatic check_footprint_ways();
+    addr_t lines[$];
+    for (int k = 0; k < 6; k++) begin
+      addr_t     line;
+      bit [15:0] exits;
+      line  = TEST_BASE + 42'h40 * 42'(k) + (42'(k) << 17) + (k % 2 ? 42'h0800_0000 : 42'h0);
+      exits = random_exits(2 + k);
+      install(line, exit_line(line, exits, 16'(random32())), exits);
+      settle(60);
+      probe_slots(line, stream_starts_of(exits));
+      lines.push_back(line);
+    end
+    foreach (lines[i]) fill_line(lines[i]);
+    settle(80);
+    foreach (lines[i]) probe_slots(lines[i], 16'hffff);
+    park(1'b0);
+    park(1'b1);
+  endtask
+
+  // Lines of one set in each slice are written again and again with new exits, so that
+  // ways of the same line, invalid ways and ways of conf 2 and 3 mix in every position.
+  // After each write every stream start that any version of a line had is looked up.
+  task automatic check_write_order(int steps);
+    for (int s = 0; s < 4; s++) begin
+      addr_t     pool[$];
+      bit [15:0] starts[7];
+      bit        written[7];
+      while (pool.size() < 6) begin
+        addr_t line;
+        bit    fresh;
+        line  = random_line(8'h40, s);
+        fresh = 1'b1;
+        foreach (pool[i]) if (tag_of(pool[i]) == tag_of(line)) fresh = 1'b0;
+        if (fresh) pool.push_back(line);
+      end
+      pool.push_back(pool[0] ^ 42'h0000_0401_0000);
+      foreach (starts[i]) begin
+        starts[i]  = '0;
+        written[i] = 1'b0;
+      end
+      for (int step = 0; step < steps; step++) begin
+        int        pick;
+        bit [15:0] exits;
+        pick  = below(7);
+        exits = random_exits(1 + below(step % 3 == 0 ? 12 : 6));
+        install(pool[pick], exit_line(pool[pick], exits, 16'(random32())), exits);
+        settle(50);
+        starts[pick]  |= stream_starts_of(exits);
+        written[pick]  = 1'b1;
+        foreach (pool[i]) if (written[i]) probe_slots(pool[i], starts[i] | starts[i == 0 ? 6 : i == 6 ? 0 : i]);
+      end
+    end
+    park(1'b0);
+    park(1'b1);
+  endtask
+
+  // Two entries hit one lookup only through a fault: a tag bit of one way's SRAM stuck at the
+  // value that makes an entry of line B read as one of line A. A filler line places A and B
+  // in the chosen group of four ways; the trial decides whether B lies above or below A.
+  task automatic check_multiple_hits();
+    for (int trial = 0; trial < 48; trial++) begin
+      int        s;
+      int        group;
+      bit        a_first;
+      int        fold_bit;
+      int        filler;
+      int        way;
+      addr_t     line_a;
+      addr_t     line_b;
+      addr_t     line_c;
+      bit [15:0] exits_a;
+      bit [15:0] exits_b;
+      bit [15:0] exits_c;
+      s        = trial % 4;
+      group    = (trial / 4) % 4;
+      a_first  = trial < 16 || trial % 3 == 0;
+      fold_bit = below(10);
+      filler   = 4 * group + (trial / 16 == 0 ? 0 : (trial % 2 ? 2 : -1));
+      if (filler < 1) filler = 1;
+      if (filler > 11) filler = 11;
+
+      // Both first streams start at slot 0 and lie on either side of a group edge.
+      if (trial >= 32) begin
+        a_first = 1'b0;
+        filler  = group < 2 ? 6 + group : 8 + group;
+      end
+      line_a   = random_line(8'h60 + trial, s);
+      line_b   = line_a ^ (42'h1 << (16 + fold_bit));
+      line_c   = line_a ^ (42'h5 << (16 + below(8)));
+
+      exits_c = '0;
+      for (int slot = 0; slot < filler; slot++) exits_c[slot] = 1'b1;
+      exits_a = below(2) ? 16'h8000 : 16'h8000 | (16'h1 << (1 + below(13)));
+      exits_b = random_exits(2);
+      if (below(4) == 0) exits_b = (exits_a & 16'h7fff) | random_exits(1);
+      if ($countones(exits_b) < 2) exits_b = exits_b | 16'h4000;
+      // The stream in the higher group is one or two slots longer, or as much shorter.
+      if (trial >= 32) begin
+        int longer;
+        int shorter;
+        longer  = 2 + 4 * below(3) + below(2);
+        shorter = longer - 1 - below(2);
+        if (below(2)) begin
+          int swap;
+          swap    = longer;
+          longer  = shorter;
+          shorter = swap;
+        end
+        exits_a = 16'h8000 | (16'h1 << (group < 2 ? longer : shorter));
+        exits_b = (16'h1 << (group < 2 ? shorter : longer)) | 16'h4000;
+      end
+
+      install(line_c, exit_line(line_c, exits_c, '0), exits_c);
+      if (a_first) install(line_a, exit_line(line_a, exits_a, 16'(random32())), exits_a);
+      install(line_b, exit_line(line_b, exits_b, 16'(random32())), exits_b);
+      if (!a_first) install(line_a, exit_line(line_a, exits_a, 16'(random32())), exits_a);
+      settle(80);
+
+      // Where B lies above A the fault takes a stream of B after its first
+      way = filler + (a_first ? $countones(exits_a) : 0) + (a_first ? 1 : trial >= 32 ? 0 : below(2));
+      btb_fault_pkg::arm($sformatf("u_slice%0d", s), way, 64, 52 + fold_bit, tag_of(line_a)[fold_bit]);
+      model.set_fault(s, way, 52 + fold_bit, tag_of(line_a)[fold_bit]);
+      probe_slots(line_a, 16'hffff);
+      probe_slots(line_b, stream_starts_of(exits_b));
+      park(1'b0);
+      park(1'b1);
+      if (btb_fault_pkg::corrupted == 0) fail($sformatf("bench: the fault on way %0d of slice %0d changed no read", way, s));
+      btb_fault_pkg::disarm();
+      model.clear_fault();
+    end
+  endtask
+
+  // One thread loops on a line of its own slice and is served every fourth cycle. The other
+  // thread, last served long ago, is sent to its parking line in another slice at each phase
+  // of the loop. Where both results reach the queues in one cycle, it must go first.
+  task automatic check_port_order();
+    for (int runner = 0; runner < 2; runner++) begin
+      bit         other;
+      addr_t      loop_line;
+      addr_t      park_line;
+      bit [511:0] data;
+      int         latency;
+      int         collisions;
+      other     = bit'(1 - runner);
+      loop_line = random_line(8'h90, runner);
+      park_line = PARK_BASE + 42'(64 * (2 + runner));
+      for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(3, 3, slot);
+      data[31:0] = op_jal(loop_line, loop_line, 0);
+      install(loop_line, data, 16'h0001);
+      settle(60);
+
+      // Latency from a redirect to the first prediction, with no other traffic
+      redirect(other, park_line);
+      wait_cycles(30);
+      latency = int'(thread_last[other] - last_redirect_cycle[other]);
+
+      redirect(bit'(runner), loop_line);
+      wait_cycles(30);
+      collisions = 0;
+      for (int phase = 0; phase < 4; phase++) begin
+        int     count;
+        longint due;
+        longint grid;
+        bit     after;
+        count = pred_count[runner];
+        while (pred_count[runner] == count) next();
+        grid = thread_last[runner];
+        wait_cycles(phase);
+        pred_cycles[0].delete();
+        pred_cycles[1].delete();
+        record_cycles = 1'b1;
+        redirect(other, park_line);
+        wait_cycles(latency + 8);
+        record_cycles = 1'b0;
+        due = last_redirect_cycle[other] + latency;
+        if (pred_cycles[other].size() != 1) begin
+          fail($sformatf("thread %0d gave %0d predictions from its parking line", other, pred_cycles[other].size()));
+          continue;
+        end
+        if ((due - grid) % 4 != 0) continue;
+        collisions++;
+        after = 1'b0;
+        for (int i = 0; i < pred_cycles[runner].size(); i++) if (pred_cycles[runner][i] == due + 1) after = 1'b1;
+        if (pred_cycles[other][0] != due || !after)
+          fail($sformatf("thread %0d was served last but went first when both threads had a prediction", runner));
+      end
+      if (collisions != 1) fail($sformatf("port order: %0d phases out of 4 put both results in one cycle", collisions));
+      park(bit'(runner));
+    end
+  endtask
+
+  task automatic test_select();
+    install_parking();
+    check_port_order();
+    note("port order checked");
+    check_targets();
+    note("targets checked");
+    check_refill_all_ways();
+    check_class_order();
+    check_footprint_ways();
+    note("refills and footprint ways checked");
+    check_multiple_hits();
+    note("multiple hits checked");
+    check_write_order(20);
+    note("write order checked");
+    check_counters("select");
+  endtask
+
   // Traffic across the resets, with the model reset when rst_n rises.
   task automatic reset_traffic_start();
     traffic_on      = 1'b1;
@@ -2020,6 +2496,7 @@ module btb_tb;
     measure_interval = 1'b0;
     interval_max     = 0;
     interval_count   = 0;
+    record_cycles    = 1'b0;
     in_reset         = 1'b0;
     rst_released     = 1'b0;
     rst_fall_cycle   = 0;
@@ -2088,7 +2565,7 @@ module btb_tb;
     void'($value$plusargs("seed=%d", seed));
     rng = mix(64'(seed) ^ 64'h9e37_79b9_7f4a_7c15);
     foreach (test[i]) rng = mix(rng ^ 64'(test[i]));
-    max_cycles = 60000;
+    max_cycles = test == "select" ? 200000 : 60000;
     trace_from = -1;
     trace_to   = -1;
     void'($value$plusargs("trace_from=%d", trace_from));
@@ -2119,6 +2596,7 @@ module btb_tb;
         "burst":     test_burst();
         "wake":      test_wake();
         "resets":    test_resets();
+        "select":    test_select();
         default:     fail($sformatf("unknown test %s", test));
       endcase
     end
