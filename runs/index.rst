@@ -88,3 +88,13 @@ router, which have not run yet.
      - 57,733 / 11 / 341
      - not run
      - as above
+   * - runs/scan-chains.rst
+     - 6f71792
+     - all
+     - placement, scan chains stitched
+     - +51.0 / +32.5 / +79.9
+     - 0
+     - not run
+     - 
+     - not run
+     - as above
