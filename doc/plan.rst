@@ -412,7 +412,8 @@ order of the last column, and the prefill's are ``scan_in[14:0]`` and
 ``scan_out[14:0]``. The slices keep ``scan_in[6:0]`` and ``scan_out[6:0]``.
 The slice netlist that was placed (RTL commit fed2f1a) has 4,046 flops, 578 a
 chain in its seven chains (``runs/placement-btb_slice.rst``). The chains are
-not stitched yet.
+stitched by location at every level, with 398, 578 and 724 to 725 flops a
+chain in the top, a slice and the prefill (``runs/scan-chains.rst``).
 
 ASAP7's scan flop has only a QN output, so each chain inverts between flops.
 Clock gates open in shift through their test enable, driven by ``scan_en``.
@@ -678,6 +679,11 @@ The ``ctl_`` ports connect only to ``aclk`` registers. A ``ctl_`` input caught
 by a ``clk`` register at the next ``clk`` edge, half an ``aclk`` period later,
 would have 900.9 - 810 - 27 = 63.9 ps. The ``ctl_`` outputs come from ``aclk``
 registers for the same reason.
+
+The prefill's chains end at ``scan_out[44:30]`` on the west edge, about
+480 um from the prefill's pins, and took up to 114 ps more than 513.9 ps at
+placement. These outputs carry data only in ``shift``, so in ``func`` and
+``bist`` they keep their hold check and have no setup check.
 
 Cycle D
 ~~~~~~~
