@@ -55,12 +55,3 @@ set_input_delay {*}$clk_outside -max 360 $west_inputs
 set_input_delay {*}$clk_outside -min 0 $west_inputs
 set_output_delay {*}$clk_outside -max 360 [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
-
-# The prefill's chains cross the die to the west edge, which takes longer
-# than the 360 ps budget leaves. Scan outputs carry data only in shift,
-# where they have 3 ns, so these keep their hold check alone here.
-set prefill_scan_outputs {}
-for {set bit 30} {$bit <= 44} {incr bit} {
-    lappend prefill_scan_outputs "scan_out\[$bit\]"
-}
-set_false_path -setup -to [get_ports $prefill_scan_outputs]

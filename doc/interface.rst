@@ -327,7 +327,7 @@ Clock, reset and scan (west)
      - chain outputs
 
 Chains 0 and 1 are the top's, slice s has chains 2 + 7s to 8 + 7s, and 30 to
-44 are the prefill's. The count was fixed from the first synthesis at no more
+44 are the prefill's, each closed by one flop of the top before its port. The count was fixed from the first synthesis at no more
 than 750 flops a chain. Until the chains are stitched, ``scan_out`` is 0.
 
 Registers

@@ -681,9 +681,12 @@ would have 900.9 - 810 - 27 = 63.9 ps. The ``ctl_`` outputs come from ``aclk``
 registers for the same reason.
 
 The prefill's chains end at ``scan_out[44:30]`` on the west edge, about
-480 um from the prefill's pins, and took up to 114 ps more than 513.9 ps at
-placement. These outputs carry data only in ``shift``, so in ``func`` and
-``bist`` they keep their hold check and have no setup check.
+480 um from the prefill's pins, which took up to 114 ps more than the 513.9 ps
+of the port budget at placement. Each of these chains therefore ends in one
+plain flop of the top (``prefill_scan_tail``), which the layout places near the
+west edge. The wire across the die then has a whole cycle, and the port keeps
+its 360 ps budget in every mode. A prefill chain is one flop longer at the top
+(726 at most).
 
 Cycle D
 ~~~~~~~

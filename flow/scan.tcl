@@ -8,12 +8,14 @@ source [file join [file dirname [info script]] open.tcl]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 set swapped 0
+set tail_pattern prefill_scan_tail*
 foreach inst [$block getInsts] {
   set scan_master [scan_twin [$inst getMaster]]
-  if {$scan_master eq ""} {
+  set name [$inst getName]
+  # The top's last stages of the prefill's chains are chain flops already.
+  if {$scan_master eq "" || [string match $tail_pattern $name]} {
     continue
   }
-  set name [$inst getName]
   set nets {}
   foreach pin {CLK D QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
@@ -37,7 +39,7 @@ puts "$swapped flops swapped for scan flops"
 
 set left 0
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
+  if {[string match DFF* [[$inst getMaster] getName]] && ![string match $tail_pattern [$inst getName]]} {
     puts "not a scan flop: [$inst getName] [[$inst getMaster] getName]"
     incr left
   }

@@ -411,6 +411,9 @@ module btb_top
   );
 
   // PREFILL
+  logic [14:0] prefill_scan_out;
+  logic [14:0] prefill_scan_tail;   // last stage of the prefill's chains
+
   btb_prefill u_prefill (
     .clk         (clk),
     .rst_n       (reset_n_q),
@@ -442,11 +445,21 @@ module btb_top
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .scan_in     (scan_in[44:30]),
-    .scan_out    (scan_out[44:30])
+    .scan_out    (prefill_scan_out)
   );
 
   // TOP SCAN CHAINS
   // Chains 0 to 3 are stitched after placement; until then their outputs are 0.
   assign scan_out[1:0] = 2'd0;
+
+  // SCAN OUTPUT STAGE
+  // The prefill's chains end in one flop of the top each, placed near the
+  // west edge, because the wire across the die is longer than the scan
+  // outputs' port budget allows.
+  always_ff @(posedge clk) begin
+    prefill_scan_tail <= prefill_scan_out;
+  end
+
+  assign scan_out[44:30] = prefill_scan_tail;
 
 endmodule

@@ -106,11 +106,14 @@ of func by up to 114.1 ps::
 Repair met them before legalization (+1.6 ps), and they read -117.1 ps after
 it, since most of the die under the wire is partitions and its buffers can
 only stand in the channels. A second and third repair after legalization
-reached -32.9 ps. The prefill's scan outputs carry data only
-in shift, which gives every port 3 ns, so the top's budgets now drop their
-setup check in func and bist and keep the hold check. That change made the
-top synthesize again, which explains the new cell count. The slices'
-``scan_out`` paths meet the budget (+114.9 ps at worst).
+reached -32.9 ps. A first fix dropped the setup check of these ports in
+func and bist, which the specification's budget does not allow and no proof
+supports, so it was taken back. Each prefill chain now ends in one plain flop
+of the top (``prefill_scan_tail`` in the RTL, not swapped and not stitched),
+and the top's scan output leaves from it. The wire across the die then has a
+whole cycle, and the port keeps its 360 ps budget: the worst such path reads
++57.1 ps at placement (commit after 043968c), and the top's WNS is +57.1 ps.
+The slices' ``scan_out`` paths meet the budget (+114.9 ps at worst).
 
 Checks
 ------

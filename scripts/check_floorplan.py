@@ -338,7 +338,9 @@ def check(level, def_path, build_dir):
                 f"flow routes up to {LAYERS[high]}, the limit is {top_layer}")
 
     # SCAN
-    plain = [c["name"] for c in cells if re.match(r"DFF|DHL|DLL", c["master"])]
+    # The top's last stages of the prefill's chains stay plain flops.
+    plain = [c["name"] for c in cells if re.match(r"DFF|DHL|DLL", c["master"])
+             and not c["name"].startswith("prefill_scan_tail")]
     flops = [c for c in cells if c["master"].startswith("SDF")]
     report.item(not plain, f"every flop is a scan flop ({len(plain)} are not, e.g. {plain[:2]})")
     if "scan_chains" in settings:
