@@ -98,3 +98,13 @@ router, which have not run yet.
      - 
      - not run
      - as above
+   * - runs/scan-chains.rst (closing flops)
+     - e674b01
+     - top
+     - placement, prefill chains closed by top flops
+     - +57.1
+     - 0
+     - not run
+     - 
+     - not run
+     - 581.42 x 272.70
