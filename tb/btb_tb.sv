@@ -2038,6 +2038,62 @@ module btb_tb;
     park(1'b1);
   endtask
 
+  // A line of sixteen jumps whose targets have bits 20:2 all ones or all zeros, behind a
+  // filler of the given number of branches: stream j lands in way j + filler, or wraps into
+  // the filler's ways, so each stream reaches each way over the fillers.
+  task automatic check_stream_ways();
+    for (int filler = 0; filler < 16; filler++)
+      for (int ones = 0; ones < 2; ones++) begin
+        addr_t      line;
+        addr_t      line_filler;
+        bit [511:0] data;
+        bit [15:0]  exits;
+        line        = random_line(8'hd0 + filler, (filler + ones) % 4);
+        line[20]    = ones[0];
+        line_filler = line ^ 42'h0000_0030_0000;
+        exits       = '0;
+        for (int slot = 0; slot < filler; slot++) exits[slot] = 1'b1;
+        if (filler > 0) install(line_filler, exit_line(line_filler, exits, '0), exits);
+        for (int slot = 0; slot < line_slots; slot++) begin
+          addr_t pc;
+          pc = slot_pc(line, slot);
+          data[32*slot +: 32] = op_jal(pc, {pc[41:21], ones ? 19'h7ffff : 19'h0, 2'b00}, 0);
+        end
+        install(line, data, 16'hffff);
+        settle(80);
+        probe_slots(line, 16'hffff);
+      end
+    park(1'b0);
+    park(1'b1);
+  endtask
+
+  // Line Z holds ways 0 to first - 1 and line X the rest, all of conf 3. Z comes back with
+  // one more stream, which must take exactly way first.
+  task automatic check_class_positions();
+    for (int first = 1; first < 15; first++)
+      for (int pass = 0; pass < 2; pass++) begin
+        addr_t     line_z;
+        addr_t     line_x;
+        bit [15:0] exits;
+        line_z = random_line(8'he0 + first, (first + 2 * pass) % 4);
+        line_x = line_z ^ 42'h0000_0e00_0000;
+        exits  = '0;
+        for (int slot = 0; slot < first; slot++) exits[slot] = 1'b1;
+        install(line_z, exit_line(line_z, exits, 16'(random32())), exits);
+        exits = '0;
+        for (int slot = 0; slot < 16 - first; slot++) exits[slot] = 1'b1;
+        install(line_x, exit_line(line_x, exits, 16'hffff), exits);
+        settle(80);
+        exits = '0;
+        for (int slot = 0; slot <= first; slot++) exits[slot] = 1'b1;
+        install(line_z, exit_line(line_z, exits, 16'(random32())), exits);
+        settle(80);
+        probe_slots(line_x, 16'hffff);
+      end
+    park(1'b0);
+    park(1'b1);
+  endtask
+
   // Six regions of one footprint set: every footprint way is written, and two are reused.
   task automatic check_footprint_ways();
     addr_t lines[$];
@@ -2244,6 +2300,9 @@ module btb_tb;
     note("multiple hits checked");
     check_write_order(20);
     note("write order checked");
+    check_stream_ways();
+    check_class_positions();
+    note("stream ways and class positions checked");
     check_counters("select");
   endtask
 
