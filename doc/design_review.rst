@@ -82,7 +82,9 @@ run records and the testbench's output.
        streams, line start first, and ties go to the shorter stream.
      - ``refill``: a refill with a changed footprint predicts the new streams
        and none of the old. A line of 16 taken branches keeps all 16 streams
-       (``LINE_STREAMS`` is 16 at 16 ways).
+       (``LINE_STREAMS`` is 16 at 16 ways). ``select``: the way order of line
+       writes at every way position, and the order among several hits, which
+       stuck tag bits injected into one way's SRAM create.
    * - R5
      - A line with exits in slots 1, 3, 6 and 9 gives four or five streams,
        all for one slice. A single P3 stage that sends one stream a cycle

@@ -1,0 +1,62 @@
+Mutants
+=======
+
+Sign-off's mutant check, ``signoff run signoff/<level>.toml --only
+lock,design,bench,mutants``, draws 30 mutants over all modules of a level and
+20 in its control logic, and needs 85% and 70% caught. The partitions are
+tested where they stand, by the top's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules, first draw
+     - After the ``select`` run
+     - Control, first draw
+     - After
+   * - btb_top
+     - 22 of 30
+     - 30 of 30
+     - 17 of 20
+     - 17 of 20
+   * - btb_slice
+     - 20 of 30
+     - 28 of 30
+     - 17 of 20
+     - 18 of 20
+   * - btb_prefill
+     - 25 of 30
+     - 29 of 30
+     - 18 of 20
+     - 20 of 20
+
+First draw at commit 1aac030 with eleven runs; after, at ead7162 (top and
+slice) and f32d3ca (prefill), with the twelfth run ``select`` and a longer
+``axi`` run.
+
+The survivors of the first draw showed what the bench did not reach: the
+slice's way order at way positions above the first few, the same-line test
+in the upper groups, the order among several hits (which prefill writes alone
+never create), target bits in one group, the prediction port's round robin,
+and one offset of the register map. The ``select`` run covers them. It fills
+sets behind 0 to 15 filler streams so that every stream position reaches every
+way, checks the exact way that a refill takes, and uses stuck tag bits
+injected into one way's SRAM model to create several hits, whose order it
+checks against the model with the same fault. The ``axi`` run now reads every
+word offset of the map, in and out of reset.
+
+Survivors left, each read against the ports:
+
+- Clock-gate enables held on (top control 91, slice control 91, prefill 14):
+  the gate opens more often, which costs power and changes no port.
+- BIST address enable (top control 93): the address changes only while no
+  BIST operation is valid, so the SRAM pins change while idle.
+- Slice write queue busy term (top control 101): the term is covered by the
+  other one on every cycle, since the state leaves idle only with a complete
+  head line.
+- Slice 22 and 27: a compare that the top never asks for with a write, and an
+  extra SRAM read in an idle cycle that no output uses. Slice control 92
+  writes the same data to the same set once more.
+
+These are argued, not proved. The bars are met at every level, so no row
+stands in ``signoff/pending``. Coverage has not been run yet.
