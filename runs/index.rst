@@ -108,3 +108,13 @@ router, which have not run yet.
      - 
      - not run
      - 581.42 x 272.70
+   * - runs/mutants.rst
+     - ead7162
+     - all
+     - bench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
