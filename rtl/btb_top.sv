@@ -9,7 +9,7 @@ module btb_top
   input  logic         ftq_redir_tid,
   input  logic [41:0]  ftq_redir_addr,
   output logic         ftq_pred_valid,
-  input  logic         ftq_pred_ready,
+  input  logic [1:0]   ftq_pred_ready,   // one bit a thread
   output logic         ftq_pred_tid,
   output logic         ftq_pred_hit,
   output logic [41:0]  ftq_pred_start,
@@ -164,7 +164,8 @@ module btb_top
 
   // STEERING
   logic [THREADS-1:0][1:0]   queue_count;
-  logic [THREADS-1:0]        queue_filled_next;
+  logic [THREADS-1:0]        queue_filled_kept;
+  logic [THREADS-1:0]        queue_filled_taken;
   logic [THREADS-1:0]        queue_push;
   logic [THREADS-1:0]        queue_pop;
   logic [THREADS-1:0]        queue_flush;
@@ -193,34 +194,37 @@ module btb_top
   );
 
   btb_top_pred_queue u_queue0 (
-    .clk         (clk),
-    .rst_n       (reset_n_q),
-    .flush       (queue_flush[0]),
-    .push        (queue_push[0]),
-    .push_data   (queue_data[0]),
-    .pop         (queue_pop[0]),
-    .count       (queue_count[0]),
-    .filled_next (queue_filled_next[0]),
-    .head        (queue_head[0])
+    .clk          (clk),
+    .rst_n        (reset_n_q),
+    .flush        (queue_flush[0]),
+    .push         (queue_push[0]),
+    .push_data    (queue_data[0]),
+    .pop          (queue_pop[0]),
+    .count        (queue_count[0]),
+    .filled_kept  (queue_filled_kept[0]),
+    .filled_taken (queue_filled_taken[0]),
+    .head         (queue_head[0])
   );
 
   btb_top_pred_queue u_queue1 (
-    .clk         (clk),
-    .rst_n       (reset_n_q),
-    .flush       (queue_flush[1]),
-    .push        (queue_push[1]),
-    .push_data   (queue_data[1]),
-    .pop         (queue_pop[1]),
-    .count       (queue_count[1]),
-    .filled_next (queue_filled_next[1]),
-    .head        (queue_head[1])
+    .clk          (clk),
+    .rst_n        (reset_n_q),
+    .flush        (queue_flush[1]),
+    .push         (queue_push[1]),
+    .push_data    (queue_data[1]),
+    .pop          (queue_pop[1]),
+    .count        (queue_count[1]),
+    .filled_kept  (queue_filled_kept[1]),
+    .filled_taken (queue_filled_taken[1]),
+    .head         (queue_head[1])
   );
 
   btb_top_pred_port u_pred_port (
     .clk             (clk),
     .rst_n           (reset_n_q),
     .head            (queue_head),
-    .filled_next     (queue_filled_next),
+    .filled_kept     (queue_filled_kept),
+    .filled_taken    (queue_filled_taken),
     .flush           (queue_flush),
     .pop             (queue_pop),
     .ftq_pred_valid  (ftq_pred_valid),

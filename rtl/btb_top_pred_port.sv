@@ -1,4 +1,4 @@
-// Prediction port shared by the two thread queues, served round robin.
+// Prediction port shared by the two thread queues, with a ready bit for each thread.
 module btb_top_pred_port
   import btb_pkg::*;
   import btb_top_pkg::*;
@@ -8,13 +8,14 @@ module btb_top_pred_port
 
   // QUEUES
   input  prediction_t [THREADS-1:0] head,
-  input  logic [THREADS-1:0]        filled_next,
+  input  logic [THREADS-1:0]        filled_kept,
+  input  logic [THREADS-1:0]        filled_taken,
   input  logic [THREADS-1:0]        flush,        // redirect or BIST acting this cycle
   output logic [THREADS-1:0]        pop,
 
   // PORT
   output logic                      ftq_pred_valid,
-  input  logic                      ftq_pred_ready,
+  input  logic [THREADS-1:0]        ftq_pred_ready,
   output logic                      ftq_pred_tid,
   output logic                      ftq_pred_hit,
   output logic [41:0]               ftq_pred_start,
@@ -24,12 +25,11 @@ module btb_top_pred_port
   output logic [41:0]               ftq_pred_target
 );
 
+  localparam int READY_CASES = 2 ** THREADS;
+
   logic        offer_valid_q;
   logic        offer_tid_q;
   logic        last_tid_q;     // thread served last
-  logic        taken;
-  logic        hold;
-  logic        last_tid;
   prediction_t offered;
 
   // OFFER
@@ -47,17 +47,43 @@ module btb_top_pred_port
   assign ftq_pred_target = offered.target;
 
   // TRANSFER
-  assign taken = ftq_pred_valid && ftq_pred_ready;
-  assign hold  = ftq_pred_valid && !ftq_pred_ready;
-
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      pop[t] = taken && (offer_tid_q == t[0]);
+      pop[t] = ftq_pred_valid && (offer_tid_q == t[0]) && ftq_pred_ready[t];
     end
   end
 
   // NEXT OFFER
-  assign last_tid = taken ? offer_tid_q : last_tid_q;
+  // The next offer is worked out for each value of the ready bits, and the
+  // bits pick one result just ahead of the registers, because they arrive
+  // late in the cycle. A thread that is ready now is preferred, and a tie
+  // goes to the thread not served last. An untaken offer stays unless the
+  // other thread is the better choice.
+  logic [READY_CASES-1:0][THREADS-1:0] case_ready;
+  logic [READY_CASES-1:0]              case_taken;
+  logic [READY_CASES-1:0][THREADS-1:0] case_filled;
+  logic [READY_CASES-1:0][THREADS-1:0] case_preferred;
+  logic [READY_CASES-1:0][THREADS-1:0] case_choice;
+  logic [READY_CASES-1:0]              case_valid;
+  logic [READY_CASES-1:0]              case_tid;
+  logic [READY_CASES-1:0]              case_last;
+
+  always_comb begin
+    for (int r = 0; r < READY_CASES; r++) begin
+      case_ready[r]  = THREADS'(r);
+      case_taken[r]  = ftq_pred_valid && case_ready[r][offer_tid_q];
+      case_filled[r] = filled_kept;
+      if (case_taken[r]) begin
+        case_filled[r][offer_tid_q] = filled_taken[offer_tid_q];
+      end
+      case_preferred[r] = case_filled[r] & case_ready[r];
+      case_choice[r]    = (case_preferred[r] != '0) ? case_preferred[r] : case_filled[r];
+
+      case_last[r]  = case_taken[r] ? offer_tid_q : last_tid_q;
+      case_valid[r] = |case_filled[r];
+      case_tid[r]   = (&case_choice[r]) ? !case_last[r] : case_choice[r][1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,11 +91,9 @@ module btb_top_pred_port
       offer_tid_q   <= 1'b0;
       last_tid_q    <= 1'b1;
     end else begin
-      last_tid_q <= last_tid;
-      if (!hold) begin
-        offer_valid_q <= |filled_next;
-        offer_tid_q   <= (&filled_next) ? !last_tid : filled_next[1];
-      end
+      offer_valid_q <= case_valid[ftq_pred_ready];
+      offer_tid_q   <= case_tid[ftq_pred_ready];
+      last_tid_q    <= case_last[ftq_pred_ready];
     end
   end
 

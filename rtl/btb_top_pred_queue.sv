@@ -9,7 +9,8 @@ module btb_top_pred_queue
   input  prediction_t push_data,
   input  logic        pop,
   output logic [1:0]  count,
-  output logic        filled_next,   // holds a prediction after this edge
+  output logic        filled_kept,   // holds a prediction after this edge if the head stays
+  output logic        filled_taken,  // the same if the head is taken
   output prediction_t head
 );
 
@@ -33,7 +34,10 @@ module btb_top_pred_queue
     end
   end
 
-  assign filled_next = (count_next != 2'd0);
+  // The port picks between these with its ready bits, so that the bits
+  // select a result instead of starting the count arithmetic.
+  assign filled_kept  = !flush && (push || (count != 2'd0));
+  assign filled_taken = !flush && (push || (count == 2'd2));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

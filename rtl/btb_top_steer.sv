@@ -116,7 +116,7 @@ module btb_top_steer
       end
 
       // The room rule counts the result entering this cycle and ignores a
-      // prediction leaving, to keep ftq_pred_ready off this path.
+      // prediction leaving, to keep the ready bits off this path.
       busy[t]         = in_flight_q[t] && !returning[t];
       room[t]         = redirect_now[t] || (queue_count[t] == 2'd0) || ((queue_count[t] == 2'd1) && !accept[t]);
       want[t]         = enable && !stopped[t] && !busy[t] && room[t];
