@@ -127,8 +127,8 @@ Fetch target queue (north)
      - a prediction is offered
    * - ``ftq_pred_ready``
      - in
-     - 1
-     - the fetch unit takes it
+     - 2
+     - bit t: the fetch unit takes a prediction of thread t
    * - ``ftq_pred_tid``
      - out
      - 1
@@ -159,11 +159,23 @@ Fetch target queue (north)
      - the exit's target from the entry; 0 on a miss and for return and
        indirect exits
 
-A transfer takes place in a cycle where valid and ready are both 1. A redirect
-is taken whenever ``ftq_redir_valid`` and ``ftq_redir_ready`` are both 1.
-``ftq_pred_valid`` stays 1 until the prediction is taken, with one exception:
-a redirect of the offered prediction's thread removes it, and
-``ftq_pred_valid`` may then fall without a transfer.
+A redirect is taken whenever ``ftq_redir_valid`` and ``ftq_redir_ready`` are
+both 1. A prediction is taken in a cycle where ``ftq_pred_valid`` is 1 and
+``ftq_pred_ready[ftq_pred_tid]`` is 1. The ready bit of the other thread has no
+effect on that transfer. Each thread's part of the fetch target queue drives
+its own bit, so a thread that cannot take predictions never holds up the
+other.
+
+An offered prediction stays on the port until it is taken, with two
+exceptions:
+
+* while the offered thread's ready bit is 0, the offer may be replaced in the
+  next cycle by the other thread's oldest prediction. The replaced prediction
+  stays first in its own thread's queue and is offered again later.
+* a redirect of the offered prediction's thread removes it, and
+  ``ftq_pred_valid`` may then fall without a transfer.
+
+Predictions of one thread leave in order, each exactly once.
 
 Exit types (``ftq_pred_exit`` and the entry's exit field):
 
@@ -462,8 +474,12 @@ stopped.
   slice takes one lookup a cycle. Threads in different slices launch together.
 * The result of a lookup enters the thread's queue, and its ``next`` becomes
   the thread's next address. An exit of type 4 or 5 stops the thread.
-* The queues share the ``ftq_pred_`` port. When both have a prediction, the
-  thread that was not last served goes first.
+* The queues share the ``ftq_pred_`` port. The offer for the next cycle is
+  chosen among the threads that will have a prediction then. A thread whose
+  ready bit is 1 in the current cycle is preferred, and between two equal
+  candidates the thread that was not last served goes first. A thread whose
+  ready bit stays 1 thus has its oldest prediction taken within two cycles of
+  its arrival at the head of its queue, whatever the other thread's bit does.
 * A queue has room for a result when it holds no more than one prediction
   counting the one that returns in the same cycle. Predictions taken in the same
   cycle are not counted, so a queue that the fetch unit drains every cycle
@@ -591,22 +607,38 @@ most 1.5 cycles a line.
 BIST
 ----
 
-A write of 1 to ``BIST_CTRL`` starts a March C- test of all 72 SRAMs:
+A write of 1 to ``BIST_CTRL`` starts a test of all 72 SRAMs:
 
 * ``ftq_redir_ready`` and ``fill_ready`` fall, retire records are dropped
   and counted in ``RET_DROPPED``, and both threads stop, as if redirected,
-  with their predictions and lookups in flight removed;
-* the block waits until every partition's queues and pipelines are empty;
-* all SRAMs then run the same elements together on each of their 256 words:
-  up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0),
-  one operation a cycle;
+  with their predictions and lookups in flight removed. No lookup is launched
+  from then on.
+* the block waits until every partition's queues and pipelines are empty:
+  lookups in flight have returned (and are discarded), lines in the prefill
+  pipeline, its output buffers and the slices' write queues are written, and
+  the merge buffer has written back. Only then do the collars take the SRAMs.
+* all SRAMs then run the same elements together on each of their 256 words,
+  one operation a cycle. Seven background passes come first, then March C-
+  with solid data.
 * each SRAM's read is compared with the expected word in its partition, and a
-  mismatch sets that SRAM's fail bit;
+  mismatch sets that SRAM's fail bit.
 * ``bist_done`` rises, ``BIST_CYCLES`` holds the count, and redirects and
-  fills are taken again. Both threads stay stopped until redirected.
+  fills are taken again. Both threads stay stopped until redirected, and a
+  thread's first prediction afterwards starts at its redirect address.
 
-The test ends with every word zero, so the tables are empty. A run takes at
-most 2,700 cycles.
+Background b (1 to 7) sets bit i of a word to bit b-1 of i, so background 1
+is ``...0101`` read from bit 0, background 2 ``...0011`` and background 7
+(on a 128-bit word) 64 zeros then 64 ones. Any two bits of a word differ in at
+least one background, which finds shorts and coupling between bits that solid
+data misses. Background 0 is solid. For each background b from 1 to 7 in turn
+the elements are up (w b); up (r b, w ~b); up (r ~b), four operations a word,
+where ~b is the complement. March C- follows with background 0: up (w0);
+up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). On the 32-bit
+and 64-bit SRAMs the backgrounds wider than the word repeat solid data.
+
+The test thus takes 7 x 1,024 + 2,560 = 9,728 operation cycles, and ends
+with every word zero, so the tables are empty. A run takes at most 9,900
+cycles from start to done.
 
 Partition ports
 ---------------
@@ -676,12 +708,13 @@ btb_slice
      - in
      - 1
      - the collars own the SRAMs
-   * - ``bist_valid``, ``bist_we``, ``bist_addr``, ``bist_data``,
-       ``bist_cmp``
+   * - ``bist_valid``, ``bist_we``, ``bist_addr``, ``bist_background``,
+       ``bist_data``, ``bist_cmp``
      - in
-     - 1, 1, 8, 1, 1
-     - one March operation: write or read of the word at ``bist_addr`` with
-       every bit equal to ``bist_data``; ``bist_cmp`` asks for a compare
+     - 1, 1, 8, 3, 1, 1
+     - one test operation: write or read of the word at ``bist_addr``, whose
+       data is background ``bist_background``, inverted when ``bist_data``
+       is 1; ``bist_cmp`` asks for a compare
    * - ``bist_clear``
      - in
      - 1
@@ -736,7 +769,8 @@ btb_prefill
      - 32, 256
      - channel s in bits 8s+7 to 8s and 64s+63 to 64s
    * - ``bist_run``, ``bist_sel``, ``bist_valid``, ``bist_we``,
-       ``bist_addr``, ``bist_data``, ``bist_cmp``, ``bist_clear``
+       ``bist_addr``, ``bist_background``, ``bist_data``, ``bist_cmp``,
+       ``bist_clear``
      - in
      -
      - as at the slice
