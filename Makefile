@@ -22,7 +22,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
 endef
 
-FLOW_COMMON := flow/open.tcl flow/kit.tcl
+FLOW_COMMON := flow/open.tcl flow/kit.tcl $(PNR_HOOKS)
 
 # $(1) level
 define level_rules
@@ -62,6 +62,24 @@ $(BUILD)/$(1)/congestion.key: FORCE $(BUILD)/$(1)/place.def $$(sdc_files_$(1)) $
 $(BUILD)/$(1)/congestion.rpt: $(BUILD)/$(1)/congestion.key
 	$$(call pnr_stage,$$(stage_env_$(1)) IN_DB=$(BUILD)/$(1)/place.odb,congestion,$(BUILD)/$(1))
 
+$(BUILD)/$(1)/cts.key: FORCE $(BUILD)/$(1)/place.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
+    $$(flow_settings_$(1)) flow/cts.tcl flow/report.tcl
+	$$(write_key)
+$(BUILD)/$(1)/cts.def: $(BUILD)/$(1)/cts.key
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNERS="SS FF" IN_DB=$(BUILD)/$(1)/place.odb,cts,$(BUILD)/$(1))
+
+$(BUILD)/$(1)/route.key: FORCE $(BUILD)/$(1)/cts.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
+    $$(flow_settings_$(1)) flow/route.tcl
+	$$(write_key)
+$(BUILD)/$(1)/route.def: $(BUILD)/$(1)/route.key
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNERS="SS FF" IN_DB=$(BUILD)/$(1)/cts.odb $$(route_env_$(1)),route,$(BUILD)/$(1))
+
+$(BUILD)/$(1)/final.key: FORCE $(BUILD)/$(1)/route.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
+    $$(flow_settings_$(1)) flow/finish.tcl
+	$$(write_key)
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.key
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNERS="SS FF" IN_DB=$(BUILD)/$(1)/route.odb,finish,$(BUILD)/$(1))
+
 $(BUILD)/$(1)/place.png.key: FORCE $(BUILD)/$(1)/place.def flow/kit.tcl flow/picture.tcl
 	$$(write_key)
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.png.key
@@ -71,7 +89,11 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.png.key
 	  IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
-.PHONY: floorplan-$(1) power-$(1) scan-$(1) place-$(1) congestion-$(1) picture-$(1) check-$(1)
+.PHONY: floorplan-$(1) power-$(1) scan-$(1) place-$(1) congestion-$(1) picture-$(1) check-$(1) \
+    cts-$(1) route-$(1) final-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.def
+route-$(1): $(BUILD)/$(1)/route.def
+final-$(1): $(BUILD)/$(1)/final.def
 floorplan-$(1): $(BUILD)/$(1)/floorplan.def
 power-$(1): $(BUILD)/$(1)/power.def
 scan-$(1): $(BUILD)/$(1)/scan.def
@@ -84,19 +106,23 @@ endef
 
 # PARTITION VIEWS
 # The top is placed against each partition's abstract and timing model,
-# taken for now from the partition's placed database.
+# written from the partition's finished database and its extracted
+# parasitics. ABSTRACT_STAGE=place gives early views from the placement.
+ABSTRACT_STAGE ?= final
+abstract_spef = $(if $(filter final,$(ABSTRACT_STAGE)),SPEF=$(BUILD)/$(1)/final_SS.spef)
 define partition_rules
-$(BUILD)/$(1)/abstract.key: FORCE $(BUILD)/$(1)/place.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/abstract.key: FORCE $(BUILD)/$(1)/$(ABSTRACT_STAGE).def $$(sdc_files_$(1)) $(FLOW_COMMON) \
     $$(flow_settings_$(1)) flow/abstract.tcl
 	$$(write_key)
 # Each corner's model is written in a session of its own, so that the fast
 # model does not take the slow corner's delays; the SS session writes the LEF.
+# The kit has one set of extraction rules, so every corner reads one SPEF.
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib &: $(BUILD)/$(1)/abstract.key
-	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=SS IN_DB=$(BUILD)/$(1)/place.odb,abstract,$(BUILD)/$(1))
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=SS IN_DB=$(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $$(call abstract_spef,$(1)),abstract,$(BUILD)/$(1))
 $(BUILD)/$(1)/$(1)_TT.lib: $(BUILD)/$(1)/abstract.key $(BUILD)/$(1)/$(1)_SS.lib
-	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=TT IN_DB=$(BUILD)/$(1)/place.odb,abstract,$(BUILD)/$(1))
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=TT IN_DB=$(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $$(call abstract_spef,$(1)),abstract,$(BUILD)/$(1))
 $(BUILD)/$(1)/$(1)_FF.lib: $(BUILD)/$(1)/abstract.key $(BUILD)/$(1)/$(1)_TT.lib
-	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=FF IN_DB=$(BUILD)/$(1)/place.odb,abstract,$(BUILD)/$(1))
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=FF IN_DB=$(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $$(call abstract_spef,$(1)),abstract,$(BUILD)/$(1))
 
 .PHONY: abstract-$(1)
 abstract-$(1): $(BUILD)/$(1)/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib)

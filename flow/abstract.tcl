@@ -27,8 +27,16 @@ source [file join [file dirname [info script]] open.tcl]
 
 # VIEWS
 # One corner is loaded in this session, so the model has that corner's
-# delays alone.
-estimate_parasitics -placement
+# delays alone. A routed partition is timed on its extracted parasitics,
+# with its clock tree propagated.
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
 }

@@ -64,3 +64,16 @@ proc ways_of {master_name} {
   }
   return [lsort -command {apply {{a b} {expr {[way_index $a] - [way_index $b]}}}} $found]
 }
+
+# CLOCK TREE
+# Clock wires are estimated on M5, the slices' top layer, whose resistance
+# is far below the platform's default clock estimate.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_tree_options {}
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set tie_high TIEHIx1_ASAP7_75t_L
+set tie_low TIELOx1_ASAP7_75t_L

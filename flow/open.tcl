@@ -6,17 +6,36 @@ source $flow_dir/levels/$level.tcl
 
 set_thread_count $::env(THREADS)
 
+# TOOL HOOKS
+# Options that only the installed router understands come from a hook
+# file of the tool set, so that these scripts keep to common commands.
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
 # LIBRARIES
-# Timing is at SS unless a stage asks for another corner.
+# Timing is at SS unless a stage asks for another corner. Stages that repair
+# hold load SS and FF together as two corners, and read hold at FF.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach file [corner_libs $corner] {
-  read_liberty $file
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : ""}]
+proc partition_corner_lib {file corner} {
+  regsub {_SS\.lib$} $file "_$corner.lib" file
+  return $file
 }
-foreach file $macro_libs {
-  read_liberty $file
-}
-foreach file $partition_libs {
-  read_liberty $file
+if {[llength $corners] == 0} {
+  foreach file [concat [corner_libs $corner] $macro_libs $partition_libs] {
+    read_liberty $file
+  }
+} else {
+  define_corners {*}$corners
+  foreach analysis_corner $corners {
+    foreach file [concat [corner_libs $analysis_corner] $macro_libs] {
+      read_liberty -corner $analysis_corner $file
+    }
+    foreach file $partition_libs {
+      read_liberty -corner $analysis_corner [partition_corner_lib $file $analysis_corner]
+    }
+  }
 }
 
 # DESIGN

@@ -65,3 +65,11 @@ set route_adjustment 0.25
 
 # SCAN
 set scan_chains 15
+
+# CLOCK TREE
+set clock_max_skew 25
+set hold_margin 10
+
+# ROUTING STAGES
+set route_allow_congestion 0
+set route_iterations 64

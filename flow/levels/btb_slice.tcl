@@ -56,3 +56,11 @@ set route_adjustment 0.25
 
 # SCAN
 set scan_chains 7
+
+# CLOCK TREE
+set clock_max_skew 25
+set hold_margin 10
+
+# ROUTING STAGES
+set route_allow_congestion 1                ;# listed overflow, see the slice run records
+set route_iterations 10                        ;# bounded while the overflow stands

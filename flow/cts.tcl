@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] open.tcl]
+
+# LAYERS
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# CLOCK TREE
+# The skew bound keeps the port registers of a partition together, since
+# its budgets count from their mean clock arrival.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -max_skew $clock_max_skew {*}$clock_tree_options
+
+# CONSTRAINTS AFTER THE TREE
+# The port delays count from the registers' mean clock arrival, which the
+# constraints can read only once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# REPAIR
+# Setup is read at SS and hold at FF, both with the tree's latencies.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+save_stage cts
+report_clock_skew
+report_clock_latency
+source $flow_dir/report.tcl
+report_worst_slack -min -digits 1
