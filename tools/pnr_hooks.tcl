@@ -1,0 +1,6 @@
+# CLOCK TREE
+# The payload registers of a partition port sit behind a clock gate that
+# the port's valid enables in the same cycle. Copies of that gate, each
+# close to its registers, keep the gate's clock near the registers' own,
+# so the enable path keeps the port budget.
+lappend clock_tree_options -clone_clock_gates
