@@ -31,10 +31,11 @@ set_input_delay {*}$clk_outside -min 0 $ret_inputs
 
 # Prefill writes and credits, BIST, counters, reset and scan meet slices or
 # the top's logic in one cycle, with the slices' split: 150 ps from an output
-# register to its pin and 120 ps from a pin to an input register.
+# register to its pin and 120 ps from a pin to an input register. Their hold
+# budget is the slices' 30 ps each way.
 set core_inputs [get_ports {pw_credit* bist_* rst_n scan_*} -filter "direction == input"]
 set core_outputs [get_ports {ret_merged* ret_dropped* pw_* bist_* scan_*} -filter "direction == output"]
 set_input_delay {*}$clk_outside -max 753.9 $core_inputs
-set_input_delay {*}$clk_outside -min 0 $core_inputs
+set_input_delay {*}$clk_outside -min 30 $core_inputs
 set_output_delay {*}$clk_outside -max 723.9 $core_outputs
-set_output_delay {*}$clk_outside -min 0 $core_outputs
+set_output_delay {*}$clk_outside -min -30 $core_outputs

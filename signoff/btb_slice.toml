@@ -42,7 +42,7 @@ sdc = ["constraints/btb_slice.shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.7539]
+input_ns = [0.03, 0.7539]
 output_ns = [0.0, 0.7239]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
