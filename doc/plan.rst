@@ -752,6 +752,16 @@ prefill's constraints put the outside at 450 + 45 = 495 ps on ``fill_`` and
      - 900.9 - 27 - 540 = 333.9 ps
      - 45 ps
 
+Hold across a partition edge is budgeted too. A signal between partitions
+changes no earlier than 30 ps after the mean clock edge at the receiving end:
+the sender's output paths hold their pins that long (``-min -30`` on outputs),
+and the receiver's input paths count on it (``-min 30`` on inputs). At FF a
+register's clock-to-output and the port buffer alone take about that long, so
+the budget costs the sender few hold cells and spares the receiver a hold
+buffer on every input path. The ``fill_`` and ``ret_`` inputs come from the
+die edge with the top's zero minimum and keep it. Flat timing checks the
+budget across the levels.
+
 The ``fill_ready`` budget rules out a ready that depends on the offered line.
 Such a path would start 450 ps after the edge and must end 450 ps before the
 next, and 450 + 450 + 27 = 927 ps is more than the 900.9 ps period before any
