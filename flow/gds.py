@@ -45,6 +45,17 @@ def lef_macros(path):
         return set(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.MULTILINE))
 
 
+def lef_size(path, macro):
+    with open(path) as lef:
+        text = lef.read()
+    block = re.search(rf"^\s*MACRO\s+{re.escape(macro)}\s*$(.*?)^\s*END\s+{re.escape(macro)}\s*$",
+                      text, re.MULTILINE | re.DOTALL)
+    size = block and re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", block.group(1))
+    if not size:
+        fail(f"{path} gives no size for {macro}")
+    return float(size.group(1)), float(size.group(2))
+
+
 # LAYER COPIES
 def copy_shapes(target_layout, target_cell, source_layout, source_cell):
     for source_layer in source_layout.layer_indexes():
@@ -149,6 +160,7 @@ def main():
     cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds")
                 for vt in ("L", "SL")]
     partition_lefs = [lef for _, lef, _ in arguments.partition]
+    partition_lef = {name: lef for name, lef, _ in arguments.partition}
     partition_gds = {name: gds for name, _, gds in arguments.partition}
     inputs = ([technology_file, tech_lef, arguments.def_file] + cell_lefs + cell_gds
               + arguments.lef + partition_lefs + list(partition_gds.values()))
@@ -181,6 +193,7 @@ def main():
     via_prefix = config.via_cellname_prefix
     pin_suffix = config.pins_suffix
     layer_map = config.layer_map.dup()
+    outline = layer_map.mapping(layer_map.logical(db.LayerInfo(config.cell_outline_layer)))
     options.lefdef_config = config
 
     layout = db.Layout()
@@ -218,6 +231,17 @@ def main():
             source_top = source.cell(name)
             if source_top is None:
                 fail(f"{partition_gds[name]} has no cell {name}")
+
+            # A partition's GDS from another run than its abstract would
+            # not fit the place that the top left for it.
+            outline_layer = source.find_layer(outline.layer, outline.datatype)
+            if outline_layer is None or source_top.shapes(outline_layer).is_empty():
+                fail(f"{partition_gds[name]} has no outline of {name} on {outline}")
+            box = db.Region(source_top.shapes(outline_layer)).bbox().to_dtype(source.dbu)
+            width, height = lef_size(partition_lef[name], name)
+            if abs(box.width() - width) > 1e-6 or abs(box.height() - height) > 1e-6:
+                fail(f"{name} is {box.width():.3f} x {box.height():.3f} um in {partition_gds[name]} "
+                     f"but {width:.3f} x {height:.3f} um in {partition_lef[name]}")
             merger.fill_tree(cell, source, source_top, name + "_")
             replaced[name] = "partition"
         elif name in macros and merger.is_allowed_empty(name):
