@@ -36,6 +36,7 @@ $(GDS_OUT)/$(1)/gds.key: FORCE $(BUILD)/$(1)/$(GDS_STAGE).def flow/gds.py $$(gds
 	$$(write_key)
 $(GDS_OUT)/$(1)/final.gds: $(GDS_OUT)/$(1)/gds.key
 	@echo "gds: $(BUILD)/$(1)/$(GDS_STAGE).def to $$@"
+	@rm -f $$@
 	@if $(GDS_PYTHON) flow/gds.py --level $(1) --def $(BUILD)/$(1)/$(GDS_STAGE).def --out $$@ \
 	    $$(gds_options) $$(gds_partition_options_$(1)) > $(GDS_OUT)/$(1)/gds.log 2>&1; then \
 	  grep '^gds:' $(GDS_OUT)/$(1)/gds.log; \
