@@ -190,6 +190,7 @@ def main():
     # the metal datatypes and would not see it on a fill datatype.
     config.fills_suffix = config.routing_suffix
     config.fills_datatype = config.routing_datatype
+
     via_prefix = config.via_cellname_prefix
     pin_suffix = config.pins_suffix
     layer_map = config.layer_map.dup()
