@@ -13,7 +13,8 @@ module btb_mem_collar #(
   input  logic             bist_valid,
   input  logic             bist_we,
   input  logic [7:0]       bist_addr,
-  input  logic             bist_data,
+  input  logic [2:0]       bist_background,
+  input  logic             bist_data,         // invert the background
   input  logic             bist_cmp,
   input  logic             bist_clear,
   output logic             fail
@@ -24,14 +25,34 @@ module btb_mem_collar #(
   logic [7:0]       sram_addr;
   logic [WIDTH-1:0] sram_wdata;
   logic             check_pending;
+  logic [2:0]       check_background;
   logic             check_data;
+  logic [WIDTH-1:0] write_word;
+  logic [WIDTH-1:0] expected_word;
   logic             mismatch;
+
+  // BACKGROUND WORDS
+  // Background b sets bit i to bit b-1 of i, and background 0 is solid.
+  function automatic logic [WIDTH-1:0] background_word(input logic [2:0] background, input logic invert);
+    logic [WIDTH-1:0] word;
+    for (int i = 0; i < WIDTH; i++) begin
+      word[i] = invert;
+      for (int b = 1; b < 8; b++) begin
+        if ((background == 3'(b)) && (((i >> (b - 1)) & 1) == 1)) begin
+          word[i] = !invert;
+        end
+      end
+    end
+    return word;
+  endfunction
+
+  assign write_word = background_word(bist_background, bist_data);
 
   // INPUT SELECT
   assign sram_ce    = bist_sel ? bist_valid : func_ce;
   assign sram_we    = bist_sel ? bist_we : func_we;
   assign sram_addr  = bist_sel ? bist_addr : func_addr;
-  assign sram_wdata = bist_sel ? {WIDTH{bist_data}} : func_wdata;
+  assign sram_wdata = bist_sel ? write_word : func_wdata;
 
   btb_sram #(.WIDTH(WIDTH)) u_sram (
     .clk   (clk),
@@ -44,18 +65,21 @@ module btb_mem_collar #(
 
   // COMPARE
   // The read data appears one cycle after the command, so the expected
-  // background travels with it in check_pending and check_data.
+  // background and polarity travel with it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      check_pending <= 1'b0;
-      check_data    <= 1'b0;
+      check_pending    <= 1'b0;
+      check_background <= 3'd0;
+      check_data       <= 1'b0;
     end else begin
-      check_pending <= bist_sel && bist_valid && !bist_we && bist_cmp;
-      check_data    <= bist_data;
+      check_pending    <= bist_sel && bist_valid && !bist_we && bist_cmp;
+      check_background <= bist_background;
+      check_data       <= bist_data;
     end
   end
 
-  assign mismatch = check_pending && (rdata != {WIDTH{check_data}});
+  assign expected_word = background_word(check_background, check_data);
+  assign mismatch      = check_pending && (rdata != expected_word);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

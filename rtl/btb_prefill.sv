@@ -32,6 +32,7 @@ module btb_prefill
   input  logic         bist_valid,
   input  logic         bist_we,
   input  logic [7:0]   bist_addr,
+  input  logic [2:0]   bist_background,
   input  logic         bist_data,
   input  logic         bist_cmp,
   input  logic         bist_clear,
@@ -61,6 +62,7 @@ module btb_prefill
   logic         bist_valid_q;
   logic         bist_we_q;
   logic [7:0]   bist_addr_q;
+  logic [2:0]   bist_background_q;
   logic         bist_data_q;
   logic         bist_cmp_q;
   logic         bist_clear_q;
@@ -198,29 +200,31 @@ module btb_prefill
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
-      fill_valid_q   <= 1'b0;
-      record_valid_q <= 2'b00;
-      credit_q       <= 4'd0;
-      bist_run_q     <= 1'b0;
-      bist_sel_q     <= 1'b0;
-      bist_valid_q   <= 1'b0;
-      bist_we_q      <= 1'b0;
-      bist_addr_q    <= 8'd0;
-      bist_data_q    <= 1'b0;
-      bist_cmp_q     <= 1'b0;
-      bist_clear_q   <= 1'b0;
+      fill_valid_q      <= 1'b0;
+      record_valid_q    <= 2'b00;
+      credit_q          <= 4'd0;
+      bist_run_q        <= 1'b0;
+      bist_sel_q        <= 1'b0;
+      bist_valid_q      <= 1'b0;
+      bist_we_q         <= 1'b0;
+      bist_addr_q       <= 8'd0;
+      bist_background_q <= 3'd0;
+      bist_data_q       <= 1'b0;
+      bist_cmp_q        <= 1'b0;
+      bist_clear_q      <= 1'b0;
     end else begin
-      fill_valid_q   <= fill_take;
-      record_valid_q <= footprint;
-      credit_q       <= pw_credit;
-      bist_run_q     <= bist_run;
-      bist_sel_q     <= bist_sel;
-      bist_valid_q   <= bist_valid;
-      bist_we_q      <= bist_we;
-      bist_addr_q    <= bist_addr;
-      bist_data_q    <= bist_data;
-      bist_cmp_q     <= bist_cmp;
-      bist_clear_q   <= bist_clear;
+      fill_valid_q      <= fill_take;
+      record_valid_q    <= footprint;
+      credit_q          <= pw_credit;
+      bist_run_q        <= bist_run;
+      bist_sel_q        <= bist_sel;
+      bist_valid_q      <= bist_valid;
+      bist_we_q         <= bist_we;
+      bist_addr_q       <= bist_addr;
+      bist_background_q <= bist_background;
+      bist_data_q       <= bist_data;
+      bist_cmp_q        <= bist_cmp;
+      bist_clear_q      <= bist_clear;
     end
   end
 
@@ -609,39 +613,41 @@ module btb_prefill
   // BIST COLLARS
   for (genvar w = 0; w < 4; w++) begin : g_way
     btb_mem_collar #(.WIDTH(128)) u_map_collar (
-      .clk        (gated_clk),
-      .rst_n      (reset_n_q),
-      .func_ce    (sram_ce[w]),
-      .func_we    (sram_we[w]),
-      .func_addr  (sram_addr[w]),
-      .func_wdata (map_wdata_q[w]),
-      .rdata      (map_rdata[w]),
-      .bist_sel   (bist_sel_q),
-      .bist_valid (bist_valid_q),
-      .bist_we    (bist_we_q),
-      .bist_addr  (bist_addr_q),
-      .bist_data  (bist_data_q),
-      .bist_cmp   (bist_cmp_q),
-      .bist_clear (bist_clear_q),
-      .fail       (collar_fail[w])
+      .clk             (gated_clk),
+      .rst_n           (reset_n_q),
+      .func_ce         (sram_ce[w]),
+      .func_we         (sram_we[w]),
+      .func_addr       (sram_addr[w]),
+      .func_wdata      (map_wdata_q[w]),
+      .rdata           (map_rdata[w]),
+      .bist_sel        (bist_sel_q),
+      .bist_valid      (bist_valid_q),
+      .bist_we         (bist_we_q),
+      .bist_addr       (bist_addr_q),
+      .bist_background (bist_background_q),
+      .bist_data       (bist_data_q),
+      .bist_cmp        (bist_cmp_q),
+      .bist_clear      (bist_clear_q),
+      .fail            (collar_fail[w])
     );
 
     btb_mem_collar #(.WIDTH(32)) u_tag_collar (
-      .clk        (gated_clk),
-      .rst_n      (reset_n_q),
-      .func_ce    (sram_ce[4+w]),
-      .func_we    (sram_we[4+w]),
-      .func_addr  (sram_addr[4+w]),
-      .func_wdata (tag_wdata_q[w]),
-      .rdata      (tag_rdata[w]),
-      .bist_sel   (bist_sel_q),
-      .bist_valid (bist_valid_q),
-      .bist_we    (bist_we_q),
-      .bist_addr  (bist_addr_q),
-      .bist_data  (bist_data_q),
-      .bist_cmp   (bist_cmp_q),
-      .bist_clear (bist_clear_q),
-      .fail       (collar_fail[4+w])
+      .clk             (gated_clk),
+      .rst_n           (reset_n_q),
+      .func_ce         (sram_ce[4+w]),
+      .func_we         (sram_we[4+w]),
+      .func_addr       (sram_addr[4+w]),
+      .func_wdata      (tag_wdata_q[w]),
+      .rdata           (tag_rdata[w]),
+      .bist_sel        (bist_sel_q),
+      .bist_valid      (bist_valid_q),
+      .bist_we         (bist_we_q),
+      .bist_addr       (bist_addr_q),
+      .bist_background (bist_background_q),
+      .bist_data       (bist_data_q),
+      .bist_cmp        (bist_cmp_q),
+      .bist_clear      (bist_clear_q),
+      .fail            (collar_fail[4+w])
     );
   end
 

@@ -29,6 +29,7 @@ module btb_slice (
   input  logic                        bist_valid,
   input  logic                        bist_we,
   input  logic [7:0]                  bist_addr,
+  input  logic [2:0]                  bist_background,
   input  logic                        bist_data,
   input  logic                        bist_cmp,
   input  logic                        bist_clear,
@@ -57,6 +58,7 @@ module btb_slice (
   logic       bist_valid_q;
   logic       bist_we_q;
   logic [7:0] bist_addr_q;
+  logic [2:0] bist_background_q;
   logic       bist_data_q;
   logic       bist_cmp_q;
   logic       bist_clear_q;
@@ -69,29 +71,31 @@ module btb_slice (
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      lk_valid_q   <= 1'b0;
-      pw_valid_q   <= 1'b0;
-      bist_run_q   <= 1'b0;
-      bist_sel_q   <= 1'b0;
-      bist_valid_q <= 1'b0;
-      bist_we_q    <= 1'b0;
-      bist_addr_q  <= '0;
-      bist_data_q  <= 1'b0;
-      bist_cmp_q   <= 1'b0;
-      bist_clear_q <= 1'b0;
-      bist_tail_q  <= 1'b0;
+      lk_valid_q        <= 1'b0;
+      pw_valid_q        <= 1'b0;
+      bist_run_q        <= 1'b0;
+      bist_sel_q        <= 1'b0;
+      bist_valid_q      <= 1'b0;
+      bist_we_q         <= 1'b0;
+      bist_addr_q       <= '0;
+      bist_background_q <= '0;
+      bist_data_q       <= 1'b0;
+      bist_cmp_q        <= 1'b0;
+      bist_clear_q      <= 1'b0;
+      bist_tail_q       <= 1'b0;
     end else begin
-      lk_valid_q   <= lk_valid;
-      pw_valid_q   <= pw_valid;
-      bist_run_q   <= bist_run;
-      bist_sel_q   <= bist_sel;
-      bist_valid_q <= bist_valid;
-      bist_we_q    <= bist_we;
-      bist_addr_q  <= bist_addr;
-      bist_data_q  <= bist_data;
-      bist_cmp_q   <= bist_cmp;
-      bist_clear_q <= bist_clear;
-      bist_tail_q  <= bist_sel_q || bist_valid_q;
+      lk_valid_q        <= lk_valid;
+      pw_valid_q        <= pw_valid;
+      bist_run_q        <= bist_run;
+      bist_sel_q        <= bist_sel;
+      bist_valid_q      <= bist_valid;
+      bist_we_q         <= bist_we;
+      bist_addr_q       <= bist_addr;
+      bist_background_q <= bist_background;
+      bist_data_q       <= bist_data;
+      bist_cmp_q        <= bist_cmp;
+      bist_clear_q      <= bist_clear;
+      bist_tail_q       <= bist_sel_q || bist_valid_q;
     end
   end
 
@@ -234,21 +238,22 @@ module btb_slice (
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     btb_mem_collar #(.WIDTH(64)) u_collar (
-      .clk        (core_clk),
-      .rst_n      (rst_n_q),
-      .func_ce    (sram_ce[w]),
-      .func_we    (sram_we[w]),
-      .func_addr  (sram_addr),
-      .func_wdata (write_data[w]),
-      .rdata      (read_data[w]),
-      .bist_sel   (bist_sel_q),
-      .bist_valid (bist_valid_q),
-      .bist_we    (bist_we_q),
-      .bist_addr  (bist_addr_q),
-      .bist_data  (bist_data_q),
-      .bist_cmp   (bist_cmp_q),
-      .bist_clear (bist_clear_q),
-      .fail       (collar_fail[w])
+      .clk             (core_clk),
+      .rst_n           (rst_n_q),
+      .func_ce         (sram_ce[w]),
+      .func_we         (sram_we[w]),
+      .func_addr       (sram_addr),
+      .func_wdata      (write_data[w]),
+      .rdata           (read_data[w]),
+      .bist_sel        (bist_sel_q),
+      .bist_valid      (bist_valid_q),
+      .bist_we         (bist_we_q),
+      .bist_addr       (bist_addr_q),
+      .bist_background (bist_background_q),
+      .bist_data       (bist_data_q),
+      .bist_cmp        (bist_cmp_q),
+      .bist_clear      (bist_clear_q),
+      .fail            (collar_fail[w])
     );
   end
 

@@ -1,4 +1,4 @@
-// March C- controller for every SRAM, and the core ready state it shares with the steering.
+// Memory test controller for every SRAM, and the core ready state it shares with the steering.
 module btb_top_bist (
   input  logic        clk,
   input  logic        rst_n,            // registered at the port
@@ -21,7 +21,8 @@ module btb_top_bist (
   output logic        bist_valid,
   output logic        bist_we,
   output logic [7:0]  bist_addr,
-  output logic        bist_data,
+  output logic [2:0]  bist_background,
+  output logic        bist_data,        // invert the background
   output logic        bist_cmp,
   output logic        bist_clear
 );
@@ -38,6 +39,7 @@ module btb_top_bist (
   state_t     state_q;
   logic [2:0] wait_q;
   logic [2:0] element_q;
+  logic [2:0] background_q;  // 1 to 7, then 0 for March C-
   logic       second_q;      // second operation of a two-operation element
   logic [7:0] word_q;
   logic       start_seen_q;
@@ -71,14 +73,19 @@ module btb_top_bist (
     end
   end
 
-  // MARCH ELEMENTS
-  // 0: up w0, 1: up r0 w1, 2: up r1 w0, 3: down r0 w1, 4: down r1 w0, 5: up r0
+  // ELEMENTS
+  // 0: up w0, 1: up r0 w1, 2: up r1 w0, 3: down r0 w1, 4: down r1 w0,
+  // 5: up r0, 6: up r1. Data 0 is the background and 1 its complement.
+  // Backgrounds 1 to 7 run elements 0, 1 and 6, and background 0 runs
+  // March C- (elements 0 to 5), which leaves every word zero.
   logic       op_we;
   logic       op_data;
   logic [7:0] op_addr;
   logic       two_ops;
+  logic       element_end;
+  logic [2:0] element_next;
 
-  assign two_ops = (element_q != 3'd0) && (element_q != 3'd5);
+  assign two_ops = (element_q != 3'd0) && (element_q != 3'd5) && (element_q != 3'd6);
   assign op_we   = (element_q == 3'd0) || second_q;
   assign op_addr = ((element_q == 3'd3) || (element_q == 3'd4)) ? ~word_q : word_q;
   assign last_op = (element_q == 3'd5) && (word_q == 8'hff);
@@ -90,18 +97,32 @@ module btb_top_bist (
       3'd3:    op_data = second_q;
       3'd2,
       3'd4:    op_data = !second_q;
+      3'd6:    op_data = 1'b1;
       default: op_data = 1'b0;
     endcase
+  end
+
+  assign element_end = (word_q == 8'hff) && !(two_ops && !second_q);
+
+  always_comb begin
+    if ((element_q == 3'd1) && (background_q != 3'd0)) begin
+      element_next = 3'd6;
+    end else if (element_q == 3'd6) begin
+      element_next = 3'd0;
+    end else begin
+      element_next = element_q + 3'd1;
+    end
   end
 
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q   <= IDLE;
-      wait_q    <= 3'd0;
-      element_q <= 3'd0;
-      second_q  <= 1'b0;
-      word_q    <= 8'd0;
+      state_q      <= IDLE;
+      wait_q       <= 3'd0;
+      element_q    <= 3'd0;
+      background_q <= 3'd0;
+      second_q     <= 1'b0;
+      word_q       <= 8'd0;
     end else begin
       case (state_q)
         IDLE: begin
@@ -122,10 +143,11 @@ module btb_top_bist (
 
         WAIT_IDLE: begin
           if (all_idle) begin
-            state_q   <= SELECT;
-            element_q <= 3'd0;
-            second_q  <= 1'b0;
-            word_q    <= 8'd0;
+            state_q      <= SELECT;
+            element_q    <= 3'd0;
+            background_q <= 3'd1;
+            second_q     <= 1'b0;
+            word_q       <= 8'd0;
           end
         end
 
@@ -139,8 +161,11 @@ module btb_top_bist (
           end else begin
             second_q <= 1'b0;
             word_q   <= word_q + 8'd1;
-            if (word_q == 8'hff) begin
-              element_q <= element_q + 3'd1;
+          end
+          if (element_end) begin
+            element_q <= element_next;
+            if (element_q == 3'd6) begin
+              background_q <= background_q + 3'd1;
             end
           end
           if (last_op) begin
@@ -193,8 +218,9 @@ module btb_top_bist (
 
   always_ff @(posedge clk) begin
     if (state_q == MARCH) begin
-      bist_addr <= op_addr;
-      bist_data <= op_data;
+      bist_addr       <= op_addr;
+      bist_background <= background_q;
+      bist_data       <= op_data;
     end
   end
 
