@@ -125,7 +125,7 @@ A slice entry is one 64-bit SRAM word in the way's SRAM, at the set's address.
 It holds a confidence, a 10-bit partial tag folded from ``A[41:16]``, the
 stream's first slot in its line, its length minus one, the exit type and
 target bits 41:2. A confidence of zero marks an invalid entry, so a word of
-zeros is invalid, and both the reset sweep and the March test, which ends on
+zeros is invalid, and both the reset sweep and the memory test, which ends on
 zeros, leave the table empty. The bit table is in the interface specification,
 section Entry format.
 
@@ -191,6 +191,15 @@ four slices' pins to the die center. Each thread has at most one lookup in
 flight, a kill flag for it, and a two-entry prediction queue in front of the
 shared ``ftq_pred_`` port. The rules for launches, ties, redirects and stops
 are in the interface specification, section Threads.
+
+Each thread has its own ready bit on the prediction port, so a thread that the
+fetch unit cannot serve does not hold up the other. The next offer is chosen a
+cycle ahead, and the port's outputs are its registers and a 2:1 mux of the two
+queue heads. The ready bits arrive 360 ps into the cycle, so the next offer is
+worked out for each of their four values and the bits only pick one of them
+just ahead of the registers. Apart from that they drive the queues' pops. The
+launch rule does not read them, because a queue's room ignores a prediction
+that leaves in the same cycle.
 
 Prefill
 ~~~~~~~
@@ -327,14 +336,24 @@ its registered reset.
 Memory BIST
 -----------
 
-One controller in the top tests all 72 SRAMs at once with March C-, since all
-are 256 words deep. It broadcasts a registered command (operation, address,
-data background, compare) to the ``bist_`` port of each partition. Each collar
-compares its SRAM's read data with the background that travels one cycle
-behind the command and keeps a sticky fail bit. The slices return 16 fail
-bits each and the prefill 8, which the controller collects into AXI4-Lite
-registers. The sequence, the registers and what happens to traffic are in the
-interface specification, sections BIST and Registers.
+One controller in the top tests all 72 SRAMs at once, since all are 256 words
+deep. It broadcasts a registered command (operation, address, background,
+polarity, compare) to the ``bist_`` port of each partition. Each collar builds
+the write word from the background and the polarity, compares its SRAM's read
+data with the expected word that travels one cycle behind the command, and
+keeps a sticky fail bit. The slices return 16 fail bits each and the prefill
+8, which the controller collects into AXI4-Lite registers. The sequence, the
+registers and what happens to traffic are in the interface specification,
+sections BIST and Registers.
+
+March C- with solid data cannot find a short or coupling between two bits of
+one word, because both bits always hold the same value. Seven background
+passes therefore run first. Each writes its background to every word, reads
+it back while writing the complement, and reads the complement. Background b
+sets bit i to bit b-1 of i, so any two of the 128 bit positions differ in at
+least one background. March C- with solid data runs last, and the tables end
+empty. The command carries the 3-bit background number rather than a data
+word, and each collar decodes it for its own width.
 
 .. list-table::
    :header-rows: 1
@@ -345,21 +364,26 @@ interface specification, sections BIST and Registers.
        for one slice at one stream a cycle, the write queues and the merge
        buffer's four write-backs)
      - about 125, planned
+   * - backgrounds 1 to 7: 4 operations a word x 256 words x 7
+     - 7,168
    * - March C-: 10 operations a word x 256 words
      - 2,560
    * - command, SRAM, compare and result registers, and the wait for every
        partition's ``bist_idle``
      - 18, measured
    * - total with every partition idle
-     - 2,578, measured
+     - 9,746, measured
    * - total in the worst case
-     - about 2,700, planned
+     - about 9,870, planned
 
-The measured run is the testbench's ``bist`` run on the RTL, which starts
-BIST with every partition idle and prints ``bist_cycles`` 2578. The limit is
-20,000 cycles. Note that the worst-case drain at 16 ways brings a run to about
-the 2,700 cycles that the interface specification allows, so that bound has
-little or no margin until the drain is measured.
+The measured figures come from a simulation of the RTL, outside the
+testbench, that starts BIST with every partition idle and reads ``BIST_CYCLES`` at the end. Before the
+backgrounds were added, the testbench's ``bist`` run measured 2,578 cycles in
+the same way, and it has yet to measure the new sequence. With lookups, fills
+and retire records in progress at the start, the drain added 7 to 16 cycles in
+that simulation. The limit is 20,000 cycles. Note that the worst case leaves
+only about 30 cycles under the 9,900 that the interface specification allows,
+so that bound has little margin until the worst-case drain is measured.
 
 Scan
 ----
