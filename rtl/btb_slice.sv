@@ -101,7 +101,6 @@ module btb_slice (
 
   // PAYLOAD REGISTERS
   logic        lookup_clk;
-  logic        prefill_clk;
   logic        lk_tid_q;
   logic [41:0] lk_addr_q;
   logic [7:0]  pw_set_q;
@@ -120,17 +119,16 @@ module btb_slice (
     lk_addr_q <= lk_addr;
   end
 
-  btb_clock_gate u_prefill_gate (
-    .clk         (clk),
-    .enable      (pw_valid),
-    .test_enable (scan_en),
-    .gated_clk   (prefill_clk)
-  );
-
-  always_ff @(posedge prefill_clk) begin
-    pw_set_q   <= pw_set;
-    pw_entry_q <= pw_entry;
-    pw_last_q  <= pw_last;
+  // The prefill write payload is loaded on the ungated clock, with its valid
+  // as the enable. Behind a clock gate enabled by the pin's valid it missed
+  // the 120 ps input budget by about 45 ps, since the gate's clock arrives
+  // ahead of its registers' by the tree below the gate.
+  always_ff @(posedge clk) begin
+    if (pw_valid) begin
+      pw_set_q   <= pw_set;
+      pw_entry_q <= pw_entry;
+      pw_last_q  <= pw_last;
+    end
   end
 
   // ROOT CLOCK GATE
