@@ -609,8 +609,10 @@ BIST
 
 A write of 1 to ``BIST_CTRL`` starts a test of all 72 SRAMs:
 
-* ``ftq_redir_ready`` and ``fill_ready`` fall, retire records are dropped
-  and counted in ``RET_DROPPED``, and both threads stop, as if redirected,
+* ``ftq_redir_ready`` falls in the cycle after the start and ``fill_ready``
+  within two cycles of it. Lines taken until then are written before the
+  test. Retire records are dropped and counted in ``RET_DROPPED``, and both
+  threads stop, as if redirected,
   with their predictions and lookups in flight removed. No lookup is launched
   from then on.
 * the block waits until every partition's queues and pipelines are empty:
