@@ -11,6 +11,7 @@ PARTITIONS := btb_slice btb_prefill
 all: $(foreach level,$(LEVELS),place-$(level))
 
 include $(wildcard tools/*.mk)
+include flow/gds.mk
 
 # STAGE KEYS
 # A key holds the sums of a stage's inputs and is rewritten only when one

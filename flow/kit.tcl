@@ -73,6 +73,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_tree_options {}
 
+# EXTRACTION
+set extraction_options {}
+
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set tie_high TIEHIx1_ASAP7_75t_L

@@ -100,14 +100,9 @@ reason = "the layout swaps in the scan flops and stitches the chains, and until 
 
 # ALLOWED
 [[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "tied low until the chains are stitched"
-
-[[allow]]
 what = "unread_input"
-names = ["scan_in", "scan_mode"]
-reason = "read once the chains are stitched"
+names = ["scan_mode"]
+reason = "the prefill's own logic has no test mode; its clock gates take scan_en"
 
 [[allow]]
 what = "unread_input"

@@ -59,16 +59,6 @@ reason = "the layout swaps in the scan flops and stitches the chains, and until 
 
 # ALLOWED
 [[allow]]
-what = "constant_output"
-names = ["scan_out[0]", "scan_out[1]"]
-reason = "the top's own chains, tied low until they are stitched"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in[0]", "scan_in[1]"]
-reason = "the top's own chains, read once they are stitched"
-
-[[allow]]
 what = "unread_input"
 names = ["ret_tid", "ret_target"]
 reason = "part of the retire interface for other units of the core"

@@ -63,4 +63,4 @@ set hold_margin 10
 
 # ROUTING STAGES
 set route_allow_congestion 1                ;# listed overflow, see the slice run records
-set route_iterations 10                        ;# bounded while the overflow stands
+set route_iterations 4                         ;# bounded while the overflow stands
