@@ -4,3 +4,9 @@
 # close to its registers, keep the gate's clock near the registers' own,
 # so the enable path keeps the port budget.
 lappend clock_tree_options -clone_clock_gates
+
+# EXTRACTION
+# A level whose detailed route still has shorts gets parasitics all the same,
+# so that its views and the top can be built; the sign-off's routing check
+# counts the faults.
+lappend extraction_options -allow_connection_faults
