@@ -162,6 +162,23 @@ check-placed-case:
 	  echo "bad placed report caught"; \
 	fi
 
+# ROUTED CHECK
+# Overflow, router violations and slack on global routes of each routed
+# level; the bad case must fail on every figure and on the missing files.
+.PHONY: $(foreach level,$(LEVELS),check-routed-$(level)) check-routed-case
+$(foreach level,$(LEVELS),check-routed-$(level)): check-routed-%: $(BUILD)/%/final.def
+	python3 scripts/check_routed.py --level $* --route-log $(BUILD)/$*/route.log \
+	  --finish-log $(BUILD)/$*/finish.log
+
+check-routed-case:
+	@out=$$(python3 scripts/check_routed.py --level btb_bad --pending /dev/null \
+	  --route-log tests/cases/routed_bad_route.log --finish-log tests/cases/routed_bad_finish.log); \
+	status=$$?; echo "$$out"; \
+	test $$status -ne 0 || { echo "the bad routed logs passed"; exit 1; }; \
+	for item in overflow violations "setup slack" "hold slack" "final DEF" extraction; do \
+	  echo "$$out" | grep -q "FAIL .*$$item" || { echo "not caught: $$item"; exit 1; }; \
+	done; echo "bad routed logs caught on every figure"
+
 # SIGN-OFF
 # Each run writes to a folder of its own, since a run empties its folder.
 SIGNOFF_BENCH_CHECKS ?= lock,design,bench,mutants
@@ -186,5 +203,6 @@ ci: check-tools
 
 ci-bench: $(foreach level,$(LEVELS),bench-$(level))
 
-ci-flow: $(foreach level,$(LEVELS),check-$(level) check-placed-$(level) early-$(level) equiv-$(level)) \
-    check-floorplan-case check-placed-case
+ci-flow: $(foreach level,$(LEVELS),check-$(level) check-placed-$(level) early-$(level) \
+      check-routed-$(level) equiv-$(level)) \
+    check-floorplan-case check-placed-case check-routed-case gds-case
