@@ -1,0 +1,261 @@
+# PROJECT CHECKS
+# Every check reads the final views. On placed layouts, which have no
+# extracted parasitics, run with CHECK_STAGE=place PARASITICS=estimate.
+CHECKS := $(BUILD)/checks
+CHECK_STAGE ?= final
+PARASITICS ?= extracted
+STA ?= sta
+CHECK_LEVELS := btb_top btb_slice btb_prefill
+
+$(foreach level,$(CHECK_LEVELS),$(eval NETLIST_$(level) ?= $(BUILD)/$(level)/$(CHECK_STAGE).v))
+$(foreach level,$(CHECK_LEVELS),$(eval DEF_$(level) ?= $(BUILD)/$(level)/$(CHECK_STAGE).def))
+CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(NETLIST_$(level)))
+
+.PHONY: checks check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
+    check-chains check-idle-power check-scan-shift check-reset-x
+checks: check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
+    check-chains check-idle-power check-scan-shift check-reset-x
+
+# PARASITICS
+# Extracted files come from the layout. Estimated ones are written here
+# from each level's DEF and accepted only when asked for.
+ifeq ($(PARASITICS),estimate)
+$(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(eval SPEF_$(level)_$(corner) ?= $(CHECKS)/estimate/$(level).spef)))
+PARASITICS_READ := estimated
+ALLOW_ESTIMATE := --allow-estimate
+else
+$(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(eval SPEF_$(level)_$(corner) ?= $(BUILD)/$(level)/final_$(corner).spef)))
+PARASITICS_READ := extracted
+ALLOW_ESTIMATE :=
+endif
+
+$(foreach partition,btb_slice btb_prefill,$(eval LEF_$(partition) ?= $(BUILD)/$(partition)/$(partition).lef))
+$(foreach partition,btb_slice btb_prefill,$(eval LIB_$(partition) ?= $(BUILD)/$(partition)/$(partition)_SS.lib))
+PARTITION_LEFS = $(LEF_btb_slice) $(LEF_btb_prefill)
+PARTITION_LIBS = $(LIB_btb_slice) $(LIB_btb_prefill)
+
+# $(1) level, $(2) partition views it places
+define estimate_rule
+$(CHECKS)/estimate/$(1).spef: $(DEF_$(1)) $(2) scripts/estimate_spef.tcl
+	@mkdir -p $$(@D)
+	DEF=$(DEF_$(1)) SPEF=$$@ THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PARTITION_LEFS="$(filter %.lef,$(2))" PARTITION_LIBS="$(filter %.lib,$(2))" \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/estimate_spef.tcl > $(CHECKS)/estimate/$(1).log 2>&1 \
+	  || { tail -5 $(CHECKS)/estimate/$(1).log; exit 1; }
+endef
+$(eval $(call estimate_rule,btb_top,$(PARTITION_LEFS) $(PARTITION_LIBS)))
+$(eval $(call estimate_rule,btb_slice,))
+$(eval $(call estimate_rule,btb_prefill,))
+
+# $(1) corner
+spef_files = top $(SPEF_btb_top_$(1)) \
+  $(foreach slice,0 1 2 3,u_slice$(slice) $(SPEF_btb_slice_$(1))) u_prefill $(SPEF_btb_prefill_$(1))
+spef_inputs = $(sort $(SPEF_btb_top_$(1)) $(SPEF_btb_slice_$(1)) $(SPEF_btb_prefill_$(1)))
+
+# TIMING SESSIONS
+# One session of the timer for each mode and corner. $(1) log, $(2) top,
+# $(3) mode, $(4) corner, $(5) SDC, $(6) reports, $(7) netlists,
+# $(8) parasitics files, $(9) further environment
+define timing_session
+	@mkdir -p $(dir $(1))
+	@echo "timing $(2) $(3) $(4): $(1)"
+	@TOP=$(2) MODE=$(3) CORNER=$(4) SDC=$(5) REPORTS="$(6)" NETLISTS="$(7)" SPEF_FILES="$(8)" \
+	  PARASITICS=$(PARASITICS_READ) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(9) \
+	  $(STA) -no_splash -exit scripts/timing.tcl > $(1).new 2>&1 \
+	  && mv $(1).new $(1) || { grep -v "^Warning" $(1).new | tail -5; exit 1; }
+endef
+
+# FLAT TIMING
+# The top's netlist with the partitions' netlists linked in, and each
+# instance's parasitics. Setup and hold at both corners in every mode.
+FLAT_SESSIONS := $(foreach mode,func bist shift,$(foreach corner,SS FF,$(mode)_$(corner)))
+
+# $(1) mode, $(2) corner
+define flat_session
+$(CHECKS)/flat/$(1)_$(2).log: $(CHECK_NETLISTS) $(call spef_inputs,$(2)) scripts/timing.tcl \
+    $(wildcard constraints/btb_top.*.sdc)
+	$$(call timing_session,$$@,btb_top,$(1),$(2),constraints/btb_top.$(1).sdc,\
+	  slack crossing$(if $(filter func_SS,$(1)_$(2)), sram),$(CHECK_NETLISTS),$(call spef_files,$(2)))
+endef
+$(foreach mode,func bist shift,$(foreach corner,SS FF,$(eval $(call flat_session,$(mode),$(corner)))))
+
+check-flat-timing: $(foreach session,$(FLAT_SESSIONS),$(CHECKS)/flat/$(session).log)
+	python3 scripts/check_timing.py flat $(ALLOW_ESTIMATE) --log $^
+
+# SRAM PINS
+# Every path into or out of an SRAM in func at SS, in each partition and
+# flat at the top.
+define sram_session
+$(CHECKS)/sram/$(1).log: $(NETLIST_$(1)) $(SPEF_$(1)_SS) scripts/timing.tcl $(wildcard constraints/$(1).*.sdc)
+	$$(call timing_session,$$@,$(1),func,SS,constraints/$(1).func.sdc,sram,$(NETLIST_$(1)),top $(SPEF_$(1)_SS))
+endef
+$(foreach level,btb_slice btb_prefill,$(eval $(call sram_session,$(level))))
+
+check-sram-slack: $(CHECKS)/sram/btb_slice.log $(CHECKS)/sram/btb_prefill.log $(CHECKS)/flat/func_SS.log
+	python3 scripts/check_timing.py sram $(ALLOW_ESTIMATE) --log btb_slice=$(word 1,$^) \
+	  btb_prefill=$(word 2,$^) flat=$(word 3,$^)
+
+# UTILIZATION, CHANNELS AND SLVT
+check-utilization: $(DEF_btb_slice) $(DEF_btb_prefill)
+	python3 scripts/check_layout.py utilization --level btb_slice --def $(DEF_btb_slice)
+	python3 scripts/check_layout.py utilization --level btb_prefill --def $(DEF_btb_prefill)
+
+check-channels: $(DEF_btb_top) $(PARTITION_LEFS)
+	python3 scripts/check_layout.py channels --def $(DEF_btb_top) --lef $(PARTITION_LEFS)
+
+check-slvt: $(CHECK_NETLISTS)
+	python3 scripts/check_layout.py slvt --netlist $(CHECK_NETLISTS)
+
+# SCAN CHAINS
+# Traced from each scan input of the top through the partitions' netlists.
+$(CHECKS)/scan/chains.txt $(CHECKS)/scan/scan_chains.svh &: $(CHECK_NETLISTS) scripts/scan_chains.py scripts/netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py --netlist $(CHECK_NETLISTS) --list $(CHECKS)/scan/chains.txt \
+	  --expect $(CHECKS)/scan/scan_chains.svh
+
+check-chains: $(CHECKS)/scan/chains.txt
+	python3 scripts/scan_chains.py --list $< --check
+
+# SCAN SHIFT
+# The kit's cell models are written out under the names of both Vt
+# flavours into the build folder, never into the project.
+$(CHECKS)/scan/cells.v: scripts/sim_cells.py
+	@mkdir -p $(@D)
+	python3 scripts/sim_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+SCAN_SHIFT_MODELS := tb/btb_fault_pkg.sv tb/fakeram_256x64.sv tb/fakeram_256x128.sv tb/fakeram7_256x32.sv
+
+$(CHECKS)/scan/files.f: $(CHECKS)/scan/cells.v $(CHECK_NETLISTS) $(SCAN_SHIFT_MODELS) tb/scan_shift_tb.sv
+	printf '%s\n' $(CHECKS)/scan/cells.v $(SCAN_SHIFT_MODELS) $(NETLIST_btb_slice) $(NETLIST_btb_prefill) \
+	  $(NETLIST_btb_top) tb/scan_shift_tb.sv > $@
+
+check-scan-shift: $(CHECKS)/scan/files.f $(CHECKS)/scan/scan_chains.svh
+	$(call netlist_sim,$<,scan_shift_tb,$(CHECKS)/scan/shift.log,+incdir+$(CHECKS)/scan)
+	@grep "scan chain\|SCAN SHIFT" $(CHECKS)/scan/shift.log || { tail -5 $(CHECKS)/scan/shift.log; exit 1; }
+	@grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan/shift.log
+
+# RESET FROM UNKNOWN
+RESET_X_FILES = $(SIM_MODELS) tb/btb_fault_pkg.sv $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/btb_top.json"))["files"]))')
+
+$(CHECKS)/reset/files.f: designs/btb_top.json tb/reset_x_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(RESET_X_FILES) tb/reset_x_tb.sv > $@
+
+check-reset-x: $(CHECKS)/reset/files.f
+	$(call four_state_sim,$<,reset_x_tb,$(CHECKS)/reset/reset.log)
+	@grep "^pass\|^FAIL\|RESET X" $(CHECKS)/reset/reset.log || { tail -5 $(CHECKS)/reset/reset.log; exit 1; }
+	@grep -q "^RESET X PASS" $(CHECKS)/reset/reset.log
+
+# IDLE POWER
+# The bench's idle and workload runs are dumped by the simulator. Flops,
+# clock gates, SRAM outputs and input ports take their activity from the
+# run, and the timer carries it through the logic between them.
+$(CHECKS)/power/%.vcd: $(SIM_BUILD)/files.f $(SIM_SOURCES) $(SIM_MODELS)
+	@mkdir -p $(@D)
+	$(call activity_sim,$*,$@,$(CHECKS)/power/$*.log)
+
+$(CHECKS)/power/idle.tcl: $(CHECKS)/power/idle.vcd $(CHECK_NETLISTS) scripts/activity.py
+	python3 scripts/activity.py --vcd $< --log $(CHECKS)/power/idle.log --netlist $(CHECK_NETLISTS) \
+	  --window idle --out $@
+
+$(CHECKS)/power/workload.tcl: $(CHECKS)/power/workload.vcd $(CHECK_NETLISTS) scripts/activity.py
+	python3 scripts/activity.py --vcd $< --log $(CHECKS)/power/workload.log --netlist $(CHECK_NETLISTS) \
+	  --window ready --out $@
+
+# Power is taken at TT, with the slow corner's parasitics, since the kit has
+# one set of wire values.
+$(CHECKS)/power/power.log: $(CHECKS)/power/idle.tcl $(CHECKS)/power/workload.tcl $(CHECK_NETLISTS) \
+    $(call spef_inputs,SS) scripts/timing.tcl
+	$(call timing_session,$@,btb_top,func,TT,constraints/btb_top.func.sdc,power,$(CHECK_NETLISTS),\
+	  $(call spef_files,SS),ACTIVITY="idle $(CHECKS)/power/idle.tcl workload $(CHECKS)/power/workload.tcl")
+
+check-idle-power: $(CHECKS)/power/power.log
+	python3 scripts/check_timing.py power $(ALLOW_ESTIMATE) --log $<
+
+# BAD CASES
+# Each case holds one miss that its check must report; a case that passes
+# fails the target.
+.PHONY: checks-cases check-flat-timing-case check-sram-slack-case check-utilization-case \
+    check-channels-case check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case \
+    check-reset-x-case
+checks-cases: check-flat-timing-case check-sram-slack-case check-utilization-case check-channels-case \
+    check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case check-reset-x-case
+
+# $(1) command, $(2) text that the failure must print
+define expect_failure
+	@out=$$($(1) 2>&1); status=$$?; echo "$$out"; \
+	test $$status -ne 0 || { echo "the bad case passed"; exit 1; }; \
+	echo "$$out" | grep -q "$(2)" || { echo "the bad case failed for another reason"; exit 1; }; \
+	echo "bad case caught"
+endef
+
+CASE := tests/cases
+TIMING_CASE_SPEF := top $(CASE)/timing_case_top.spef u_first $(CASE)/timing_case_part.spef \
+  u_second $(CASE)/timing_case_part.spef
+
+$(CHECKS)/cases/flat.log: $(CASE)/timing_case.v $(CASE)/timing_case.sdc $(CASE)/timing_case_top.spef \
+    $(CASE)/timing_case_part.spef scripts/timing.tcl
+	$(call timing_session,$@,case_top,func,SS,$(CASE)/timing_case.sdc,slack crossing,$(CASE)/timing_case.v,\
+	  $(TIMING_CASE_SPEF),PARASITICS=extracted)
+
+$(CHECKS)/cases/sram.log: $(CASE)/timing_case.v $(CASE)/timing_case.sdc $(CASE)/timing_case_part.spef scripts/timing.tcl
+	$(call timing_session,$@,case_part,func,SS,$(CASE)/timing_case.sdc,sram,$(CASE)/timing_case.v,\
+	  top $(CASE)/timing_case_part.spef,PARASITICS=extracted)
+
+check-flat-timing-case: $(CHECKS)/cases/flat.log
+	$(call expect_failure,python3 scripts/check_timing.py flat --log $<,FAIL  setup func SS)
+
+check-sram-slack-case: $(CHECKS)/cases/sram.log
+	$(call expect_failure,python3 scripts/check_timing.py sram --log case_part=$<,FAIL  case_part ram)
+
+check-utilization-case:
+	$(call expect_failure,python3 scripts/check_layout.py utilization --level btb_slice \
+	  --def $(CASE)/utilization_high.def,FAIL  btb_slice utilization)
+
+check-channels-case:
+	$(call expect_failure,python3 scripts/check_layout.py channels --def $(CASE)/channels_wide.def \
+	  --lef $(CASE)/partitions.lef,FAIL  plain channel u_prefill)
+
+check-slvt-case:
+	$(call expect_failure,python3 scripts/check_layout.py slvt --netlist $(CASE)/slvt_30pct.v,FAIL  whole block SLVT)
+
+check-chains-case:
+	$(call expect_failure,python3 scripts/scan_chains.py --list $(CASE)/chains_801.txt --check,FAIL  scan chain 1: 801)
+
+# The broken netlist has two chains, and the second has a flop whose scan
+# enable is tied low.
+$(CHECKS)/cases/scan/files.f: $(CHECKS)/scan/cells.v $(CASE)/scan_shift_broken.v tb/scan_shift_tb.sv scripts/scan_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py --netlist $(CASE)/scan_shift_broken.v --chains 2 \
+	  --list $(@D)/chains.txt --expect $(@D)/scan_chains.svh
+	printf '%s\n' $(CHECKS)/scan/cells.v $(CASE)/scan_shift_broken.v tb/scan_shift_tb.sv > $@
+
+check-scan-shift-case: $(CHECKS)/cases/scan/files.f
+	$(call netlist_sim,$<,scan_shift_tb,$(CHECKS)/cases/scan/shift.log,+incdir+$(CHECKS)/cases/scan)
+	@grep "scan chain\|SCAN SHIFT" $(CHECKS)/cases/scan/shift.log
+	@grep -q "^pass  scan chain 0" $(CHECKS)/cases/scan/shift.log || { echo "the sound chain failed"; exit 1; }
+	@grep -q "^FAIL  scan chain 1" $(CHECKS)/cases/scan/shift.log || { echo "the bad case passed"; exit 1; }
+	@echo "bad case caught"
+
+# The case holds the top's reset register so that it never loads rst_n.
+$(CHECKS)/cases/reset/files.f: $(CHECKS)/reset/files.f $(CASE)/reset_x_stuck.sed rtl/btb_top.sv
+	@mkdir -p $(@D)
+	sed -f $(CASE)/reset_x_stuck.sed rtl/btb_top.sv > $(@D)/btb_top.sv
+	@! cmp -s rtl/btb_top.sv $(@D)/btb_top.sv || { echo "the bad case no longer changes the RTL"; exit 1; }
+	sed 's#^rtl/btb_top.sv$$#$(@D)/btb_top.sv#' $< > $@
+
+check-reset-x-case: $(CHECKS)/cases/reset/files.f
+	$(call four_state_sim,$<,reset_x_tb,$(CHECKS)/cases/reset/reset.log)
+	@grep "^FAIL\|RESET X" $(CHECKS)/cases/reset/reset.log
+	@grep -q "^RESET X FAIL" $(CHECKS)/cases/reset/reset.log || { echo "the bad case passed"; exit 1; }
+	@echo "bad case caught"
+
+# An idle run whose clock gates are held open, as if the root enables were
+# stuck, must miss the idle target.
+$(CHECKS)/cases/power.log: $(CHECKS)/power/idle.tcl $(CHECKS)/power/workload.tcl $(CASE)/idle_gates_open.tcl \
+    $(CHECK_NETLISTS) $(call spef_inputs,SS) scripts/timing.tcl
+	$(call timing_session,$@,btb_top,func,TT,constraints/btb_top.func.sdc,power,$(CHECK_NETLISTS),\
+	  $(call spef_files,SS),ACTIVITY="idle {$(CHECKS)/power/idle.tcl $(CASE)/idle_gates_open.tcl} workload $(CHECKS)/power/workload.tcl")
+
+check-idle-power-case: $(CHECKS)/cases/power.log
+	$(call expect_failure,python3 scripts/check_timing.py power $(ALLOW_ESTIMATE) --log $<,FAIL  idle standard-cell power)
