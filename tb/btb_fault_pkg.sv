@@ -8,6 +8,10 @@ package btb_fault_pkg;
   int    width     = 0;      // 64, 128 or 32 picks the macro type
   int    bit_index = 0;
   bit    stuck     = 1'b1;
+  bit    bridged   = 1'b0;   // bit_index and other_bit are shorted instead of stuck
+  int    other_bit = 0;
+  bit    wired_or  = 1'b0;   // the bridge reads as OR of both bits, else as AND
+  bit    on_write  = 1'b0;   // the bridge acts as the word is written, else as it is read
 
   // RESULTS
   int    corrupted = 0;      // reads that the fault changed
@@ -19,15 +23,41 @@ package btb_fault_pkg;
     width     = macro_width;
     bit_index = data_bit;
     stuck     = value;
+    bridged   = 1'b0;
     corrupted = 0;
     matched   = "";
     armed     = 1'b1;
     change++;
   endfunction
 
+  function automatic void arm_short(string where, int array_index, int macro_width, int first_bit, int second_bit,
+                                    bit as_or, bit at_write);
+    arm(where, array_index, macro_width, first_bit, 1'b0);
+    bridged   = 1'b1;
+    other_bit = second_bit;
+    wired_or  = as_or;
+    on_write  = at_write;
+  endfunction
+
   function automatic void disarm();
     armed = 1'b0;
     change++;
+  endfunction
+
+  // The word as the faulty macro stores it (writing) or returns it (reading).
+  function automatic logic [127:0] damage(logic [127:0] word, bit writing);
+    logic [127:0] result;
+    logic         joined;
+    result = word;
+    if (!bridged && !writing) begin
+      result[bit_index] = stuck;
+    end else if (bridged && writing == on_write) begin
+      joined = wired_or ? word[bit_index] | word[other_bit] : word[bit_index] & word[other_bit];
+      result[bit_index] = joined;
+      result[other_bit] = joined;
+    end
+    if (result != word) corrupted++;
+    return result;
   endfunction
 
   // Whether a macro of this width at this path takes the armed fault.

@@ -21,16 +21,14 @@ module fakeram7_256x32 (
   end
 
   // FAULT SELECTION
-  function automatic logic [WIDTH-1:0] with_fault(logic [WIDTH-1:0] word);
+  function automatic logic [WIDTH-1:0] with_fault(logic [WIDTH-1:0] word, bit writing);
     if (seen_change != btb_fault_pkg::change) begin
       seen_change = btb_fault_pkg::change;
       faulty      = btb_fault_pkg::selects(path, WIDTH);
       if (faulty) btb_fault_pkg::matched = path;
     end
     if (!faulty) return word;
-    if (word[btb_fault_pkg::bit_index] != btb_fault_pkg::stuck) btb_fault_pkg::corrupted++;
-    word[btb_fault_pkg::bit_index] = btb_fault_pkg::stuck;
-    return word;
+    return WIDTH'(btb_fault_pkg::damage(128'(word), writing));
   endfunction
 
   // ACCESS
@@ -41,8 +39,8 @@ module fakeram7_256x32 (
       for (int i = 0; i < 256; i++) memory[i] <= 'x;
       rd_out <= 'x;
     end else if (ce_in === 1'b1) begin
-      if (we_in) memory[addr_in] <= wd_in;
-      rd_out <= with_fault(memory[addr_in]);
+      if (we_in) memory[addr_in] <= with_fault(wd_in, 1'b1);
+      rd_out <= with_fault(memory[addr_in], 1'b0);
     end else begin
       if (ce_in !== 1'b0) for (int i = 0; i < 256; i++) memory[i] <= 'x;
       rd_out <= 'x;
