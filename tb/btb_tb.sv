@@ -30,6 +30,10 @@ module btb_tb;
 
   localparam int TIMEOUT = 4000;
 
+  // Seven background passes of four operations a word, then March C- of ten
+  localparam int BIST_OPERATIONS = 7 * 4 * 256 + 10 * 256;
+  localparam int BIST_LIMIT      = 9900;
+
   // PORTS
   logic         clk;
   logic         rst_n;
@@ -44,7 +48,7 @@ module btb_tb;
   logic         ftq_redir_tid;
   logic [41:0]  ftq_redir_addr;
   logic         ftq_pred_valid;
-  logic         ftq_pred_ready;
+  logic [1:0]   ftq_pred_ready;
   logic         ftq_pred_tid;
   logic         ftq_pred_hit;
   logic [41:0]  ftq_pred_start;
@@ -192,6 +196,19 @@ module btb_tb;
   bit        record_cycles;
   longint    pred_cycles [2][$];
 
+  // Service of a thread whose ready bit stays 1
+  longint    ready_since    [2];   // first cycle of the current run of ready cycles
+  bit        idle_redirect  [2];   // redirected while stopped, so nothing was in flight
+  int        first_latency_min;
+  int        first_latency_max;
+  int        first_latency_count;
+  int        gap_count;
+  int        offer_switches;
+  bit        measure_gaps;
+  int        gap_max        [2];
+  int        gap_samples    [2];
+  bit        bist_quiet     [2];   // from a BIST start until the thread's next redirect
+
   // Resets and BIST as the monitor sees them
   bit        in_reset;
   longint    rst_fall_cycle;
@@ -214,7 +231,8 @@ module btb_tb;
   bit        ret_busy;
   bit        axi_w_busy;
   bit        axi_r_busy;
-  int        pred_ready_mode;   // 0 always ready, 1 random, 2 held low
+  int        pred_ready_mode [2];   // per thread: 0 always ready, 1 random, 2 held low
+  int        ready_low_left  [2];
   bit        traffic_on;
 
   // Line images
@@ -331,12 +349,14 @@ module btb_tb;
       check_axi_outputs();
       check_reset_window();
       check_held_prediction();
-      if (ftq_pred_valid && ftq_pred_ready) check_prediction();
+      check_offer();
+      if (ftq_pred_valid && ftq_pred_ready[ftq_pred_tid]) check_prediction();
       if (fill_taken) take_fill();
       take_retire();
       if (redir_taken) take_redirect();
       if (!in_reset) model.commit_before(cycle - 3000);
     end
+    for (int t = 0; t < 2; t++) if (ftq_pred_ready[t] !== 1'b1) ready_since[t] = cycle + 1;
 
     redir_prev_taken = redir_taken;
     redir_prev_tid   = ftq_redir_tid;
@@ -392,18 +412,75 @@ module btb_tb;
     end
   endfunction
 
-  // An offered prediction stays until taken, unless its thread was redirected.
+  // An offered prediction stays until taken, unless its thread was redirected or the other
+  // thread's oldest prediction replaced it after a cycle in which its own ready bit was 0.
+  // A redirect of the other thread in that cycle removes the replacement, so the port may
+  // then fall idle.
   function automatic void check_held_prediction();
     bit [136:0] now;
     now = {ftq_pred_tid, ftq_pred_hit, ftq_pred_start, ftq_pred_length, ftq_pred_exit,
            ftq_pred_next, ftq_pred_target};
     if (held_valid && !in_reset && !bist_on && !(redir_prev_taken && redir_prev_tid == held_pred[136])) begin
-      if (!ftq_pred_valid) fail($sformatf("an offered prediction of thread %0d was withdrawn without a redirect (last redirect of it taken at %0d, pred_ready %b)",
-                                          held_pred[136], last_redirect_cycle[held_pred[136]], ftq_pred_ready));
-      else if (now != held_pred) fail("an offered prediction changed before it was taken");
+      if (!ftq_pred_valid) begin
+        if (!redir_prev_taken)
+          fail($sformatf("an offered prediction of thread %0d was withdrawn without a redirect (last redirect of it taken at %0d, pred_ready %b)",
+                         held_pred[136], last_redirect_cycle[held_pred[136]], ftq_pred_ready));
+      end else if (ftq_pred_tid != held_pred[136]) offer_switches++;
+      else if (now != held_pred) fail($sformatf("an offered prediction of thread %0d changed before it was taken",
+                                                held_pred[136]));
     end
-    held_valid = ftq_pred_valid && !ftq_pred_ready;
+    held_valid = ftq_pred_valid && !ftq_pred_ready[ftq_pred_tid];
     held_pred  = now;
+  endfunction
+
+  // Every offer, taken or not, is the oldest prediction of its thread. After a BIST start a
+  // thread offers nothing until it is redirected.
+  function automatic void check_offer();
+    int t;
+    if (ftq_pred_valid !== 1'b1 || in_reset) return;
+    t = int'(ftq_pred_tid);
+    if (bist_quiet[t]) begin
+      fail($sformatf("thread %0d offered a prediction at %h after a BIST start and before its next redirect", t,
+                     ftq_pred_start));
+      return;
+    end
+    if (bist_on) return;
+    if (thread_stopped[t]) fail($sformatf("thread %0d offered a prediction at %h while stopped", t, ftq_pred_start));
+    else if (ftq_pred_start != thread_expect[t])
+      fail($sformatf("an offer of thread %0d starts at %h, but its oldest prediction starts at %h", t,
+                     ftq_pred_start, thread_expect[t]));
+  endfunction
+
+  // A thread whose ready bit stays 1 has its oldest prediction taken within two cycles of the
+  // prediction reaching the head of its queue. The head is seen through the lookup rhythm: the
+  // first prediction after a redirect of a stopped thread comes a fixed time after the
+  // redirect, and each later one four cycles after the one before, or five after a lost slice
+  // tie. So the first may come at most three cycles later than the quickest seen in the run,
+  // and a later one at most seven cycles after the one before, once the bit has been 1 long
+  // enough to drain the queue.
+  function automatic void check_service(int t);
+    int latency;
+    int gap;
+    if (in_reset || bist_on) return;
+    if (thread_first[t]) begin
+      if (!idle_redirect[t] || ready_since[t] > last_redirect_cycle[t]) return;
+      latency = int'(cycle - last_redirect_cycle[t]);
+      first_latency_count++;
+      if (first_latency_min < 0 || latency < first_latency_min) first_latency_min = latency;
+      if (latency > first_latency_max) first_latency_max = latency;
+      if (latency > first_latency_min + 3)
+        fail($sformatf("thread %0d, ready since the redirect, took %0d cycles to its first prediction, the quickest took %0d",
+                       t, latency, first_latency_min));
+      return;
+    end
+    if (ready_since[t] + 8 > thread_last[t]) return;
+    gap = int'(cycle - thread_last[t]);
+    gap_count++;
+    if (measure_gaps) begin
+      if (gap > gap_max[t]) gap_max[t] = gap;
+      gap_samples[t]++;
+    end
+    if (gap > 7) fail($sformatf("thread %0d waited %0d cycles for a prediction with its ready bit at 1", t, gap));
   endfunction
 
   function automatic void check_prediction();
@@ -429,6 +506,7 @@ module btb_tb;
       fail($sformatf("thread %0d prediction differs from the model\n  seen     %s\n  expected %s", t,
                      pred_text(seen), pred_text(expected)));
 
+    check_service(t);
     if (!thread_first[t] && measure_interval && t == 0) begin
       if (int'(cycle - thread_last[t]) > interval_max) interval_max = int'(cycle - thread_last[t]);
       interval_count++;
@@ -452,6 +530,8 @@ module btb_tb;
     int t;
     if (in_reset && !rst_released) fail("a redirect was taken during rst_n");
     t = int'(ftq_redir_tid);
+    idle_redirect[t]  = thread_stopped[t];
+    bist_quiet[t]     = 1'b0;
     thread_expect[t]  = ftq_redir_addr;
     thread_stopped[t] = 1'b0;
     thread_first[t]   = 1'b1;
@@ -964,6 +1044,7 @@ module btb_tb;
     bist_on = 1'b1;
     axi_write(REG_BIST_CTRL, 32'h1, 4'hf, resp);
     if (resp !== OKAY) fail($sformatf("BIST start answered %0d", resp));
+    bist_quiet = '{1'b1, 1'b1};
     wait_cycles(4);
     for (int t = 0; t < 2; t++) thread_stopped[t] = 1'b1;
     seen_running = 1'b0;
@@ -973,7 +1054,7 @@ module btb_tb;
       if (status[1]) seen_running = 1'b1;
       if (status[1] && status[2]) fail("STATUS shows bist_running and bist_done together");
       if (status[1] && (ftq_redir_ready || fill_ready)) fail("a port is ready while BIST runs");
-      wait_cycles(40);
+      wait_cycles(80);
       if (++polls > 200) begin
         fail("BIST did not finish");
         break;
@@ -984,7 +1065,8 @@ module btb_tb;
     bist_on = 1'b0;
     read_reg(REG_BIST_CYCLES, value);
     cycles = int'(value);
-    if (cycles < 2560 || cycles > 2700) fail($sformatf("BIST took %0d cycles, outside 2,560 to 2,700", cycles));
+    if (cycles < BIST_OPERATIONS || cycles > BIST_LIMIT)
+      fail($sformatf("BIST took %0d cycles, outside %0d to %0d", cycles, BIST_OPERATIONS, BIST_LIMIT));
     for (int r = 0; r < 5; r++) begin
       read_reg(r < 4 ? REG_FAIL_S0 + 12'(4 * r) : REG_FAIL_PF, value);
       if (value !== fail_expected[r])
@@ -999,14 +1081,25 @@ module btb_tb;
   endtask
 
   // PREDICTION READY
+  // In random mode thread 0 drops its bit in single cycles, and thread 1 in runs of one
+  // to eight cycles, so that an offer of either thread is often passed over.
   initial begin
     @(drive_ev);
     forever begin
-      case (pred_ready_mode)
-        0: ftq_pred_ready = 1'b1;
-        1: ftq_pred_ready = below(10) != 0;
-        default: ftq_pred_ready = 1'b0;
-      endcase
+      for (int t = 0; t < 2; t++)
+        case (pred_ready_mode[t])
+          0: ftq_pred_ready[t] = 1'b1;
+          1: begin
+            if (t == 0) begin
+              ftq_pred_ready[t] = below(10) != 0;
+            end else begin
+              if (ready_low_left[t] > 0) ready_low_left[t]--;
+              else if (below(12) == 0) ready_low_left[t] = 1 + below(8);
+              ftq_pred_ready[t] = ready_low_left[t] == 0;
+            end
+          end
+          default: ftq_pred_ready[t] = 1'b0;
+        endcase
       next();
     end
   end
@@ -1161,7 +1254,7 @@ module btb_tb;
     note($sformatf("code area filled, %0d valid entries in the model", model.valid_entries()));
 
     traffic_on      = 1'b1;
-    pred_ready_mode = 1;
+    pred_ready_mode = '{1, 1};
     fill_group      = -1;
     retire_group    = -1;
     fork
@@ -1176,7 +1269,7 @@ module btb_tb;
 
     // One thread alone with the port always ready gives the launch interval.
     park(1'b1);
-    pred_ready_mode  = 0;
+    pred_ready_mode  = '{0, 0};
     measure_interval = 1'b1;
     interval_max     = 0;
     interval_count   = 0;
@@ -1211,7 +1304,7 @@ module btb_tb;
     prepare_code(40);
     settle(400);
     traffic_on      = 1'b1;
-    pred_ready_mode = 1;
+    pred_ready_mode = '{1, 1};
     fork
       thread_traffic(1'b0, 100);
       thread_traffic(1'b1, 100);
@@ -1304,7 +1397,7 @@ module btb_tb;
     foreach (lines[i]) if (lines[i] != PARK_BASE) fill_line(lines[i]);
     settle(200);
     traffic_on      = 1'b1;
-    pred_ready_mode = 1;
+    pred_ready_mode = '{1, 1};
     fork
       thread_traffic(1'b0, 80);
       thread_traffic(1'b1, 80);
@@ -1530,34 +1623,34 @@ module btb_tb;
     for (int t = 0; t < 2; t++) begin
       redirect(bit'(t), loop[2]);
       redirect(bit'(1 - t), loop[6]);
-      pred_ready_mode = 2;
+      pred_ready_mode = '{2, 2};
       wait_cycles(30);
       if (!ftq_pred_valid) fail("no prediction offered while the port is held");
 
       // The port opens in the cycle where the redirect acts: no old prediction may pass.
       redirect(bit'(t), loop[1] + 8);
-      pred_ready_mode = 0;
-      ftq_pred_ready  = 1'b1;
+      pred_ready_mode = '{0, 0};
+      ftq_pred_ready  = 2'b11;
       wait_cycles(20);
       if (first_pred[t].start != loop[1] + 8) fail("the first prediction after a redirect with the port held is wrong");
-      pred_ready_mode = 2;
+      pred_ready_mode = '{2, 2};
       wait_cycles(30);
       redirect(bit'(t), loop[5] + 4);
       wait_cycles(3);
       redirect(bit'(t), loop[7]);
       wait_cycles(10);
-      pred_ready_mode = 0;
+      pred_ready_mode = '{0, 0};
       wait_cycles(20);
       if (first_pred[t].start != loop[7]) fail("the first prediction after the held redirect is wrong");
     end
 
     // A redirect in the same cycle as the prediction is taken, and random ready.
-    pred_ready_mode = 1;
+    pred_ready_mode = '{1, 1};
     for (int i = 0; i < 60; i++) begin
       redirect(bit'(below(2)), loop[below(8)] + 42'(4 * below(12)));
       wait_cycles(below(9));
     end
-    pred_ready_mode = 0;
+    pred_ready_mode = '{0, 0};
 
     // Both threads in one loop contend for the same slices.
     redirect(1'b0, loop[0]);
@@ -2309,7 +2402,7 @@ module btb_tb;
   // Traffic across the resets, with the model reset when rst_n rises.
   task automatic reset_traffic_start();
     traffic_on      = 1'b1;
-    pred_ready_mode = 1;
+    pred_ready_mode = '{1, 1};
     fork
       thread_traffic(1'b0, 60);
       thread_traffic(1'b1, 60);
@@ -2402,7 +2495,7 @@ module btb_tb;
     model.clear_tables();
     read_expect(REG_STATUS, 32'hd);
     read_reg(REG_BIST_CYCLES, value);
-    if (value < 2560 || value > 2700) fail($sformatf("BIST_CYCLES %0d after ctl_aresetn during BIST", value));
+    if (value < BIST_OPERATIONS || value > BIST_LIMIT) fail($sformatf("BIST_CYCLES %0d after ctl_aresetn during BIST", value));
 
     // Both resets together in traffic
     install_parking();
@@ -2556,6 +2649,12 @@ module btb_tb;
     interval_max     = 0;
     interval_count   = 0;
     record_cycles    = 1'b0;
+    first_latency_min   = -1;
+    first_latency_max   = 0;
+    first_latency_count = 0;
+    gap_count        = 0;
+    offer_switches   = 0;
+    measure_gaps     = 1'b0;
     in_reset         = 1'b0;
     rst_released     = 1'b0;
     rst_fall_cycle   = 0;
@@ -2574,7 +2673,6 @@ module btb_tb;
     ret_busy         = 1'b0;
     axi_w_busy       = 1'b0;
     axi_r_busy       = 1'b0;
-    pred_ready_mode  = 0;
     traffic_on       = 1'b0;
     fill_group       = -1;
     retire_group     = -1;
@@ -2585,6 +2683,13 @@ module btb_tb;
       thread_last[t]    = 0;
       pred_count[t]     = 0;
       first_count[t]    = 0;
+      ready_since[t]    = 0;
+      idle_redirect[t]  = 1'b0;
+      gap_max[t]        = 0;
+      gap_samples[t]    = 0;
+      bist_quiet[t]     = 1'b0;
+      pred_ready_mode[t] = 0;
+      ready_low_left[t] = 0;
     end
     btb_fault_pkg::armed     = 1'b0;
     btb_fault_pkg::change    = 0;
@@ -2598,7 +2703,7 @@ module btb_tb;
     ftq_redir_valid = 1'b0;
     ftq_redir_tid   = 1'b0;
     ftq_redir_addr  = '0;
-    ftq_pred_ready  = 1'b1;
+    ftq_pred_ready  = 2'b11;
     fill_valid      = 1'b0;
     fill_addr       = '0;
     fill_data       = '0;
@@ -2624,7 +2729,7 @@ module btb_tb;
     void'($value$plusargs("seed=%d", seed));
     rng = mix(64'(seed) ^ 64'h9e37_79b9_7f4a_7c15);
     foreach (test[i]) rng = mix(rng ^ 64'(test[i]));
-    max_cycles = test == "select" ? 200000 : 60000;
+    max_cycles = test == "select" || test == "bist" ? 200000 : test == "resets" ? 150000 : 60000;
     trace_from = -1;
     trace_to   = -1;
     void'($value$plusargs("trace_from=%d", trace_from));
@@ -2661,6 +2766,11 @@ module btb_tb;
     end
 
     wait_cycles(20);
+    note($sformatf("%0d first predictions of stopped threads after %0d to %0d cycles, %0d later gaps, %0d offers replaced",
+                   first_latency_count, first_latency_min, first_latency_max, gap_count, offer_switches));
+    if (first_latency_count > 0 && first_latency_max > first_latency_min + 3)
+      fail($sformatf("first predictions with the ready bit at 1 took %0d to %0d cycles", first_latency_min,
+                     first_latency_max));
     note($sformatf("%0d cycles, %0d predictions (%0d hits), %0d fills", cycle, pred_count[0] + pred_count[1],
                    hit_count, fill_count));
     if (errors == 0) $display("BENCH PASS");
