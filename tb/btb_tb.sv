@@ -1383,6 +1383,13 @@ module btb_tb;
     bist_run(expected, cycles);
     note($sformatf("tag fault in %s changed %0d reads", btb_fault_pkg::matched, btb_fault_pkg::corrupted));
     btb_fault_pkg::disarm();
+
+    // Shorts between two bits of a word, which solid data never shows. Bits 0 and 64 of a
+    // bitmap word differ in background 7 alone.
+    bist_short("u_slice2", 5, 64, 4, 5, 1'b0, 1'b1, 2, 32'h20);
+    bist_short("u_prefill", 2, 128, 63, 64, 1'b1, 1'b0, 4, 32'h04);
+    bist_short("u_prefill", 3, 128, 0, 64, 1'b0, 1'b1, 4, 32'h08);
+    bist_short("u_prefill", 1, 32, 0, 1, 1'b0, 1'b0, 4, 32'h20);
     for (int s = 0; s < 4; s++) begin
       probe(bit'(s % 2), CODE_BASE + 42'(64 * s + 8), seen);
       if (seen.hit) fail("a lookup hit after a BIST run with a fault");
@@ -1440,6 +1447,26 @@ module btb_tb;
     park(1'b0);
     park(1'b1);
     settle(40);
+  endtask
+
+  task automatic bist_short(string where, int index, int width, int first_bit, int second_bit, bit as_or, bit at_write,
+                            int register, bit [31:0] fail_bits);
+    bit [31:0] expected [5];
+    int        cycles;
+    string     joined;
+    string     phase;
+    expected           = '{default: 0};
+    expected[register] = fail_bits;
+    joined             = "AND";
+    phase              = "read";
+    if (as_or) joined = "OR";
+    if (at_write) phase = "write";
+    btb_fault_pkg::arm_short(where, index, width, first_bit, second_bit, as_or, at_write);
+    bist_run(expected, cycles);
+    note($sformatf("wired-%s short of bits %0d and %0d on %s in %s changed %0d words", joined, first_bit, second_bit,
+                   phase, btb_fault_pkg::matched, btb_fault_pkg::corrupted));
+    if (btb_fault_pkg::corrupted == 0) fail($sformatf("bench: the short in %s changed no word", where));
+    btb_fault_pkg::disarm();
   endtask
 
   task automatic test_axi();
