@@ -1447,6 +1447,7 @@ module btb_tb;
     park(1'b0);
     park(1'b1);
     settle(40);
+    check_bist_with_queue();
   endtask
 
   task automatic bist_short(string where, int index, int width, int first_bit, int second_bit, bit as_or, bit at_write,
@@ -1467,6 +1468,91 @@ module btb_tb;
                    phase, btb_fault_pkg::matched, btb_fault_pkg::corrupted));
     if (btb_fault_pkg::corrupted == 0) fail($sformatf("bench: the short in %s changed no word", where));
     btb_fault_pkg::disarm();
+  endtask
+
+  // Thread 0 runs between two lines, four lines of slice 2 go in back to back, and BIST starts
+  // at once, while at least two of them wait in the slice's write queue. No thread may offer a
+  // prediction from the start until its next redirect, the run must pass, and the queued lines
+  // must not be written after it.
+  task automatic check_bist_with_queue();
+    addr_t      loop_lines [2];
+    addr_t      queued [4];
+    bit [15:0]  exits [4];
+    addr_t      pcs [$];
+    bit [31:0]  value;
+    bit [31:0]  status;
+    bit [2:0]   resp;
+    pred_t      seen;
+    int         polls;
+    int         pending;
+    for (int l = 0; l < 2; l++) begin
+      bit [511:0] data;
+      loop_lines[l] = TEST_BASE + 42'h1000 + 42'(64 * l);
+      for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(8, 8, slot);
+      image[loop_lines[l]] = data;
+    end
+    for (int l = 0; l < 2; l++) begin
+      bit [511:0] data;
+      data = image[loop_lines[l]];
+      data[32*5 +: 32] = op_jal(slot_pc(loop_lines[l], 5), loop_lines[1 - l] + 42'(4 * l), 0);
+      image[loop_lines[l]] = data;
+      pcs.push_back(slot_pc(loop_lines[l], 5));
+    end
+    for (int k = 0; k < 4; k++) begin
+      queued[k] = TEST_BASE + 42'h80 + 42'(256 * k);
+      exits[k]  = random_exits(4);
+      image[queued[k]] = exit_line(queued[k], exits[k], 16'(random32()));
+      for (int slot = 0; slot < line_slots; slot++) if (exits[k][slot]) pcs.push_back(slot_pc(queued[k], slot));
+    end
+    mark(pcs);
+    foreach (loop_lines[l]) fill_line(loop_lines[l]);
+    settle(60);
+
+    pred_ready_mode = '{0, 0};
+    redirect(1'b0, loop_lines[0]);
+    wait_cycles(30);
+    if (pred_count[0] < 5) fail("thread 0 is not predicting before the BIST start");
+    foreach (queued[k]) fill_line(queued[k]);
+    bist_on = 1'b1;
+    axi_write(REG_BIST_CTRL, 32'h1, 4'h1, resp);
+    bist_quiet = '{1'b1, 1'b1};
+    if (resp !== OKAY) fail($sformatf("BIST start with queued lines answered %0d", resp));
+    pending = model.pending_lines();
+    wait_cycles(4);
+    for (int t = 0; t < 2; t++) thread_stopped[t] = 1'b1;
+    polls = 0;
+    do begin
+      wait_cycles(80);
+      read_reg(REG_STATUS, status);
+      if (++polls > 200) begin
+        fail("BIST with queued lines did not finish");
+        break;
+      end
+    end while (!status[2]);
+    model.clear_tables();
+    bist_on = 1'b0;
+    read_expect(REG_STATUS, 32'hd);
+    for (int r = 0; r < 5; r++) read_expect(r < 4 ? REG_FAIL_S0 + 12'(4 * r) : REG_FAIL_PF, 32'h0);
+    read_reg(REG_BIST_CYCLES, value);
+    note($sformatf("BIST with %0d lines in the model's queues took %0d cycles", pending, value));
+    if (value < BIST_OPERATIONS || value > BIST_LIMIT) fail($sformatf("BIST with queued lines took %0d cycles", value));
+    wait_cycles(40);
+
+    // Every stream of the queued lines and of the loop misses, and each thread's first
+    // prediction is at its redirect address.
+    for (int k = 0; k < 4; k++)
+      for (int slot = 0; slot < line_slots; slot++)
+        if (stream_starts_of(exits[k])[slot]) begin
+          probe(bit'(slot % 2), slot_pc(queued[k], slot), seen);
+          if (seen.hit) fail($sformatf("line %h, queued at the BIST start, hit at slot %0d after BIST", queued[k], slot));
+        end
+    foreach (loop_lines[l]) begin
+      probe(1'b0, loop_lines[l], seen);
+      if (seen.hit) fail($sformatf("loop line %h hit after BIST", loop_lines[l]));
+    end
+    install_parking();
+    park(1'b0);
+    park(1'b1);
   endtask
 
   task automatic test_axi();
