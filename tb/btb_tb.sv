@@ -1774,6 +1774,53 @@ module btb_tb;
     expect_pred(seen, 1'b1, 4 + 3, i_exit(3), loop[4] + 0, "loop line 3");
     park(1'b0);
     park(1'b1);
+    check_stalled_thread(loop);
+  endtask
+
+  // One thread's ready bit is held at 0 for 400 cycles while it has predictions. The other
+  // thread must launch every fourth cycle all the while, and the held predictions must then
+  // leave in order from the redirect address. Every loop line starts a new stream, so a lost
+  // or repeated prediction breaks the chain of start addresses.
+  task automatic check_stalled_thread(addr_t loop [8]);
+    for (int stalled = 0; stalled < 2; stalled++) begin
+      int runner;
+      int count_stalled;
+      int count_runner;
+      int switches;
+      runner = 1 - stalled;
+      pred_ready_mode[stalled] = 2;
+      pred_ready_mode[runner]  = 0;
+      redirect(bit'(stalled), loop[0]);
+      redirect(bit'(runner), loop[4]);
+      wait_cycles(40);
+      count_stalled = pred_count[stalled];
+      count_runner  = pred_count[runner];
+      switches      = offer_switches;
+      gap_max       = '{0, 0};
+      gap_samples   = '{0, 0};
+      measure_gaps  = 1'b1;
+      wait_cycles(400);
+      measure_gaps  = 1'b0;
+      note($sformatf("thread %0d held: thread %0d took %0d predictions, largest gap %0d over %0d, %0d offers replaced",
+                     stalled, runner, pred_count[runner] - count_runner, gap_max[runner], gap_samples[runner],
+                     offer_switches - switches));
+      if (pred_count[runner] - count_runner < 95 || gap_samples[runner] < 95 || gap_max[runner] != 4)
+        fail($sformatf("with thread %0d held, thread %0d took %0d predictions in 400 cycles, largest gap %0d, expected 4",
+                       stalled, runner, pred_count[runner] - count_runner, gap_max[runner]));
+      if (pred_count[stalled] != count_stalled) fail($sformatf("thread %0d predicted with its ready bit at 0", stalled));
+
+      // Release: the held thread starts at its redirect address and runs on in order.
+      pred_ready_mode[stalled] = 0;
+      wait_cycles(100);
+      if (pred_count[stalled] - count_stalled < 20)
+        fail($sformatf("thread %0d took only %0d predictions after its ready bit rose", stalled,
+                       pred_count[stalled] - count_stalled));
+      if (first_pred[stalled].start != loop[0])
+        fail($sformatf("thread %0d resumed at %h, not at its redirect address %h", stalled,
+                       first_pred[stalled].start, loop[0]));
+      park(1'b0);
+      park(1'b1);
+    end
   endtask
 
   function automatic bit [2:0] i_exit(int i);
