@@ -27,6 +27,8 @@ module btb_tb;
   localparam addr_t BURST_BASE = 42'h0C3_0000_8000;   // slice sets 80-8f, footprint sets 40-47
   localparam addr_t PARK_BASE  = 42'h2F0_0001_C000;   // slice set c0, footprint set e0
   localparam addr_t TEST_BASE  = 42'h05B_ED00_A000;   // slice sets a0-bf, footprint sets 50-6f
+  localparam addr_t RACE_BASE  = 42'h1D2_6B04_4080;   // slice 2 sets 40-43, footprint sets 20-21 and a0-a1
+  localparam addr_t RACE_ALIAS = 42'h000_0401_0000;   // a line of another region whose tag folds alike
 
   localparam int TIMEOUT = 4000;
 
@@ -150,6 +152,7 @@ module btb_tb;
   int        errors;
   bit [63:0] rng;
   bit        checks_on;
+  longint    commit_lag;   // lines accepted this many cycles ago count as written
   event      drive_ev;
 
   // Values seen at the last clk edge, for the drivers.
@@ -354,7 +357,7 @@ module btb_tb;
       if (fill_taken) take_fill();
       take_retire();
       if (redir_taken) take_redirect();
-      if (!in_reset) model.commit_before(cycle - 3000);
+      if (!in_reset) model.commit_before(cycle - commit_lag);
     end
     for (int t = 0; t < 2; t++) if (ftq_pred_ready[t] !== 1'b1) ready_since[t] = cycle + 1;
 
@@ -2063,7 +2066,115 @@ module btb_tb;
     lines.delete();
     for (int r = 0; r < 3; r++) for (int line = 0; line < 8; line += 3) lines.push_back(retire_lines[r] + 42'(64 * line));
     probe_lines(lines);
+    check_write_race();
     check_counters("burst");
+  endtask
+
+  // Both threads run round a ring of four slice 2 lines while 200 lines of slice 2 are
+  // offered back to back, so the slice's write queue stays full and every write meets
+  // lookups of its own set. Each ring line has a version at an alias address with another
+  // stream, written in turn, so a lookup may see either. Fillers of other tags with four
+  // conditional exits each keep replacing one another, and never the ring's conf 3 ways.
+  task automatic check_write_race();
+    addr_t     ring [4];
+    addr_t     aliases [4];
+    addr_t     fillers [$];
+    addr_t     lines [$];
+    addr_t     pcs [$];
+    int        counts [2];
+    int        first_fill;
+    int        gap;
+    int        fill_gap_max;
+    real       interval;
+    bit        racing;
+    bit        hung [2];
+    for (int i = 0; i < 4; i++) begin
+      ring[i]    = RACE_BASE + 42'(256 * i);
+      aliases[i] = ring[i] ^ RACE_ALIAS;
+    end
+    for (int i = 0; i < 4; i++) begin
+      bit [511:0] data;
+      for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(6, 6, slot);
+      data[32*(2 + i) +: 32] = op_jal(slot_pc(ring[i], 2 + i), ring[(i + 1) % 4] + 42'(4 * (i % 2)), 0);
+      image[ring[i]] = data;
+      for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(6, 6, slot);
+      data[32*(4 + i) +: 32] = op_jal(slot_pc(aliases[i], 4 + i), aliases[(i + 1) % 4] + 42'd8, 0);
+      image[aliases[i]] = data;
+      pcs.push_back(slot_pc(ring[i], 2 + i));
+      pcs.push_back(slot_pc(aliases[i], 4 + i));
+    end
+    for (int i = 0; i < 4; i++)
+      for (int j = 1; j <= 4; j++) begin
+        addr_t     line;
+        bit [15:0] exits;
+        line  = ring[i] ^ (42'(j) << 18) ^ (j >= 3 ? 42'h1_0000 : 42'h0);
+        exits = random_exits(4);
+        image[line] = exit_line(line, exits, '0);
+        for (int slot = 0; slot < line_slots; slot++) if (exits[slot]) pcs.push_back(slot_pc(line, slot));
+        fillers.push_back(line);
+      end
+    mark(pcs);
+    foreach (ring[i]) fill_line(ring[i]);
+    settle(80);
+
+    pred_ready_mode = '{0, 0};
+    redirect(1'b0, ring[0]);
+    redirect(1'b1, ring[2]);
+    wait_cycles(40);
+    commit_lag   = 200;
+    gap_max      = '{0, 0};
+    gap_samples  = '{0, 0};
+    measure_gaps = 1'b1;
+    counts       = pred_count;
+    hung         = '{1'b0, 1'b0};
+    first_fill   = fill_cycles.size();
+    racing       = 1'b1;
+    fork
+      begin
+        for (int round = 0; round < 10; round++)
+          for (int i = 0; i < 4; i++) begin
+            for (int j = 0; j < 4; j++) fill_line(fillers[4 * i + (j + round) % 4]);
+            fill_line(round % 2 ? aliases[i] : ring[i]);
+          end
+        racing = 1'b0;
+      end
+      while (racing) begin
+        next();
+        for (int t = 0; t < 2; t++)
+          if (!hung[t] && cycle - thread_last[t] > 7) begin
+            fail($sformatf("thread %0d has not predicted for %0d cycles while slice 2 writes", t, cycle - thread_last[t]));
+            hung[t] = 1'b1;
+          end
+      end
+    join
+    measure_gaps = 1'b0;
+
+    fill_gap_max = 0;
+    for (int i = first_fill + 1; i < fill_cycles.size(); i++) begin
+      gap = int'(fill_cycles[i] - fill_cycles[i - 1]);
+      if (gap > fill_gap_max) fill_gap_max = gap;
+    end
+    interval = real'(fill_cycles[fill_cycles.size() - 1] - fill_cycles[first_fill]) / real'(fill_cycles.size() - first_fill - 1);
+    $display("FIGURE race_fill_interval %0.2f", interval);
+    $display("FIGURE race_fill_gap %0d", fill_gap_max);
+    $display("FIGURE race_lookup_gap %0d", gap_max[0] > gap_max[1] ? gap_max[0] : gap_max[1]);
+    note($sformatf("write race: %0d and %0d predictions, largest gaps %0d and %0d", pred_count[0] - counts[0],
+                   pred_count[1] - counts[1], gap_max[0], gap_max[1]));
+    // With lookups first, the line at the head of the write queue is written within eight
+    // cycles, and the second queued line hides the credit's return.
+    if (interval > 8.0 || fill_gap_max > 16)
+      fail($sformatf("slice 2 took lines every %0.2f cycles, at worst %0d, with lookups in its sets", interval,
+                     fill_gap_max));
+    for (int t = 0; t < 2; t++)
+      if (gap_samples[t] < 100 || gap_max[t] > 7)
+        fail($sformatf("thread %0d made %0d predictions with a largest gap of %0d while slice 2 wrote", t,
+                       gap_samples[t], gap_max[t]));
+
+    commit_lag = 3000;
+    settle(100);
+    foreach (ring[i]) lines.push_back(ring[i]);
+    foreach (fillers[i]) lines.push_back(fillers[i]);
+    probe_lines(lines);
   endtask
 
   task automatic test_wake();
@@ -2809,6 +2920,7 @@ module btb_tb;
     interval_max     = 0;
     interval_count   = 0;
     record_cycles    = 1'b0;
+    commit_lag       = 3000;
     first_latency_min   = -1;
     first_latency_max   = 0;
     first_latency_count = 0;
