@@ -32,7 +32,8 @@ def parasitics_note(report, text, path, allow_estimate):
         report.item(False, f"{path}: no parasitics were read")
         return None
     if match.group(1) != "extracted":
-        report.item(allow_estimate, f"{path}: parasitics {match.group(1)}, not extracted")
+        state = "accepted for a placed layout" if allow_estimate else "not extracted"
+        report.item(allow_estimate, f"{path}: parasitics {match.group(1)}, {state}")
         return f" ({match.group(1)} parasitics, ideal clocks)"
     return ""
 
@@ -116,6 +117,14 @@ def power(args, report):
         if "Total" not in rows:
             report.item(False, f"no power table for the {run} run")
             continue
+        annotated = re.search(r"^input\s+(\d+)$", section, re.M)
+        unannotated = re.search(r"^unannotated\s+(\d+)$", section, re.M)
+        if annotated is None or unannotated is None:
+            report.item(False, f"no activity annotation for the {run} run")
+            continue
+        pins = int(annotated.group(1)) + int(unannotated.group(1))
+        print(f"note  {run}: {annotated.group(1)} of {pins} pins take their activity from the run (flop and "
+              f"clock gate outputs, SRAM outputs, input ports); the rest is carried through each cell's function")
         cells = rows["Total"] - rows.get("Macro", 0.0) - rows.get("Pad", 0.0)
         figures[run] = cells
         print(f"note  {run}: standard cells {cells * 1e3:.3f} mW (sequential {rows.get('Sequential', 0) * 1e3:.3f}, "
