@@ -183,6 +183,11 @@ def main():
         print(f"FAIL  the run in {args.log} did not pass, so its activity is not used")
         return 1
 
+    unit = timescale(args.vcd)
+    if unit != "1ps":
+        print(f"FAIL  the dump counts time in {unit}, not in ps")
+        return 1
+
     # WINDOW
     if args.window == "idle":
         marks = dict(re.findall(r"^FIGURE (idle_start_ns|idle_end_ns) ([0-9.]+)$", log, re.M))
@@ -238,6 +243,17 @@ def main():
         print(f"{args.window}: {annotated[kind]} of {total[kind]} {kind}s annotated from the run")
     print(f"{args.window}: window {start / 1000:.1f} to {end / 1000:.1f} ns, {cycles:.0f} cycles")
     return 0
+
+
+def timescale(path):
+    header = ""
+    with open(path) as vcd:
+        for line in vcd:
+            header += line
+            if "$enddefinitions" in line or len(header) > 100000:
+                break
+    match = re.search(r"\$timescale\s+(\S+)\s*(\S*)\s+\$end", header)
+    return (match.group(1) + match.group(2)).replace(" ", "") if match else "unknown"
 
 
 def ready_time(path, scope):
