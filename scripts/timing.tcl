@@ -155,6 +155,9 @@ foreach report $::env(REPORTS) {
         puts "REPORT power $run"
         report_activity_annotation
         report_power -digits 6
+        if {[llength $partitions] > 0} {
+          report_power -instances [get_cells $partitions] -digits 6
+        }
       }
     }
   }
