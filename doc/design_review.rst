@@ -8,7 +8,9 @@ floorplan, timing budgets across partition edges and corners, the clock and
 power plans, and the design's own hazards. They recomputed its budgets and
 reported only faults that they could show, each with its failing case. The
 plan was then fixed, and the table keeps the result. A later change to the
-architecture is reviewed in the same way.
+architecture is reviewed in the same way. R12 to R15 came from a second
+reading of the plan and the requirements, after the RTL was written, and each
+was run against the design as it stood.
 
 Tests are testbench runs, named by the plusarg that selects them. Every run
 also asserts two rules: the first prediction of a thread after a redirect
@@ -36,7 +38,10 @@ run records and the testbench's output.
      - serious
      - The registers of valids, handshakes, credit returns, ``bist_`` controls
        and ``rst_n`` run on the ungated clock ahead of the root gate, and each
-       payload sits behind a gate enabled by its own valid. The root enable is
+       payload sits behind a gate enabled by its own valid. The slice's
+       prefill write payload, whose 120 ps budget leaves no room for the
+       gate's setup, loads on the ungated clock with ``pw_valid`` as its
+       enable. The root enable is
        the OR of the registered valids, reset, sweep, BIST and busy state,
        credits outstanding included.
      - ``wake``: from idle with the gates closed, a lone retire record, a
@@ -180,3 +185,57 @@ run records and the testbench's output.
        ``runs/placement-btb_prefill.rst``, ``runs/placement-btb_top.rst``):
        172,664 placed cells, with 24,176 taps and endcaps apart. ``WAYS`` is
        16 (``runs/ways.rst``).
+   * - R12
+     - Slice 2's write queue is full and a prefill write takes the SRAM slot
+       while thread 0's lookup waits in the slice's input register. Thread 1
+       launches to slice 2 in the same cycle and overwrites it, so thread 0
+       loses its only lookup in flight and hangs until a reset.
+     - serious
+     - None needed. A lookup always takes the SRAMs before a write, and the
+       write queue yields the slot, so a lookup never waits in the input
+       register. With one lookup in flight a thread, a line at the head of a
+       queue is still written within eight cycles.
+     - Run ``burst``: both threads loop over lines of slice 2 while 200
+       lines of slice 2 are offered back to back; each thread must predict at
+       least every seventh cycle, match the model, and find every stream
+       afterwards.
+   * - R13
+     - Thread 0's part of the fetch target queue is full and its offer waits
+       on a single ``ftq_pred_ready``. Thread 1's predictions cannot pass it,
+       its queue fills and its lookups stop, although its own part of the
+       fetch target queue has room.
+     - serious
+     - ``ftq_pred_ready`` has a bit for each thread. An offer is taken by its
+       own thread's bit, and while that bit is 0 the offer may give way to
+       the other thread's oldest prediction. A thread whose bit stays 1 is
+       served within two cycles of its head.
+     - Run ``redirects``: one thread's bit held at 0 for 400 cycles while the
+       other keeps one prediction every fourth cycle, then the roles swap. An
+       assertion in every run on the two-cycle bound and on the order of each
+       thread's predictions.
+   * - R14
+     - BIST starts while thread 0 is predicting and a slice's write queue
+       holds lines. If launches and writes go on, a lookup meets a collar
+       that owns the SRAMs, March data comes back as a prediction, or queued
+       lines land after the test, which should leave the table empty.
+     - serious
+     - A start stops launches and fills, kills lookups in flight and waits
+       until every lookup has returned and every queue, buffer and the merge
+       buffer are empty before the collars take the SRAMs. Each thread then
+       waits for a redirect. ``fill_ready`` falls within two cycles of the
+       start, and lines taken until then are written before the test.
+     - Run ``bist``: BIST started while thread 0 predicts and four lines of
+       slice 2 have just been taken; no thread offers a prediction until its
+       redirect, and every stream of those lines misses afterwards.
+   * - R15
+     - March C- with one solid background writes every bit of a word with
+       the same value, so a short between two bits of a word (bits 4 and 5 of
+       a way, say) is never seen, and all macros with such a defect pass.
+     - serious
+     - Seven background passes, in which bit i of a word is bit b-1 of i for
+       background b, run ahead of the solid March C-, which still runs last
+       and leaves zeros. Any two bits of a word differ in one of them. The
+       test takes 9,728 operation cycles.
+     - Run ``bist``: shorts between bits 4 and 5 of slice 2 way 5, 63 and 64
+       and 0 and 64 of footprint bitmaps and 0 and 1 of a footprint tag,
+       wired-AND and wired-OR, each setting exactly its macro's fail bit.
