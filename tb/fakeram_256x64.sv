@@ -12,23 +12,22 @@ module fakeram_256x64 (
   logic [WIDTH-1:0] memory [0:255];
   string            path;
   int               seen_change;
-  bit               faulty;
+  int               fault;
 
   initial begin
     path        = $sformatf("%m");
     seen_change = -1;
-    faulty      = 1'b0;
+    fault       = -1;
   end
 
   // FAULT SELECTION
   function automatic logic [WIDTH-1:0] with_fault(logic [WIDTH-1:0] word, bit writing);
     if (seen_change != btb_fault_pkg::change) begin
       seen_change = btb_fault_pkg::change;
-      faulty      = btb_fault_pkg::selects(path, WIDTH);
-      if (faulty) btb_fault_pkg::matched = path;
+      fault       = btb_fault_pkg::selects(path, WIDTH);
     end
-    if (!faulty) return word;
-    return WIDTH'(btb_fault_pkg::damage(128'(word), writing));
+    if (fault < 0) return word;
+    return WIDTH'(btb_fault_pkg::damage(128'(word), writing, fault));
   endfunction
 
   // ACCESS
