@@ -1329,13 +1329,16 @@ module btb_tb;
 
   task automatic test_bist();
     bit [31:0] clean [5];
-    bit [31:0] expected [5];
     bit [31:0] value;
     bit [2:0]  resp;
     pred_t     seen;
     int        cycles;
     addr_t     lines[$];
     addr_t     pcs[$];
+    addr_t     loop_lines [2];
+    addr_t     queued [4];
+    bit [15:0] exits [4];
+    int        count;
     clean = '{default: 0};
 
     install_parking();
@@ -1366,33 +1369,20 @@ module btb_tb;
     if (seen.hit) fail("a refill after BIST found footprint left from before");
 
     // Faults
+    // A run holds one fault for each fail register, or else faults in macros that an earlier
+    // run held alone, so that every fail bit is traced to its own macro. Shorts between two
+    // bits of a word never show with solid data, and bits 0 and 64 of a bitmap word differ in
+    // background 7 alone.
     btb_fault_pkg::arm("u_slice2", 5, 64, 17, 1'b1);
-    expected    = clean;
-    expected[2] = 32'h20;
-    bist_run(expected, cycles);
-    note($sformatf("slice fault in %s changed %0d reads", btb_fault_pkg::matched, btb_fault_pkg::corrupted));
-    btb_fault_pkg::disarm();
-
     btb_fault_pkg::arm("u_prefill", 2, 128, 77, 1'b0);
-    expected    = clean;
-    expected[4] = 32'h04;
-    bist_run(expected, cycles);
-    note($sformatf("bitmap fault in %s changed %0d reads", btb_fault_pkg::matched, btb_fault_pkg::corrupted));
-    btb_fault_pkg::disarm();
-
+    bist_faults('{32'h0, 32'h0, 32'h20, 32'h0, 32'h04});
     btb_fault_pkg::arm("u_prefill", 1, 32, 3, 1'b1);
-    expected    = clean;
-    expected[4] = 32'h20;
-    bist_run(expected, cycles);
-    note($sformatf("tag fault in %s changed %0d reads", btb_fault_pkg::matched, btb_fault_pkg::corrupted));
-    btb_fault_pkg::disarm();
-
-    // Shorts between two bits of a word, which solid data never shows. Bits 0 and 64 of a
-    // bitmap word differ in background 7 alone.
-    bist_short("u_slice2", 5, 64, 4, 5, 1'b0, 1'b1, 2, 32'h20);
-    bist_short("u_prefill", 2, 128, 63, 64, 1'b1, 1'b0, 4, 32'h04);
-    bist_short("u_prefill", 3, 128, 0, 64, 1'b0, 1'b1, 4, 32'h08);
-    bist_short("u_prefill", 1, 32, 0, 1, 1'b0, 1'b0, 4, 32'h20);
+    btb_fault_pkg::arm_short("u_slice2", 5, 64, 4, 5, 1'b0, 1'b1);
+    bist_faults('{32'h0, 32'h0, 32'h20, 32'h0, 32'h20});
+    btb_fault_pkg::arm_short("u_prefill", 2, 128, 63, 64, 1'b1, 1'b0);
+    btb_fault_pkg::arm_short("u_prefill", 3, 128, 0, 64, 1'b0, 1'b1);
+    btb_fault_pkg::arm_short("u_prefill", 1, 32, 0, 1, 1'b0, 1'b0);
+    bist_faults('{32'h0, 32'h0, 32'h0, 32'h0, 32'h2c});
     for (int s = 0; s < 4; s++) begin
       probe(bit'(s % 2), CODE_BASE + 42'(64 * s + 8), seen);
       if (seen.hit) fail("a lookup hit after a BIST run with a fault");
@@ -1402,9 +1392,28 @@ module btb_tb;
     park(1'b1);
 
     // BIST during traffic
+    // Thread 0 is sent round two lines just before the start, and four lines of slice 2 with
+    // four streams each are taken at once, so the start meets predictions and a full write
+    // queue. No thread may offer from the start until its next redirect, and none of the
+    // queued lines may be written after the test.
+    for (int l = 0; l < 2; l++) begin
+      bit [511:0] data;
+      loop_lines[l] = TEST_BASE + 42'h1000 + 42'(64 * l);
+      for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(8, 8, slot);
+      data[32*5 +: 32] = op_jal(slot_pc(loop_lines[l], 5), TEST_BASE + 42'h1000 + 42'(64 * (1 - l) + 4 * l), 0);
+      image[loop_lines[l]] = data;
+      pcs.push_back(slot_pc(loop_lines[l], 5));
+    end
+    for (int k = 0; k < 4; k++) begin
+      queued[k] = TEST_BASE + 42'h80 + 42'(256 * k);
+      exits[k]  = random_exits(4);
+      image[queued[k]] = exit_line(queued[k], exits[k], 16'(random32()));
+      for (int slot = 0; slot < line_slots; slot++) if (exits[k][slot]) pcs.push_back(slot_pc(queued[k], slot));
+    end
     install_parking();
     mark(pcs);
     foreach (lines[i]) if (lines[i] != PARK_BASE) fill_line(lines[i]);
+    foreach (loop_lines[l]) fill_line(loop_lines[l]);
     settle(200);
     traffic_on      = 1'b1;
     pred_ready_mode = '{1, 1};
@@ -1421,10 +1430,16 @@ module btb_tb;
     traffic_on = 1'b0;
     fill_group = -1;
     while (redir_busy || fill_busy) next();
+    redirect(1'b0, loop_lines[0]);
+    count = pred_count[0];
+    wait_cycles(30);
+    if (pred_count[0] < count + 4) fail("thread 0 is not predicting before the BIST start");
     fill_line(CODE_BASE + 42'h400);
     fill_line(CODE_BASE + 42'h440);
+    foreach (queued[k]) fill_line(queued[k]);
     bist_on = 1'b1;
     axi_write(REG_BIST_CTRL, 32'h1, 4'h1, resp);
+    bist_quiet = '{1'b1, 1'b1};
     if (resp !== OKAY) fail("BIST start during traffic refused");
     wait_cycles(4);
     for (int t = 0; t < 2; t++) thread_stopped[t] = 1'b1;
@@ -1440,109 +1455,16 @@ module btb_tb;
     end while (!value[2]);
     model.clear_tables();
     bist_on = 1'b0;
-    read_expect(REG_FAIL_S0 + 12'h8, 32'h0);
+    read_expect(REG_STATUS, 32'hd);
+    for (int r = 0; r < 5; r++) read_expect(r < 4 ? REG_FAIL_S0 + 12'(4 * r) : REG_FAIL_PF, 32'h0);
+    read_reg(REG_BIST_CYCLES, value);
+    if (value < BIST_OPERATIONS || value > BIST_LIMIT) fail($sformatf("BIST during traffic took %0d cycles", value));
     check_counters("records during BIST");
+    wait_cycles(40);
     for (int i = 0; i < 8; i++) begin
       probe(bit'(i % 2), CODE_BASE + 42'(64 * i), seen);
       if (seen.hit) fail("a lookup hit after BIST during traffic");
     end
-    install_parking();
-    park(1'b0);
-    park(1'b1);
-    settle(40);
-    check_bist_with_queue();
-  endtask
-
-  task automatic bist_short(string where, int index, int width, int first_bit, int second_bit, bit as_or, bit at_write,
-                            int register, bit [31:0] fail_bits);
-    bit [31:0] expected [5];
-    int        cycles;
-    string     joined;
-    string     phase;
-    expected           = '{default: 0};
-    expected[register] = fail_bits;
-    joined             = "AND";
-    phase              = "read";
-    if (as_or) joined = "OR";
-    if (at_write) phase = "write";
-    btb_fault_pkg::arm_short(where, index, width, first_bit, second_bit, as_or, at_write);
-    bist_run(expected, cycles);
-    note($sformatf("wired-%s short of bits %0d and %0d on %s in %s changed %0d words", joined, first_bit, second_bit,
-                   phase, btb_fault_pkg::matched, btb_fault_pkg::corrupted));
-    if (btb_fault_pkg::corrupted == 0) fail($sformatf("bench: the short in %s changed no word", where));
-    btb_fault_pkg::disarm();
-  endtask
-
-  // Thread 0 runs between two lines, four lines of slice 2 go in back to back, and BIST starts
-  // at once, while at least two of them wait in the slice's write queue. No thread may offer a
-  // prediction from the start until its next redirect, the run must pass, and the queued lines
-  // must not be written after it.
-  task automatic check_bist_with_queue();
-    addr_t      loop_lines [2];
-    addr_t      queued [4];
-    bit [15:0]  exits [4];
-    addr_t      pcs [$];
-    bit [31:0]  value;
-    bit [31:0]  status;
-    bit [2:0]   resp;
-    pred_t      seen;
-    int         polls;
-    int         pending;
-    for (int l = 0; l < 2; l++) begin
-      bit [511:0] data;
-      loop_lines[l] = TEST_BASE + 42'h1000 + 42'(64 * l);
-      for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(8, 8, slot);
-      image[loop_lines[l]] = data;
-    end
-    for (int l = 0; l < 2; l++) begin
-      bit [511:0] data;
-      data = image[loop_lines[l]];
-      data[32*5 +: 32] = op_jal(slot_pc(loop_lines[l], 5), loop_lines[1 - l] + 42'(4 * l), 0);
-      image[loop_lines[l]] = data;
-      pcs.push_back(slot_pc(loop_lines[l], 5));
-    end
-    for (int k = 0; k < 4; k++) begin
-      queued[k] = TEST_BASE + 42'h80 + 42'(256 * k);
-      exits[k]  = random_exits(4);
-      image[queued[k]] = exit_line(queued[k], exits[k], 16'(random32()));
-      for (int slot = 0; slot < line_slots; slot++) if (exits[k][slot]) pcs.push_back(slot_pc(queued[k], slot));
-    end
-    mark(pcs);
-    foreach (loop_lines[l]) fill_line(loop_lines[l]);
-    settle(60);
-
-    pred_ready_mode = '{0, 0};
-    redirect(1'b0, loop_lines[0]);
-    wait_cycles(30);
-    if (pred_count[0] < 5) fail("thread 0 is not predicting before the BIST start");
-    foreach (queued[k]) fill_line(queued[k]);
-    bist_on = 1'b1;
-    axi_write(REG_BIST_CTRL, 32'h1, 4'h1, resp);
-    bist_quiet = '{1'b1, 1'b1};
-    if (resp !== OKAY) fail($sformatf("BIST start with queued lines answered %0d", resp));
-    pending = model.pending_lines();
-    wait_cycles(4);
-    for (int t = 0; t < 2; t++) thread_stopped[t] = 1'b1;
-    polls = 0;
-    do begin
-      wait_cycles(80);
-      read_reg(REG_STATUS, status);
-      if (++polls > 200) begin
-        fail("BIST with queued lines did not finish");
-        break;
-      end
-    end while (!status[2]);
-    model.clear_tables();
-    bist_on = 1'b0;
-    read_expect(REG_STATUS, 32'hd);
-    for (int r = 0; r < 5; r++) read_expect(r < 4 ? REG_FAIL_S0 + 12'(4 * r) : REG_FAIL_PF, 32'h0);
-    read_reg(REG_BIST_CYCLES, value);
-    note($sformatf("BIST with %0d lines in the model's queues took %0d cycles", pending, value));
-    if (value < BIST_OPERATIONS || value > BIST_LIMIT) fail($sformatf("BIST with queued lines took %0d cycles", value));
-    wait_cycles(40);
-
-    // Every stream of the queued lines and of the loop misses, and each thread's first
-    // prediction is at its redirect address.
     for (int k = 0; k < 4; k++)
       for (int slot = 0; slot < line_slots; slot++)
         if (stream_starts_of(exits[k])[slot]) begin
@@ -1550,12 +1472,35 @@ module btb_tb;
           if (seen.hit) fail($sformatf("line %h, queued at the BIST start, hit at slot %0d after BIST", queued[k], slot));
         end
     foreach (loop_lines[l]) begin
-      probe(1'b0, loop_lines[l], seen);
+      probe(1'b1, loop_lines[l], seen);
       if (seen.hit) fail($sformatf("loop line %h hit after BIST", loop_lines[l]));
     end
     install_parking();
     park(1'b0);
     park(1'b1);
+    settle(40);
+  endtask
+
+  // Runs BIST with the armed faults, then disarms them.
+  task automatic bist_faults(bit [31:0] fail_expected [5]);
+    int cycles;
+    bist_run(fail_expected, cycles);
+    foreach (btb_fault_pkg::faults[k]) begin
+      btb_fault_pkg::fault_t fault;
+      string                 kind;
+      fault = btb_fault_pkg::faults[k];
+      kind = $sformatf("bit %0d stuck at %0d", fault.bit_index, fault.stuck);
+      if (fault.bridged) begin
+        kind = $sformatf("bits %0d and %0d shorted", fault.bit_index, fault.other_bit);
+        if (fault.wired_or) kind = {kind, " as OR"};
+        else kind = {kind, " as AND"};
+        if (fault.on_write) kind = {kind, " on write"};
+        else kind = {kind, " on read"};
+      end
+      note($sformatf("%s in %s changed %0d words", kind, fault.matched, fault.corrupted));
+      if (fault.corrupted == 0) fail($sformatf("bench: the fault in %s %0d changed no word", fault.scope, fault.index));
+    end
+    btb_fault_pkg::disarm();
   endtask
 
   task automatic test_axi();
