@@ -96,9 +96,12 @@ check-sram-slack: $(CHECKS)/sram/btb_slice.log $(CHECKS)/sram/btb_prefill.log $(
 	  btb_prefill=$(word 2,$^) flat=$(word 3,$^)
 
 # UTILIZATION, CHANNELS AND SLVT
+# Both partitions are judged before the target fails.
 check-utilization: $(DEF_btb_slice) $(DEF_btb_prefill)
-	python3 scripts/check_layout.py utilization --level btb_slice --def $(DEF_btb_slice)
-	python3 scripts/check_layout.py utilization --level btb_prefill --def $(DEF_btb_prefill)
+	@status=0; \
+	python3 scripts/check_layout.py utilization --level btb_slice --def $(DEF_btb_slice) || status=1; \
+	python3 scripts/check_layout.py utilization --level btb_prefill --def $(DEF_btb_prefill) || status=1; \
+	exit $$status
 
 check-channels: $(DEF_btb_top) $(PARTITION_LEFS)
 	python3 scripts/check_layout.py channels --def $(DEF_btb_top) --lef $(PARTITION_LEFS)
