@@ -13,6 +13,7 @@ set slice_floorplan [file dirname $::env(BUILD_DIR)]/btb_slice/floorplan.def
 set central_channel 12.0
 set min_south_band 6.0                ;# below the macro columns, for the retire pins
 set macro_halo 2.0
+set macro_stack_gap 0.54                ;# two rows between stacked macros, so wires reach the lowest pin of the upper one
 set row_min_width 14.0                ;# narrower row pieces beside a macro get no tap
 set min_channel 30.0
 

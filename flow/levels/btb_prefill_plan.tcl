@@ -1,7 +1,7 @@
 # OUTLINE
 proc plan_outline {cell_area macro_area} {
   global utilization core_margin slice_floorplan central_channel
-  global bitmap_master tag_master min_channel min_south_band
+  global bitmap_master tag_master min_channel min_south_band macro_stack_gap
   set file [open $slice_floorplan]
   regexp {DIEAREA \( 0 0 \) \( [0-9]+ ([0-9]+) \)} [read $file] -> slice_height
   close $file
@@ -9,7 +9,7 @@ proc plan_outline {cell_area macro_area} {
   set master [[ord::get_db] findMaster $bitmap_master]
   set macro_width [expr {[$master getWidth] / 1000.0}]
   set tag [[ord::get_db] findMaster $tag_master]
-  set column [expr {2 * ([$master getHeight] + [$tag getHeight]) / 1000.0 + $min_south_band}]
+  set column [expr {2 * ([$master getHeight] + [$tag getHeight]) / 1000.0 + 3 * $macro_stack_gap + $min_south_band}]
   set core_height [expr {floor(($outline_height - 2 * $core_margin) / 0.27) * 0.27}]
   if {$core_height < $column} {
     set core_height [expr {ceil($column / 0.27) * 0.27}]
@@ -28,7 +28,7 @@ proc plan_outline {cell_area macro_area} {
 # bitmap of its second way. West macros are mirrored so that the pins of
 # both columns face the channel, and the narrow tag macros stand against it.
 proc plan_macros {} {
-  global bitmap_master tag_master
+  global bitmap_master tag_master macro_stack_gap
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set left [expr {[$core xMin] / 1000.0}]
@@ -55,13 +55,13 @@ proc plan_macros {} {
       set tag_x [expr {$left + $bitmap_width - $tag_width}]
       set orientation MY
     }
-    set pair_height [expr {$bitmap_height + $tag_height}]
+    set pair_height [expr {$bitmap_height + $tag_height + 2 * $macro_stack_gap}]
     if {$first} {
       set bitmap_y [expr {$top - $bitmap_height}]
-      set tag_y [expr {$bitmap_y - $tag_height}]
+      set tag_y [expr {$bitmap_y - $macro_stack_gap - $tag_height}]
     } else {
       set tag_y [expr {$top - $pair_height - $tag_height}]
-      set bitmap_y [expr {$tag_y - $bitmap_height}]
+      set bitmap_y [expr {$tag_y - $macro_stack_gap - $bitmap_height}]
     }
     place_macro -macro_name [$bitmap getName] -location [list $bitmap_x $bitmap_y] -orientation $orientation
     place_macro -macro_name [$tag getName] -location [list $tag_x $tag_y] -orientation $orientation

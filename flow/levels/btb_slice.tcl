@@ -10,6 +10,7 @@ set utilization_band 0.04
 set core_margin 1.08
 set macro_channel 22.0
 set macro_halo 2.0
+set macro_stack_gap 0.54                ;# two rows between stacked macros, so wires reach the lowest pin of the upper one
 set row_min_width 14.0                ;# narrower row pieces beside a macro get no tap
 set min_logic_band 20.0
 

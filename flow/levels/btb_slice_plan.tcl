@@ -1,7 +1,7 @@
 # OUTLINE
 proc plan_outline {cell_area macro_area} {
   global utilization core_margin macro_master macro_rows macro_channel
-  global macro_halo min_logic_band
+  global macro_halo min_logic_band macro_stack_gap
   set master [[ord::get_db] findMaster $macro_master]
   set macro_width [expr {[$master getWidth] / 1000.0}]
   set macro_height [expr {[$master getHeight] / 1000.0}]
@@ -9,7 +9,7 @@ proc plan_outline {cell_area macro_area} {
   set pairs [expr {int(ceil($ways / (2.0 * $macro_rows)))}]
   set core_width [expr {ceil($pairs * (2 * $macro_width + $macro_channel) / 0.054) * 0.054}]
   set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
-  set least [expr {$macro_rows * $macro_height + $macro_halo + $min_logic_band}]
+  set least [expr {$macro_rows * $macro_height + ($macro_rows - 1) * $macro_stack_gap + $macro_halo + $min_logic_band}]
   if {$core_height < $least} {
     set core_height $least
   }
@@ -21,7 +21,7 @@ proc plan_outline {cell_area macro_area} {
 # Way w sits in column w / 2, the even way on top. Columns come in facing
 # pairs: the first of a pair is mirrored so that its pins face the second.
 proc plan_macros {} {
-  global macro_master macro_rows macro_channel
+  global macro_master macro_rows macro_channel macro_stack_gap
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $macro_master]
   set width [expr {[$master getWidth] / 1000.0}]
@@ -42,7 +42,7 @@ proc plan_macros {} {
     } else {
       set orientation MY
     }
-    set y [expr {$top - ($row + 1) * $height}]
+    set y [expr {$top - ($row + 1) * $height - $row * $macro_stack_gap}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   }
 }
