@@ -18,12 +18,15 @@ proc plan_outline {cell_area macro_area} {
 
   set west [snap $edge_rows 0.054]
   set east_slices [snap [expr {$west + $slice_width + $spine}] 0.054]
-  set prefill_x [snap [expr {$east_slices + $slice_width + $prefill_channel}] 0.054]
+  # The prefill's pins sit on its M3 and M6 tracks, so its origin is also a
+  # multiple of those pitches (36 and 64 nm), which keeps the pins on the
+  # top's tracks.
+  set prefill_x [snap [expr {$east_slices + $slice_width + $prefill_channel}] 0.108]
   set bottom [snap $edge_rows 0.27]
   set stack [expr {2 * $slice_height + $central_channel}]
   set south [snap [expr {$bottom + max(0.0, ($prefill_height - $stack) / 2)}] 0.27]
   set north_slices [snap [expr {$south + $slice_height + $central_channel}] 0.27]
-  set prefill_y [snap [expr {$bottom + max(0.0, ($stack - $prefill_height) / 2)}] 0.27]
+  set prefill_y [snap [expr {$bottom + max(0.0, ($stack - $prefill_height) / 2)}] 8.64]
 
   set partition_origin [dict create \
     u_slice0 [list $west $north_slices] \
@@ -32,7 +35,7 @@ proc plan_outline {cell_area macro_area} {
     u_slice3 [list $east_slices $south] \
     u_prefill [list $prefill_x $prefill_y]]
   set width [snap [expr {$prefill_x + $prefill_width + $edge_rows}] 0.054]
-  set height [snap [expr {$bottom + max($stack, $prefill_height) + $edge_rows}] 0.27]
+  set height [snap [expr {max($south + $stack, $prefill_y + $prefill_height) + $edge_rows}] 0.27]
   return [list $width $height]
 }
 
