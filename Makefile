@@ -67,19 +67,31 @@ $(BUILD)/$(1)/cts.key: FORCE $(BUILD)/$(1)/place.def $$(sdc_files_$(1)) $(FLOW_C
     $$(flow_settings_$(1)) flow/cts.tcl flow/report.tcl
 	$$(write_key)
 $(BUILD)/$(1)/cts.def: $(BUILD)/$(1)/cts.key
-	$$(call pnr_stage,$$(stage_env_$(1)) CORNERS="SS FF" IN_DB=$(BUILD)/$(1)/place.odb,cts,$(BUILD)/$(1))
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=SS IN_DB=$(BUILD)/$(1)/place.odb,cts,$(BUILD)/$(1))
 
-$(BUILD)/$(1)/route.key: FORCE $(BUILD)/$(1)/cts.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/hold.key: FORCE $(BUILD)/$(1)/cts.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
+    $$(flow_settings_$(1)) flow/hold.tcl
+	$$(write_key)
+$(BUILD)/$(1)/hold.def: $(BUILD)/$(1)/hold.key
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=FF IN_DB=$(BUILD)/$(1)/cts.odb,hold,$(BUILD)/$(1))
+
+$(BUILD)/$(1)/route.key: FORCE $(BUILD)/$(1)/hold.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
     $$(flow_settings_$(1)) flow/route.tcl
 	$$(write_key)
 $(BUILD)/$(1)/route.def: $(BUILD)/$(1)/route.key
-	$$(call pnr_stage,$$(stage_env_$(1)) CORNERS="SS FF" IN_DB=$(BUILD)/$(1)/cts.odb $$(route_env_$(1)),route,$(BUILD)/$(1))
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=SS IN_DB=$(BUILD)/$(1)/hold.odb,route,$(BUILD)/$(1))
 
 $(BUILD)/$(1)/final.key: FORCE $(BUILD)/$(1)/route.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
     $$(flow_settings_$(1)) flow/finish.tcl
 	$$(write_key)
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.key
 	$$(call pnr_stage,$$(stage_env_$(1)) CORNERS="SS FF" IN_DB=$(BUILD)/$(1)/route.odb,finish,$(BUILD)/$(1))
+
+# Setup at SS and hold at FF, each in a session of its own.
+$(BUILD)/$(1)/timing.log: $(BUILD)/$(1)/final.def flow/timing.tcl flow/report.tcl
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=FF IN_DB=$(BUILD)/$(1)/final.odb,timing,$(BUILD)/$(1))
+	mv $(BUILD)/$(1)/timing.log $(BUILD)/$(1)/timing_FF.log
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=SS IN_DB=$(BUILD)/$(1)/final.odb,timing,$(BUILD)/$(1))
 
 $(BUILD)/$(1)/place.png.key: FORCE $(BUILD)/$(1)/place.def flow/kit.tcl flow/picture.tcl
 	$$(write_key)
@@ -91,8 +103,10 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.png.key
 	  openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
 .PHONY: floorplan-$(1) power-$(1) scan-$(1) place-$(1) congestion-$(1) picture-$(1) check-$(1) \
-    cts-$(1) route-$(1) final-$(1)
+    cts-$(1) hold-$(1) route-$(1) final-$(1) timing-$(1)
 cts-$(1): $(BUILD)/$(1)/cts.def
+hold-$(1): $(BUILD)/$(1)/hold.def
+timing-$(1): $(BUILD)/$(1)/timing.log
 route-$(1): $(BUILD)/$(1)/route.def
 final-$(1): $(BUILD)/$(1)/final.def
 floorplan-$(1): $(BUILD)/$(1)/floorplan.def
@@ -163,16 +177,19 @@ check-placed-case:
 	fi
 
 # ROUTED CHECK
-# Overflow, router violations and slack on global routes of each routed
-# level; the bad case must fail on every figure and on the missing files.
+# Overflow, router violations, and setup at SS and hold at FF on the
+# extracted parasitics of each routed level; the bad case must fail on every
+# figure and on the missing files.
 .PHONY: $(foreach level,$(LEVELS),check-routed-$(level)) check-routed-case
-$(foreach level,$(LEVELS),check-routed-$(level)): check-routed-%: $(BUILD)/%/final.def
+$(foreach level,$(LEVELS),check-routed-$(level)): check-routed-%: $(BUILD)/%/timing.log
 	python3 scripts/check_routed.py --level $* --route-log $(BUILD)/$*/route.log \
-	  --finish-log $(BUILD)/$*/finish.log
+	  --finish-log $(BUILD)/$*/finish.log --setup-log $(BUILD)/$*/timing.log \
+	  --hold-log $(BUILD)/$*/timing_FF.log
 
 check-routed-case:
 	@out=$$(python3 scripts/check_routed.py --level btb_bad --pending /dev/null \
-	  --route-log tests/cases/routed_bad_route.log --finish-log tests/cases/routed_bad_finish.log); \
+	  --route-log tests/cases/routed_bad_route.log --finish-log tests/cases/routed_bad_finish.log \
+	  --setup-log tests/cases/routed_bad_route.log --hold-log tests/cases/routed_bad_route.log); \
 	status=$$?; echo "$$out"; \
 	test $$status -ne 0 || { echo "the bad routed logs passed"; exit 1; }; \
 	for item in overflow violations "setup slack" "hold slack" "final DEF" extraction; do \

@@ -19,11 +19,12 @@ set_propagated_clock [all_clocks]
 detailed_placement
 
 # REPAIR
-# Setup is read at SS and hold at FF, both with the tree's latencies.
+# Setup is repaired here at SS, and hold in a session of its own at FF,
+# since with both corners loaded a generated clock (aclk at the top) takes
+# the slow corner's latency up to its gate at the fast corner too.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -31,4 +32,3 @@ save_stage cts
 report_clock_skew
 report_clock_latency
 source $flow_dir/report.tcl
-report_worst_slack -min -digits 1

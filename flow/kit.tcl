@@ -73,6 +73,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_tree_options {}
 
+# ROUTING
+set detailed_route_options {}
+
 # EXTRACTION
 set extraction_options {}
 

@@ -94,7 +94,11 @@ foreach fault $faults {
 }
 
 # TIMING
-estimate_parasitics -placement
+# Stages before routing time on estimated wires; the finished database
+# brings its extracted parasitics.
+if {![info exists parasitics_read]} {
+  estimate_parasitics -placement
+}
 report_worst_slack -max -digits 1
 report_tns
 report_wns

@@ -18,21 +18,22 @@ if {$route_allow_congestion} {
 }
 
 # REPAIR ON GLOBAL ROUTES
+# Setup at SS; hold was repaired at FF before routing and is read again on
+# the extracted parasitics.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
 report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # ANTENNAS
 check_antennas
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter $route_iterations -verbose 1 \
+  {*}$detailed_route_options
 check_antennas
 
 save_stage route

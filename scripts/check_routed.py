@@ -2,9 +2,9 @@
 """Hold a routed level's logs to the routing checks.
 
 Fails on a missing or unread log, on global-route overflow, router
-violations, or negative setup or hold slack on global routes, unless
-signoff/pending lists the miss under the key named below. A listed miss
-that has gone away fails too, so the list stays true.
+violations, or negative setup (SS) or hold (FF) slack on the extracted
+parasitics, unless signoff/pending lists the miss under the key named below.
+A listed miss that has gone away fails too, so the list stays true.
 """
 import argparse
 import re
@@ -34,11 +34,14 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--route-log", required=True)
     parser.add_argument("--finish-log", required=True)
+    parser.add_argument("--setup-log", required=True)
+    parser.add_argument("--hold-log", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     texts = {}
-    for name, path in (("route", args.route_log), ("finish", args.finish_log)):
+    for name, path in (("route", args.route_log), ("finish", args.finish_log),
+                       ("setup", args.setup_log), ("hold", args.hold_log)):
         try:
             texts[name] = open(path).read()
         except OSError as error:
@@ -49,13 +52,15 @@ def main():
     figures = {
         "overflow": last(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$", route),
         "violations": last(r"Number of violations = (\d+)\.", route),
-        "setup": last(r"^worst slack max (-?[0-9.]+)$", route),
-        "hold": last(r"^worst slack min (-?[0-9.]+)$", route),
+        "setup": last(r"^worst slack max (-?[0-9.]+)$", texts["setup"]),
+        "hold": last(r"^worst slack min (-?[0-9.]+)$", texts["hold"]),
     }
+    sources = {"overflow": args.route_log, "violations": args.route_log,
+               "setup": args.setup_log, "hold": args.hold_log}
     failures = []
     for name, value in figures.items():
         if value is None:
-            failures.append(f"no {name} figure in {args.route_log}")
+            failures.append(f"no {name} figure in {sources[name]}")
     if not re.search(r"^wrote \S+/final\.def ", texts["finish"], re.M):
         failures.append(f"no final DEF written in {args.finish_log}")
     if not re.search(r"^\[INFO RCX-0443\]", texts["finish"], re.M):
@@ -71,10 +76,10 @@ def main():
                        f"router violations {figures['violations']}"))
     if figures["setup"] is not None:
         misses.append((f"routed_setup_{args.level}", float(figures["setup"]) < 0,
-                       f"setup slack on global routes {float(figures['setup']):.1f} ps"))
+                       f"setup slack at SS {float(figures['setup']):.1f} ps"))
     if figures["hold"] is not None:
         misses.append((f"routed_hold_{args.level}", float(figures["hold"]) < 0,
-                       f"hold slack on global routes {float(figures['hold']):.1f} ps"))
+                       f"hold slack at FF {float(figures['hold']):.1f} ps"))
 
     for key, missed, text in misses:
         print(f"check_routed: {args.level}: {text}")
