@@ -10,3 +10,10 @@ lappend clock_tree_options -clone_clock_gates
 # so that its views and the top can be built; the sign-off's routing check
 # counts the faults.
 lappend extraction_options -allow_connection_faults
+
+# DETAILED ROUTE
+# A level routed on with listed overflow gets ten minutes of detailed route,
+# which is enough to show where its violations are.
+if {$route_allow_congestion} {
+  lappend detailed_route_options -droute_time_limit 600
+}
