@@ -254,11 +254,12 @@ check-reset-x-case: $(CHECKS)/cases/reset/files.f
 	@echo "bad case caught"
 
 # An idle run whose clock gates are held open, as if the root enables were
-# stuck, must miss the idle target.
+# stuck, must miss the idle target. It comes last, since activities set in
+# one run stay for the next.
 $(CHECKS)/cases/power.log: $(CHECKS)/power/idle.tcl $(CHECKS)/power/workload.tcl $(CASE)/idle_gates_open.tcl \
     $(CHECK_NETLISTS) $(call spef_inputs,SS) scripts/timing.tcl
 	$(call timing_session,$@,btb_top,func,TT,constraints/btb_top.func.sdc,power,$(CHECK_NETLISTS),\
-	  $(call spef_files,SS),ACTIVITY="idle {$(CHECKS)/power/idle.tcl $(CASE)/idle_gates_open.tcl} workload $(CHECKS)/power/workload.tcl")
+	  $(call spef_files,SS),ACTIVITY="workload $(CHECKS)/power/workload.tcl idle {$(CHECKS)/power/idle.tcl $(CASE)/idle_gates_open.tcl}")
 
 check-idle-power-case: $(CHECKS)/cases/power.log
 	$(call expect_failure,python3 scripts/check_timing.py power $(ALLOW_ESTIMATE) --log $<,FAIL  idle standard-cell power)
