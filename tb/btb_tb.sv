@@ -2017,7 +2017,7 @@ module btb_tb;
 
   // Both threads run round a ring of four slice 2 lines while 200 lines of slice 2 are
   // offered back to back, so the slice's write queue stays full and every write meets
-  // lookups of its own set. Each ring line has a version at an alias address with another
+  // lookups of its own set, in every phase as random redirects move the threads. Each ring line has a version at an alias address with another
   // stream, written in turn, so a lookup may see either. Fillers of other tags with four
   // conditional exits each keep replacing one another, and never the ring's conf 3 ways.
   task automatic check_write_race();
@@ -2083,13 +2083,23 @@ module btb_tb;
           end
         racing = 1'b0;
       end
+      // Redirects now and then shift the phase of the lookups against the writes.
       while (racing) begin
+        wait_cycles(30 + below(40));
+        if (racing) redirect(bit'(below(2)), ring[below(4)] + 42'(4 * below(2)));
+      end
+      // A prediction is due seven cycles after the one before, or after a redirect three
+      // cycles later than the quickest first prediction, plus four for a killed lookup.
+      while (racing) begin
+        int limit;
         next();
-        for (int t = 0; t < 2; t++)
-          if (!hung[t] && cycle - thread_last[t] > 7) begin
+        for (int t = 0; t < 2; t++) begin
+          limit = thread_first[t] ? int'(last_redirect_cycle[t] - thread_last[t]) + first_latency_min + 7 : 7;
+          if (!hung[t] && cycle - thread_last[t] > limit) begin
             fail($sformatf("thread %0d has not predicted for %0d cycles while slice 2 writes", t, cycle - thread_last[t]));
             hung[t] = 1'b1;
           end
+        end
       end
     join
     measure_gaps = 1'b0;
