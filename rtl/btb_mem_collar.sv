@@ -32,21 +32,21 @@ module btb_mem_collar #(
   logic             mismatch;
 
   // BACKGROUND WORDS
-  // Background b sets bit i to bit b-1 of i, and background 0 is solid.
-  function automatic logic [WIDTH-1:0] background_word(input logic [2:0] background, input logic invert);
-    logic [WIDTH-1:0] word;
-    for (int i = 0; i < WIDTH; i++) begin
-      word[i] = invert;
-      for (int b = 1; b < 8; b++) begin
-        if ((background == 3'(b)) && (((i >> (b - 1)) & 1) == 1)) begin
-          word[i] = !invert;
-        end
+  // Background b sets bit i to bit b-1 of i, and background 0 is solid. The
+  // patterns are constants, so each word is one pattern and its polarity.
+  logic [7:0][WIDTH-1:0] patterns;
+
+  for (genvar b = 0; b < 8; b++) begin : g_background
+    for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+      if (b == 0) begin : g_solid
+        assign patterns[b][i] = 1'b0;
+      end else begin : g_alternate
+        assign patterns[b][i] = ((i >> (b - 1)) & 1) == 1;
       end
     end
-    return word;
-  endfunction
+  end
 
-  assign write_word = background_word(bist_background, bist_data);
+  assign write_word = patterns[bist_background] ^ {WIDTH{bist_data}};
 
   // INPUT SELECT
   assign sram_ce    = bist_sel ? bist_valid : func_ce;
@@ -78,7 +78,7 @@ module btb_mem_collar #(
     end
   end
 
-  assign expected_word = background_word(check_background, check_data);
+  assign expected_word = patterns[check_background] ^ {WIDTH{check_data}};
   assign mismatch      = check_pending && (rdata != expected_word);
 
   always_ff @(posedge clk) begin
