@@ -12,6 +12,7 @@ all: $(foreach level,$(LEVELS),place-$(level))
 
 include $(wildcard tools/*.mk)
 include flow/gds.mk
+include scripts/checks.mk
 
 # STAGE KEYS
 # A key holds the sums of a stage's inputs and is rewritten only when one
@@ -222,4 +223,6 @@ ci-bench: $(foreach level,$(LEVELS),bench-$(level))
 
 ci-flow: $(foreach level,$(LEVELS),check-$(level) check-placed-$(level) early-$(level) \
       check-routed-$(level) equiv-$(level)) \
-    check-floorplan-case check-placed-case check-routed-case gds-case
+    check-floorplan-case check-placed-case check-routed-case gds-case \
+    check-chains check-scan-shift check-reset-x \
+    $(filter-out check-idle-power-case,$(CHECK_CASES))
