@@ -199,7 +199,7 @@ check-routed-case:
 
 # SIGN-OFF
 # Each run writes to a folder of its own, since a run empties its folder.
-SIGNOFF_BENCH_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?= 4
 
 .PHONY: $(foreach level,$(LEVELS),bench-$(level) early-$(level))
