@@ -2,8 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. WNS and TNS are setup at SS in
-func, in ps; hold, DRC and routing figures come with the clock tree and the
-router, which have not run yet.
+func, in ps, and hold is the worst at FF; from the first full pass on they are
+read on extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +118,53 @@ router, which have not run yet.
      - 
      - 
      - 
+   * - runs/first-pass.rst
+     - d961f7f
+     - slice
+     - routed (ten minutes), filled, GDS
+     - -61.7
+     - see record
+     - -32.1
+     - 61,513
+     - 170,973
+     - 223.94 x 113.67
+   * - runs/first-pass.rst
+     - d961f7f
+     - prefill
+     - routed, filled, GDS
+     - -5.5
+     - see record
+     - -13.5
+     - 25
+     - 0
+     - 91.85 x 261.90
+   * - runs/first-pass.rst
+     - d961f7f
+     - top
+     - routed, filled, GDS with the partitions
+     - -50.1
+     - see record
+     - -88.2
+     - 281
+     - 0
+     - 581.96 x 276.75
+   * - runs/signoff-btb_prefill.rst
+     - 160eee2, layout of bf06185
+     - prefill
+     - whole sign-off run, SIGNOFF FAIL
+     - +3.3
+     - 0
+     - -22.6 (shift)
+     - 
+     - 6
+     - 92.56 x 260.28
+   * - runs/rtl-freeze.rst
+     - 4dcfe7d
+     - all
+     - RTL freeze, measured areas
+     - 
+     - 
+     - 
+     - 
+     - 
+     - outline 461.1 x 288.2
