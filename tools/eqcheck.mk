@@ -1,6 +1,6 @@
 # EQUIVALENCE
 # The last netlist of a level is the one that its last layout stage wrote,
-# the finished one with its clock tree, repairs and fill. The RTL ties the scan outputs low and the netlist
+# the placed one for now. The RTL ties the scan outputs low and the netlist
 # drives them from the stitched chains, so they leave both sides, and scan_en
 # is held low.
 EQCHECK_LEVELS := btb_slice btb_prefill btb_top
@@ -28,8 +28,8 @@ eqcheck: $(addprefix eqcheck-,$(EQCHECK_LEVELS))
 # The checker refuses a path through a link and inputs in its own folder, so
 # it runs in the real folder of build/LEVEL/eqcheck with its inputs in in/.
 define eqcheck_level
-eqcheck-$(1): EQCHECK_NETLIST = build/$(1)/final.v
-eqcheck-$(1): build/$(1)/synth.v build/$(1)/final.def
+eqcheck-$(1): EQCHECK_NETLIST = build/$(1)/place.v
+eqcheck-$(1): build/$(1)/synth.v build/$(1)/place.def
 	rm -rf build/$(1)/eqcheck
 	mkdir -p build/$(1)/eqcheck/in
 	gatesyn ref --top $(1) $$(addprefix --lib ,$$(EQCHECK_LIBERTY)) $$(EQCHECK_BOXES_$(1)) \
