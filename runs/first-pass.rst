@@ -120,6 +120,44 @@ the partitions' internal clock latency, so the top's inputs into the prefill
 (``fill_data``) miss hold at FF by up to 88 ps. The top's setup miss is the
 AXI4-Lite reset, ``ctl_aresetn`` to the ready and valid outputs (-50.1 ps).
 
+Project checks
+--------------
+
+``make -k checks`` on these databases, with each instance's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func
+     - setup -574.9 ps at SS and -119.3 ps at FF, hold -539.3 ps at SS and
+       -337.2 ps at FF; worst across pins ``u_slice3/pw_entry_q[32]`` to
+       ``scan_out[26]`` (setup) and ``fill_data[473]`` into the prefill (hold)
+   * - SRAM pins, func, SS
+     - slice: 18 under 45 ps, worst out 26.5 ps; prefill: worst 87.1 ps
+   * - utilization
+     - slice 65.8% (pass), prefill 66.0% (fail against 62 +- 4%)
+   * - channels
+     - slice to prefill 10.10 um, at most 12 (pass)
+   * - SLVT
+     - slice 17.1%, prefill 9.2%, top 30.1% (fail), block 15.9%
+   * - scan chains and shift
+     - 45 chains of at most 728 flops, every chain shifts its sequence
+   * - four-state reset
+     - no unknown among 53 control outputs in 300 cycles
+   * - idle power
+     - 12.7% of full load (6.30 mW idle against 49.74 mW, standard cells, TT)
+
+The idle figure on the placed netlists had been 32.4%; with the clock trees
+the full load grows by their power while the gated idle design does not.
+
+Equivalence. ``make equiv-<level>`` on the finished netlists proved the top
+(exit 0) but gave no answer for the slice and the prefill (exit 2, no
+relation found between the registers, 14 minutes each), so CI proves the
+placed netlists, as before. The sign-off command's own equivalence check
+passed on the prefill's finished netlist (runs/signoff-btb_prefill.rst).
+
 What was not run or failed
 --------------------------
 
