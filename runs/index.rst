@@ -168,3 +168,13 @@ read on extracted parasitics.
      - 
      - 
      - outline 461.1 x 288.2
+   * - runs/signoff-btb_slice.rst
+     - d961f7f
+     - slice
+     - whole sign-off run, SIGNOFF FAIL
+     - not judged
+     - 
+     - not judged
+     - 61,513
+     - 563 opens, 210 shorts
+     - 223.94 x 113.67
