@@ -322,7 +322,11 @@ runs on the ungated clock:
 
 * the registers of the valids, handshakes, credit returns, ``bist_``
   controls and ``rst_n`` sit ahead of the root gate
-* each payload register sits behind a small gate enabled by its own valid
+* each payload register sits behind a small gate enabled by its own valid,
+  except the slice's prefill write payload, which loads on the ungated clock
+  with ``pw_valid`` as its enable: its gate's clock arrives ahead of its
+  registers' by the tree below the gate, and with the gate's setup the
+  120 ps budget was missed by 69 ps (runs/first-pass.rst)
 * the root enable is the OR of the registered valids, the registered reset,
   the sweep, BIST activity and the partition's busy state (work in its
   pipeline or queues, credits outstanding), all held in flops on the ungated
