@@ -212,6 +212,22 @@ $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/place.def
 # The top's run times the partitions at every corner.
 early-btb_top: $(foreach partition,$(PARTITIONS),abstract-$(partition))
 
+# FULL SIGN-OFF
+# Every level to GDS, then a whole sign-off run of each level in turn (one
+# at a time, for memory), then the project checks. Runs outside CI; the
+# failures are the next work, and the target fails when any run or check
+# does.
+.PHONY: signoff signoff-runs
+signoff: $(foreach level,$(LEVELS),gds-$(level) timing-$(level))
+	$(MAKE) signoff-runs
+	$(MAKE) -k checks
+
+signoff-runs:
+	status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff_full/$$level \
+	    || status=1; \
+	done; exit $$status
+
 # CONTINUOUS INTEGRATION
 # The benches and the flow run side by side; the flow's checks follow the
 # placement of each level.
