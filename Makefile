@@ -88,6 +88,10 @@ $(BUILD)/$(1)/final.key: FORCE $(BUILD)/$(1)/route.def $$(sdc_files_$(1)) $(FLOW
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.key
 	$$(call pnr_stage,$$(stage_env_$(1)) CORNERS="SS FF" IN_DB=$(BUILD)/$(1)/route.odb,finish,$(BUILD)/$(1))
 
+# The finishing stage writes these beside its DEF.
+$(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_SS.spef $(BUILD)/$(1)/final_FF.spef: $(BUILD)/$(1)/final.def
+	@test -f $$@ || { echo "$$@ is missing after the finishing stage"; exit 1; }
+
 # Setup at SS and hold at FF, each in a session of its own.
 $(BUILD)/$(1)/timing.log: $(BUILD)/$(1)/final.def flow/timing.tcl flow/report.tcl
 	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=FF IN_DB=$(BUILD)/$(1)/final.odb,timing,$(BUILD)/$(1))
