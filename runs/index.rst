@@ -178,3 +178,13 @@ read on extracted parasitics.
      - 61,513
      - 563 opens, 210 shorts
      - 223.94 x 113.67
+   * - runs/signoff-btb_top.rst
+     - d961f7f
+     - top
+     - sign-off run stopped after 40 minutes, no verdict
+     - -25.6 (output)
+     - 
+     - -35.4
+     - 
+     - not reported
+     - 581.96 x 276.75
