@@ -23,7 +23,7 @@ detailed_placement
 # since with both corners loaded a generated clock (aclk at the top) takes
 # the slow corner's latency up to its gate at the fast corner too.
 estimate_parasitics -placement
-repair_design
+repair_design_all_modes
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

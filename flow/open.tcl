@@ -23,8 +23,11 @@ proc partition_corner_lib {file corner} {
   return $file
 }
 if {[llength $corners] == 0} {
-  foreach file [concat [corner_libs $corner] $macro_libs $partition_libs] {
+  foreach file [concat [corner_libs $corner] $macro_libs] {
     read_liberty $file
+  }
+  foreach file $partition_libs {
+    read_liberty [partition_corner_lib $file $corner]
   }
 } else {
   define_corners {*}$corners
@@ -59,4 +62,21 @@ proc save_stage {name} {
   write_db $build/$name.odb
   write_def $build/$name.def
   write_verilog $build/$name.v
+}
+
+# ELECTRICAL REPAIR
+# Every mode holds scan_en and scan_mode by case analysis, and repair
+# leaves a constant net alone, so the scan_en tree would never be repaired
+# for slew. Repair runs with the test ports free, and the constraints are
+# then read again.
+proc repair_design_all_modes {} {
+  set held [get_ports -quiet {scan_en scan_mode}]
+  if {[llength $held]} {
+    unset_case_analysis $held
+  }
+  repair_design
+  read_sdc $::env(SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }

@@ -18,7 +18,7 @@ source $flow_dir/stitch.tcl
 # The fanout bound gives scan_en and the wide enables a buffer tree.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design_all_modes
 repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT

@@ -22,7 +22,7 @@ if {$route_allow_congestion} {
 # the extracted parasitics.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_all_modes
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
