@@ -36,6 +36,9 @@ puts [format "die %.3f x %.3f um, %.1f%% of the core is cells and macros" \
 
 # MACROS
 plan_macros
+if {[llength [info procs plan_blockages]]} {
+  plan_blockages
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM

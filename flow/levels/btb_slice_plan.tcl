@@ -46,3 +46,36 @@ proc plan_macros {} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   }
 }
+
+# CHANNEL BLOCKAGES
+# Each channel between a facing pair of columns is kept free of logic by
+# global placement above the logic band, so that its tracks carry the
+# macros' pins down to the band rather than logic that the placer draws
+# toward them. The blockages are soft: buffers that repair adds later, and
+# the taps, may stand in them.
+proc plan_blockages {} {
+  global macro_master macro_rows macro_channel macro_halo channel_blockages
+  if {![info exists channel_blockages] || !$channel_blockages} {
+    return
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $macro_master]
+  set width [expr {[$master getWidth] / 1000.0}]
+  set core [$block getCoreArea]
+  set left [expr {[$core xMin] / 1000.0}]
+  set top [expr {[$core yMax] / 1000.0}]
+  set band_top $top
+  foreach inst [ways_of $macro_master] {
+    set y [expr {[[$inst getBBox] yMin] / 1000.0 - $macro_halo}]
+    if {$y < $band_top} {
+      set band_top $y
+    }
+  }
+  set pairs [expr {int(ceil([llength [ways_of $macro_master]] / (2.0 * $macro_rows)))}]
+  set pair_width [expr {2 * $width + $macro_channel}]
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    set x [expr {$left + $pair * $pair_width + $width}]
+    create_blockage -region [list $x $band_top [expr {$x + $macro_channel}] $top] \
+      -soft
+  }
+}
