@@ -359,7 +359,7 @@ Registers
    * - 0x004
      - ``CONFIG``
      - RO
-     - [4:0] ways per slice (16), [12:8] streams a line keeps (16),
+     - [4:0] ways per slice (16), [12:8] streams a line keeps (4),
        [18:16] slices (4)
    * - 0x008
      - ``STATUS``
@@ -557,9 +557,10 @@ So a line with k exits yields k streams. Each is written as an entry with
 ``conf`` 2 for a conditional exit and 3 otherwise, the line's tag, its start,
 ``len_m1`` and exit, and the target ``PC + imm`` of a B-type or ``jal``
 instruction (0 for a return or indirect exit). A line keeps at most
-``LINE_STREAMS`` streams, the first in slot order. With 16 ways
-``LINE_STREAMS`` is 16, so every exit of a line is kept. A line with no exit writes
-nothing and leaves the table as it was.
+``LINE_STREAMS`` streams, the first in slot order. ``LINE_STREAMS`` is 4: a
+line with more than four exits keeps the streams that end at its first four,
+and a lookup later in that line misses. A line with no exit writes nothing
+and leaves the table as it was.
 
 The fill sees the footprint as it stands in the cycle of its read. A merge
 write-back to the same region before that read is seen, one after it is not;

@@ -110,8 +110,11 @@ only if 12 misses by more than one way's worth (about 11,000 placed cells over
 the four slices). At 12 ways the first counts came to about 134,000 placed
 cells, eleven ways' worth short, so ``WAYS`` is 16, the largest accepted value
 (``runs/ways.rst``). That gives 4 x 256 x 16 = 16,384 streams and 72 SRAMs in
-place of 56. ``LINE_STREAMS``, the streams that one line keeps, equals ``WAYS``,
-so a line keeps every exit. All other sizes are fixed:
+place of 56. ``LINE_STREAMS``, the streams that one line keeps, was 16 at
+first, so that a line kept every exit, and is 4 since the slice's route
+closed only so (R8): a line's streams reach all sixteen ways in one write,
+and sixteen streams of 64 bits, fanned out to every way, overflowed the
+logic band. All other sizes are fixed:
 4 slices, 256 sets, 64-bit entries, 2 threads, and a footprint of 1,024
 regions in 4 ways of 256 sets.
 
@@ -364,10 +367,10 @@ word, and each collar decodes it for its own width.
 
    * - Part of a run
      - Cycles
-   * - drain before the first operation (worst case: six lines of 16 streams
+   * - drain before the first operation (worst case: six lines of 4 streams
        for one slice at one stream a cycle, the write queues and the merge
        buffer's four write-backs)
-     - about 125, planned
+     - about 55, planned (about 125 with 16 streams a line)
    * - backgrounds 1 to 7: 4 operations a word x 256 words x 7
      - 7,168
    * - March C-: 10 operations a word x 256 words
@@ -378,16 +381,15 @@ word, and each collar decodes it for its own width.
    * - total with every partition idle
      - 9,746, measured
    * - total in the worst case
-     - about 9,870, planned
+     - about 9,800, planned
 
-The measured figures come from a simulation of the RTL, outside the
-testbench, that starts BIST with every partition idle and reads ``BIST_CYCLES`` at the end. Before the
-backgrounds were added, the testbench's ``bist`` run measured 2,578 cycles in
-the same way, and it has yet to measure the new sequence. With lookups, fills
-and retire records in progress at the start, the drain added 7 to 16 cycles in
-that simulation. The limit is 20,000 cycles. Note that the worst case leaves
-only about 30 cycles under the 9,900 that the interface specification allows,
-so that bound has little margin until the worst-case drain is measured.
+The measured total is the testbench's ``bist`` figure (``bist_cycles``,
+9,746), read from ``BIST_CYCLES`` after a run that starts with every
+partition idle. With lookups, fills and retire records in progress at the
+start, the drain added 7 to 16 cycles in an earlier simulation. The limit is
+20,000 cycles. The worst case leaves about 100 cycles under the 9,900 that
+the interface specification allows (about 30 with 16 streams a line); the
+worst-case drain has not been measured.
 
 Scan
 ----

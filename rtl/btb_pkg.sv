@@ -3,7 +3,10 @@ package btb_pkg;
 
   // SIZES
   localparam int WAYS         = 16;    // ways per slice, 4 to 16
-  localparam int LINE_STREAMS = WAYS;  // streams that one line keeps, at most WAYS and 16
+  // Streams that one line keeps, at most WAYS and 16. Four, since a line's
+  // streams reach all of a slice's ways in one write, and the slice's route
+  // closes with a four-stream crossbar and not with a sixteen-stream one.
+  localparam int LINE_STREAMS = 4;
   localparam int SLICES       = 4;
   localparam int THREADS      = 2;
 

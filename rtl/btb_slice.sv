@@ -119,16 +119,15 @@ module btb_slice (
     lk_addr_q <= lk_addr;
   end
 
-  // The prefill write payload is loaded on the ungated clock, with its valid
-  // as the enable. Behind a clock gate enabled by the pin's valid it missed
-  // the 120 ps input budget by about 45 ps, since the gate's clock arrives
-  // ahead of its registers' by the tree below the gate.
+  // The prefill write payload is loaded in every cycle on the ungated clock
+  // and read only with pw_valid_q. Behind a clock gate enabled by the pin's
+  // valid, and then with the valid as a load enable on its 73 registers, it
+  // missed the 120 ps input budget; the prefill holds the payload between
+  // streams, so the registers toggle no more than with an enable.
   always_ff @(posedge clk) begin
-    if (pw_valid) begin
-      pw_set_q   <= pw_set;
-      pw_entry_q <= pw_entry;
-      pw_last_q  <= pw_last;
-    end
+    pw_set_q   <= pw_set;
+    pw_entry_q <= pw_entry;
+    pw_last_q  <= pw_last;
   end
 
   // ROOT CLOCK GATE
