@@ -100,31 +100,21 @@ module btb_slice (
   end
 
   // PAYLOAD REGISTERS
-  logic        lookup_clk;
   logic        lk_tid_q;
   logic [41:0] lk_addr_q;
   logic [7:0]  pw_set_q;
   logic [63:0] pw_entry_q;
   logic        pw_last_q;
 
-  btb_clock_gate u_lookup_gate (
-    .clk         (clk),
-    .enable      (lk_valid),
-    .test_enable (scan_en),
-    .gated_clk   (lookup_clk)
-  );
-
-  always_ff @(posedge lookup_clk) begin
-    lk_tid_q  <= lk_tid;
-    lk_addr_q <= lk_addr;
-  end
-
-  // The prefill write payload is loaded in every cycle on the ungated clock
-  // and read only with pw_valid_q. Behind a clock gate enabled by the pin's
-  // valid, and then with the valid as a load enable on its 73 registers, it
-  // missed the 120 ps input budget; the prefill holds the payload between
-  // streams, so the registers toggle no more than with an enable.
+  // Both payloads are loaded in every cycle on the ungated clock and read
+  // only with their valid. A clock gate or a load enable driven by the pin's
+  // valid missed the 120 ps input budget, since the gate's clock arrives
+  // ahead of the registers' and the enable fans out to every bit. The top
+  // and the prefill hold a payload until the next request, so the registers
+  // toggle no more than behind a gate.
   always_ff @(posedge clk) begin
+    lk_tid_q   <= lk_tid;
+    lk_addr_q  <= lk_addr;
     pw_set_q   <= pw_set;
     pw_entry_q <= pw_entry;
     pw_last_q  <= pw_last;
