@@ -67,9 +67,11 @@ proc ways_of {master_name} {
 
 # CLOCK TREE
 # Clock wires are estimated on M5, the slices' top layer, whose resistance
-# is far below the platform's default clock estimate.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+# is far below the platform's default clock estimate. SLVT buffers took the
+# slice's tree from twelve levels and 350 ps to nine and 250 ps at SS, and
+# with it the part of each port budget that the derates take from latency.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_tree_options {}
 
