@@ -679,10 +679,11 @@ btb_slice
      - 1
      - result, three cycles after ``lk_valid``
    * - ``rsp_tid``, ``rsp_hit``, ``rsp_start``, ``rsp_length``,
-       ``rsp_exit``, ``rsp_next``, ``rsp_target``
+       ``rsp_exit``, ``rsp_next[41:2]``, ``rsp_target[41:2]``
      - out
-     - 1, 1, 42, 6, 3, 42, 42
-     - the prediction, as at ``ftq_pred_``
+     - 1, 1, 42, 6, 3, 40, 40
+     - the prediction, as at ``ftq_pred_``; the top appends zero bits 1:0 to
+       the next and target word addresses
    * - ``pw_valid``
      - in
      - 1

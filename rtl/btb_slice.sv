@@ -13,8 +13,8 @@ module btb_slice (
   output logic [41:0]                 rsp_start,
   output logic [5:0]                  rsp_length,
   output logic [2:0]                  rsp_exit,
-  output logic [41:0]                 rsp_next,
-  output logic [41:0]                 rsp_target,
+  output logic [41:2]                 rsp_next,      // word addresses
+  output logic [41:2]                 rsp_target,
 
   // PREFILL WRITE
   input  logic                        pw_valid,

@@ -26,8 +26,8 @@ module btb_slice_lookup #(
   output logic [41:0]                       rsp_start,
   output logic [5:0]                        rsp_length,
   output logic [2:0]                        rsp_exit,
-  output logic [41:0]                       rsp_next,
-  output logic [41:0]                       rsp_target
+  output logic [41:2]                       rsp_next,      // word addresses
+  output logic [41:2]                       rsp_target
 );
 
   // VALID CHAIN (ungated)
@@ -123,8 +123,8 @@ module btb_slice_lookup #(
 
   // Targets and next addresses are instruction addresses, so bits 1:0 are tied
   // to zero instead of registered.
-  assign rsp_next   = {next_word, 2'b00};
-  assign rsp_target = {target_word, 2'b00};
+  assign rsp_next   = next_word;
+  assign rsp_target = target_word;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin

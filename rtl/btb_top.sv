@@ -95,8 +95,8 @@ module btb_top
   logic [SLICES-1:0][41:0]   rsp_start;
   logic [SLICES-1:0][5:0]    rsp_length;
   logic [SLICES-1:0][2:0]    rsp_exit;
-  logic [SLICES-1:0][41:0]   rsp_next;
-  logic [SLICES-1:0][41:0]   rsp_target;
+  logic [SLICES-1:0][41:2]   rsp_next;
+  logic [SLICES-1:0][41:2]   rsp_target;
   prediction_t [SLICES-1:0]  rsp;
   logic [SLICES-1:0][WAYS-1:0] slice_fail;
 
@@ -106,8 +106,8 @@ module btb_top
       rsp[s].start     = rsp_start[s];
       rsp[s].length    = rsp_length[s];
       rsp[s].exit_type = rsp_exit[s];
-      rsp[s].next      = rsp_next[s];
-      rsp[s].target    = rsp_target[s];
+      rsp[s].next      = {rsp_next[s], 2'b00};
+      rsp[s].target    = {rsp_target[s], 2'b00};
     end
   end
 

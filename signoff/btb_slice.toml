@@ -64,11 +64,6 @@ reason = "the layout swaps in the scan flops and stitches the chains, and until 
 
 # ALLOWED
 [[allow]]
-what = "constant_output"
-names = ["rsp_next[0]", "rsp_next[1]", "rsp_target[0]", "rsp_target[1]"]
-reason = "instructions are 4 bytes, so next and target addresses are word aligned"
-
-[[allow]]
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the slice's own logic has no test mode; its clock gates take scan_en"
