@@ -11,6 +11,14 @@ buffer_ports -inputs -outputs
 # the constraints' uncertainty alone.
 global_placement -timing_driven -density $place_density
 
+# Partial blockages steer global placement alone: legalization would take
+# the taps under them for faults.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # SCAN CHAINS
 source $flow_dir/stitch.tcl
 

@@ -12,7 +12,7 @@ set macro_channel 22.0
 set macro_halo 2.0
 set macro_stack_gap 0.54                ;# two rows between stacked macros, so wires reach the lowest pin of the upper one
 set row_min_width 14.0                ;# narrower row pieces beside a macro get no tap
-set min_logic_band 20.0
+set min_logic_band 26.0                ;# the band routes without violation at 26 um, not at 20 (R8)
 
 # MACROS
 # One 256x64 macro a way, in one row at the north edge, in columns of two.
@@ -48,6 +48,7 @@ set macro_grids {
 }
 
 # PLACEMENT
+set channel_blockages 1
 set place_density 0.62
 set setup_margin 0
 set max_fanout 24
@@ -63,5 +64,5 @@ set clock_max_skew 25
 set hold_margin 10
 
 # ROUTING STAGES
-set route_allow_congestion 1                ;# listed overflow, see the slice run records
-set route_iterations 4                         ;# bounded while the overflow stands
+set route_allow_congestion 0
+set route_iterations 64

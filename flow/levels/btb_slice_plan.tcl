@@ -51,12 +51,19 @@ proc plan_macros {} {
 # Each channel between a facing pair of columns is kept free of logic by
 # global placement above the logic band, so that its tracks carry the
 # macros' pins down to the band rather than logic that the placer draws
-# toward them. The blockages are soft: buffers that repair adds later, and
-# the taps, may stand in them.
+# toward them. With channel_max_density the blockages are partial, and
+# steer global placement only; otherwise they are soft. Buffers that repair
+# adds later, and the taps, may stand in either.
 proc plan_blockages {} {
   global macro_master macro_rows macro_channel macro_halo channel_blockages
+  global channel_max_density
   if {![info exists channel_blockages] || !$channel_blockages} {
     return
+  }
+  if {[info exists channel_max_density] && $channel_max_density > 0} {
+    set kind [list -max_density $channel_max_density]
+  } else {
+    set kind -soft
   }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $macro_master]
@@ -75,7 +82,6 @@ proc plan_blockages {} {
   set pair_width [expr {2 * $width + $macro_channel}]
   for {set pair 0} {$pair < $pairs} {incr pair} {
     set x [expr {$left + $pair * $pair_width + $width}]
-    create_blockage -region [list $x $band_top [expr {$x + $macro_channel}] $top] \
-      -soft
+    create_blockage -region [list $x $band_top [expr {$x + $macro_channel}] $top] {*}$kind
   }
 }
