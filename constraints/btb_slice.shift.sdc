@@ -24,10 +24,12 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # PORT BUDGETS
+# The 30 ps hold budget at a partition edge holds in every mode, since the
+# same clock trees time both sides.
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$clk_outside -max 3000 $inputs
-set_input_delay {*}$clk_outside -min 0 $inputs
+set_input_delay {*}$clk_outside -min 30 $inputs
 set_output_delay {*}$clk_outside -max 3000 [all_outputs]
-set_output_delay {*}$clk_outside -min 0 [all_outputs]
+set_output_delay {*}$clk_outside -min -30 [all_outputs]

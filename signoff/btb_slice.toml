@@ -50,7 +50,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.03, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
