@@ -82,11 +82,19 @@ $(BUILD)/$(1)/route.key: FORCE $(BUILD)/$(1)/hold.def $$(sdc_files_$(1)) $(FLOW_
 $(BUILD)/$(1)/route.def: $(BUILD)/$(1)/route.key
 	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=SS IN_DB=$(BUILD)/$(1)/hold.odb,route,$(BUILD)/$(1))
 
-$(BUILD)/$(1)/final.key: FORCE $(BUILD)/$(1)/route.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
+# Hold and setup mended on the extracted routed wires, and the touched nets
+# routed again.
+$(BUILD)/$(1)/eco.key: FORCE $(BUILD)/$(1)/route.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
+    $$(flow_settings_$(1)) flow/eco.tcl
+	$$(write_key)
+$(BUILD)/$(1)/eco.def: $(BUILD)/$(1)/eco.key
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNERS="SS FF" IN_DB=$(BUILD)/$(1)/route.odb,eco,$(BUILD)/$(1))
+
+$(BUILD)/$(1)/final.key: FORCE $(BUILD)/$(1)/eco.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
     $$(flow_settings_$(1)) flow/finish.tcl
 	$$(write_key)
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.key
-	$$(call pnr_stage,$$(stage_env_$(1)) CORNERS="SS FF" IN_DB=$(BUILD)/$(1)/route.odb,finish,$(BUILD)/$(1))
+	$$(call pnr_stage,$$(stage_env_$(1)) CORNERS="SS FF" IN_DB=$(BUILD)/$(1)/eco.odb,finish,$(BUILD)/$(1))
 
 # The finishing stage writes these beside its DEF.
 $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_SS.spef $(BUILD)/$(1)/final_FF.spef: $(BUILD)/$(1)/final.def
@@ -108,11 +116,12 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.png.key
 	  openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
 .PHONY: floorplan-$(1) power-$(1) scan-$(1) place-$(1) congestion-$(1) picture-$(1) check-$(1) \
-    cts-$(1) hold-$(1) route-$(1) final-$(1) timing-$(1)
+    cts-$(1) hold-$(1) route-$(1) eco-$(1) final-$(1) timing-$(1)
 cts-$(1): $(BUILD)/$(1)/cts.def
 hold-$(1): $(BUILD)/$(1)/hold.def
 timing-$(1): $(BUILD)/$(1)/timing.log
 route-$(1): $(BUILD)/$(1)/route.def
+eco-$(1): $(BUILD)/$(1)/eco.def
 final-$(1): $(BUILD)/$(1)/final.def
 floorplan-$(1): $(BUILD)/$(1)/floorplan.def
 power-$(1): $(BUILD)/$(1)/power.def
@@ -188,6 +197,7 @@ check-placed-case:
 .PHONY: $(foreach level,$(LEVELS),check-routed-$(level)) check-routed-case
 $(foreach level,$(LEVELS),check-routed-$(level)): check-routed-%: $(BUILD)/%/timing.log
 	python3 scripts/check_routed.py --level $* --route-log $(BUILD)/$*/route.log \
+	  --eco-log $(BUILD)/$*/eco.log \
 	  --finish-log $(BUILD)/$*/finish.log --setup-log $(BUILD)/$*/timing.log \
 	  --hold-log $(BUILD)/$*/timing_FF.log
 
@@ -200,6 +210,14 @@ check-routed-case:
 	for item in overflow violations "setup slack" "hold slack" "final DEF" extraction; do \
 	  echo "$$out" | grep -q "FAIL .*$$item" || { echo "not caught: $$item"; exit 1; }; \
 	done; echo "bad routed logs caught on every figure"
+	@out=$$(python3 scripts/check_routed.py --level btb_bad --pending /dev/null \
+	  --route-log tests/cases/routed_bad_route.log --eco-log tests/cases/routed_bad_eco.log \
+	  --finish-log tests/cases/routed_bad_finish.log \
+	  --setup-log tests/cases/routed_bad_route.log --hold-log tests/cases/routed_bad_route.log); \
+	echo "$$out"; \
+	echo "$$out" | grep -q "FAIL global-route overflow 7 tracks" || { echo "not caught: overflow after the ECO"; exit 1; }; \
+	echo "$$out" | grep -q "FAIL router violations 3 " || { echo "not caught: violations after the ECO"; exit 1; }; \
+	echo "bad ECO log caught on overflow and violations"
 
 # SIGN-OFF
 # Each run writes to a folder of its own, since a run empties its folder.

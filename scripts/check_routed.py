@@ -5,6 +5,11 @@ Fails on a missing or unread log, on global-route overflow, router
 violations, or negative setup (SS) or hold (FF) slack on the extracted
 parasitics, unless signoff/pending lists the miss under the key named below.
 A listed miss that has gone away fails too, so the list stays true.
+
+Overflow is read from the last global route: the gcell edges that hold more
+wires than free tracks, where the router says so, else the congestion total
+of its table. Router violations are the last detailed route's, that of the
+ECO stage where its log is given.
 """
 import argparse
 import re
@@ -29,6 +34,16 @@ def last(pattern, text):
     return found[-1] if found else None
 
 
+def routing_overflow(text):
+    table = r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$"
+    states = [(match.start(), "0") for match in
+              re.finditer(r"gcell edges exceed the adjusted capacity by \d+ tracks; all have free tracks", text)]
+    states += [(match.start(), match.group(1)) for match in
+               re.finditer(r"(\d+) gcell edges have more wires than free tracks", text)]
+    states += [(match.start(), match.group(1)) for match in re.finditer(table, text, re.M)]
+    return max(states)[1] if states else None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -36,26 +51,31 @@ def main():
     parser.add_argument("--finish-log", required=True)
     parser.add_argument("--setup-log", required=True)
     parser.add_argument("--hold-log", required=True)
+    parser.add_argument("--eco-log")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     texts = {}
-    for name, path in (("route", args.route_log), ("finish", args.finish_log),
-                       ("setup", args.setup_log), ("hold", args.hold_log)):
+    logs = [("route", args.route_log), ("finish", args.finish_log),
+            ("setup", args.setup_log), ("hold", args.hold_log)]
+    if args.eco_log:
+        logs.append(("eco", args.eco_log))
+    for name, path in logs:
         try:
             texts[name] = open(path).read()
         except OSError as error:
             print(f"check_routed: {args.level}: FAIL cannot read {path}: {error}")
             return 1
 
-    route = texts["route"]
+    route = texts["route"] + texts.get("eco", "")
+    last_route = args.eco_log or args.route_log
     figures = {
-        "overflow": last(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$", route),
-        "violations": last(r"Number of violations = (\d+)\.", route),
+        "overflow": routing_overflow(route),
+        "violations": last(r"Number of violations = (\d+)\.", texts.get("eco", route)),
         "setup": last(r"^worst slack max (-?[0-9.]+)$", texts["setup"]),
         "hold": last(r"^worst slack min (-?[0-9.]+)$", texts["hold"]),
     }
-    sources = {"overflow": args.route_log, "violations": args.route_log,
+    sources = {"overflow": args.route_log, "violations": last_route,
                "setup": args.setup_log, "hold": args.hold_log}
     failures = []
     for name, value in figures.items():
