@@ -17,3 +17,9 @@ lappend extraction_options -allow_connection_faults
 if {$route_allow_congestion} {
   lappend detailed_route_options -droute_time_limit 600
 }
+
+# HOLD REPAIR
+# Only the ends that miss get hold cells. By default the repair also pads
+# ends that meet hold narrowly, which put 577 buffers on four failing
+# prefill ends in shift mode and cost 25 ps of setup at the ports.
+lappend hold_repair_options -hold_missed_only
