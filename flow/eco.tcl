@@ -24,11 +24,11 @@ report_worst_slack -min -digits 1
 # changed is mended here without a margin, with setup at SS kept in view,
 # and setup is repaired after.
 global_route -start_incremental
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin 0 {*}$hold_repair_options
 regsub {\.func\.sdc$} $::env(SDC) .shift.sdc shift_sdc
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin 0 {*}$hold_repair_options
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 0

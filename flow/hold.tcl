@@ -8,13 +8,13 @@ set_propagated_clock [all_clocks]
 # second, for the scan paths that functional mode does not time.
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 regsub {\.func\.sdc$} $::env(SDC) .shift.sdc shift_sdc
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

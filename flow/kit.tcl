@@ -81,6 +81,9 @@ set detailed_route_options {}
 # EXTRACTION
 set extraction_options {}
 
+# HOLD REPAIR
+set hold_repair_options {}
+
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set tie_high TIEHIx1_ASAP7_75t_L
