@@ -4,7 +4,7 @@ package btb_model_pkg;
   localparam int SLICES       = 4;
   localparam int SETS         = 256;
   localparam int WAYS         = btb_pkg::WAYS;
-  localparam int LINE_STREAMS = btb_pkg::LINE_STREAMS;
+  localparam int LINE_STREAMS = 4;   // streams a line keeps, set here and not read from the RTL
   localparam int FOOT_WAYS    = 4;
   localparam int MERGE_DEPTH  = 4;
 
