@@ -1775,17 +1775,11 @@ module btb_tb;
     return i % 2 ? EXIT_CALL : EXIT_JUMP;
   endfunction
 
-  task automatic test_exits();
-    pred_t      seen;
+  // Every exit type, with targets for the given line: a branch in slot 1, returns via x1
+  // and x5 in slots 2 and 4, an indirect jump and an indirect call in slots 6 and 8, calls
+  // via x1 and x5 in slots 10 and 11, and jumps in slots 13 and 14, the last to its own line.
+  function automatic bit [511:0] exit_types_line(addr_t line);
     bit [511:0] data;
-    addr_t      line;
-    addr_t      last_line;
-    addr_t      pcs[$];
-    install_parking();
-    line = TEST_BASE + 42'h400;
-
-    // Returns, indirect jumps, calls and jumps, a marked slot that is no branch, and a
-    // branch that is not marked.
     for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(9, 9, slot);
     data[32*1 +: 32]  = op_branch(slot_pc(line, 1), line + 42'h200, 5);
     data[32*2 +: 32]  = op_jalr(0, 1);
@@ -1796,9 +1790,25 @@ module btb_tb;
     data[32*11 +: 32] = op_jal(slot_pc(line, 11), line + 42'h40, 5);
     data[32*13 +: 32] = op_jal(slot_pc(line, 13), line + 42'h80, 2);
     data[32*14 +: 32] = op_jal(slot_pc(line, 14), line, 0);
-    install(line, data, 16'h6f54);
-    settle(60);
+    return data;
+  endfunction
 
+  task automatic test_exits();
+    pred_t      seen;
+    bit [511:0] data;
+    addr_t      line;
+    addr_t      calls_line;
+    addr_t      full_line;
+    addr_t      last_line;
+    install_parking();
+    line       = TEST_BASE + 42'h400;
+    calls_line = TEST_BASE + 42'h480;
+    full_line  = TEST_BASE + 42'h4c0;
+
+    // Returns and indirect jumps behind a branch that is not marked. The calls and jumps
+    // of this line are not marked, so the slots after the indirect call miss.
+    install(line, exit_types_line(line), 16'h0154);
+    settle(60);
     probe(1'b0, line, seen);
     expect_pred(seen, 1'b1, 3, EXIT_RETURN, '0, "return via x1");
     if (seen.target != 0) fail("a return predicted a target");
@@ -1814,17 +1824,45 @@ module btb_tb;
     expect_pred(seen, 1'b1, 2, EXIT_INDIRECT, '0, "indirect call");
     wait_cycles(40);
     probe(1'b0, line + 36, seen);
-    expect_pred(seen, 1'b1, 2, EXIT_CALL, line - 42'h800, "call");
-    probe(1'b0, line + 44, seen);
-    expect_pred(seen, 1'b1, 1, EXIT_CALL, line + 42'h40, "call via x5");
-    probe(1'b0, line + 48, seen);
-    expect_pred(seen, 1'b1, 2, EXIT_JUMP, line + 42'h80, "jump after a marked add");
-    probe(1'b0, line + 56, seen);
-    expect_pred(seen, 1'b1, 1, EXIT_JUMP, line, "jump to its own line");
-    probe(1'b0, line + 60, seen);
-    expect_pred(seen, 1'b0, 1, EXIT_NONE, line + 64, "slot after the last exit");
+    expect_pred(seen, 1'b0, 7, EXIT_NONE, line + 64, "slot after the indirect call, with exits not marked");
+
+    // Calls and jumps of another line, behind its returns and indirect jumps, which are not
+    // marked. Slots 9 and 12 are marked adds.
+    install(calls_line, exit_types_line(calls_line), 16'h7e00);
+    settle(60);
+    probe(1'b1, calls_line, seen);
+    expect_pred(seen, 1'b1, 11, EXIT_CALL, calls_line - 42'h800, "call after exits not marked");
+    probe(1'b0, calls_line + 36, seen);
+    expect_pred(seen, 1'b1, 2, EXIT_CALL, calls_line - 42'h800, "call");
+    probe(1'b0, calls_line + 44, seen);
+    expect_pred(seen, 1'b1, 1, EXIT_CALL, calls_line + 42'h40, "call via x5");
+    probe(1'b0, calls_line + 48, seen);
+    expect_pred(seen, 1'b1, 2, EXIT_JUMP, calls_line + 42'h80, "jump after a marked add");
+    probe(1'b0, calls_line + 56, seen);
+    expect_pred(seen, 1'b1, 1, EXIT_JUMP, calls_line, "jump to its own line");
+    probe(1'b0, calls_line + 60, seen);
+    expect_pred(seen, 1'b0, 1, EXIT_NONE, calls_line + 64, "slot after the last exit");
+
+    // Seven exits and a marked add: the line keeps the streams that end at its first four
+    // exits (the branch, both returns and the call), and every later slot misses.
+    install(full_line, exit_types_line(full_line), 16'h6e16);
+    settle(60);
+    probe(1'b1, full_line, seen);
+    expect_pred(seen, 1'b1, 2, EXIT_COND, full_line + 42'h200, "first of seven exits");
+    probe(1'b1, full_line + 8, seen);
+    expect_pred(seen, 1'b1, 1, EXIT_RETURN, '0, "second of seven exits");
+    probe(1'b1, full_line + 12, seen);
+    expect_pred(seen, 1'b1, 2, EXIT_RETURN, '0, "third of seven exits");
+    probe(1'b1, full_line + 20, seen);
+    expect_pred(seen, 1'b1, 6, EXIT_CALL, full_line - 42'h800, "fourth of seven exits");
+    for (int slot = 11; slot < line_slots; slot++) begin
+      probe(bit'(slot % 2), slot_pc(full_line, slot), seen);
+      expect_pred(seen, 1'b0, 16 - slot, EXIT_NONE, full_line + 64, "past the fourth of seven exits");
+    end
+    park(1'b0);
 
     // A stream with no exit after it is not written, and a miss falls through.
+    data = exit_types_line(line + 64);
     data[32*14 +: 32] = op_addi(1, 1, 1);
     data[32*15 +: 32] = op_addi(1, 1, 1);
     install(line + 64, data, 16'h0000);
