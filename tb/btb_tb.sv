@@ -1931,7 +1931,8 @@ module btb_tb;
     probe(1'b1, line, seen);
     expect_pred(seen, 1'b1, 13, EXIT_COND, line + 42'h800 + 48, "line start after the shrink");
 
-    // Sixteen taken branches: the first LINE_STREAMS streams are kept.
+    // Sixteen taken branches: the streams that end at the first four are kept, and a lookup
+    // later in the line misses.
     line = TEST_BASE + 42'h1840;
     for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_branch(slot_pc(line, slot), line - 42'h800, 1);
     install(line, data, 16'hffff);
@@ -1978,6 +1979,7 @@ module btb_tb;
     pred_t      seen;
     bit [511:0] data;
     addr_t      example;
+    int         first_fill;
     install_parking();
 
     // The example line 401c40 with exits 1, 3, 6 and 9.
@@ -2008,8 +2010,8 @@ module btb_tb;
     for (int line = 0; line < 32; line++) lines.push_back(BURST_BASE + 42'(64 * line));
     probe_lines(lines);
 
-    // Sixteen lines of one slice with eight to twelve streams each stall the fills, while
-    // records of three other regions keep the write-back busy.
+    // Sixteen lines of one slice with eight to twelve marked exits each, four streams kept,
+    // stall the fills, while records of three other regions keep the write-back busy.
     lines.delete();
     for (int i = 0; i < 16; i++) lines.push_back(TEST_BASE + 42'h4000 + 42'(256 * i));
     foreach (lines[i]) begin
@@ -2022,6 +2024,7 @@ module btb_tb;
       mark(pcs);
     end
     for (int r = 0; r < 3; r++) retire_lines.push_back(TEST_BASE + 42'h6000 + 42'(512 * r));
+    first_fill = fill_cycles.size();
     fork
       foreach (lines[i]) fill_line(lines[i]);
       begin
@@ -2034,6 +2037,8 @@ module btb_tb;
         end
       end
     join
+    note($sformatf("sixteen lines of one slice taken in %0d cycles",
+                   fill_cycles[fill_cycles.size() - 1] - fill_cycles[first_fill]));
     settle(600);
     probe_lines(lines);
 
@@ -2234,6 +2239,25 @@ module btb_tb;
     return {random32()[9:0], random32()[31:16], 8'(set), 2'(slice), 6'd0};
   endfunction
 
+  // Lines of other tags in the set of the given line, which take the given number of ways:
+  // four streams a line and the rest in the last, in slots from 0. Their tags differ from
+  // the line's in two bits at the shift and above, so a single tag bit never joins them.
+  task automatic install_fillers(addr_t line, int ways, int shift, bit [15:0] jumps, ref addr_t fillers[$]);
+    fillers.delete();
+    for (int k = 0; 4 * k < ways; k++) begin
+      addr_t     filler;
+      bit [15:0] exits;
+      filler = line ^ (42'(3 * (k + 1)) << shift);
+      exits  = 16'((1 << (ways - 4 * k < 4 ? ways - 4 * k : 4)) - 1);
+      install(filler, exit_line(filler, exits, jumps), exits);
+      fillers.push_back(filler);
+    end
+  endtask
+
+  task automatic probe_fillers(addr_t fillers[$]);
+    foreach (fillers[i]) probe_slots(fillers[i], 16'h001f);
+  endtask
+
   // Exits in the given slots and adds elsewhere. A slot set in jumps holds a jal, a call, a
   // return or an indirect jump, any other exit a branch; targets reach up to 1 MB away.
   function automatic bit [511:0] exit_line(addr_t line, bit [15:0] exits, bit [15:0] jumps);
@@ -2297,25 +2321,30 @@ module btb_tb;
     end
   endtask
 
-  // Sixteen streams a line fill every way of a set, each with its own target.
+  // Four lines of four streams fill every way of a set, each stream with its own target.
   task automatic check_targets();
     addr_t lines[$];
-    for (int s = 0; s < 4; s++) begin
-      addr_t group[$];
-      for (int i = 0; i < 3; i++) begin
-        addr_t line;
-        line = random_line(8'h10 + i, s);
-        image[line] = exit_line(line, 16'hffff, 16'(random32()));
-        mark_line(line, 16'hffff);
-        group.push_back(line);
+    for (int s = 0; s < 4; s++)
+      for (int set = 8'h10; set < 8'h13; set++) begin
+        addr_t     group[$];
+        bit [15:0] exits[$];
+        while (group.size() < 4) begin
+          addr_t line;
+          bit    fresh;
+          line  = random_line(set, s);
+          fresh = 1'b1;
+          foreach (group[i]) if (tag_of(group[i]) == tag_of(line)) fresh = 1'b0;
+          if (!fresh) continue;
+          exits.push_back(random_exits(4));
+          install(line, exit_line(line, exits[exits.size() - 1], 16'(random32())), exits[exits.size() - 1]);
+          group.push_back(line);
+        end
+        settle(80);
+        foreach (group[i]) begin
+          probe_slots(group[i], stream_starts_of(exits[i]));
+          lines.push_back(group[i]);
+        end
       end
-      foreach (group[i]) fill_line(group[i]);
-      settle(150);
-      foreach (group[i]) begin
-        probe_slots(group[i], 16'hffff);
-        lines.push_back(group[i]);
-      end
-    end
     park(1'b0);
     park(1'b1);
 
@@ -2327,8 +2356,10 @@ module btb_tb;
       entry_t entry;
       s   = slice_of(lines[i]);
       way = -1;
-      for (int w = 0; w < WAYS && way < 0; w++)
-        if (model.table_ways[s][set_of(lines[i])][w].exit_type >= EXIT_RETURN) way = w;
+      for (int w = 0; w < WAYS && way < 0; w++) begin
+        entry = model.table_ways[s][set_of(lines[i])][w];
+        if (entry.conf != 2'd0 && entry.tag == tag_of(lines[i]) && entry.exit_type >= EXIT_RETURN) way = w;
+      end
       if (way < 0) continue;
       entry    = model.table_ways[s][set_of(lines[i])][way];
       data_bit = below(40);
@@ -2342,75 +2373,73 @@ module btb_tb;
     end
   endtask
 
-  // A line of sixteen streams holds every way of its set; refilled with three streams, it
-  // must leave thirteen ways zeroed. Folds of all zeros and all ones show a stuck tag bit.
+  // A line of four streams behind zero to three fillers is refilled with one to three
+  // streams: it reuses its own ways, zeroes the ones left over and leaves the fillers as they
+  // were. Folds of all zeros and all ones show a stuck tag bit.
   task automatic check_refill_all_ways();
     for (int s = 0; s < 4; s++)
       for (int ones = 0; ones < 2; ones++) begin
         addr_t     line;
+        addr_t     fillers[$];
         bit [15:0] exits;
         line        = random_line(8'h50 + ones, s);
         line[25:16] = (ones ? 10'h3ff : 10'h000) ^ line[35:26] ^ {4'b0, line[41:36]};
-        install(line, exit_line(line, 16'hffff, 16'(random32())), 16'hffff);
+        install_fillers(line, 4 * ((s + ones) % 4), 26, 16'(random32()), fillers);
+        exits = random_exits(4 + below(4));
+        install(line, exit_line(line, exits, 16'(random32())), exits);
         settle(80);
-        exits = random_exits(3);
+        exits = random_exits(1 + below(3));
         install(line, exit_line(line, exits, 16'(random32())), exits);
         settle(60);
         probe_slots(line, 16'hffff);
+        probe_fillers(fillers);
       end
     park(1'b0);
     park(1'b1);
   endtask
 
-  // Line Z holds the first ways and line X the rest, all of conf 3, all of conf 2 or mixed.
+  // Line Z holds the first ways and lines X the rest, all of conf 3, all of conf 2 or mixed.
   // Z then comes back with one to three more streams, which must replace the first ways of
-  // X in class order.
+  // the X lines in class order.
   task automatic check_class_order();
     for (int s = 0; s < 4; s++)
       for (int variant = 0; variant < 4; variant++) begin
         addr_t     line_z;
-        addr_t     line_x;
+        addr_t     lines_x[$];
         bit [15:0] exits;
         bit [15:0] jumps;
         int        first;
-        first  = variant == 0 ? 1 : variant == 1 ? 4 + below(8) : 1 + below(12);
+        first  = variant == 0 ? 1 : 1 + below(3);
         line_z = random_line(8'hb0 + variant, s);
-        line_x = line_z ^ 42'h0000_0e00_0000;
         exits  = '0;
         for (int slot = 0; slot < first; slot++) exits[slot] = 1'b1;
         install(line_z, exit_line(line_z, exits, 16'(random32())), exits);
-        exits = '0;
-        for (int slot = 0; slot < 16 - first; slot++) exits[slot] = 1'b1;
         jumps = variant < 2 ? 16'hffff : variant == 2 ? 16'h0000 : 16'(random32());
-        install(line_x, exit_line(line_x, exits, jumps), exits);
+        install_fillers(line_z, 16 - first, 26, jumps, lines_x);
         settle(80);
         exits = '0;
-        for (int slot = 0; slot < first + 1 + below(3); slot++) exits[slot] = 1'b1;
+        for (int slot = 0; slot < first + 1 + below(4 - first); slot++) exits[slot] = 1'b1;
         install(line_z, exit_line(line_z, exits, 16'(random32())), exits);
         settle(80);
-        probe_slots(line_x, 16'hffff);
+        probe_fillers(lines_x);
         probe_slots(line_z, 16'hffff);
       end
     park(1'b0);
     park(1'b1);
   endtask
 
-  // A line of sixteen jumps whose targets have bits 20:2 all ones or all zeros, behind a
-  // filler of the given number of branches: stream j lands in way j + filler, or wraps into
-  // the filler's ways, so each stream reaches each way over the fillers.
+  // A line of sixteen jumps, four streams kept, whose targets have bits 20:2 all ones or all
+  // zeros, behind fillers of the given number of branches: stream j lands in way j + filler,
+  // or wraps into the fillers' ways, so each stream reaches each way over the fillers.
   task automatic check_stream_ways();
     for (int filler = 0; filler < 16; filler++)
       for (int ones = 0; ones < 2; ones++) begin
         addr_t      line;
-        addr_t      line_filler;
+        addr_t      fillers[$];
         bit [511:0] data;
-        bit [15:0]  exits;
-        line        = random_line(8'hd0 + filler, (filler + ones) % 4);
-        line[20]    = ones[0];
-        line_filler = line ^ 42'h0000_0030_0000;
-        exits       = '0;
-        for (int slot = 0; slot < filler; slot++) exits[slot] = 1'b1;
-        if (filler > 0) install(line_filler, exit_line(line_filler, exits, '0), exits);
+        line     = random_line(8'hd0 + filler, (filler + ones) % 4);
+        line[20] = ones[0];
+        install_fillers(line, filler, 22, '0, fillers);
         for (int slot = 0; slot < line_slots; slot++) begin
           addr_t pc;
           pc = slot_pc(line, slot);
@@ -2418,34 +2447,33 @@ module btb_tb;
         end
         install(line, data, 16'hffff);
         settle(80);
-        probe_slots(line, 16'hffff);
+        probe_slots(line, 16'h001f);
+        if (filler > 16 - LINE_STREAMS) probe_fillers(fillers);
       end
     park(1'b0);
     park(1'b1);
   endtask
 
-  // Line Z holds ways 0 to first - 1 and line X the rest, all of conf 3. Z comes back with
-  // one more stream, which must take exactly way first.
+  // Ways 0 to first - 1 hold conf 3 streams and the rest conf 2 streams. A new line of one
+  // stream must take exactly way first, and a line of two the next conf 2 way or else way 0,
+  // the first of conf 3.
   task automatic check_class_positions();
-    for (int first = 1; first < 15; first++)
+    for (int first = 1; first < 16; first++)
       for (int pass = 0; pass < 2; pass++) begin
-        addr_t     line_z;
-        addr_t     line_x;
+        addr_t     line;
+        addr_t     jumps[$];
+        addr_t     branches[$];
         bit [15:0] exits;
-        line_z = random_line(8'he0 + first, (first + 2 * pass) % 4);
-        line_x = line_z ^ 42'h0000_0e00_0000;
-        exits  = '0;
-        for (int slot = 0; slot < first; slot++) exits[slot] = 1'b1;
-        install(line_z, exit_line(line_z, exits, 16'(random32())), exits);
-        exits = '0;
-        for (int slot = 0; slot < 16 - first; slot++) exits[slot] = 1'b1;
-        install(line_x, exit_line(line_x, exits, 16'hffff), exits);
+        line = random_line(8'he0 + first, (first + 2 * pass) % 4);
+        install_fillers(line, first, 26, 16'hffff, jumps);
+        install_fillers(line, 16 - first, 30, 16'h0000, branches);
         settle(80);
-        exits = '0;
-        for (int slot = 0; slot <= first; slot++) exits[slot] = 1'b1;
-        install(line_z, exit_line(line_z, exits, 16'(random32())), exits);
+        exits = random_exits(1 + pass);
+        install(line, exit_line(line, exits, 16'(random32())), exits);
         settle(80);
-        probe_slots(line_x, 16'hffff);
+        probe_slots(line, stream_starts_of(exits));
+        probe_fillers(jumps);
+        probe_fillers(branches);
       end
     park(1'b0);
     park(1'b1);
@@ -2509,8 +2537,8 @@ module btb_tb;
   endtask
 
   // Two entries hit one lookup only through a fault: a tag bit of one way's SRAM stuck at the
-  // value that makes an entry of line B read as one of line A. A filler line places A and B
-  // in the chosen group of four ways; the trial decides whether B lies above or below A.
+  // value that makes an entry of line B read as one of line A. Filler lines place A and B in
+  // the chosen group of four ways; the trial decides whether B lies above or below A.
   task automatic check_multiple_hits();
     for (int trial = 0; trial < 48; trial++) begin
       int        s;
@@ -2521,10 +2549,9 @@ module btb_tb;
       int        way;
       addr_t     line_a;
       addr_t     line_b;
-      addr_t     line_c;
+      addr_t     fillers[$];
       bit [15:0] exits_a;
       bit [15:0] exits_b;
-      bit [15:0] exits_c;
       s        = trial % 4;
       group    = (trial / 4) % 4;
       a_first  = trial < 16 || trial % 3 == 0;
@@ -2540,10 +2567,7 @@ module btb_tb;
       end
       line_a   = random_line(8'h60 + trial, s);
       line_b   = line_a ^ (42'h1 << (16 + fold_bit));
-      line_c   = line_a ^ (42'h5 << (16 + below(8)));
 
-      exits_c = '0;
-      for (int slot = 0; slot < filler; slot++) exits_c[slot] = 1'b1;
       exits_a = below(2) ? 16'h8000 : 16'h8000 | (16'h1 << (1 + below(13)));
       exits_b = random_exits(2);
       if (below(4) == 0) exits_b = (exits_a & 16'h7fff) | random_exits(1);
@@ -2564,7 +2588,7 @@ module btb_tb;
         exits_b = (16'h1 << (group < 2 ? shorter : longer)) | 16'h4000;
       end
 
-      install(line_c, exit_line(line_c, exits_c, '0), exits_c);
+      install_fillers(line_a, filler, 26 + below(8), '0, fillers);
       if (a_first) install(line_a, exit_line(line_a, exits_a, 16'(random32())), exits_a);
       install(line_b, exit_line(line_b, exits_b, 16'(random32())), exits_b);
       if (!a_first) install(line_a, exit_line(line_a, exits_a, 16'(random32())), exits_a);
