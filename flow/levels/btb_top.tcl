@@ -77,6 +77,7 @@ set macro_grids {
 }
 
 # PLACEMENT
+set port_registers prefill_scan_tail*   ;# the prefill's chain ends, 480 um from its pins
 set place_density 0.6
 set setup_margin 0
 set max_fanout 24
