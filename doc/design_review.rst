@@ -143,12 +143,17 @@ run records and the testbench's output.
        along the slice's outer edge, in four facing pairs whose channels open
        onto a logic band along the pin edge. Each channel compares its four
        ways and pre-selects a winner, so four registered candidates cross the
-       band in place of 16 ways' reads. The slice is 223.94 x 111.78 um as
-       placed.
+       band in place of 16 ways' reads. That still overflowed, because a
+       line's sixteen streams of 64 bits went to every way in one write. A
+       line now keeps four streams, the channels are kept free of logic
+       above the band, and the band is 26 um. The slice is 223.94 x 114.75 um.
      - ``runs/placement-btb_slice.rst``, trial global route, which must show
-       no overflow. It still overflows: 74,386 tracks before the pre-select
-       and 57,733 after. A trial with the macros four high in two facing pairs
-       (``runs/floorplan-trial-btb_slice.rst``) gave 43,683. Open.
+       no overflow: 74,386 tracks before the pre-select, 57,733 after, and
+       43,683 with the macros four high
+       (``runs/floorplan-trial-btb_slice.rst``). With four streams a line and
+       the floorplan above (``runs/second-pass.rst``), every gcell edge has
+       free tracks after global-route repair and the detailed route ends with
+       no violation.
    * - R9
      - If ``fill_ready`` depends on the offered line's slice, the path has
        900.9 - 450 - 450 - 27 = -26.1 ps before any cell, and about -180 ps
