@@ -21,14 +21,14 @@ report_worst_slack -min -digits 1
 
 # REPAIR ON EXTRACTED WIRES
 # Hold buffers placed before routing were sized on estimates; what routing
-# changed is mended here without a margin, with setup at SS kept in view,
-# and setup is repaired after.
+# changed is mended here, with setup at SS kept in view, and setup is
+# repaired after, each to the level's ECO margins.
 global_route -start_incremental
-repair_timing -hold -hold_margin 0 {*}$hold_repair_options
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 regsub {\.func\.sdc$} $::env(SDC) .shift.sdc shift_sdc
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 0 {*}$hold_repair_options
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 0

@@ -83,6 +83,7 @@ set extraction_options {}
 
 # HOLD REPAIR
 set hold_repair_options {}
+set eco_hold_margin 0                 ;# 5 ps on the slice met hold but cost its outputs 11.9 ps of setup
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
