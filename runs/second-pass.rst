@@ -6,7 +6,8 @@ timing (``runs/first-pass.rst``). This pass changed the RTL in three places
 that its reports called for, fixed the flow where it read the wrong views or
 over-repaired hold, and added an ECO stage on the routed database. Every level
 was then rebuilt from synthesis by ``make timing-<level>`` (commit bfd1561,
-the top on the partitions' new views), and GDS and pictures followed.
+the top on the partitions' new views), and GDS and the pictures
+(``runs/final-<level>.png``, ``make picture-final-<level>``) followed.
 Timing is on the extracted parasitics, setup at SS and hold at FF, each
 corner in a session of its own.
 
@@ -104,7 +105,12 @@ Scratch trials at placement, each from the same commit:
      - 3,364 (every edge with free tracks after repair)
      - 0
 
-The placer had drawn the ways' compare and select logic up the two middle
+.. image:: congestion-btb_slice-four-streams.png
+   :width: 600
+
+The placement's congestion map above (``make picture-btb_slice``) shows the
+channels clear and the band busy but open. The placer had drawn the ways'
+compare and select logic up the two middle
 channels, where the macros' 556 pin wires a channel need the tracks. Soft
 blockages over the channels above the band keep it in the band, which then
 needs 26 um. A line now keeps four streams (``LINE_STREAMS`` = 4, in the
