@@ -188,3 +188,33 @@ read on extracted parasitics.
      - 
      - not reported
      - 581.96 x 276.75
+   * - runs/second-pass.rst
+     - bfd1561
+     - slice
+     - routed with an ECO, filled, GDS
+     - +1.8
+     - 0
+     - -5.0
+     - 0
+     - 0
+     - 223.94 x 114.75
+   * - runs/second-pass.rst
+     - bfd1561
+     - prefill
+     - routed with an ECO, filled, GDS
+     - -2.1
+     - -3.3
+     - +0.7
+     - 0
+     - 0
+     - 79.33 x 261.90
+   * - runs/second-pass.rst
+     - bfd1561
+     - top
+     - routed with an ECO, filled, GDS with the partitions
+     - -5.2
+     - -5.2
+     - +0.4
+     - 0
+     - 0
+     - 569.43 x 276.75

@@ -38,6 +38,11 @@ puts "REPORT parasitics $parasitics"
 report_parasitic_annotation
 
 # CONSTRAINTS
+# Port budgets count from the registers' mean clock arrival, which the
+# constraints read only once they know that the trees are built.
+if {$parasitics eq "extracted"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 
 # The SRAMs have only a typical view and take 10% each way, as the
