@@ -160,3 +160,40 @@ What is left
   change met it by 3.2 ps.
 - The slice's utilization, the top's SLVT share and outline, the cell count
   and the SRAM count, as listed in ``signoff/pending``.
+
+Project checks
+--------------
+
+``make -k checks`` on these databases, with each instance's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - func and bist met: setup +16.7 ps at SS, hold +0.3 ps at FF (func).
+       Shift hold fails, -166.1 ps at FF and -232.4 ps at SS, on scan
+       segments from ``aclk`` registers (``u_axi.ctl_rdata``) to ``clk``
+       registers (``u_bist.cycles``). The flow's timer reads +11.8 ps on the
+       same path, with 277.7 ps of ``aclk`` latency against the flat
+       session's 115 ps; the cause is not found, and the miss is listed.
+   * - SRAM slack
+     - met: slice 147.1 ps in and 73.3 ps out, prefill 150.9 and 126.4 ps
+   * - utilization
+     - prefill 65.5%; slice 56.2%, listed
+   * - channels
+     - met, 10.10 um against 12 um
+   * - SLVT
+     - 12.7% over the block; the top's own cells 34.8%, listed
+   * - scan chains and shift
+     - 45 chains, 548 flops at most, every chain shifts on the routed netlists
+   * - four-state reset
+     - none of 53 control outputs unknown after reset
+   * - idle power
+     - 15.0% of full load, at the limit
+
+The flat timing script read the port budgets before it declared the clock
+trees built, so in the first pass every budget counted from an ideal clock;
+the first pass's -337.2 ps of hold at FF came from that. Commit 4851b85 reads
+them after.
