@@ -2479,6 +2479,39 @@ module btb_tb;
     park(1'b1);
   endtask
 
+  // Line A takes ways 0 and 1 and line B ways 2 to 4. A comes back with one stream, which
+  // leaves way 1 invalid between valid ways, or with three, which reuse ways 0 and 1 and
+  // take way 5. Line C then takes the invalid ways in way order.
+  task automatic check_reused_ways();
+    for (int s = 0; s < 4; s++)
+      for (int variant = 0; variant < 2; variant++) begin
+        addr_t     lines[$];
+        bit [15:0] exits[3];
+        while (lines.size() < 3) begin
+          addr_t line;
+          bit    fresh;
+          line  = random_line(8'hc0 + variant, s);
+          fresh = 1'b1;
+          foreach (lines[i]) if (tag_of(lines[i]) == tag_of(line)) fresh = 1'b0;
+          if (fresh) lines.push_back(line);
+        end
+        exits[0] = random_exits(2);
+        exits[1] = random_exits(3);
+        exits[2] = random_exits(3);
+        install(lines[0], exit_line(lines[0], exits[0], 16'(random32())), exits[0]);
+        install(lines[1], exit_line(lines[1], exits[1], 16'(random32())), exits[1]);
+        settle(80);
+        exits[0] = random_exits(variant ? 3 : 1);
+        install(lines[0], exit_line(lines[0], exits[0], 16'(random32())), exits[0]);
+        settle(60);
+        install(lines[2], exit_line(lines[2], exits[2], 16'(random32())), exits[2]);
+        settle(60);
+        foreach (lines[i]) probe_slots(lines[i], 16'hffff);
+      end
+    park(1'b0);
+    park(1'b1);
+  endtask
+
   // Six regions of one footprint set: every footprint way is written, and two are reused.
   task automatic check_footprint_ways();
     addr_t lines[$];
@@ -2683,7 +2716,8 @@ module btb_tb;
     note("write order checked");
     check_stream_ways();
     check_class_positions();
-    note("stream ways and class positions checked");
+    check_reused_ways();
+    note("stream ways, class positions and reused ways checked");
     check_counters("select");
   endtask
 
