@@ -26,12 +26,14 @@ model = ["tb/fakeram7_256x32.sv"]
 name = "btb_slice"
 lef = "build/btb_slice/btb_slice.lef"
 gds = "build/btb_slice/final.gds"
+report = "build/signoff_full/btb_slice/report.json"   # its whole run, as make signoff-runs writes it
 lib = { slow = "build/btb_slice/btb_slice_SS.lib", typical = "build/btb_slice/btb_slice_TT.lib", fast = "build/btb_slice/btb_slice_FF.lib" }
 
 [[macro]]
 name = "btb_prefill"
 lef = "build/btb_prefill/btb_prefill.lef"
 gds = "build/btb_prefill/final.gds"
+report = "build/signoff_full/btb_prefill/report.json"   # its whole run, as make signoff-runs writes it
 lib = { slow = "build/btb_prefill/btb_prefill_SS.lib", typical = "build/btb_prefill/btb_prefill_TT.lib", fast = "build/btb_prefill/btb_prefill_FF.lib" }
 
 [power]
