@@ -218,3 +218,33 @@ read on extracted parasitics.
      - 0
      - 0
      - 569.43 x 276.75
+   * - runs/signoff-btb_slice.rst
+     - bfd1561
+     - slice
+     - whole sign-off run, SIGNOFF FAIL (mutants; hold listed)
+     - +16.9
+     - 0
+     - -2.9
+     - 0
+     - 0
+     - 223.94 x 114.75
+   * - runs/signoff-btb_prefill.rst
+     - bfd1561
+     - prefill
+     - whole sign-off run, SIGNOFF PASS (second run)
+     - +21.5
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 79.33 x 261.90
+   * - runs/signoff-btb_top.rst
+     - bfd1561
+     - top
+     - whole sign-off run, SIGNOFF FAIL (ir; levels open)
+     - +16.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 569.43 x 276.75

@@ -1,38 +1,48 @@
-Whole sign-off run: btb_slice
-=============================
+Sign-off runs of the slice
+==========================
 
-``signoff run signoff/btb_slice.toml -j 4 --record`` ran for 40 minutes on the
-slice of the first full pass (commit d961f7f, runs/first-pass.rst), whose
-detailed route was cut off after ten minutes with 170,973 violations while
-its global route overflows by 61,513 tracks (R8). The run wrote its figures
-to ``runs/signoff.csv``, the command's own record file.
+Second pass
+-----------
 
-Verdict
--------
+``signoff run signoff/btb_slice.toml -j 4 --record`` on the second pass's
+layout (commit bfd1561, runs/second-pass.rst), 40 minutes::
 
-::
+    SIGNOFF FAIL btb_slice (not signed off): 25 passed; failed: mutants; open: slack
 
-    SIGNOFF FAIL btb_slice (not signed off): 14 passed; failed: routing, power, ir, drc, lvs,
-    corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
+Every layout check passed, among them routing, drc, lvs, ir, power,
+electrical, clocks, crossings, equiv and rtl. Two checks did not:
 
-Passed: lock, placement, size, structure, design, crossings, grid, equiv,
-rtl, macros, coverage, bench, gatesim and mutants. Every failure follows from
-the unfinished route:
+.. list-table::
+   :header-rows: 1
 
-- routing: 563 of 37,148 signal nets open, and corner-spacing and cut
-  markers on M2 to M5 (1,135 on M2, 1,815 cut shorts on V2, among others).
-- lvs: 210 shorts, one of them between VDD and VSS, and 525 opens.
-- drc: M4 spacing (2,603), V4 spacing (2,236), M5 spacing (466), M2 and M3
-  corner spacing (160), in rules that stock blocks keep.
-- parasitics, and with it slack, clocks, electrical, sdc, constrained,
-  exceptions, corners, power and ir: the command's extraction of this layout
-  wrote a SPEF that its timer stops on (``STA-1670 ... SS.spef line 737264,
-  syntax error``). We have not seen whether it does the same on a layout
-  without shorts, so the row is not marked as a fault of the command.
+   * - Check
+     - Report
+     - State
+   * - slack
+     - ``hold/func/FF: -0.002948 ns ... u_queue.write_data[219] to
+       g_way[3]...u_macro/wd_in[27]; 7 of 6301 endpoints miss``, the same in
+       shift; setup met (+16.9 ps)
+     - open, listed as ``btb_slice:slack``. A 5 ps hold margin in the ECO met
+       it but cost the outputs 11.9 ps of setup.
+   * - mutants
+     - ``83.333 % (at least 85), 25 of 30 caught``
+     - The bench then gained a check of line writes that reuse and skip
+       ways (commit 8c7dd3c); ``--only lock,design,bench,coverage,mutants``
+       with it caught 26 of 30 (86.7%) and 17 of 20 control mutants (85%).
+       The whole run was not repeated.
 
-What was not checked
---------------------
+The other survivors change nothing at the top's ports: the root clock gate's
+enable forced or held open (power only), a conf-3 class bit of ways 8 to 11
+that four streams a line never reach, a BIST compare on write cycles that the
+top's controller never asks for, and a write strobe in states whose write
+mask is zero.
 
-Timing, power and IR drop of the slice were not judged at all in this run.
-The top's figures across slice pins therefore rest on the flow's own
-extraction of the same faulty route.
+Figures recorded in runs/signoff.csv: cell area 2,717.3 um2, die 25,697 um2,
+power 47.3 mW at the workload, 19,374 timed endpoints.
+
+First pass
+----------
+
+The first whole run (commit d961f7f) failed from its unfinished route: 563
+open nets, 210 shorts, and a SPEF that the timer could not read, so timing,
+power and IR were not judged. The route closes since the second pass.

@@ -1,27 +1,44 @@
-Sign-off run of the top, stopped
-================================
+Sign-off runs of the top
+========================
 
-``signoff run signoff/btb_top.toml -j 4 --record`` ran on the top of the first
-full pass (commit d961f7f, runs/first-pass.rst), built on the slice's and the
-prefill's routed views and GDS. It was stopped after 40 minutes, before ir,
-routing, drc, lvs, gatesim, macros and mutants had reported, so it is no whole
-run and wrote no record.
+Second pass
+-----------
 
-Checks that reported
---------------------
+``signoff run signoff/btb_top.toml -j 4 --record`` on the second pass's top
+(commit bfd1561), built on the partitions' routed views and merged with their
+GDS, 76 minutes::
 
-Passed: lock, size, structure, design, placement, equiv, rtl, bench, grid,
-parasitics, electrical, corners, coverage and power.
+    SIGNOFF FAIL btb_top (not signed off): 27 passed; failed: ir; open: levels
 
-Failed:
+Slack (timed by the partitions' views: setup +16.3 ps, hold +1.5 ps),
+crossings, routing, drc, lvs, gatesim, mutants, bench, coverage and power
+(231.1 mW) passed.
 
-- crossings: ``112 crossings with no [[crossing]] entry: u_slice0.rsp_next[1]
-  (asynchronous) to u_steer.next_addr_q[43] (clk) ...``. Bits 1:0 of the
-  slices' ``rsp_next`` and ``rsp_target`` are constant (addresses are word
-  aligned), so the slice's timing view has no arc for them and the top takes
-  them as asynchronous. Open.
-- slack: ``output_setup/func/SS: -0.025596 ns, ctl_aresetn to ctl_arready; 5
-  of 226 endpoints miss``, and hold at FF ``-0.035367 ns, fill_data[337] to
-  u_prefill/fill_data[337]; 611 of 2861 endpoints miss`` (TT -33.7 ps, SS
-  -0.2 ps), the same in bist and shift. The hold misses come from the top's
-  tree, which is not balanced to the prefill's internal latency. Open.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Report
+     - State
+   * - ir
+     - ``drop/VDD: 2.155 % (at most 1.5), 15.1 mV at u_slice2 (120.414,
+       73.842)`` and ``drop/VSS: 2.2951 %`` at u_slice3, fed over 27 M9 pin
+       shapes
+     - open, ``btb_top:ir``. The worst drop lies inside the slices, so the
+       straps above them and the M9 feed pitch need sizing for the block's
+       231 mW; not done in this pass.
+   * - levels
+     - the slice's whole run says FAIL; the prefill's first run too (its
+       second run passed, in another folder)
+     - open, ``btb_top:levels``
+
+The crossings failure of the first attempt (constant bits 1:0 of the slices'
+next and target ports) is gone with the word-address ports, and the slack
+failures (the AXI4-Lite reset output, hold into the prefill) with the views
+read at their own corner and the ECO stage.
+
+First attempt
+-------------
+
+The first run (commit d961f7f) was stopped after 40 minutes, before its
+layout checks, with crossings and slack failing.
