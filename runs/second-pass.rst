@@ -197,3 +197,13 @@ The flat timing script read the port budgets before it declared the clock
 trees built, so in the first pass every budget counted from an ideal clock;
 the first pass's -337.2 ps of hold at FF came from that. Commit 4851b85 reads
 them after.
+
+Equivalence
+-----------
+
+CI proves each placed netlist equal to the RTL. On the finished netlists the
+checker gave no verdict (exit 2): on the slice a control hazard at the
+router's copies of the root clock gate, on the prefill no relation found
+between the registers. The whole sign-off runs' equiv (final netlist against
+the synthesized one) and rtl (final netlist against the RTL) checks passed at
+every level.
