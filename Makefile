@@ -170,7 +170,7 @@ $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
 .PHONY: check-floorplan-case
 check-floorplan-case:
 	@out=$$(python3 scripts/check_floorplan.py --level btb_slice --build $(BUILD)/btb_slice \
-	  --def tests/cases/btb_slice_bad.def); status=$$?; echo "$$out"; \
+	  --pending /dev/null --def tests/cases/btb_slice_bad.def); status=$$?; echo "$$out"; \
 	test $$status -ne 0 || { echo "the bad case passed"; exit 1; }; \
 	while read -r item; do \
 	  echo "$$out" | grep -q "^FAIL .*$$item" || { echo "not caught: $$item"; exit 1; }; \

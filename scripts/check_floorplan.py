@@ -223,7 +223,16 @@ def pin_edge_of(component):
     return {"R0": "west", "MX": "west", "MY": "east", "R180": "east"}.get(component["orient"])
 
 
-def check(level, def_path, build_dir):
+def pending_keys(path):
+    try:
+        with open(path) as pending:
+            return {line.split()[0] for line in pending
+                    if line.strip() and not line.startswith("#")}
+    except FileNotFoundError:
+        return set()
+
+
+def check(level, def_path, build_dir, pending=frozenset()):
     settings = read_settings(level, build_dir)
     layout = read_def(def_path)
     sizes = read_lef_sizes(tcl_list(settings["lefs"]))
@@ -258,8 +267,14 @@ def check(level, def_path, build_dir):
         target = float(settings["utilization"])
         band = float(settings.get("utilization_band", "0.04"))
         share = used / core_area
-        report.item(abs(share - target) <= band,
-                    f"utilization {100 * share:.1f}% within {100 * target:.0f} +- {100 * band:.0f}%")
+        text = f"utilization {100 * share:.1f}% within {100 * target:.0f} +- {100 * band:.0f}%"
+        key = f"utilization_{level}"
+        met = abs(share - target) <= band
+        if key in pending:
+            # A listed miss passes while it stands, and fails once it is met.
+            report.item(not met, f"{text}: listed as {key}")
+        else:
+            report.item(met, text)
 
     # KEEP-OUTS
     halo = float(settings.get("macro_halo", "0"))
@@ -391,9 +406,10 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--build", default=None)
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     build_dir = args.build or os.path.dirname(args.def_path)
-    report = check(args.level, args.def_path, build_dir)
+    report = check(args.level, args.def_path, build_dir, pending_keys(args.pending))
     sys.exit(1 if report.failures else 0)
 
 
