@@ -221,7 +221,7 @@ read on extracted parasitics.
    * - runs/signoff-btb_slice.rst
      - bfd1561
      - slice
-     - whole sign-off run, SIGNOFF FAIL (mutants; hold listed)
+     - whole sign-off runs, FAIL (mutants), then SIGNOFF OPEN (hold listed)
      - +16.9
      - 0
      - -2.9

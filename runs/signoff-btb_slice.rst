@@ -29,7 +29,7 @@ electrical, clocks, crossings, equiv and rtl. Two checks did not:
      - The bench then gained a check of line writes that reuse and skip
        ways (commit 8c7dd3c); ``--only lock,design,bench,coverage,mutants``
        with it caught 26 of 30 (86.7%) and 17 of 20 control mutants (85%).
-       The whole run was not repeated.
+       A second whole run with that bench passed mutants (below).
 
 The other survivors change nothing at the top's ports: the root clock gate's
 enable forced or held open (power only), a conf-3 class bit of ways 8 to 11
@@ -39,6 +39,13 @@ mask is zero.
 
 Figures recorded in runs/signoff.csv: cell area 2,717.3 um2, die 25,697 um2,
 power 47.3 mW at the workload, 19,374 timed endpoints.
+
+A second whole run on the same layout with the bench of commit 8c7dd3c
+(``build/signoff_full/btb_slice``, 45 minutes) ended::
+
+    SIGNOFF OPEN btb_slice (not signed off): 26 passed; open: slack
+
+Its only open item is the listed hold of the SRAMs' write data.
 
 First pass
 ----------
