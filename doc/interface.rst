@@ -359,7 +359,7 @@ Registers
    * - 0x004
      - ``CONFIG``
      - RO
-     - [4:0] ways per slice (16), [12:8] streams a line keeps (4),
+     - [4:0] ways per slice (12), [12:8] streams a line keeps (4),
        [18:16] slices (4)
    * - 0x008
      - ``STATUS``
@@ -377,7 +377,7 @@ Registers
    * - 0x020 + 4s
      - ``BIST_FAIL_S0`` to ``_S3``
      - RO
-     - [15:0] fail bit of each way's SRAM in slice s
+     - [11:0] fail bit of each way's SRAM in slice s
    * - 0x030
      - ``BIST_FAIL_PF``
      - RO
@@ -608,7 +608,7 @@ most 1.5 cycles a line.
 BIST
 ----
 
-A write of 1 to ``BIST_CTRL`` starts a test of all 72 SRAMs:
+A write of 1 to ``BIST_CTRL`` starts a test of all 56 SRAMs:
 
 * ``ftq_redir_ready`` falls in the cycle after the start and ``fill_ready``
   within two cycles of it. Lines taken until then are written before the
@@ -725,7 +725,7 @@ btb_slice
      - clears the fail bits
    * - ``bist_fail``
      - out
-     - 16
+     - 12
      - fail bit of each way's SRAM
    * - ``bist_idle``
      - out

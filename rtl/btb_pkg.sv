@@ -2,7 +2,7 @@
 package btb_pkg;
 
   // SIZES
-  localparam int WAYS         = 16;    // ways per slice, 4 to 16
+  localparam int WAYS         = 12;    // ways per slice, 4 to 16
   // Streams that one line keeps, at most WAYS and 16. Four, since a line's
   // streams reach all of a slice's ways in one write, and the slice's route
   // closes with a four-stream crossbar and not with a sixteen-stream one.
