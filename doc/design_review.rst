@@ -10,7 +10,9 @@ reported only faults that they could show, each with its failing case. The
 plan was then fixed, and the table keeps the result. A later change to the
 architecture is reviewed in the same way. R12 to R15 came from a second
 reading of the plan and the requirements, after the RTL was written, and each
-was run against the design as it stood.
+was run against the design as it stood. R16 to R26 came from reading the
+layout of the first full pass against the requirements, and from one more
+reviewer given the revised plan and the requirements.
 
 Tests are testbench runs, named by the plusarg that selects them. Every run
 also asserts two rules: the first prediction of a thread after a redirect
@@ -244,3 +246,112 @@ run records and the testbench's output.
      - Run ``bist``: shorts between bits 4 and 5 of slice 2 way 5, 63 and 64
        and 0 and 64 of footprint bitmaps and 0 and 1 of a footprint tag,
        wired-AND and wired-OR, each setting exactly its macro's fail bit.
+   * - R16
+     - Sixteen ways give 64 + 8 = 72 SRAMs against the 56 of the
+       requirements, and still about 130,400 placed cells against the
+       estimate of 257,000. The SRAM count sets chip area and BIST for every
+       core, and no accepted way count reaches the cell estimate.
+     - serious
+     - ``WAYS`` is 12 again, so 48 + 8 = 56 SRAMs. The planned cell count is
+       the one measured at 12 ways, and the freeze is declared again.
+     - The 12-way placement and the sign-off's macro count at each level
+       (``runs/rtl-freeze.rst``, ``runs/third-pass.rst``).
+   * - R17
+     - Two slices of eight macro columns side by side, the spine and a
+       262 um tall prefill make a 569 x 277 um die, 2.06:1 against 1.6:1.
+     - serious
+     - Twelve ways, and both partitions reshaped to meet 62% inside a 1.6:1
+       outline.
+     - Placement and global-route trials of each shape with their congestion
+       maps (doc/plan.rst, Floorplan). The floorplan check fails on a ratio
+       outside 1.58 to 1.62 (``check-floorplan-case``).
+   * - R18
+     - An outline ceiling summed from partition outlines at exactly 62% is
+       met only at about 64%, since each outline is about 3% larger than the
+       core that utilization is measured over, and a 482 x 234 um die passes
+       an area bound alone.
+     - serious
+     - The specification's ceiling of 116,500 um2 counts the measured core
+       margins, and a second limit holds the width-to-height ratio to 1.58 to
+       1.62. Both are checked against the 12-way areas.
+     - The top's sign-off goals ``die_area_um2`` and ``die_aspect``.
+   * - R19
+     - The slice's hold is -5.0 ps on the flow's extraction and -2.9 ps at
+       sign-off, and the prefill and top miss setup by 2 to 5 ps in the flow
+       but meet it at sign-off, so the flow mends other paths than sign-off
+       fails.
+     - serious
+     - The flow's timing takes the sign-off's parasitics, derates and corner
+       settings, and closes on its own figures with margin.
+     - A table of the same endpoints under both (``runs/timing-correlation.rst``).
+   * - R20
+     - In shift, flat timing gives aclk 115 ps of latency where the flow's
+       timer gives 277.7 ps, and reports -166 ps of hold on scan segments
+       that the flow meets.
+     - serious
+     - The flat session's clock model is made to agree with the flow's timer
+       before its figures are used.
+     - ``make check-flat-timing`` in every mode at SS and FF, compared on a
+       common path (``runs/timing-correlation.rst``).
+   * - R21
+     - ``ctl_aresetn`` reaches the AXI4-Lite valid and ready outputs through
+       logic, leaving about 155 ps between the 810 ps input and output
+       budgets, and the path fails by 5.2 ps.
+     - minor
+     - The outputs are registers, held low from the first ``aclk`` edge that
+       samples the reset low. Nothing offered in the first cycle of a reset is
+       a transfer, so no port accepts one in reset.
+     - Run ``axi``: accesses in the first and last cycle of the reset and in
+       the first cycle after it.
+   * - R22
+     - A 16-line burst gives 1.00 cycles a line and a 32-line burst 1.29.
+       With two line slots a slice and a 13-cycle credit return, a slice
+       takes a line every 6.5 cycles, so the block takes about 1.6 cycles a
+       line against one line predecoded a cycle. The goal read one run's
+       figure.
+     - serious
+     - The write queues, credits and line pipeline are sized to the loop,
+       and ``fill_interval`` is measured over at least 64 lines with both
+       threads looking up. The goals bound each figure over every run.
+     - Run ``burst``: ``fill_interval`` over 64 or more lines of one to four
+       streams spread over the slices, with both threads at their full rate.
+   * - R23
+     - A release rule of "pass, or list what stays open" would tag 1.0 with
+       a level still failing after one attempt.
+     - serious
+     - A release needs SIGNOFF PASS and ``--release`` at every level, with the
+       scan shift and BIST simulations passing. A miss listed at release is a
+       fault of the sign-off command or a target missed by three recorded,
+       different attempts, and the README then says that the block is not
+       signed off.
+     - ``signoff run --release`` at every level.
+   * - R24
+     - At 12 ways each slice's fail field shrinks from 16 to 12 bits. If the
+       registers still pack the fields at 16-bit spacing, or a reshaped slice
+       orders its bits by position and not by way, a run with one fault a
+       partition still sets its own bit and passes.
+     - serious
+     - Faults are planted so that every one of the 56 fail bits is seen both
+       set and clear, in two runs with complementary sets of faulty macros,
+       and every fail register is compared whole.
+     - Run ``bist``, and the BIST simulation of the finished netlists
+       (``make check-bist-netlist``), with its bad case of two swapped fail
+       bits.
+   * - R25
+     - Every SDC sources a sign-off helper to place the port budgets at the
+       registers' mean clock arrival, and an integrator's timer has no such
+       file.
+     - serious
+     - The hand-off SDC of each mode has the budgets resolved to numbers at
+       each corner.
+     - ``make handoff``: the hand-off SDC read alone into a fresh timer
+       session with the hand-off netlist and Liberty.
+   * - R26
+     - Idle power stands at 15.0% against at most 15%, with nothing left for
+       the spread of gate-level activity, and the top's own cells are 34.8%
+       SLVT.
+     - minor
+     - Find which gates stay open or which nets toggle while idle, and
+       repair timing at the top with LVT where it suffices.
+     - The idle-power and SLVT checks on the final databases (``make
+       checks``).
