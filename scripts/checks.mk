@@ -226,19 +226,20 @@ check-slvt-case:
 check-chains-case:
 	$(call expect_failure,python3 scripts/scan_chains.py --list $(CASE)/chains_801.txt --check,FAIL  scan chain 1: 801)
 
-# The broken netlist has two chains, and the second has a flop whose scan
-# enable is tied low.
-$(CHECKS)/cases/scan/files.f: $(CHECKS)/scan/cells.v $(CASE)/scan_shift_broken.v tb/scan_shift_tb.sv scripts/scan_chains.py
-	@mkdir -p $(@D)
-	python3 scripts/scan_chains.py --netlist $(CASE)/scan_shift_broken.v --chains 2 \
-	  --list $(@D)/chains.txt --expect $(@D)/scan_chains.svh
-	printf '%s\n' $(CHECKS)/scan/cells.v $(CASE)/scan_shift_broken.v tb/scan_shift_tb.sv > $@
+# A copy of the top's netlist whose first flop of chain 1 has its scan
+# enable tied low. That chain alone must fail.
+$(CHECKS)/cases/scan/btb_top.v: $(NETLIST_btb_top) $(CHECKS)/scan/chains.txt scripts/bad_netlist.py
+	python3 scripts/bad_netlist.py --netlist $< --out $@ scan-enable --chains $(CHECKS)/scan/chains.txt --chain 1
 
-check-scan-shift-case: $(CHECKS)/cases/scan/files.f
-	$(call netlist_sim,$<,scan_shift_tb,$(CHECKS)/cases/scan/shift.log,+incdir+$(CHECKS)/cases/scan)
-	@grep "scan chain\|SCAN SHIFT" $(CHECKS)/cases/scan/shift.log
-	@grep -q "^pass  scan chain 0" $(CHECKS)/cases/scan/shift.log || { echo "the sound chain failed"; exit 1; }
-	@grep -q "^FAIL  scan chain 1" $(CHECKS)/cases/scan/shift.log || { echo "the bad case passed"; exit 1; }
+$(CHECKS)/cases/scan/files.f: $(CHECKS)/scan/files.f $(CHECKS)/cases/scan/btb_top.v
+	sed 's#^$(NETLIST_btb_top)$$#$(CHECKS)/cases/scan/btb_top.v#' $< > $@
+	@grep -q "^$(CHECKS)/cases/scan/btb_top.v$$" $@ || { echo "the bad case does not replace the top's netlist"; exit 1; }
+
+check-scan-shift-case: $(CHECKS)/cases/scan/files.f $(CHECKS)/scan/scan_chains.svh
+	$(call netlist_sim,$<,scan_shift_tb,$(CHECKS)/cases/scan/shift.log,+incdir+$(CHECKS)/scan)
+	@grep "^FAIL\|SCAN SHIFT" $(CHECKS)/cases/scan/shift.log
+	@grep -q "^FAIL  scan chain 1:" $(CHECKS)/cases/scan/shift.log || { echo "the bad case passed"; exit 1; }
+	@test $$(grep -c "^FAIL" $(CHECKS)/cases/scan/shift.log) -eq 1 || { echo "the bad case failed for another reason"; exit 1; }
 	@echo "bad case caught"
 
 # The case holds the top's reset register so that it never loads rst_n.

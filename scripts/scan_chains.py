@@ -146,7 +146,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", nargs="*", default=[], help="top netlist first, then the partitions'")
     parser.add_argument("--top", default="btb_top")
-    parser.add_argument("--chains", type=int, default=45)
+    parser.add_argument("--chains", type=int, help="chains to trace; the width of the top's scan_in by default")
     parser.add_argument("--list", help="chain list to write, or to read when no netlist is given")
     parser.add_argument("--expect", help="testbench expectations to write")
     parser.add_argument("--limit", type=int, default=CHAIN_LIMIT)
@@ -162,8 +162,15 @@ def main():
         if args.top not in modules:
             print(f"FAIL  no module {args.top} in {args.netlist}")
             return 1
+        chains = args.chains
+        if chains is None:
+            span = modules[args.top].widths.get("scan_in")
+            chains = abs(span[0] - span[1]) + 1 if span else 0
+        if chains == 0:
+            print(f"FAIL  no scan_in port on {args.top}")
+            return 1
         tracer = Tracer(modules, args.top)
-        traced = [tracer.chain(index) for index in range(args.chains)]
+        traced = [tracer.chain(index) for index in range(chains)]
         if args.list:
             write_list(args.list, traced)
         if args.expect:

@@ -10,8 +10,8 @@ module scan_shift_tb;
   logic         aclk_en;
   logic         scan_en;
   logic         scan_mode;
-  logic [44:0]  scan_in;
-  wire  [44:0]  scan_out;
+  logic [CHAINS-1:0] scan_in;
+  wire  [CHAINS-1:0] scan_out;
 
   logic         ftq_redir_valid;
   wire          ftq_redir_ready;
