@@ -5,6 +5,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist  # noqa: E402
+
 
 def instance_span(text, name):
     """Start and end of an instance's statement, its closing semicolon included."""
@@ -27,6 +30,29 @@ def pin_span(statement, pin):
         if depth == 0:
             return match.end(), position
     raise ValueError(f"pin {pin} is not closed")
+
+
+# FAIL BITS
+# Two bits of a partition's bist_fail connection trade nets at the top.
+def swap_fail(text, instance, first, second):
+    start, end = instance_span(text, instance)
+    statement = text[start:end]
+    open_at, close_at = pin_span(statement, "bist_fail")
+    expression = statement[open_at:close_at].strip()
+    if not expression.startswith("{"):
+        raise ValueError(f"{instance}.bist_fail is not a list of bits: {expression[:60]}")
+    parts = [part.strip() for part in netlist.split_top(expression[1:expression.rindex("}")])]
+    width = len(parts)
+    if not (0 <= first < width and 0 <= second < width) or first == second:
+        raise ValueError(f"bits {first} and {second} do not lie in {instance}.bist_fail[{width - 1}:0]")
+    high, low = width - 1 - first, width - 1 - second
+    if parts[high] == parts[low]:
+        raise ValueError(f"bits {first} and {second} of {instance}.bist_fail share one net")
+    print(f"{instance}.bist_fail[{first}] takes {parts[low]} and [{second}] takes {parts[high]}")
+    parts[high], parts[low] = parts[low], parts[high]
+    connection = "{" + ",\n    ".join(parts) + "}"
+    statement = statement[:open_at] + connection + statement[close_at:]
+    return text[:start] + statement + text[end:]
 
 
 # SCAN ENABLE
@@ -57,6 +83,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     commands = parser.add_subparsers(dest="command", required=True)
+    swap = commands.add_parser("swap-fail")
+    swap.add_argument("--instance", required=True)
+    swap.add_argument("--bits", type=int, nargs=2, required=True)
     tie = commands.add_parser("scan-enable")
     tie.add_argument("--chains", required=True, help="chain list")
     tie.add_argument("--chain", type=int, required=True)
@@ -64,7 +93,10 @@ def main():
 
     try:
         text = Path(args.netlist).read_text()
-        changed = tie_scan_enable(text, chain_flop(args.chains, args.chain))
+        if args.command == "swap-fail":
+            changed = swap_fail(text, args.instance, *args.bits)
+        else:
+            changed = tie_scan_enable(text, chain_flop(args.chains, args.chain))
     except (OSError, ValueError) as error:
         print(f"FAIL  bad netlist: {error}")
         return 1

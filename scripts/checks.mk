@@ -12,9 +12,9 @@ $(foreach level,$(CHECK_LEVELS),$(eval DEF_$(level) ?= $(BUILD)/$(level)/$(CHECK
 CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(NETLIST_$(level)))
 
 .PHONY: checks check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
-    check-chains check-idle-power check-scan-shift check-reset-x
+    check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x
 checks: check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
-    check-chains check-idle-power check-scan-shift check-reset-x
+    check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x
 
 # PARASITICS
 # Extracted files come from the layout. Estimated ones are written here
@@ -137,6 +137,23 @@ check-scan-shift: $(CHECKS)/scan/files.f $(CHECKS)/scan/scan_chains.svh
 	@grep "scan chain\|SCAN SHIFT" $(CHECKS)/scan/shift.log || { tail -5 $(CHECKS)/scan/shift.log; exit 1; }
 	@grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan/shift.log
 
+# BIST ON THE NETLISTS
+# The SRAM models take the faults that the bench plants, so the netlists
+# are simulated as they are.
+$(CHECKS)/bist/bist_srams.svh: $(CHECK_NETLISTS) scripts/bist_map.py
+	@mkdir -p $(@D)
+	python3 scripts/bist_map.py --netlist $(CHECK_NETLISTS) --out $@
+
+$(CHECKS)/bist/files.f: $(CHECKS)/scan/cells.v $(CHECK_NETLISTS) $(SCAN_SHIFT_MODELS) tb/bist_netlist_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(CHECKS)/scan/cells.v $(SCAN_SHIFT_MODELS) $(NETLIST_btb_slice) $(NETLIST_btb_prefill) \
+	  $(NETLIST_btb_top) tb/bist_netlist_tb.sv > $@
+
+check-bist-netlist: $(CHECKS)/bist/files.f $(CHECKS)/bist/bist_srams.svh
+	$(call netlist_sim,$<,bist_netlist_tb,$(CHECKS)/bist/bist.log,+incdir+$(CHECKS)/bist)
+	@grep "^pass\|^FAIL\|BIST NETLIST" $(CHECKS)/bist/bist.log || { tail -5 $(CHECKS)/bist/bist.log; exit 1; }
+	@grep -q "^BIST NETLIST PASS" $(CHECKS)/bist/bist.log
+
 # RESET FROM UNKNOWN
 RESET_X_FILES = $(SIM_MODELS) tb/btb_fault_pkg.sv $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/btb_top.json"))["files"]))')
 
@@ -240,6 +257,25 @@ check-scan-shift-case: $(CHECKS)/cases/scan/files.f $(CHECKS)/scan/scan_chains.s
 	@grep "^FAIL\|SCAN SHIFT" $(CHECKS)/cases/scan/shift.log
 	@grep -q "^FAIL  scan chain 1:" $(CHECKS)/cases/scan/shift.log || { echo "the bad case passed"; exit 1; }
 	@test $$(grep -c "^FAIL" $(CHECKS)/cases/scan/shift.log) -eq 1 || { echo "the bad case failed for another reason"; exit 1; }
+	@echo "bad case caught"
+
+# A copy of the top's netlist in which slice 1's fail bits 4 and 5 trade
+# nets. Each faulty run must then miss on BIST_FAIL_S1 alone.
+$(CHECKS)/cases/bist/btb_top.v: $(NETLIST_btb_top) scripts/bad_netlist.py
+	python3 scripts/bad_netlist.py --netlist $< --out $@ swap-fail --instance u_slice1 --bits 4 5
+
+$(CHECKS)/cases/bist/files.f: $(CHECKS)/bist/files.f $(CHECKS)/cases/bist/btb_top.v
+	sed 's#^$(NETLIST_btb_top)$$#$(CHECKS)/cases/bist/btb_top.v#' $< > $@
+	@grep -q "^$(CHECKS)/cases/bist/btb_top.v$$" $@ || { echo "the bad case does not replace the top's netlist"; exit 1; }
+
+check-bist-netlist-case: $(CHECKS)/cases/bist/files.f $(CHECKS)/bist/bist_srams.svh
+	$(call netlist_sim,$<,bist_netlist_tb,$(CHECKS)/cases/bist/bist.log,+incdir+$(CHECKS)/bist)
+	@grep "^FAIL\|BIST NETLIST" $(CHECKS)/cases/bist/bist.log
+	@grep -q "^BIST NETLIST FAIL" $(CHECKS)/cases/bist/bist.log || { echo "the bad case passed"; exit 1; }
+	@grep -q "^FAIL  run A BIST_FAIL_S1:" $(CHECKS)/cases/bist/bist.log \
+	  && grep -q "^FAIL  run B BIST_FAIL_S1:" $(CHECKS)/cases/bist/bist.log \
+	  && test $$(grep -c "^FAIL" $(CHECKS)/cases/bist/bist.log) -eq 2 \
+	  || { echo "the bad case failed for another reason"; exit 1; }
 	@echo "bad case caught"
 
 # The case holds the top's reset register so that it never loads rst_n.
