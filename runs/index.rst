@@ -248,3 +248,13 @@ read on extracted parasitics.
      - 0
      - 0
      - 569.43 x 276.75
+   * - runs/netlist-sims.rst
+     - 30063c1
+     - all
+     - scan shift and BIST on the routed netlists (16 ways), both pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
