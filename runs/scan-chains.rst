@@ -139,4 +139,5 @@ Not checked
 - Shift mode was not timed at placement, and hold was not repaired. Each hop
   is a direct QN to SI wire, so hold repair after the clock tree will add
   buffers there.
-- No chain has been shifted in simulation yet, and no test patterns exist.
+- Every chain is now shifted in simulation on the routed netlists
+  (runs/netlist-sims.rst). No test patterns exist.
