@@ -17,3 +17,11 @@ define pnr_stage
 	  tail -20 $(3)/$(2).log; exit 1; \
 	fi
 endef
+
+# HAND-OFF CHECKS
+# The timer warns (STA-3793) where a constant set at the top reaches a
+# partition's timing model, whose inside it cannot see. The hand-off models
+# are written with the scan ports free, so that they keep the arcs of every
+# mode, and the warning is expected at the top in every mode. The check of
+# the hand-off constraints reports it as a note.
+HANDOFF_SETUP_NOTES ?= STA-3793
