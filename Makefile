@@ -12,6 +12,7 @@ all: $(foreach level,$(LEVELS),place-$(level))
 
 include $(wildcard tools/*.mk)
 include flow/gds.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 # STAGE KEYS
