@@ -168,3 +168,13 @@ handoff-check-gds-case:
 	$(call handoff_case,$(HANDOFF_PYTHON) scripts/handoff_check_gds.py --level handoff_bad \
 	  --def $(HANDOFF_CASES)/handoff_gds_bad.def --gds $(HANDOFF_CASE_WORK)/handoff_bad.gds,\
 	  $(HANDOFF_CASES)/handoff_gds_bad.expected)
+
+# PIN ORDER
+# The table of the top's pins for the owners of the neighbouring units,
+# written into doc/ from the top's final DEF. LAYOUT_COMMIT names the commit
+# that the layout was built from, and LAYOUT_NOTE may add a sentence on it.
+.PHONY: pin-order
+pin-order: $(call handoff_final,btb_top,def) scripts/pin_order.py
+	@test -n "$(LAYOUT_COMMIT)" || { echo "pin-order: set LAYOUT_COMMIT to the commit of the top's layout"; exit 1; }
+	python3 scripts/pin_order.py --def $(call handoff_final,btb_top,def) --layout-commit $(LAYOUT_COMMIT) \
+	  $(if $(LAYOUT_NOTE),--note "$(LAYOUT_NOTE)") --out doc/pin-order.rst
