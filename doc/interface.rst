@@ -345,51 +345,73 @@ than 750 flops a chain. Until the chains are stitched, ``scan_out`` is 0.
 Registers
 ---------
 
+The registers are 32 bits wide and sit at byte offsets of the AXI4-Lite
+slave. Bits not listed read 0. Reset values are those after ``rst_n``, except
+for ``ID`` and ``CONFIG``, which are constants.
+
 .. list-table::
    :header-rows: 1
 
    * - Offset
      - Name
      - Access
-     - Content
+     - Bits
+     - Field
+     - Reset
    * - 0x000
      - ``ID``
      - RO
+     - 31:0
+     - block identifier
      - 0x42544201
    * - 0x004
      - ``CONFIG``
      - RO
-     - [4:0] ways per slice (12), [12:8] streams a line keeps (4),
-       [18:16] slices (4)
+     - 4:0, 12:8, 18:16
+     - ways per slice (12), streams a line keeps (4), slices (4)
+     - 0x0004040C
    * - 0x008
      - ``STATUS``
      - RO
-     - [0] ``core_ready``, [1] ``bist_running``, [2] ``bist_done``,
-       [3] ``bist_pass``
+     - 0, 1, 2, 3
+     - ``core_ready``, ``bist_running``, ``bist_done``, ``bist_pass``
+     - 0x0
    * - 0x010
      - ``BIST_CTRL``
      - WO
-     - write 1 to bit 0 to start BIST; reads 0
+     - 0
+     - write 1 to start BIST; reads 0
+     - 0x0
    * - 0x014
      - ``BIST_CYCLES``
      - RO
+     - 15:0
      - ``clk`` cycles of the last BIST run, from start to done
+     - 0x0
    * - 0x020 + 4s
      - ``BIST_FAIL_S0`` to ``_S3``
      - RO
-     - [11:0] fail bit of each way's SRAM in slice s
+     - 11:0
+     - bit w: fail bit of the SRAM of way w in slice s
+     - 0x0
    * - 0x030
      - ``BIST_FAIL_PF``
      - RO
-     - [3:0] the bitmap SRAMs of footprint ways 0 to 3, [7:4] their tag SRAMs
+     - 3:0, 7:4
+     - bit w: the bitmap SRAM of footprint way w, bit 4 + w: its tag SRAM
+     - 0x0
    * - 0x040
      - ``RET_MERGED``
      - RO
+     - 31:0
      - footprint records taken into the merge buffer (wraps)
+     - 0x0
    * - 0x044
      - ``RET_DROPPED``
      - RO
+     - 31:0
      - footprint records dropped (wraps)
+     - 0x0
 
 Reads of an offset not listed answer DECERR with data 0. ``bist_done`` is set
 when a run ends and cleared when one starts, and ``bist_pass`` is 1 when
@@ -400,6 +422,57 @@ applies to them.
 
 A write to ``BIST_CTRL`` while BIST runs, or while ``core_ready`` is 0, answers
 SLVERR and starts nothing.
+
+Fail bits
+~~~~~~~~~
+
+There are 56 fail bits, one for each SRAM. A fail bit is set when a read of
+its SRAM differs from the expected word, and stays set until the next run
+starts. Each bit names one macro instance. The paths below are those of the
+finished netlists, in which each partition's generate blocks are flattened
+into dotted instance names below the partition's instance at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register, bit
+     - SRAM
+     - Macro
+     - Instance
+   * - ``BIST_FAIL_Ss`` bit w (s 0 to 3, w 0 to 11)
+     - way w of slice s
+     - ``fakeram_256x64``
+     - ``u_slice<s>/g_way[w].u_collar.u_sram.g_256x64.u_macro``
+   * - ``BIST_FAIL_PF`` bit w (w 0 to 3)
+     - bitmap of footprint way w
+     - ``fakeram_256x128``
+     - ``u_prefill/g_way[w].u_map_collar.u_sram.g_256x128.u_macro``
+   * - ``BIST_FAIL_PF`` bit 4 + w (w 0 to 3)
+     - tag of footprint way w
+     - ``fakeram7_256x32``
+     - ``u_prefill/g_way[w].u_tag_collar.u_sram.g_256x32.u_macro``
+
+For example, bit 7 of ``BIST_FAIL_S2`` (offset 0x028) names
+``u_slice2/g_way[7].u_collar.u_sram.g_256x64.u_macro``, and bit 5 of
+``BIST_FAIL_PF`` names ``u_prefill/g_way[1].u_tag_collar.u_sram.g_256x32.u_macro``.
+
+Running BIST
+~~~~~~~~~~~~
+
+1. Wait until ``STATUS.core_ready`` is 1, which it is at most 270 ``clk``
+   cycles after ``rst_n`` rises.
+2. Write 0x1 to ``BIST_CTRL`` with ``ctl_wstrb[0]`` set. An OKAY response
+   means that the run has started. SLVERR means that a run was already going
+   or the core was not ready, and nothing was started.
+3. Read ``STATUS`` until ``bist_done`` is 1 and ``bist_running`` is 0. A run
+   takes at most 9,900 ``clk`` cycles, and ``BIST_CYCLES`` then holds its
+   length.
+4. ``bist_pass`` = 1 means that every SRAM passed. Otherwise read
+   ``BIST_FAIL_S0`` to ``_S3`` and ``BIST_FAIL_PF``, and map each set bit to its
+   SRAM with the table above.
+
+A run leaves every SRAM word zero, so the tables are empty afterwards. Both
+threads stay stopped until the fetch unit redirects them.
 
 Lookups
 -------

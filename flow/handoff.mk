@@ -123,9 +123,27 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 
+# REGISTER MAP
+# Registers and fail bits from the RTL, written only when the
+# specification's register table agrees with the RTL. The check adds the
+# partitions' netlists, whose SRAM macros must be exactly those that the
+# fail bits name.
+HANDOFF_RTL := rtl/btb_pkg.sv rtl/btb_top_axi.sv rtl/btb_top.sv rtl/btb_slice.sv rtl/btb_prefill.sv \
+  rtl/btb_mem_collar.sv rtl/btb_sram.sv
+
+$(HANDOFF)/register_map.json: $(HANDOFF_RTL) doc/interface.rst scripts/register_map.py
+	@mkdir -p $(@D)
+	python3 scripts/register_map.py --spec doc/interface.rst --json $@
+
+.PHONY: handoff-check-registers
+handoff-check-registers: $(HANDOFF)/register_map.json $(HANDOFF)/btb_slice/btb_slice.v $(HANDOFF)/btb_prefill/btb_prefill.v
+	python3 scripts/register_map.py --spec doc/interface.rst \
+	  $(foreach slice,0 1 2 3,--netlist u_slice$(slice)=$(HANDOFF)/btb_slice/btb_slice.v) \
+	  --netlist u_prefill=$(HANDOFF)/btb_prefill/btb_prefill.v
+
 .PHONY: handoff handoff-check
-handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
-handoff-check: $(foreach level,$(HANDOFF_LEVELS),handoff-check-$(level))
+handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)) $(HANDOFF)/register_map.json
+handoff-check: $(foreach level,$(HANDOFF_LEVELS),handoff-check-$(level)) handoff-check-registers
 
 # BAD CASES
 # Each broken view must fail its check, for the fault that it holds.
@@ -143,8 +161,10 @@ define handoff_case
 	echo "bad case caught on every fault"
 endef
 
-.PHONY: handoff-check-cases handoff-check-views-case handoff-check-sdc-case handoff-check-gds-case
-handoff-check-cases: handoff-check-views-case handoff-check-sdc-case handoff-check-gds-case
+.PHONY: handoff-check-cases handoff-check-views-case handoff-check-sdc-case handoff-check-gds-case \
+  handoff-check-registers-case
+handoff-check-cases: handoff-check-views-case handoff-check-sdc-case handoff-check-gds-case \
+  handoff-check-registers-case
 
 handoff-check-views-case:
 	@mkdir -p $(HANDOFF_CASE_WORK)
@@ -168,6 +188,10 @@ handoff-check-gds-case:
 	$(call handoff_case,$(HANDOFF_PYTHON) scripts/handoff_check_gds.py --level handoff_bad \
 	  --def $(HANDOFF_CASES)/handoff_gds_bad.def --gds $(HANDOFF_CASE_WORK)/handoff_bad.gds,\
 	  $(HANDOFF_CASES)/handoff_gds_bad.expected)
+
+handoff-check-registers-case:
+	$(call handoff_case,python3 scripts/register_map.py --spec $(HANDOFF_CASES)/handoff_registers_bad.rst \
+	  --netlist u_slice0=$(HANDOFF_CASES)/handoff_registers_bad.v,$(HANDOFF_CASES)/handoff_registers_bad.expected)
 
 # PIN ORDER
 # The table of the top's pins for the owners of the neighbouring units,
