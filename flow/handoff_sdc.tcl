@@ -132,7 +132,8 @@ foreach command $commands {
 
 # HAND-OFF FILE
 set output [open $::env(OUT) w]
-puts $output "# $level in $mode mode at $corner, written by flow/handoff_sdc.tcl from $::env(IN_DB)."
+set database [file join [file tail [file dirname $::env(IN_DB)]] [file tail $::env(IN_DB)]]
+puts $output "# $level in $mode mode at $corner, written by flow/handoff_sdc.tcl from $database."
 puts $output "# Port budgets count from these mean clock arrivals at the registers, a generated"
 puts $output "# clock's from its source pin:"
 dict for {clock arrival} $arrival_of {
