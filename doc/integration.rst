@@ -104,8 +104,9 @@ On the 16-way layout every check passes except ``handoff-check-registers``,
 which must fail there: each slice netlist holds 16 SRAMs, and ways 12 to 15
 have no fail bit in the 12-way RTL.
 
-The hand-off timing as read by these checks (16-way layout, commit bfd1561,
-slack in ps):
+The hand-off timing as read by these checks (``make handoff-check`` with the
+scripts of commit 6630a39 on the 16-way layout of commit bfd1561, slack in
+ps):
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +290,9 @@ Both resets are synchronous and active low, and each can be asserted alone.
      - clears the AXI4-Lite channels and loses a transfer in progress. The
        core runs on, and a BIST run in progress completes.
 
-``rst_n`` is registered at the top's port and again at each partition, so it
-needs no synchronizer outside the block. It is timed as an input on ``clk``.
+``rst_n`` must be synchronous to ``clk`` at the block's pin, where it is timed
+as an input with the west edge's budget. The block registers it at its port
+and again at each partition.
 What each domain sees while the other is in reset is given in the
 specification, section "Clocks and resets".
 
