@@ -8,6 +8,7 @@ package btb_pkg;
   // closes with a four-stream crossbar and not with a sixteen-stream one.
   localparam int LINE_STREAMS = 4;
   localparam int SLICES       = 4;
+  localparam int QUEUE_LINES  = 4;     // line slots of a slice's write queue, a power of two
   localparam int THREADS      = 2;
 
   // EXIT TYPES

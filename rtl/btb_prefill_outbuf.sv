@@ -19,9 +19,11 @@ module btb_prefill_outbuf
   output logic [ENTRY_BITS-1:0] pw_entry
 );
 
+  localparam int CREDIT_BITS = $clog2(QUEUE_LINES + 1);
+
   logic        held;        // a line is waiting or being sent
   logic        started;     // its credit is taken
-  logic [1:0]  credits;
+  logic [CREDIT_BITS-1:0] credits;   // one a free line slot of the slice's write queue
   logic [3:0]  index;       // next stream to send
   logic [3:0]  last_index;
   logic        send;
@@ -34,18 +36,18 @@ module btb_prefill_outbuf
   logic [1:0]  conf;
 
   // SEND
-  assign send        = held && (started || (credits != 2'd0));
+  assign send        = held && (started || (credits != '0));
   assign send_last   = send && (index == last_index);
   assign take_credit = send && !started;
   assign accept      = !held || send_last;
-  assign busy        = held || pw_valid || (credits != 2'd2);
+  assign busy        = held || pw_valid || (credits != CREDIT_BITS'(QUEUE_LINES));
 
   // CONTROL
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       held       <= 1'b0;
       started    <= 1'b0;
-      credits    <= 2'd2;
+      credits    <= CREDIT_BITS'(QUEUE_LINES);
       index      <= 4'd0;
       last_index <= 4'd0;
       pw_valid   <= 1'b0;
@@ -64,9 +66,9 @@ module btb_prefill_outbuf
       end
 
       if (take_credit && !credit_return) begin
-        credits <= credits - 2'd1;
+        credits <= credits - 1'b1;
       end else if (credit_return && !take_credit) begin
-        credits <= credits + 2'd1;
+        credits <= credits + 1'b1;
       end
 
       if (load) begin
