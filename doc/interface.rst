@@ -582,28 +582,75 @@ are unchanged. Stream j (in slot order) goes to the j-th way of that order. A
 refilled line thus replaces its old streams. Two lines of one set whose tags
 fold alike count as one line.
 
-A lookup always takes the slice's SRAMs before a write. Since each thread has
-at most one lookup in flight, a slice sees at most two lookups in any four
-cycles, and a line waiting at the head of the write queue is written within
-eight cycles. No high-water mark is needed. A lookup to a set between the read
-and the write of a line in that set returns the entries as they were before
-the line's write, and the line's write then lands as if the lookup had not
-happened.
+Lines of one slice are written in the order in which they arrive, and the
+table ends exactly as if each line had been read and written before the next
+line's read. The slice may read a line's set while earlier lines are still
+being written, but never before the write of an earlier line in the same set.
+
+A lookup always takes the slice's SRAMs before a read or write of the queue.
+Since each thread has at most one lookup in flight, a slice sees at most two
+lookups in any four cycles, so at least two of any four slots are left to the
+queue, and a line needs two (one read, one write). No high-water mark is
+needed. A lookup to a set between the read and the write of a line in that
+set returns the entries as they were before the line's write, and the line's
+write then lands as if the lookup had not happened.
 
 Throughput
 ~~~~~~~~~~
 
-One line is predecoded a cycle. Lines go to a buffer for each slice that holds
-one line, and each buffer sends one stream a cycle to its slice's write queue,
-which holds two lines. A burst of up to sixteen lines spread evenly over the
-four slices, with at most four streams a line, is accepted at one line a
-cycle, because no write queue fills before its end.
+One line is predecoded a cycle. Each slice has an output buffer in the prefill
+that holds one line and sends one stream a cycle on the slice's ``pw_``
+channel. A line starts only with a credit. Each slice has four credits, one
+for each line slot of its write queue.
 
-Longer bursts are paced by the write queues. A line slot of a slice is free
-again about thirteen cycles after the line's first stream leaves the prefill,
-so each slice writes about one line in 6.5 cycles. A burst of 32 lines spread
-evenly over the slices, with one to four streams a line, is accepted in at
-most 1.5 cycles a line.
+The write queue reads a line's set as soon as the line's first stream is in,
+chooses its ways once its last stream is in, and then hands the line to its
+write stage, which frees the slot and returns the credit. The read of one line
+can go ahead while earlier lines are being chosen and written, so the queue
+uses every SRAM slot that lookups leave. The credit loop of a line with one to
+four streams, without lookups in the slice, runs as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - first stream on ``pw_valid`` at the prefill's pin
+   * - 1
+     - stream registered at the slice's pin and stored in its slot
+   * - 2
+     - read of the set offered
+   * - 3
+     - read in the SRAMs
+   * - 4
+     - read data classed against the line's tag
+   * - 5
+     - way order, once the last stream is in (it is in by cycle 5)
+   * - 6
+     - write data loaded, slot freed, write offered
+   * - 7
+     - ``pw_credit`` at the slice's pin, write in the SRAMs
+   * - 8
+     - credit registered at the prefill's pin
+   * - 9
+     - credit counted, the next line's first stream sent
+   * - 10
+     - that stream on ``pw_valid``
+
+The turnaround is thus 10 cycles. Four credits let a slice start a line every
+2.5 cycles, and a slice needs one every four cycles when lines arrive at one a
+cycle over the four slices. Every slot that a lookup takes from a read or write
+adds one cycle to the turnaround, so up to six lost slots a line still leave
+a credit free. Two slots a line cap the queue at one line every two cycles
+without lookups and at one every four cycles with two lookups in four cycles.
+A line of four streams holds its channel for four cycles.
+
+A burst of at least 64 consecutive lines (line addresses ``L``, ``L + 64``,
+``L + 128`` and so on, which go to the slices in turn by ``L[7:6]``), each with
+one to four streams and two on average, is therefore accepted at one line a
+cycle while both threads look up at their full rate, one lookup every four
+cycles each. ``fill_ready`` stays 1 over such a burst.
 
 BIST
 ----
@@ -703,7 +750,8 @@ btb_slice
    * - ``pw_credit``
      - out
      - 1
-     - one pulse for each line slot of the write queue that is freed
+     - one pulse for each line slot of the write queue that is freed (four
+       slots)
    * - ``bist_run``
      - in
      - 1
@@ -739,8 +787,10 @@ btb_slice
 
 The top launches a lookup into a slice's input register in cycle D, and the
 result leaves the slice's output register three cycles later. The write queue
-holds two lines; the prefill starts a line only with a credit, and holds two
-credits for each slice after reset.
+holds four lines. The prefill starts a line only with a credit, and holds four
+credits for each slice after reset. ``pw_credit`` pulses once for each line
+when the line leaves its slot for the write stage, which can be before its
+write has reached the SRAMs.
 
 btb_prefill
 ~~~~~~~~~~~
