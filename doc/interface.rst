@@ -80,13 +80,28 @@ What each domain sees while the other is in reset:
   ``rst_n`` is registered low, a read of any other register answers SLVERR with
   data 0, and a write to ``BIST_CTRL`` answers SLVERR and has no effect.
   Writes to other registers answer OKAY and have no effect, as they always do.
-* During ``ctl_aresetn`` low, ``ctl_awready``, ``ctl_wready``, ``ctl_arready``,
-  ``ctl_bvalid`` and ``ctl_rvalid`` are 0. A write or read that was accepted but
-  not answered is lost. The core runs on, and a BIST run in progress completes.
-  Its result can be read once the reset has ended.
-* An access in the first ``aclk`` cycle after ``ctl_aresetn`` rises is accepted
-  normally. A redirect or fill offered in the first cycle that
-  ``ftq_redir_ready`` or ``fill_ready`` is 1 after ``rst_n`` is accepted.
+* Every output of the AXI4-Lite slave is a register, and every ``aclk`` edge
+  that samples ``ctl_aresetn`` low clears these registers. ``ctl_awready``,
+  ``ctl_wready``, ``ctl_arready``, ``ctl_bvalid`` and ``ctl_rvalid`` are thus 0
+  from the first ``aclk`` edge that samples the reset low until the first
+  ``aclk`` edge that samples it high, when the three readies become 1 again.
+* In the first ``aclk`` cycle of a reset, before its first edge, these outputs
+  may still show their values from before the reset. Nothing offered or
+  answered in that cycle is a transfer: an address or data offered is not
+  taken, and a response shown then is lost, like any write or read that was
+  accepted but not answered when the reset came.
+* The AXI4-Lite master holds its valids low while ``ctl_aresetn`` is low.
+* The core runs on through ``ctl_aresetn``, and a BIST run in progress
+  completes. Its result can be read once the reset has ended.
+* An access offered in the first ``aclk`` cycle after the first edge that
+  samples ``ctl_aresetn`` high is accepted normally. A redirect or fill offered
+  in the first cycle that ``ftq_redir_ready`` or ``fill_ready`` is 1 after
+  ``rst_n`` is accepted.
+
+No port accepts a transfer while the logic behind it is in reset: the
+AXI4-Lite slave takes nothing from the edge that samples ``ctl_aresetn`` low
+on, nor in the cycle before it, and ``ftq_redir_ready`` and ``fill_ready`` are
+0 during ``rst_n`` and the sweep.
 
 Top ports
 ---------

@@ -63,32 +63,18 @@ module btb_top_axi
   localparam logic [1:0] RESP_DECERR = 2'b11;
 
   // RESET
-  logic aresetn_q;
+  // The reset pin clears the output registers directly, with no register
+  // stage of its own. A gate after the registers put the pin on the output
+  // paths and missed the port budgets by 5.2 ps.
+  logic reset;
 
-  always_ff @(posedge aclk) begin
-    aresetn_q <= ctl_aresetn;
-  end
-
-  // Handshake outputs are masked by the raw reset as well, because the
-  // registered reset acts one aclk cycle late and they must be 0 throughout.
-  logic awready_q;
-  logic wready_q;
-  logic bvalid_q;
-  logic arready_q;
-  logic rvalid_q;
-
-  assign ctl_awready = awready_q && ctl_aresetn;
-  assign ctl_wready  = wready_q && ctl_aresetn;
-  assign ctl_bvalid  = bvalid_q && ctl_aresetn;
-  assign ctl_arready = arready_q && ctl_aresetn;
-  assign ctl_rvalid  = rvalid_q && ctl_aresetn;
+  assign reset = !ctl_aresetn;
 
   // WRITE CHANNELS
   logic       aw_full_q;
   logic       aw_ctrl_q;     // the held address is BIST_CTRL
   logic       w_full_q;
   logic       w_start_q;     // the held data asks for a start
-  logic [1:0] bresp_q;
   logic       aw_take;
   logic       w_take;
   logic       write_now;
@@ -99,31 +85,30 @@ module btb_top_axi
 
   assign aw_take       = ctl_awvalid && ctl_awready;
   assign w_take        = ctl_wvalid && ctl_wready;
-  assign write_now     = aw_full_q && w_full_q && ctl_aresetn;
+  assign write_now     = aw_full_q && w_full_q;
   assign write_refused = aw_ctrl_q && (!core_ready || bist_running);
   assign aw_full_next  = !write_now && (aw_full_q || aw_take);
   assign w_full_next   = !write_now && (w_full_q || w_take);
-  assign bvalid_next   = write_now || (bvalid_q && !(ctl_bvalid && ctl_bready));
-  assign ctl_bresp     = bresp_q;
+  assign bvalid_next   = write_now || (ctl_bvalid && !ctl_bready);
 
   always_ff @(posedge aclk) begin
-    if (!aresetn_q) begin
-      aw_full_q  <= 1'b0;
-      w_full_q   <= 1'b0;
-      awready_q  <= 1'b0;
-      wready_q   <= 1'b0;
-      bvalid_q   <= 1'b0;
-      bresp_q    <= RESP_OKAY;
-      bist_start <= 1'b0;
+    if (reset) begin
+      aw_full_q   <= 1'b0;
+      w_full_q    <= 1'b0;
+      ctl_awready <= 1'b0;
+      ctl_wready  <= 1'b0;
+      ctl_bvalid  <= 1'b0;
+      ctl_bresp   <= RESP_OKAY;
+      bist_start  <= 1'b0;
     end else begin
-      aw_full_q  <= aw_full_next;
-      w_full_q   <= w_full_next;
-      awready_q  <= !aw_full_next && !bvalid_next;
-      wready_q   <= !w_full_next && !bvalid_next;
-      bvalid_q   <= bvalid_next;
-      bist_start <= write_now && aw_ctrl_q && w_start_q && !write_refused;
+      aw_full_q   <= aw_full_next;
+      w_full_q    <= w_full_next;
+      ctl_awready <= !aw_full_next && !bvalid_next;
+      ctl_wready  <= !w_full_next && !bvalid_next;
+      ctl_bvalid  <= bvalid_next;
+      bist_start  <= write_now && aw_ctrl_q && w_start_q && !write_refused;
       if (write_now) begin
-        bresp_q <= write_refused ? RESP_SLVERR : RESP_OKAY;
+        ctl_bresp <= write_refused ? RESP_SLVERR : RESP_OKAY;
       end
     end
   end
@@ -189,16 +174,16 @@ module btb_top_axi
   logic rvalid_next;
 
   assign ar_take     = ctl_arvalid && ctl_arready;
-  assign rvalid_next = ar_take || (rvalid_q && !(ctl_rvalid && ctl_rready));
+  assign rvalid_next = ar_take || (ctl_rvalid && !ctl_rready);
 
   always_ff @(posedge aclk) begin
-    if (!aresetn_q) begin
-      arready_q <= 1'b0;
-      rvalid_q  <= 1'b0;
-      ctl_rresp <= RESP_OKAY;
+    if (reset) begin
+      ctl_arready <= 1'b0;
+      ctl_rvalid  <= 1'b0;
+      ctl_rresp   <= RESP_OKAY;
     end else begin
-      arready_q <= !rvalid_next;
-      rvalid_q  <= rvalid_next;
+      ctl_arready <= !rvalid_next;
+      ctl_rvalid  <= rvalid_next;
       if (ar_take) begin
         ctl_rresp <= read_resp;
       end
