@@ -1,10 +1,10 @@
 RTL freeze
 ==========
 
-The RTL was frozen at commit 4dcfe7d, and stands at commit cd3926a after
-three changes that reports called for (below). Only a report, a review or a
-failing test changes it, and each change is recorded with its reason. The
-last changes before the freeze were:
+The RTL was frozen at commit 4dcfe7d, and stands at commit 5fc0b97 after the
+changes that reports and reviews called for (below). Only a report, a review
+or a failing test changes it, and each change is recorded with its reason.
+The last changes before the freeze were:
 
 - a ready bit of ``ftq_pred_ready`` for each thread (49346ea, R13);
 - seven BIST data backgrounds ahead of March C- (b016728, R15);
@@ -29,6 +29,77 @@ Changes after the freeze
 - The slices' next and target ports carry bits 41:2 (cd3926a). Bits 1:0 were
   constant, had no arc in the slice's view, and failed the top's crossing
   check.
+- The slice's write queue holds four lines instead of two, and the prefill
+  holds four credits for each slice instead of two (5a27f4e). A line slot was
+  free again about thirteen cycles after the line's first stream, so a slice
+  took a line every 6.5 cycles and a burst over the four slices about 1.6
+  cycles a line, against the specification's limit of one line a cycle. The
+  queue now reads a line's set as soon as its first stream is in, and the read
+  of one line goes ahead while earlier lines are chosen and written. A line
+  frees its slot when it enters the write stage. The credit loop is 10 cycles,
+  four credits give a line every 2.5 cycles a slice, and the bench's 32-line
+  burst went from 1.29 to 1.00 cycles a line. A read never passes the write of
+  an earlier line in its set, so the table ends as with serial writes. The
+  specification's sections Writing a line into its slice and Throughput and
+  the slice's port text changed with it.
+- The AXI4-Lite outputs come straight from registers that ``ctl_aresetn``
+  clears at every edge that samples it low (5fc0b97, R21). The AND gate that
+  held the readies and valids at 0 during the reset put the pin on the output
+  paths, which missed setup by 5.2 ps with the 810 ps input and output
+  budgets. The specification's reset rule for the slave, in Clocks and
+  resets, now gives the first cycle of a reset, in which the outputs may
+  still show their old values and nothing is a transfer.
+
+Synthesis of the three levels at 12 ways, before (ccdf502) and after these
+two changes, from the FLOW-040 line of each synthesis log (area includes the
+macros):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells before
+     - Cells after
+     - Registers before
+     - Registers after
+     - Area before (um2)
+     - Area after (um2)
+   * - btb_slice
+     - 11,569
+     - 15,209
+     - 2,124
+     - 2,586
+     - 9,922.8
+     - 10,266.7
+   * - btb_prefill
+     - 32,152
+     - 32,418
+     - 8,205
+     - 8,209
+     - 11,678.3
+     - 11,705.6
+   * - btb_top (own cells)
+     - 3,901
+     - 3,840
+     - 817
+     - 816
+     - 543.7
+     - 543.4
+
+The slice gains 344 um2, most of it in the two extra line slots and the
+write stage's own data register. Synthesis estimates the slice's clock met
+with 1 ps to spare and the top's missed by 8 ps (2 ps before) on the path
+from one slice's ``rsp_valid`` to another's ``lk_valid``, which neither change
+touches. The layout has not been run on the new RTL, so the die area and the
+timing after placement are unchecked.
+
+The bench at 5fc0b97 (``signoff run --only design,bench``) passes every run
+but ``select``, which still plants faults on ways 12 to 15 that twelve ways do
+not have. It gives ``fill_interval`` 1.00, ``fill_interval_long`` 1.00 and
+``race_fill_interval`` 5.03 (7.76 before). Its bursts run with both threads
+parked. A 64-line burst with both threads looking up at their full rate was
+only run in a copy of the bench outside the repository, where it took 1.00
+cycles a line both into empty sets and as a refill.
 
 Measured areas
 --------------
