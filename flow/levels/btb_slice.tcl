@@ -3,29 +3,32 @@ set partition_lefs {}
 set partition_libs {}
 
 # OUTLINE
-# The width holds the facing pairs of macro columns, one column for every
-# two ways. The height follows from the cell area at the target utilization.
+# Two rows of macros, one along the north and one along the south edge, with
+# the logic band between them. The outline keeps a fixed shape, chosen so
+# that four slices and the prefill make a die of 1.6:1, and its area follows
+# from the cell area at the target utilization. The width sets the channels.
 set utilization 0.62
 set utilization_band 0.04
 set core_margin 1.08
-set macro_channel 22.0
+set core_aspect 1.24                   ;# core width over height, for the die's 1.6:1
+set macro_channel 12.0                 ;# least channel between a facing pair
 set macro_halo 2.0
-set macro_stack_gap 0.54                ;# two rows between stacked macros, so wires reach the lowest pin of the upper one
-set row_min_width 14.0                ;# narrower row pieces beside a macro get no tap
-set min_logic_band 26.0                ;# the band routes without violation at 26 um, not at 20 (R8)
+set row_min_width 14.0                 ;# narrower row pieces beside a macro get no tap
+set min_logic_band 26.0                ;# the band that closed the route at 16 ways (R8)
 
 # MACROS
-# One 256x64 macro a way, in one row at the north edge, in columns of two.
-# Each pair of columns faces a channel with its pins (MY west, R0 east).
+# One 256x64 macro a way. Group g (ways 4g to 4g+3) takes pair g of the
+# north row (ways 4g, 4g+1) and pair g of the south row (4g+2, 4g+3), so
+# its compare sits in the band between them. The south row is flipped so
+# that the read data of both rows leaves next to the band.
 set macro_master fakeram_256x64
-set macro_rows 2
-set macro_orientations {R0 MY}
+set macro_orientations {R0 MY MX R180}
 
 # PINS
-# Every port leaves from the west half of the south edge, which the
-# mirrored copies bring to the middle of the top.
+# Every port leaves from the west edge of the logic band, which the
+# mirrored copies bring to the spine.
 set pin_groups {
-  {* bottom 0.0 0.5}
+  {* left 0.37 0.63}
 }
 
 # LAYERS
