@@ -165,17 +165,22 @@ floorplan_inputs_btb_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partiti
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
 
-# FLOORPLAN CHECK ON A BAD CASE
-# The case breaks one rule of each kind; the check must fail on every one.
+# FLOORPLAN CHECK ON BAD CASES
+# Each case breaks one rule of each kind; the check must fail on every one.
+# The top's case has an outline too large and too square.
+FLOORPLAN_CASES := btb_slice btb_top
+
 .PHONY: check-floorplan-case
 check-floorplan-case:
-	@out=$$(python3 scripts/check_floorplan.py --level btb_slice --build $(BUILD)/btb_slice \
-	  --pending /dev/null --def tests/cases/btb_slice_bad.def); status=$$?; echo "$$out"; \
-	test $$status -ne 0 || { echo "the bad case passed"; exit 1; }; \
-	while read -r item; do \
-	  echo "$$out" | grep -q "^FAIL .*$$item" || { echo "not caught: $$item"; exit 1; }; \
-	done < tests/cases/btb_slice_bad.expected; \
-	echo "bad case caught on every rule"
+	@for level in $(FLOORPLAN_CASES); do \
+	  out=$$(python3 scripts/check_floorplan.py --level $$level --build $(BUILD)/$$level \
+	    --pending /dev/null --def tests/cases/$${level}_bad.def); status=$$?; echo "$$out"; \
+	  test $$status -ne 0 || { echo "the bad case of $$level passed"; exit 1; }; \
+	  while read -r item; do \
+	    echo "$$out" | grep -q "^FAIL .*$$item" || { echo "not caught: $$item"; exit 1; }; \
+	  done < tests/cases/$${level}_bad.expected; \
+	  echo "bad case of $$level caught on every rule"; \
+	done
 
 # PLACED REPORT CHECK
 # Macros, supplies and setup slack of each placed level; the bad case must fail.

@@ -23,7 +23,7 @@ set ::env(PLATFORM_DIR) $platform_dir
 set ::env(BUILD_DIR) [lindex $argv 2]
 source flow/kit.tcl
 source flow/levels/[lindex $argv 1].tcl
-foreach name {utilization utilization_band macro_halo pin_groups
+foreach name {utilization utilization_band core_margin macro_halo pin_groups
               signal_layers pin_layer_horizontal pin_layer_vertical
               macro_orientations partition_places scan_chains
               plain_channel_limit plain_channels macro_channel} {
@@ -241,6 +241,17 @@ def check(level, def_path, build_dir, pending=frozenset()):
     width, height = die[2] - die[0], die[3] - die[1]
     print(f"{level}: {def_path}, die {width:.2f} x {height:.2f} um")
 
+    # OUTLINE
+    limits = tomllib.loads((ROOT / "signoff" / f"{level}.limits.toml").read_text())
+    goals = {goal.get("figure"): goal for goal in limits.get("goal", [])}
+    if "die_area_um2" in goals:
+        most = float(goals["die_area_um2"]["max"])
+        report.item(width * height <= most, f"die area {width * height:.0f} um2, at most {most:.0f}")
+    if "die_aspect" in goals:
+        low, high = float(goals["die_aspect"]["min"]), float(goals["die_aspect"]["max"])
+        aspect = width / height
+        report.item(low <= aspect <= high, f"die aspect {aspect:.3f}, within {low} to {high}")
+
     unknown = sorted({c["master"] for c in layout["components"] if c["master"] not in sizes})
     report.item(not unknown, f"every master has a LEF size {unknown[:3] if unknown else ''}")
     if unknown:
@@ -254,15 +265,13 @@ def check(level, def_path, build_dir, pending=frozenset()):
     report.item(not unplaced, f"every instance is placed ({len(unplaced)} unplaced)")
 
     # UTILIZATION
+    # The core is the die less the flow's core margin: rows need not reach
+    # every part of it, since rows too narrow for a tap beside a macro are cut.
     core_rows = layout["rows"]
-    core_x = [x / layout["units"] for x, _, _, _ in core_rows]
-    core_y = [y / layout["units"] for _, y, _, _ in core_rows]
     used = sum(sizes[c["master"]]["width"] * sizes[c["master"]]["height"] for c in cells + taps + macros)
     if "utilization" in settings and core_rows:
-        core_box = (min(core_x), min(core_y),
-                    max(x / layout["units"] + count * step / layout["units"]
-                        for x, _, count, step in core_rows),
-                    max(core_y) + 0.27)
+        margin = float(settings.get("core_margin", "0"))
+        core_box = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
         core_area = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
         target = float(settings["utilization"])
         band = float(settings.get("utilization_band", "0.04"))
@@ -347,7 +356,6 @@ def check(level, def_path, build_dir, pending=frozenset()):
     report.item(not wrong_layer, f"pins on {settings['signal_layers']} ({len(wrong_layer)} off)")
 
     # ROUTING LAYERS
-    limits = tomllib.loads((ROOT / "signoff" / f"{level}.limits.toml").read_text())
     top_layer = limits.get("routing", {}).get("top_layer")
     report.item(top_layer == LAYERS[high],
                 f"flow routes up to {LAYERS[high]}, the limit is {top_layer}")

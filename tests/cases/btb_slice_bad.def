@@ -9,7 +9,7 @@ ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 4110 BY 1 STEP 54 0 ;
 COMPONENTS 6 ;
     - way0 fakeram_256x64 + FIXED ( 1080 71982 ) FN ;
     - way1 fakeram_256x64 + FIXED ( 39800 71982 ) N ;
-    - way2 fakeram_256x64 + FIXED ( 56520 71982 ) S ;
+    - way2 fakeram_256x64 + FIXED ( 56520 71982 ) W ;
     - too_close BUFx2_ASAP7_75t_L + PLACED ( 18800 80000 ) N ;
     - plain_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 60000 10000 ) N ;
     - scan_flop SDFHx1_ASAP7_75t_L + PLACED ( 70000 10000 ) N ;
