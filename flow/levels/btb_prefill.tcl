@@ -11,20 +11,21 @@ set utilization_band 0.04
 set core_margin 1.08
 set slice_floorplan [file dirname $::env(BUILD_DIR)]/btb_slice/floorplan.def
 set central_channel 12.0
-set min_south_band 6.0                ;# below the macro columns, for the retire pins
 set macro_halo 2.0
 set macro_stack_gap 0.54                ;# two rows between stacked macros, so wires reach the lowest pin of the upper one
 set row_min_width 14.0                ;# narrower row pieces beside a macro get no tap
-set min_channel 30.0
+set macro_channel 12.0                  ;# least channel between a tag column and its bitmaps
 
 # MACROS
-# Two facing columns of footprint ways, ways 0 and 1 in the east column and
-# 2 and 3 in the west. Each way's tag macro sits next to its bitmap macro,
-# with the tags of a column in its middle, beside the compare logic.
+# The bitmap macros stand in two columns against the west and east edges,
+# ways 0 and 1 in the east column and 2 and 3 in the west. The four tag
+# macros stand back to back in the middle of the channel, each column of
+# tags facing its own bitmaps. Every column is centred on the core's middle
+# and its lower macro is flipped, so that all read data leaves near the
+# middle, beside the compare logic.
 set bitmap_master fakeram_256x128
 set tag_master fakeram7_256x32
-set macro_orientations {R0 MY}
-set macro_channel 30.0
+set macro_orientations {R0 MY MX R180}
 
 # PINS
 # Fill data enters on the east edge and crosses the east column on M6.
