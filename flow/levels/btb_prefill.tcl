@@ -11,6 +11,7 @@ set utilization_band 0.04
 set core_margin 1.08
 set slice_floorplan [file dirname $::env(BUILD_DIR)]/btb_slice/floorplan.def
 set central_channel 12.0
+set edge_rows 6.0                       ;# the top's port-buffer rows
 set macro_halo 2.0
 set macro_stack_gap 0.54                ;# two rows between stacked macros, so wires reach the lowest pin of the upper one
 set row_min_width 14.0                ;# narrower row pieces beside a macro get no tap

@@ -1,11 +1,15 @@
 # OUTLINE
 proc plan_outline {cell_area macro_area} {
-  global utilization core_margin slice_floorplan central_channel
+  global utilization core_margin slice_floorplan central_channel edge_rows
   global bitmap_master tag_master macro_channel macro_stack_gap
   set file [open $slice_floorplan]
   regexp {DIEAREA \( 0 0 \) \( [0-9]+ ([0-9]+) \)} [read $file] -> slice_height
   close $file
-  set outline_height [expr {2 * $slice_height / 1000.0 + $central_channel}]
+  # The top puts the slices on its row grid and the prefill on its 8.64 um
+  # pin grid, both above the port-buffer rows. The prefill is shortened by
+  # the difference, so that it ends level with the slice stack.
+  set lift [expr {ceil($edge_rows / 8.64) * 8.64 - ceil($edge_rows / 0.27) * 0.27}]
+  set outline_height [expr {2 * $slice_height / 1000.0 + $central_channel - $lift}]
   set bitmap [[ord::get_db] findMaster $bitmap_master]
   set bitmap_width [expr {[$bitmap getWidth] / 1000.0}]
   set column [expr {2 * [$bitmap getHeight] / 1000.0 + $macro_stack_gap}]
