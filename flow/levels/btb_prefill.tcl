@@ -10,7 +10,7 @@ set utilization 0.62
 set utilization_band 0.04
 set core_margin 1.08
 set slice_floorplan [file dirname $::env(BUILD_DIR)]/btb_slice/floorplan.def
-set central_channel 12.0
+set central_channel 11.88               ;# the top's, on its 2.16 um grid
 set edge_rows 6.0                       ;# the top's port-buffer rows
 set macro_halo 2.0
 set macro_stack_gap 0.54                ;# two rows between stacked macros, so wires reach the lowest pin of the upper one

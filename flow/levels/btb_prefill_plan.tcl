@@ -5,10 +5,10 @@ proc plan_outline {cell_area macro_area} {
   set file [open $slice_floorplan]
   regexp {DIEAREA \( 0 0 \) \( [0-9]+ ([0-9]+) \)} [read $file] -> slice_height
   close $file
-  # The top puts the slices on its row grid and the prefill on its 8.64 um
-  # pin grid, both above the port-buffer rows. The prefill is shortened by
-  # the difference, so that it ends level with the slice stack.
-  set lift [expr {ceil($edge_rows / 8.64) * 8.64 - ceil($edge_rows / 0.27) * 0.27}]
+  # The top puts the slices on its 2.16 um grid and the prefill on its
+  # 8.64 um pin grid, both above the port-buffer rows. The prefill is
+  # shortened by the difference, so that it ends level with the slice stack.
+  set lift [expr {ceil($edge_rows / 8.64) * 8.64 - ceil($edge_rows / 2.16) * 2.16}]
   set outline_height [expr {2 * $slice_height / 1000.0 + $central_channel - $lift}]
   set bitmap [[ord::get_db] findMaster $bitmap_master]
   set bitmap_width [expr {[$bitmap getWidth] / 1000.0}]

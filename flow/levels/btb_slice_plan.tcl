@@ -13,7 +13,9 @@ proc plan_outline {cell_area macro_area} {
   if {$core_height < $least} {
     set core_height $least
   }
-  set core_height [expr {ceil($core_height / 0.27) * 0.27}]
+  # An odd number of 1.08 um steps, so that a copy flipped north to south
+  # keeps its M4 pins on the top's M4 tracks (48 nm from 12 nm).
+  set core_height [expr {1.08 + ceil(($core_height - 1.08) / 2.16 - 1e-6) * 2.16}]
 
   set core_width [expr {$core_area / $core_height}]
   set least [expr {$pairs * (2 * $macro_width + $macro_channel)}]

@@ -16,7 +16,7 @@ foreach partition {btb_slice btb_prefill} {
 set core_margin 1.08
 set edge_rows 6.0
 set spine 20.0
-set central_channel 12.0
+set central_channel 11.88               ;# the step of the slices' 2.16 um grid nearest 12 um
 set prefill_channel 10.0
 set plain_channel_limit 12.0
 set plain_channels {{u_slice1 u_prefill} {u_slice3 u_prefill}}
@@ -24,8 +24,9 @@ set macro_halo 1.0
 set row_min_width 0
 
 # PARTITION PLACES
-# The master slice (u_slice1) is R0. Its copies are mirrored so that the
-# pins of all four slices meet at the end of the spine.
+# The master slice (u_slice1) is R0, with its pins on the west edge of its
+# logic band. Its copies are mirrored so that the pins of all four slices
+# face the spine, on either side of the central channel.
 set partition_places {
   u_slice0 MY
   u_slice1 R0
@@ -39,7 +40,7 @@ set partition_places {
 # retire ports under the prefill partition, and the control ports where the
 # central channel meets the west edge.
 set pin_groups {
-  {ftq_* top 0.375 0.413}
+  {ftq_* top 0.37 0.41}
   {fill_* right 0.04 0.96}
   {ret_* bottom 0.81 0.97}
   {* left 0.30 0.70}
@@ -77,7 +78,7 @@ set macro_grids {
 }
 
 # PLACEMENT
-set port_registers prefill_scan_tail*   ;# the prefill's chain ends, 480 um from its pins
+set port_registers prefill_scan_tail*   ;# the prefill's chain ends, across the die from their pins
 set place_density 0.6
 set setup_margin 0
 set max_fanout 24

@@ -22,10 +22,16 @@ proc plan_outline {cell_area macro_area} {
   # multiple of those pitches (36 and 64 nm), which keeps the pins on the
   # top's tracks.
   set prefill_x [snap [expr {$east_slices + $slice_width + $prefill_channel}] 0.108]
-  set bottom [snap $edge_rows 0.27]
+  # The slices' rows lie on 2.16 um, which is also a multiple of the M4
+  # pitch. With slices an odd number of 1.08 um steps high, the M4 pins of
+  # the copies flipped north to south land on the top's tracks too.
+  if {abs(fmod($slice_height + 1.08, 2.16)) > 1e-3 && abs(fmod($slice_height + 1.08, 2.16) - 2.16) > 1e-3} {
+    error "the slice is $slice_height um high, not an odd multiple of 1.08 um"
+  }
+  set bottom [snap $edge_rows 2.16]
   set stack [expr {2 * $slice_height + $central_channel}]
-  set south [snap [expr {$bottom + max(0.0, ($prefill_height - $stack) / 2)}] 0.27]
-  set north_slices [snap [expr {$south + $slice_height + $central_channel}] 0.27]
+  set south [snap [expr {$bottom + max(0.0, ($prefill_height - $stack) / 2)}] 2.16]
+  set north_slices [snap [expr {$south + $slice_height + $central_channel}] 2.16]
   set prefill_y [snap [expr {$bottom + max(0.0, ($stack - $prefill_height) / 2)}] 8.64]
 
   set partition_origin [dict create \
