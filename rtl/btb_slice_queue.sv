@@ -95,6 +95,7 @@ module btb_slice_queue (
   logic   read_room;
   logic [2:0] lines_after;
 
+  logic [WAYS-1:0]  select_mask;
   logic [7:0]       write_set;
   logic [WAYS-1:0]  write_mask;
 
@@ -264,7 +265,6 @@ module btb_slice_queue (
 
   logic [WAYS-1:0][RANK_BITS-1:0] way_stream;     // stream that way w takes
   logic [WAYS-1:0]                way_takes;      // way w takes a stream
-  logic [WAYS-1:0]                select_mask;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
