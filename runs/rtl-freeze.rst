@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL was frozen at commit 4dcfe7d, and stands at commit 5fc0b97 after the
+The RTL was frozen at commit 4dcfe7d, and stands at commit c9a6140 after the
 changes that reports and reviews called for (below). Only a report, a review
 or a failing test changes it, and each change is recorded with its reason.
 The last changes before the freeze were:
@@ -93,13 +93,19 @@ from one slice's ``rsp_valid`` to another's ``lk_valid``, which neither change
 touches. The layout has not been run on the new RTL, so the die area and the
 timing after placement are unchecked.
 
-The bench at 5fc0b97 (``signoff run --only design,bench``) passes every run
+The bench at c9a6140 (``signoff run --only design,bench``) passes every run
 but ``select``, which still plants faults on ways 12 to 15 that twelve ways do
 not have. It gives ``fill_interval`` 1.00, ``fill_interval_long`` 1.00 and
 ``race_fill_interval`` 5.03 (7.76 before). Its bursts run with both threads
-parked. A 64-line burst with both threads looking up at their full rate was
-only run in a copy of the bench outside the repository, where it took 1.00
-cycles a line both into empty sets and as a refill.
+parked. A 64-line burst with both threads looking up between their redirects
+was only run in a copy of the bench outside the repository, where it took 1.00
+cycles a line both into empty sets and as a refill, in two-state and in
+four-state simulation.
+
+The write queue's ``select_mask`` was declared after its first use, which
+synthesis and the four-state simulator accepted with a warning. Its
+declaration moved ahead of that use (c9a6140), and the slice's netlist figures
+stay as above.
 
 Measured areas
 --------------
