@@ -32,6 +32,9 @@ module btb_tb;
 
   localparam int TIMEOUT = 4000;
 
+  // Ways of a slice in groups of four, the width of one line's write
+  localparam int GROUPS = WAYS / LINE_STREAMS;
+
   // Seven background passes of four operations a word, then March C- of ten
   localparam int BIST_OPERATIONS = 7 * 4 * 256 + 10 * 256;
   localparam int BIST_LIMIT      = 9900;
@@ -2321,14 +2324,14 @@ module btb_tb;
     end
   endtask
 
-  // Four lines of four streams fill every way of a set, each stream with its own target.
+  // Lines of four streams fill every way of a set, each stream with its own target.
   task automatic check_targets();
     addr_t lines[$];
     for (int s = 0; s < 4; s++)
       for (int set = 8'h10; set < 8'h13; set++) begin
         addr_t     group[$];
         bit [15:0] exits[$];
-        while (group.size() < 4) begin
+        while (group.size() < GROUPS) begin
           addr_t line;
           bit    fresh;
           line  = random_line(set, s);
@@ -2373,7 +2376,7 @@ module btb_tb;
     end
   endtask
 
-  // A line of four streams behind zero to three fillers is refilled with one to three
+  // A line of four streams behind up to GROUPS - 1 fillers is refilled with one to three
   // streams: it reuses its own ways, zeroes the ones left over and leaves the fillers as they
   // were. Folds of all zeros and all ones show a stuck tag bit.
   task automatic check_refill_all_ways();
@@ -2384,7 +2387,7 @@ module btb_tb;
         bit [15:0] exits;
         line        = random_line(8'h50 + ones, s);
         line[25:16] = (ones ? 10'h3ff : 10'h000) ^ line[35:26] ^ {4'b0, line[41:36]};
-        install_fillers(line, 4 * ((s + ones) % 4), 26, 16'(random32()), fillers);
+        install_fillers(line, 4 * ((s + ones) % GROUPS), 26, 16'(random32()), fillers);
         exits = random_exits(4 + below(4));
         install(line, exit_line(line, exits, 16'(random32())), exits);
         settle(80);
@@ -2415,7 +2418,7 @@ module btb_tb;
         for (int slot = 0; slot < first; slot++) exits[slot] = 1'b1;
         install(line_z, exit_line(line_z, exits, 16'(random32())), exits);
         jumps = variant < 2 ? 16'hffff : variant == 2 ? 16'h0000 : 16'(random32());
-        install_fillers(line_z, 16 - first, 26, jumps, lines_x);
+        install_fillers(line_z, WAYS - first, 26, jumps, lines_x);
         settle(80);
         exits = '0;
         for (int slot = 0; slot < first + 1 + below(4 - first); slot++) exits[slot] = 1'b1;
@@ -2432,7 +2435,7 @@ module btb_tb;
   // zeros, behind fillers of the given number of branches: stream j lands in way j + filler,
   // or wraps into the fillers' ways, so each stream reaches each way over the fillers.
   task automatic check_stream_ways();
-    for (int filler = 0; filler < 16; filler++)
+    for (int filler = 0; filler < WAYS; filler++)
       for (int ones = 0; ones < 2; ones++) begin
         addr_t      line;
         addr_t      fillers[$];
@@ -2448,7 +2451,7 @@ module btb_tb;
         install(line, data, 16'hffff);
         settle(80);
         probe_slots(line, 16'h001f);
-        if (filler > 16 - LINE_STREAMS) probe_fillers(fillers);
+        if (filler > WAYS - LINE_STREAMS) probe_fillers(fillers);
       end
     park(1'b0);
     park(1'b1);
@@ -2458,7 +2461,7 @@ module btb_tb;
   // stream must take exactly way first, and a line of two the next conf 2 way or else way 0,
   // the first of conf 3.
   task automatic check_class_positions();
-    for (int first = 1; first < 16; first++)
+    for (int first = 1; first < WAYS; first++)
       for (int pass = 0; pass < 2; pass++) begin
         addr_t     line;
         addr_t     jumps[$];
@@ -2466,7 +2469,7 @@ module btb_tb;
         bit [15:0] exits;
         line = random_line(8'he0 + first, (first + 2 * pass) % 4);
         install_fillers(line, first, 26, 16'hffff, jumps);
-        install_fillers(line, 16 - first, 30, 16'h0000, branches);
+        install_fillers(line, WAYS - first, 30, 16'h0000, branches);
         settle(80);
         exits = random_exits(1 + pass);
         install(line, exit_line(line, exits, 16'(random32())), exits);
@@ -2586,17 +2589,19 @@ module btb_tb;
       bit [15:0] exits_a;
       bit [15:0] exits_b;
       s        = trial % 4;
-      group    = (trial / 4) % 4;
+      group    = (trial / 4) % GROUPS;
       a_first  = trial < 16 || trial % 3 == 0;
       fold_bit = below(10);
       filler   = 4 * group + (trial / 16 == 0 ? 0 : (trial % 2 ? 2 : -1));
       if (filler < 1) filler = 1;
-      if (filler > 11) filler = 11;
+      if (filler > WAYS - 5) filler = WAYS - 5;
 
-      // Both first streams start at slot 0 and lie on either side of a group edge.
-      if (trial >= 32) begin
+      // Both first streams start at slot 0 and lie on either side of a group edge: B's first
+      // stream just below the edge and A's at it or just above.
+      if (trial >= 32 && GROUPS > 1) begin
         a_first = 1'b0;
-        filler  = group < 2 ? 6 + group : 8 + group;
+        group   = 1 + (trial - 32) % (GROUPS - 1);
+        filler  = 4 * group - 2 + ((trial - 32) / (GROUPS - 1)) % 2;
       end
       line_a   = random_line(8'h60 + trial, s);
       line_b   = line_a ^ (42'h1 << (16 + fold_bit));
@@ -2617,8 +2622,8 @@ module btb_tb;
           longer  = shorter;
           shorter = swap;
         end
-        exits_a = 16'h8000 | (16'h1 << (group < 2 ? longer : shorter));
-        exits_b = (16'h1 << (group < 2 ? shorter : longer)) | 16'h4000;
+        exits_a = 16'h8000 | (16'h1 << (group % 2 ? longer : shorter));
+        exits_b = (16'h1 << (group % 2 ? shorter : longer)) | 16'h4000;
       end
 
       install_fillers(line_a, filler, 26 + below(8), '0, fillers);
