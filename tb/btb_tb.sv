@@ -183,6 +183,10 @@ module btb_tb;
   bit [38:0] prev_ctl;
   int        ctl_reset_edges;
   int        ctl_quiet;
+  bit        axi_strict;       // check the slave's reset cycle by cycle
+  bit        aclk_sampled_low; // the last aclk edge sampled ctl_aresetn low
+  bit        aclk_released;    // the last aclk edge was the first to sample it high again
+  int        axi_transfers;    // address, data and response transfers seen
 
   // Threads as the monitor sees them
   bit        thread_stopped [2];
@@ -336,11 +340,12 @@ module btb_tb;
     redir_taken  = ftq_redir_valid === 1'b1 && ftq_redir_ready === 1'b1;
     fill_taken   = fill_valid === 1'b1 && fill_ready === 1'b1;
     edge_is_aclk = aclk_en;
-    aw_taken     = aclk_en && ctl_awvalid && ctl_awready === 1'b1;
-    w_taken      = aclk_en && ctl_wvalid && ctl_wready === 1'b1;
-    b_taken      = aclk_en && ctl_bvalid === 1'b1 && ctl_bready;
-    ar_taken     = aclk_en && ctl_arvalid && ctl_arready === 1'b1;
-    r_taken      = aclk_en && ctl_rvalid === 1'b1 && ctl_rready;
+    aw_taken     = aclk_en && ctl_aresetn && ctl_awvalid && ctl_awready === 1'b1;
+    w_taken      = aclk_en && ctl_aresetn && ctl_wvalid && ctl_wready === 1'b1;
+    b_taken      = aclk_en && ctl_aresetn && ctl_bvalid === 1'b1 && ctl_bready;
+    ar_taken     = aclk_en && ctl_aresetn && ctl_arvalid && ctl_arready === 1'b1;
+    r_taken      = aclk_en && ctl_aresetn && ctl_rvalid === 1'b1 && ctl_rready;
+    axi_transfers += int'(aw_taken) + int'(w_taken) + int'(b_taken) + int'(ar_taken) + int'(r_taken);
     seen_bresp   = ctl_bresp;
     seen_rresp   = ctl_rresp;
     seen_rdata   = ctl_rdata;
@@ -382,10 +387,23 @@ module btb_tb;
            ctl_bvalid ? ctl_bresp : 2'b00, ctl_rvalid ? {ctl_rresp, ctl_rdata} : 34'd0};
     if (!ctl_aresetn) ctl_quiet = 3;
     else if (ctl_quiet > 0) ctl_quiet--;
-    if (!prev_edge_aclk && ctl_quiet == 0 && now !== prev_ctl)
+    if (!prev_edge_aclk && (axi_strict || ctl_quiet == 0) && now !== prev_ctl)
       fail($sformatf("AXI4-Lite outputs changed after a clk edge that is no aclk edge (%h to %h)", prev_ctl, now));
     prev_ctl       = now;
     prev_edge_aclk = aclk_en;
+
+    // Every aclk edge that samples ctl_aresetn low clears the outputs, and the first edge
+    // that samples it high sets the readies again.
+    if (axi_strict && aclk_sampled_low && {ctl_awready, ctl_wready, ctl_arready, ctl_bvalid, ctl_rvalid} !== 5'b0)
+      fail($sformatf("AXI4-Lite readies and valids %b after an aclk edge that sampled ctl_aresetn low",
+                     {ctl_awready, ctl_wready, ctl_arready, ctl_bvalid, ctl_rvalid}));
+    if (axi_strict && aclk_released && {ctl_awready, ctl_wready, ctl_arready, ctl_bvalid, ctl_rvalid} !== 5'b11100)
+      fail($sformatf("AXI4-Lite readies and valids %b after the first aclk edge that sampled ctl_aresetn high",
+                     {ctl_awready, ctl_wready, ctl_arready, ctl_bvalid, ctl_rvalid}));
+    if (aclk_en) begin
+      aclk_released    = aclk_sampled_low && ctl_aresetn;
+      aclk_sampled_low = !ctl_aresetn;
+    end
 
     if (aclk_en) begin
       if (!ctl_aresetn) ctl_reset_edges++;
@@ -1071,6 +1089,7 @@ module btb_tb;
     bist_on = 1'b0;
     read_reg(REG_BIST_CYCLES, value);
     cycles = int'(value);
+    $display("FIGURE bist_cycles %0d", cycles);
     if (cycles < BIST_OPERATIONS || cycles > BIST_LIMIT)
       fail($sformatf("BIST took %0d cycles, outside %0d to %0d", cycles, BIST_OPERATIONS, BIST_LIMIT));
     for (int r = 0; r < 5; r++) begin
@@ -1357,7 +1376,6 @@ module btb_tb;
     // Clean run
     read_expect(REG_BIST_CTRL, 32'h0);
     bist_run(clean, cycles);
-    $display("FIGURE bist_cycles %0d", cycles);
     write_expect(REG_BIST_CTRL, 32'h1, 4'he, OKAY);
     wait_cycles(20);
     read_expect(REG_STATUS, 32'h5, OKAY, 32'h6);
@@ -1372,20 +1390,11 @@ module btb_tb;
     if (seen.hit) fail("a refill after BIST found footprint left from before");
 
     // Faults
-    // A run holds one fault for each fail register, or else faults in macros that an earlier
-    // run held alone, so that every fail bit is traced to its own macro. Shorts between two
-    // bits of a word never show with solid data, and bits 0 and 64 of a bitmap word differ in
-    // background 7 alone.
-    btb_fault_pkg::arm("u_slice2", 5, 64, 17, 1'b1);
-    btb_fault_pkg::arm("u_prefill", 2, 128, 77, 1'b0);
-    bist_faults('{32'h0, 32'h0, 32'h20, 32'h0, 32'h04});
-    btb_fault_pkg::arm("u_prefill", 1, 32, 3, 1'b1);
-    btb_fault_pkg::arm_short("u_slice2", 5, 64, 4, 5, 1'b0, 1'b1);
-    bist_faults('{32'h0, 32'h0, 32'h20, 32'h0, 32'h20});
-    btb_fault_pkg::arm_short("u_prefill", 2, 128, 63, 64, 1'b1, 1'b0);
-    btb_fault_pkg::arm_short("u_prefill", 3, 128, 0, 64, 1'b0, 1'b1);
-    btb_fault_pkg::arm_short("u_prefill", 1, 32, 0, 1, 1'b0, 1'b0);
-    bist_faults('{32'h0, 32'h0, 32'h0, 32'h0, 32'h2c});
+    // Two runs with faults in complementary sets of macros show every fail bit set once and
+    // clear once. The sets differ in every slice and are no rotation, reflection or 16-bit
+    // spaced packing of one another, so a fail bit read from the wrong macro shows.
+    bist_map_run('{12'h1d3, 12'h5c8, 12'h63a, 12'hb21}, 8'h2d, 0);
+    bist_map_run('{12'he2c, 12'ha37, 12'h9c5, 12'h4de}, 8'hd2, 1);
     for (int s = 0; s < 4; s++) begin
       probe(bit'(s % 2), CODE_BASE + 42'(64 * s + 8), seen);
       if (seen.hit) fail("a lookup hit after a BIST run with a fault");
@@ -1461,6 +1470,7 @@ module btb_tb;
     read_expect(REG_STATUS, 32'hd);
     for (int r = 0; r < 5; r++) read_expect(r < 4 ? REG_FAIL_S0 + 12'(4 * r) : REG_FAIL_PF, 32'h0);
     read_reg(REG_BIST_CYCLES, value);
+    $display("FIGURE bist_cycles %0d", value);
     if (value < BIST_OPERATIONS || value > BIST_LIMIT) fail($sformatf("BIST during traffic took %0d cycles", value));
     check_counters("records during BIST");
     wait_cycles(40);
@@ -1484,6 +1494,45 @@ module btb_tb;
     settle(40);
   endtask
 
+  // Arms one fault in every macro of the given masks and runs BIST. The faults take turns
+  // between stuck bits and shorts of two bits that differ in one background alone, so each
+  // background pass is the only one to see some of them.
+  task automatic bist_map_run(bit [11:0] slice_masks [4], bit [7:0] prefill_mask, int variant);
+    bit [31:0] expected [5];
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        int kind;
+        int first;
+        if (!slice_masks[s][w]) continue;
+        kind  = (5 * s + w + variant) % 4;
+        first = (7 * w + 3 * s + variant) % 64;
+        case (kind)
+          0: btb_fault_pkg::arm($sformatf("u_slice%0d", s), w, 64, first, 1'b1);
+          1: btb_fault_pkg::arm($sformatf("u_slice%0d", s), w, 64, first, 1'b0);
+          default: btb_fault_pkg::arm_short($sformatf("u_slice%0d", s), w, 64, first, first ^ (1 << ((w + s) % 6)),
+                                            bit'(w % 2), bit'(kind == 3));
+        endcase
+      end
+      expected[s] = 32'(slice_masks[s]) & ((32'h1 << WAYS) - 1);
+    end
+    for (int w = 0; w < 4; w++) begin
+      int first;
+      first = (37 * w + 11 * variant) % 64;
+      if (prefill_mask[w]) begin
+        if ((w + variant) % 2) btb_fault_pkg::arm_short("u_prefill", w, 128, first, first + 64, bit'(w / 2), bit'(variant));
+        else btb_fault_pkg::arm("u_prefill", w, 128, 2 * first + 1, bit'(w / 2));
+      end
+      first = (5 * w + 3 * variant) % 32;
+      if (prefill_mask[4 + w]) begin
+        if ((w + variant) % 2) btb_fault_pkg::arm("u_prefill", w, 32, first, bit'(w % 2));
+        else btb_fault_pkg::arm_short("u_prefill", w, 32, first, first ^ (1 << ((w + variant) % 5)), bit'(variant),
+                                      bit'(w / 2));
+      end
+    end
+    expected[4] = 32'(prefill_mask);
+    bist_faults(expected);
+  endtask
+
   // Runs BIST with the armed faults, then disarms them.
   task automatic bist_faults(bit [31:0] fail_expected [5]);
     int cycles;
@@ -1504,6 +1553,134 @@ module btb_tb;
       if (fault.corrupted == 0) fail($sformatf("bench: the fault in %s %0d changed no word", fault.scope, fault.index));
     end
     btb_fault_pkg::disarm();
+  endtask
+
+  // Accesses in the first and last aclk cycle of ctl_aresetn low are no transfers, nor are
+  // responses shown in the first, and a BIST start offered then starts nothing. Accesses
+  // offered in the first cycle after the reset are taken at once. With mid set the reset
+  // falls and rises one clk cycle into an aclk cycle.
+  task automatic axi_offer(bit [11:0] write_addr, bit [31:0] data, bit [11:0] read_addr);
+    ctl_awvalid = 1'b1;
+    ctl_awaddr  = write_addr;
+    ctl_wvalid  = 1'b1;
+    ctl_wdata   = data;
+    ctl_wstrb   = 4'hf;
+    ctl_arvalid = 1'b1;
+    ctl_araddr  = read_addr;
+  endtask
+
+  task automatic axi_quiet();
+    ctl_awvalid = 1'b0;
+    ctl_wvalid  = 1'b0;
+    ctl_arvalid = 1'b0;
+    ctl_bready  = 1'b0;
+    ctl_rready  = 1'b0;
+  endtask
+
+  task automatic check_axi_reset_edges(bit mid);
+    bit [31:0] status;
+    bit [31:0] data;
+    int        transfers;
+    int        waited;
+    bit [2:0]  taken;
+    read_reg(REG_STATUS, status);
+    while (axi_w_busy || axi_r_busy) next();
+    axi_w_busy = 1'b1;
+    axi_r_busy = 1'b1;
+
+    // Responses left waiting
+    aclk_next();
+    axi_offer(REG_ID, 32'h0, REG_ID);
+    taken  = '0;
+    waited = 0;
+    while (taken != 3'b111 && waited++ < 20) begin
+      aclk_next();
+      if (aw_taken) begin
+        taken[0]    = 1'b1;
+        ctl_awvalid = 1'b0;
+      end
+      if (w_taken) begin
+        taken[1]   = 1'b1;
+        ctl_wvalid = 1'b0;
+      end
+      if (ar_taken) begin
+        taken[2]    = 1'b1;
+        ctl_arvalid = 1'b0;
+      end
+    end
+    while (!(ctl_bvalid === 1'b1 && ctl_rvalid === 1'b1) && waited++ < 20) aclk_next();
+    if (waited >= 20) fail("AXI4-Lite accesses before the reset were not answered");
+
+    // First cycle of the reset: both responses taken and a BIST start and a read offered
+    if (mid) next();
+    ctl_aresetn = 1'b0;
+    ctl_bready  = 1'b1;
+    ctl_rready  = 1'b1;
+    axi_offer(REG_BIST_CTRL, 32'h1, REG_STATUS);
+    transfers = axi_transfers;
+    aclk_next();
+    axi_quiet();
+    aclk_next();
+
+    // Last cycle of the reset
+    aclk_next();
+    if (mid) next();
+    axi_offer(REG_BIST_CTRL, 32'h1, REG_STATUS);
+    if (mid) begin
+      next();
+      axi_quiet();
+      next();
+      ctl_aresetn = 1'b1;
+    end else begin
+      aclk_next();
+      axi_quiet();
+      ctl_aresetn = 1'b1;
+    end
+    aclk_next();
+    if (axi_transfers != transfers)
+      fail($sformatf("%0d AXI4-Lite transfers were taken during ctl_aresetn", axi_transfers - transfers));
+
+    // First cycle after: a write and a read are taken at the next aclk edge.
+    axi_offer(REG_ID, 32'h0, REG_ID);
+    aclk_next();
+    if (!(aw_taken && w_taken && ar_taken))
+      fail($sformatf("an access offered in the first aclk cycle after ctl_aresetn was not taken at once (%b%b%b)",
+                     aw_taken, w_taken, ar_taken));
+    if (aw_taken) ctl_awvalid = 1'b0;
+    if (w_taken) ctl_wvalid = 1'b0;
+    if (ar_taken) ctl_arvalid = 1'b0;
+    ctl_bready = 1'b1;
+    ctl_rready = 1'b1;
+    taken  = '0;
+    waited = 0;
+    while (taken[1:0] != 2'b11 && waited++ < 20) begin
+      aclk_next();
+      if (aw_taken) ctl_awvalid = 1'b0;
+      if (w_taken) ctl_wvalid = 1'b0;
+      if (ar_taken) ctl_arvalid = 1'b0;
+      if (b_taken) begin
+        taken[0] = 1'b1;
+        ctl_bready = 1'b0;
+        if (seen_bresp !== 2'b00) fail($sformatf("write after ctl_aresetn answered %0d", seen_bresp));
+      end
+      if (r_taken) begin
+        taken[1] = 1'b1;
+        ctl_rready = 1'b0;
+        if (seen_rresp !== 2'b00 || seen_rdata !== ID_VALUE)
+          fail($sformatf("read of ID after ctl_aresetn gave %h resp %0d", seen_rdata, seen_rresp));
+      end
+    end
+    if (taken[1:0] != 2'b11) fail("accesses after ctl_aresetn got no response");
+    axi_quiet();
+    axi_w_busy = 1'b0;
+    axi_r_busy = 1'b0;
+
+    // Nothing started
+    for (int i = 0; i < 40; i++) begin
+      next();
+      if (!ftq_redir_ready) fail("a BIST start offered during ctl_aresetn started BIST");
+    end
+    read_expect(REG_STATUS, status);
   endtask
 
   task automatic test_axi();
@@ -1558,6 +1735,9 @@ module btb_tb;
         if (resp !== OKAY) fail("write to BIST_CYCLES did not answer OKAY");
       end
     join
+
+    check_axi_reset_edges(1'b0);
+    check_axi_reset_edges(1'b1);
 
     // Retire counters
     model.reset_counters();
@@ -2970,6 +3150,9 @@ module btb_tb;
     prev_ctl         = '0;
     ctl_reset_edges  = 0;
     ctl_quiet        = 3;
+    aclk_sampled_low = 1'b0;
+    aclk_released    = 1'b0;
+    axi_transfers    = 0;
     hit_count        = 0;
     miss_count       = 0;
     measure_interval = 1'b0;
@@ -3057,6 +3240,9 @@ module btb_tb;
     void'($value$plusargs("seed=%d", seed));
     rng = mix(64'(seed) ^ 64'h9e37_79b9_7f4a_7c15);
     foreach (test[i]) rng = mix(rng ^ 64'(test[i]));
+    // The slave's reset is checked cycle by cycle in the axi run, and only against its
+    // outputs in reset elsewhere, so that a fault there does not stop every other run.
+    axi_strict = test == "axi";
     max_cycles = test == "select" || test == "bist" ? 200000 : test == "resets" ? 150000 : 60000;
     trace_from = -1;
     trace_to   = -1;
