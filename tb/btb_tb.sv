@@ -29,6 +29,9 @@ module btb_tb;
   localparam addr_t TEST_BASE  = 42'h05B_ED00_A000;   // slice sets a0-bf, footprint sets 50-6f
   localparam addr_t RACE_BASE  = 42'h1D2_6B04_4080;   // slice 2 sets 40-43, footprint sets 20-21 and a0-a1
   localparam addr_t RACE_ALIAS = 42'h000_0401_0000;   // a line of another region whose tag folds alike
+  localparam addr_t SUSTAIN_BASE = 42'h0C3_0000_9000; // slice sets 90-9f, footprint sets 48-4f
+  localparam addr_t RING_BASE    = 42'h0A1_2345_7000; // slice sets 70-71, footprint set 38
+  localparam int    SUSTAIN_LINES = 64;
 
   localparam int TIMEOUT = 4000;
 
@@ -1098,8 +1101,8 @@ module btb_tb;
         fail($sformatf("BIST fail register %0d reads %h, expected %h", r, value, fail_expected[r]));
     end
     read_reg(REG_STATUS, status);
-    if (status[3:0] !== {fail_expected[0] == 0 && fail_expected[1] == 0 && fail_expected[2] == 0 &&
-                         fail_expected[3] == 0 && fail_expected[4] == 0, 3'b101})
+    if (status !== {28'h0, fail_expected[0] == 0 && fail_expected[1] == 0 && fail_expected[2] == 0 &&
+                    fail_expected[3] == 0 && fail_expected[4] == 0, 3'b101})
       fail($sformatf("STATUS after BIST reads %h", status));
     wait_cycles(4);
     if (!ftq_redir_ready || !fill_ready) fail("ports not ready again after BIST");
@@ -1244,7 +1247,7 @@ module btb_tb;
   task automatic check_bursts();
     real interval;
     measure_burst(16, interval);
-    $display("FIGURE fill_interval %0.2f", interval);
+    $display("FIGURE fill_interval_short %0.2f", interval);
     if (interval > 1.0) fail($sformatf("a 16-line burst over the slices took %0.2f cycles a line", interval));
     settle(200);
     measure_burst(32, interval);
@@ -1593,8 +1596,9 @@ module btb_tb;
     axi_offer(REG_ID, 32'h0, REG_ID);
     taken  = '0;
     waited = 0;
-    while (taken != 3'b111 && waited++ < 20) begin
+    while (taken != 3'b111 && waited < 20) begin
       aclk_next();
+      waited++;
       if (aw_taken) begin
         taken[0]    = 1'b1;
         ctl_awvalid = 1'b0;
@@ -1608,7 +1612,10 @@ module btb_tb;
         ctl_arvalid = 1'b0;
       end
     end
-    while (!(ctl_bvalid === 1'b1 && ctl_rvalid === 1'b1) && waited++ < 20) aclk_next();
+    while (!(ctl_bvalid === 1'b1 && ctl_rvalid === 1'b1) && waited < 20) begin
+      aclk_next();
+      waited++;
+    end
     if (waited >= 20) fail("AXI4-Lite accesses before the reset were not answered");
 
     // First cycle of the reset: both responses taken and a BIST start and a read offered
@@ -1653,8 +1660,9 @@ module btb_tb;
     ctl_rready = 1'b1;
     taken  = '0;
     waited = 0;
-    while (taken[1:0] != 2'b11 && waited++ < 20) begin
+    while (taken[1:0] != 2'b11 && waited < 20) begin
       aclk_next();
+      waited++;
       if (aw_taken) ctl_awvalid = 1'b0;
       if (w_taken) ctl_wvalid = 1'b0;
       if (ar_taken) ctl_arvalid = 1'b0;
@@ -2155,6 +2163,68 @@ module btb_tb;
     probe_lines(lines);
   endtask
 
+  // Lines of one to four streams, two on average, are offered back to back over the four
+  // slices while both threads run round rings of their own at one lookup every four cycles.
+  // The rings visit the slices in step and two slices apart, so the threads never tie.
+  task automatic check_sustained_burst();
+    int         pattern [8] = '{1, 2, 3, 1, 2, 1, 4, 2};
+    addr_t      lines[$];
+    addr_t      pcs[$];
+    addr_t      ring [2][4];
+    int         first_fill;
+    int         counts [2];
+    real        interval;
+    for (int t = 0; t < 2; t++)
+      for (int s = 0; s < 4; s++) ring[t][s] = RING_BASE + 42'(256 * t + 64 * s);
+    for (int t = 0; t < 2; t++)
+      for (int s = 0; s < 4; s++) begin
+        bit [511:0] data;
+        for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(4, 4, slot);
+        data[31:0] = op_jal(ring[t][s], ring[t][(s + 1) % 4], 0);
+        image[ring[t][s]] = data;
+        pcs.push_back(ring[t][s]);
+      end
+    for (int i = 0; i < SUSTAIN_LINES; i++) begin
+      addr_t     line;
+      bit [15:0] exits;
+      line  = SUSTAIN_BASE + 42'(64 * i);
+      exits = random_exits(pattern[(i + i / 4) % 8]);
+      image[line] = exit_line(line, exits, 16'(random32()));
+      for (int slot = 0; slot < line_slots; slot++) if (exits[slot]) pcs.push_back(slot_pc(line, slot));
+      lines.push_back(line);
+    end
+    mark(pcs);
+    foreach (ring[t, s]) fill_line(ring[t][s]);
+    settle(80);
+
+    pred_ready_mode = '{0, 0};
+    redirect(1'b0, ring[0][0]);
+    redirect(1'b1, ring[1][2]);
+    wait_cycles(40);
+    gap_max      = '{0, 0};
+    gap_samples  = '{0, 0};
+    counts       = pred_count;
+    measure_gaps = 1'b1;
+    first_fill   = fill_cycles.size();
+    foreach (lines[i]) fill_line(lines[i]);
+    measure_gaps = 1'b0;
+    interval = real'(fill_cycles[fill_cycles.size() - 1] - fill_cycles[first_fill]) / real'(SUSTAIN_LINES - 1);
+    $display("FIGURE fill_interval %0.2f", interval);
+    note($sformatf("sustained burst of %0d lines: %0d and %0d predictions, largest gaps %0d and %0d", SUSTAIN_LINES,
+                   pred_count[0] - counts[0], pred_count[1] - counts[1], gap_max[0], gap_max[1]));
+    if (interval > 1.0)
+      fail($sformatf("a burst of %0d lines with both threads looking up took %0.2f cycles a line", SUSTAIN_LINES,
+                     interval));
+    for (int t = 0; t < 2; t++)
+      if (gap_max[t] != 4 || gap_samples[t] < (SUSTAIN_LINES - 8) / 4)
+        fail($sformatf("thread %0d made %0d predictions with a largest gap of %0d during the burst", t,
+                       gap_samples[t], gap_max[t]));
+    park(1'b0);
+    park(1'b1);
+    settle(400);
+    probe_lines(lines);
+  endtask
+
   task automatic test_burst();
     addr_t      lines[$];
     addr_t      retire_lines[$];
@@ -2186,6 +2256,7 @@ module btb_tb;
     expect_pred(seen, 1'b0, 6, EXIT_NONE, example + 64, "example tail");
 
     // A burst over the slices is taken at one line a cycle.
+    check_sustained_burst();
     prepare_burst();
     settle(40);
     check_bursts();
