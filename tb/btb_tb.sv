@@ -29,8 +29,14 @@ module btb_tb;
   localparam addr_t TEST_BASE  = 42'h05B_ED00_A000;   // slice sets a0-bf, footprint sets 50-6f
   localparam addr_t RACE_BASE  = 42'h1D2_6B04_4080;   // slice 2 sets 40-43, footprint sets 20-21 and a0-a1
   localparam addr_t RACE_ALIAS = 42'h000_0401_0000;   // a line of another region whose tag folds alike
+  localparam addr_t SUSTAIN_BASE = 42'h0C3_0000_9000; // slice sets 90-9f, footprint sets 48-4f
+  localparam addr_t RING_BASE    = 42'h0A1_2345_7000; // slice sets 70-71, footprint set 38
+  localparam int    SUSTAIN_LINES = 64;
 
   localparam int TIMEOUT = 4000;
+
+  // Ways of a slice in groups of four, the width of one line's write
+  localparam int GROUPS = WAYS / LINE_STREAMS;
 
   // Seven background passes of four operations a word, then March C- of ten
   localparam int BIST_OPERATIONS = 7 * 4 * 256 + 10 * 256;
@@ -180,6 +186,10 @@ module btb_tb;
   bit [38:0] prev_ctl;
   int        ctl_reset_edges;
   int        ctl_quiet;
+  bit        axi_strict;       // check the slave's reset cycle by cycle
+  bit        aclk_sampled_low; // the last aclk edge sampled ctl_aresetn low
+  bit        aclk_released;    // the last aclk edge was the first to sample it high again
+  int        axi_transfers;    // address, data and response transfers seen
 
   // Threads as the monitor sees them
   bit        thread_stopped [2];
@@ -333,11 +343,12 @@ module btb_tb;
     redir_taken  = ftq_redir_valid === 1'b1 && ftq_redir_ready === 1'b1;
     fill_taken   = fill_valid === 1'b1 && fill_ready === 1'b1;
     edge_is_aclk = aclk_en;
-    aw_taken     = aclk_en && ctl_awvalid && ctl_awready === 1'b1;
-    w_taken      = aclk_en && ctl_wvalid && ctl_wready === 1'b1;
-    b_taken      = aclk_en && ctl_bvalid === 1'b1 && ctl_bready;
-    ar_taken     = aclk_en && ctl_arvalid && ctl_arready === 1'b1;
-    r_taken      = aclk_en && ctl_rvalid === 1'b1 && ctl_rready;
+    aw_taken     = aclk_en && ctl_aresetn && ctl_awvalid && ctl_awready === 1'b1;
+    w_taken      = aclk_en && ctl_aresetn && ctl_wvalid && ctl_wready === 1'b1;
+    b_taken      = aclk_en && ctl_aresetn && ctl_bvalid === 1'b1 && ctl_bready;
+    ar_taken     = aclk_en && ctl_aresetn && ctl_arvalid && ctl_arready === 1'b1;
+    r_taken      = aclk_en && ctl_aresetn && ctl_rvalid === 1'b1 && ctl_rready;
+    axi_transfers += int'(aw_taken) + int'(w_taken) + int'(b_taken) + int'(ar_taken) + int'(r_taken);
     seen_bresp   = ctl_bresp;
     seen_rresp   = ctl_rresp;
     seen_rdata   = ctl_rdata;
@@ -379,10 +390,23 @@ module btb_tb;
            ctl_bvalid ? ctl_bresp : 2'b00, ctl_rvalid ? {ctl_rresp, ctl_rdata} : 34'd0};
     if (!ctl_aresetn) ctl_quiet = 3;
     else if (ctl_quiet > 0) ctl_quiet--;
-    if (!prev_edge_aclk && ctl_quiet == 0 && now !== prev_ctl)
+    if (!prev_edge_aclk && (axi_strict || ctl_quiet == 0) && now !== prev_ctl)
       fail($sformatf("AXI4-Lite outputs changed after a clk edge that is no aclk edge (%h to %h)", prev_ctl, now));
     prev_ctl       = now;
     prev_edge_aclk = aclk_en;
+
+    // Every aclk edge that samples ctl_aresetn low clears the outputs, and the first edge
+    // that samples it high sets the readies again.
+    if (axi_strict && aclk_sampled_low && {ctl_awready, ctl_wready, ctl_arready, ctl_bvalid, ctl_rvalid} !== 5'b0)
+      fail($sformatf("AXI4-Lite readies and valids %b after an aclk edge that sampled ctl_aresetn low",
+                     {ctl_awready, ctl_wready, ctl_arready, ctl_bvalid, ctl_rvalid}));
+    if (axi_strict && aclk_released && {ctl_awready, ctl_wready, ctl_arready, ctl_bvalid, ctl_rvalid} !== 5'b11100)
+      fail($sformatf("AXI4-Lite readies and valids %b after the first aclk edge that sampled ctl_aresetn high",
+                     {ctl_awready, ctl_wready, ctl_arready, ctl_bvalid, ctl_rvalid}));
+    if (aclk_en) begin
+      aclk_released    = aclk_sampled_low && ctl_aresetn;
+      aclk_sampled_low = !ctl_aresetn;
+    end
 
     if (aclk_en) begin
       if (!ctl_aresetn) ctl_reset_edges++;
@@ -1068,6 +1092,7 @@ module btb_tb;
     bist_on = 1'b0;
     read_reg(REG_BIST_CYCLES, value);
     cycles = int'(value);
+    $display("FIGURE bist_cycles %0d", cycles);
     if (cycles < BIST_OPERATIONS || cycles > BIST_LIMIT)
       fail($sformatf("BIST took %0d cycles, outside %0d to %0d", cycles, BIST_OPERATIONS, BIST_LIMIT));
     for (int r = 0; r < 5; r++) begin
@@ -1076,8 +1101,8 @@ module btb_tb;
         fail($sformatf("BIST fail register %0d reads %h, expected %h", r, value, fail_expected[r]));
     end
     read_reg(REG_STATUS, status);
-    if (status[3:0] !== {fail_expected[0] == 0 && fail_expected[1] == 0 && fail_expected[2] == 0 &&
-                         fail_expected[3] == 0 && fail_expected[4] == 0, 3'b101})
+    if (status !== {28'h0, fail_expected[0] == 0 && fail_expected[1] == 0 && fail_expected[2] == 0 &&
+                    fail_expected[3] == 0 && fail_expected[4] == 0, 3'b101})
       fail($sformatf("STATUS after BIST reads %h", status));
     wait_cycles(4);
     if (!ftq_redir_ready || !fill_ready) fail("ports not ready again after BIST");
@@ -1222,7 +1247,7 @@ module btb_tb;
   task automatic check_bursts();
     real interval;
     measure_burst(16, interval);
-    $display("FIGURE fill_interval %0.2f", interval);
+    $display("FIGURE fill_interval_short %0.2f", interval);
     if (interval > 1.0) fail($sformatf("a 16-line burst over the slices took %0.2f cycles a line", interval));
     settle(200);
     measure_burst(32, interval);
@@ -1354,7 +1379,6 @@ module btb_tb;
     // Clean run
     read_expect(REG_BIST_CTRL, 32'h0);
     bist_run(clean, cycles);
-    $display("FIGURE bist_cycles %0d", cycles);
     write_expect(REG_BIST_CTRL, 32'h1, 4'he, OKAY);
     wait_cycles(20);
     read_expect(REG_STATUS, 32'h5, OKAY, 32'h6);
@@ -1369,20 +1393,11 @@ module btb_tb;
     if (seen.hit) fail("a refill after BIST found footprint left from before");
 
     // Faults
-    // A run holds one fault for each fail register, or else faults in macros that an earlier
-    // run held alone, so that every fail bit is traced to its own macro. Shorts between two
-    // bits of a word never show with solid data, and bits 0 and 64 of a bitmap word differ in
-    // background 7 alone.
-    btb_fault_pkg::arm("u_slice2", 5, 64, 17, 1'b1);
-    btb_fault_pkg::arm("u_prefill", 2, 128, 77, 1'b0);
-    bist_faults('{32'h0, 32'h0, 32'h20, 32'h0, 32'h04});
-    btb_fault_pkg::arm("u_prefill", 1, 32, 3, 1'b1);
-    btb_fault_pkg::arm_short("u_slice2", 5, 64, 4, 5, 1'b0, 1'b1);
-    bist_faults('{32'h0, 32'h0, 32'h20, 32'h0, 32'h20});
-    btb_fault_pkg::arm_short("u_prefill", 2, 128, 63, 64, 1'b1, 1'b0);
-    btb_fault_pkg::arm_short("u_prefill", 3, 128, 0, 64, 1'b0, 1'b1);
-    btb_fault_pkg::arm_short("u_prefill", 1, 32, 0, 1, 1'b0, 1'b0);
-    bist_faults('{32'h0, 32'h0, 32'h0, 32'h0, 32'h2c});
+    // Two runs with faults in complementary sets of macros show every fail bit set once and
+    // clear once. The sets differ in every slice and are no rotation, reflection or 16-bit
+    // spaced packing of one another, so a fail bit read from the wrong macro shows.
+    bist_map_run('{12'h1d3, 12'h5c8, 12'h63a, 12'hb21}, 8'h2d, 0);
+    bist_map_run('{12'he2c, 12'ha37, 12'h9c5, 12'h4de}, 8'hd2, 1);
     for (int s = 0; s < 4; s++) begin
       probe(bit'(s % 2), CODE_BASE + 42'(64 * s + 8), seen);
       if (seen.hit) fail("a lookup hit after a BIST run with a fault");
@@ -1458,6 +1473,7 @@ module btb_tb;
     read_expect(REG_STATUS, 32'hd);
     for (int r = 0; r < 5; r++) read_expect(r < 4 ? REG_FAIL_S0 + 12'(4 * r) : REG_FAIL_PF, 32'h0);
     read_reg(REG_BIST_CYCLES, value);
+    $display("FIGURE bist_cycles %0d", value);
     if (value < BIST_OPERATIONS || value > BIST_LIMIT) fail($sformatf("BIST during traffic took %0d cycles", value));
     check_counters("records during BIST");
     wait_cycles(40);
@@ -1481,6 +1497,45 @@ module btb_tb;
     settle(40);
   endtask
 
+  // Arms one fault in every macro of the given masks and runs BIST. The faults take turns
+  // between stuck bits and shorts of two bits that differ in one background alone, so each
+  // background pass is the only one to see some of them.
+  task automatic bist_map_run(bit [11:0] slice_masks [4], bit [7:0] prefill_mask, int variant);
+    bit [31:0] expected [5];
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        int kind;
+        int first;
+        if (!slice_masks[s][w]) continue;
+        kind  = (5 * s + w + variant) % 4;
+        first = (7 * w + 3 * s + variant) % 64;
+        case (kind)
+          0: btb_fault_pkg::arm($sformatf("u_slice%0d", s), w, 64, first, 1'b1);
+          1: btb_fault_pkg::arm($sformatf("u_slice%0d", s), w, 64, first, 1'b0);
+          default: btb_fault_pkg::arm_short($sformatf("u_slice%0d", s), w, 64, first, first ^ (1 << ((w + s) % 6)),
+                                            bit'(w % 2), bit'(kind == 3));
+        endcase
+      end
+      expected[s] = 32'(slice_masks[s]) & ((32'h1 << WAYS) - 1);
+    end
+    for (int w = 0; w < 4; w++) begin
+      int first;
+      first = (37 * w + 11 * variant) % 64;
+      if (prefill_mask[w]) begin
+        if ((w + variant) % 2) btb_fault_pkg::arm_short("u_prefill", w, 128, first, first + 64, bit'(w / 2), bit'(variant));
+        else btb_fault_pkg::arm("u_prefill", w, 128, 2 * first + 1, bit'(w / 2));
+      end
+      first = (5 * w + 3 * variant) % 32;
+      if (prefill_mask[4 + w]) begin
+        if ((w + variant) % 2) btb_fault_pkg::arm("u_prefill", w, 32, first, bit'(w % 2));
+        else btb_fault_pkg::arm_short("u_prefill", w, 32, first, first ^ (1 << ((w + variant) % 5)), bit'(variant),
+                                      bit'(w / 2));
+      end
+    end
+    expected[4] = 32'(prefill_mask);
+    bist_faults(expected);
+  endtask
+
   // Runs BIST with the armed faults, then disarms them.
   task automatic bist_faults(bit [31:0] fail_expected [5]);
     int cycles;
@@ -1501,6 +1556,139 @@ module btb_tb;
       if (fault.corrupted == 0) fail($sformatf("bench: the fault in %s %0d changed no word", fault.scope, fault.index));
     end
     btb_fault_pkg::disarm();
+  endtask
+
+  // Accesses in the first and last aclk cycle of ctl_aresetn low are no transfers, nor are
+  // responses shown in the first, and a BIST start offered then starts nothing. Accesses
+  // offered in the first cycle after the reset are taken at once. With mid set the reset
+  // falls and rises one clk cycle into an aclk cycle.
+  task automatic axi_offer(bit [11:0] write_addr, bit [31:0] data, bit [11:0] read_addr);
+    ctl_awvalid = 1'b1;
+    ctl_awaddr  = write_addr;
+    ctl_wvalid  = 1'b1;
+    ctl_wdata   = data;
+    ctl_wstrb   = 4'hf;
+    ctl_arvalid = 1'b1;
+    ctl_araddr  = read_addr;
+  endtask
+
+  task automatic axi_quiet();
+    ctl_awvalid = 1'b0;
+    ctl_wvalid  = 1'b0;
+    ctl_arvalid = 1'b0;
+    ctl_bready  = 1'b0;
+    ctl_rready  = 1'b0;
+  endtask
+
+  task automatic check_axi_reset_edges(bit mid);
+    bit [31:0] status;
+    bit [31:0] data;
+    int        transfers;
+    int        waited;
+    bit [2:0]  taken;
+    read_reg(REG_STATUS, status);
+    while (axi_w_busy || axi_r_busy) next();
+    axi_w_busy = 1'b1;
+    axi_r_busy = 1'b1;
+
+    // Responses left waiting
+    aclk_next();
+    axi_offer(REG_ID, 32'h0, REG_ID);
+    taken  = '0;
+    waited = 0;
+    while (taken != 3'b111 && waited < 20) begin
+      aclk_next();
+      waited++;
+      if (aw_taken) begin
+        taken[0]    = 1'b1;
+        ctl_awvalid = 1'b0;
+      end
+      if (w_taken) begin
+        taken[1]   = 1'b1;
+        ctl_wvalid = 1'b0;
+      end
+      if (ar_taken) begin
+        taken[2]    = 1'b1;
+        ctl_arvalid = 1'b0;
+      end
+    end
+    while (!(ctl_bvalid === 1'b1 && ctl_rvalid === 1'b1) && waited < 20) begin
+      aclk_next();
+      waited++;
+    end
+    if (waited >= 20) fail("AXI4-Lite accesses before the reset were not answered");
+
+    // First cycle of the reset: both responses taken and a BIST start and a read offered
+    if (mid) next();
+    ctl_aresetn = 1'b0;
+    ctl_bready  = 1'b1;
+    ctl_rready  = 1'b1;
+    axi_offer(REG_BIST_CTRL, 32'h1, REG_STATUS);
+    transfers = axi_transfers;
+    aclk_next();
+    axi_quiet();
+    aclk_next();
+
+    // Last cycle of the reset
+    aclk_next();
+    if (mid) next();
+    axi_offer(REG_BIST_CTRL, 32'h1, REG_STATUS);
+    if (mid) begin
+      next();
+      axi_quiet();
+      next();
+      ctl_aresetn = 1'b1;
+    end else begin
+      aclk_next();
+      axi_quiet();
+      ctl_aresetn = 1'b1;
+    end
+    aclk_next();
+    if (axi_transfers != transfers)
+      fail($sformatf("%0d AXI4-Lite transfers were taken during ctl_aresetn", axi_transfers - transfers));
+
+    // First cycle after: a write and a read are taken at the next aclk edge.
+    axi_offer(REG_ID, 32'h0, REG_ID);
+    aclk_next();
+    if (!(aw_taken && w_taken && ar_taken))
+      fail($sformatf("an access offered in the first aclk cycle after ctl_aresetn was not taken at once (%b%b%b)",
+                     aw_taken, w_taken, ar_taken));
+    if (aw_taken) ctl_awvalid = 1'b0;
+    if (w_taken) ctl_wvalid = 1'b0;
+    if (ar_taken) ctl_arvalid = 1'b0;
+    ctl_bready = 1'b1;
+    ctl_rready = 1'b1;
+    taken  = '0;
+    waited = 0;
+    while (taken[1:0] != 2'b11 && waited < 20) begin
+      aclk_next();
+      waited++;
+      if (aw_taken) ctl_awvalid = 1'b0;
+      if (w_taken) ctl_wvalid = 1'b0;
+      if (ar_taken) ctl_arvalid = 1'b0;
+      if (b_taken) begin
+        taken[0] = 1'b1;
+        ctl_bready = 1'b0;
+        if (seen_bresp !== 2'b00) fail($sformatf("write after ctl_aresetn answered %0d", seen_bresp));
+      end
+      if (r_taken) begin
+        taken[1] = 1'b1;
+        ctl_rready = 1'b0;
+        if (seen_rresp !== 2'b00 || seen_rdata !== ID_VALUE)
+          fail($sformatf("read of ID after ctl_aresetn gave %h resp %0d", seen_rdata, seen_rresp));
+      end
+    end
+    if (taken[1:0] != 2'b11) fail("accesses after ctl_aresetn got no response");
+    axi_quiet();
+    axi_w_busy = 1'b0;
+    axi_r_busy = 1'b0;
+
+    // Nothing started
+    for (int i = 0; i < 40; i++) begin
+      next();
+      if (!ftq_redir_ready) fail("a BIST start offered during ctl_aresetn started BIST");
+    end
+    read_expect(REG_STATUS, status);
   endtask
 
   task automatic test_axi();
@@ -1555,6 +1743,9 @@ module btb_tb;
         if (resp !== OKAY) fail("write to BIST_CYCLES did not answer OKAY");
       end
     join
+
+    check_axi_reset_edges(1'b0);
+    check_axi_reset_edges(1'b1);
 
     // Retire counters
     model.reset_counters();
@@ -1972,6 +2163,68 @@ module btb_tb;
     probe_lines(lines);
   endtask
 
+  // Lines of one to four streams, two on average, are offered back to back over the four
+  // slices while both threads run round rings of their own at one lookup every four cycles.
+  // The rings visit the slices in step and two slices apart, so the threads never tie.
+  task automatic check_sustained_burst();
+    int         pattern [8] = '{1, 2, 3, 1, 2, 1, 4, 2};
+    addr_t      lines[$];
+    addr_t      pcs[$];
+    addr_t      ring [2][4];
+    int         first_fill;
+    int         counts [2];
+    real        interval;
+    for (int t = 0; t < 2; t++)
+      for (int s = 0; s < 4; s++) ring[t][s] = RING_BASE + 42'(256 * t + 64 * s);
+    for (int t = 0; t < 2; t++)
+      for (int s = 0; s < 4; s++) begin
+        bit [511:0] data;
+        for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(4, 4, slot);
+        data[31:0] = op_jal(ring[t][s], ring[t][(s + 1) % 4], 0);
+        image[ring[t][s]] = data;
+        pcs.push_back(ring[t][s]);
+      end
+    for (int i = 0; i < SUSTAIN_LINES; i++) begin
+      addr_t     line;
+      bit [15:0] exits;
+      line  = SUSTAIN_BASE + 42'(64 * i);
+      exits = random_exits(pattern[(i + i / 4) % 8]);
+      image[line] = exit_line(line, exits, 16'(random32()));
+      for (int slot = 0; slot < line_slots; slot++) if (exits[slot]) pcs.push_back(slot_pc(line, slot));
+      lines.push_back(line);
+    end
+    mark(pcs);
+    foreach (ring[t, s]) fill_line(ring[t][s]);
+    settle(80);
+
+    pred_ready_mode = '{0, 0};
+    redirect(1'b0, ring[0][0]);
+    redirect(1'b1, ring[1][2]);
+    wait_cycles(40);
+    gap_max      = '{0, 0};
+    gap_samples  = '{0, 0};
+    counts       = pred_count;
+    measure_gaps = 1'b1;
+    first_fill   = fill_cycles.size();
+    foreach (lines[i]) fill_line(lines[i]);
+    measure_gaps = 1'b0;
+    interval = real'(fill_cycles[fill_cycles.size() - 1] - fill_cycles[first_fill]) / real'(SUSTAIN_LINES - 1);
+    $display("FIGURE fill_interval %0.2f", interval);
+    note($sformatf("sustained burst of %0d lines: %0d and %0d predictions, largest gaps %0d and %0d", SUSTAIN_LINES,
+                   pred_count[0] - counts[0], pred_count[1] - counts[1], gap_max[0], gap_max[1]));
+    if (interval > 1.0)
+      fail($sformatf("a burst of %0d lines with both threads looking up took %0.2f cycles a line", SUSTAIN_LINES,
+                     interval));
+    for (int t = 0; t < 2; t++)
+      if (gap_max[t] != 4 || gap_samples[t] < (SUSTAIN_LINES - 8) / 4)
+        fail($sformatf("thread %0d made %0d predictions with a largest gap of %0d during the burst", t,
+                       gap_samples[t], gap_max[t]));
+    park(1'b0);
+    park(1'b1);
+    settle(400);
+    probe_lines(lines);
+  endtask
+
   task automatic test_burst();
     addr_t      lines[$];
     addr_t      retire_lines[$];
@@ -2003,6 +2256,7 @@ module btb_tb;
     expect_pred(seen, 1'b0, 6, EXIT_NONE, example + 64, "example tail");
 
     // A burst over the slices is taken at one line a cycle.
+    check_sustained_burst();
     prepare_burst();
     settle(40);
     check_bursts();
@@ -2321,14 +2575,14 @@ module btb_tb;
     end
   endtask
 
-  // Four lines of four streams fill every way of a set, each stream with its own target.
+  // Lines of four streams fill every way of a set, each stream with its own target.
   task automatic check_targets();
     addr_t lines[$];
     for (int s = 0; s < 4; s++)
       for (int set = 8'h10; set < 8'h13; set++) begin
         addr_t     group[$];
         bit [15:0] exits[$];
-        while (group.size() < 4) begin
+        while (group.size() < GROUPS) begin
           addr_t line;
           bit    fresh;
           line  = random_line(set, s);
@@ -2373,7 +2627,7 @@ module btb_tb;
     end
   endtask
 
-  // A line of four streams behind zero to three fillers is refilled with one to three
+  // A line of four streams behind up to GROUPS - 1 fillers is refilled with one to three
   // streams: it reuses its own ways, zeroes the ones left over and leaves the fillers as they
   // were. Folds of all zeros and all ones show a stuck tag bit.
   task automatic check_refill_all_ways();
@@ -2384,7 +2638,7 @@ module btb_tb;
         bit [15:0] exits;
         line        = random_line(8'h50 + ones, s);
         line[25:16] = (ones ? 10'h3ff : 10'h000) ^ line[35:26] ^ {4'b0, line[41:36]};
-        install_fillers(line, 4 * ((s + ones) % 4), 26, 16'(random32()), fillers);
+        install_fillers(line, 4 * ((s + ones) % GROUPS), 26, 16'(random32()), fillers);
         exits = random_exits(4 + below(4));
         install(line, exit_line(line, exits, 16'(random32())), exits);
         settle(80);
@@ -2415,7 +2669,7 @@ module btb_tb;
         for (int slot = 0; slot < first; slot++) exits[slot] = 1'b1;
         install(line_z, exit_line(line_z, exits, 16'(random32())), exits);
         jumps = variant < 2 ? 16'hffff : variant == 2 ? 16'h0000 : 16'(random32());
-        install_fillers(line_z, 16 - first, 26, jumps, lines_x);
+        install_fillers(line_z, WAYS - first, 26, jumps, lines_x);
         settle(80);
         exits = '0;
         for (int slot = 0; slot < first + 1 + below(4 - first); slot++) exits[slot] = 1'b1;
@@ -2432,7 +2686,7 @@ module btb_tb;
   // zeros, behind fillers of the given number of branches: stream j lands in way j + filler,
   // or wraps into the fillers' ways, so each stream reaches each way over the fillers.
   task automatic check_stream_ways();
-    for (int filler = 0; filler < 16; filler++)
+    for (int filler = 0; filler < WAYS; filler++)
       for (int ones = 0; ones < 2; ones++) begin
         addr_t      line;
         addr_t      fillers[$];
@@ -2448,7 +2702,7 @@ module btb_tb;
         install(line, data, 16'hffff);
         settle(80);
         probe_slots(line, 16'h001f);
-        if (filler > 16 - LINE_STREAMS) probe_fillers(fillers);
+        if (filler > WAYS - LINE_STREAMS) probe_fillers(fillers);
       end
     park(1'b0);
     park(1'b1);
@@ -2458,7 +2712,7 @@ module btb_tb;
   // stream must take exactly way first, and a line of two the next conf 2 way or else way 0,
   // the first of conf 3.
   task automatic check_class_positions();
-    for (int first = 1; first < 16; first++)
+    for (int first = 1; first < WAYS; first++)
       for (int pass = 0; pass < 2; pass++) begin
         addr_t     line;
         addr_t     jumps[$];
@@ -2466,7 +2720,7 @@ module btb_tb;
         bit [15:0] exits;
         line = random_line(8'he0 + first, (first + 2 * pass) % 4);
         install_fillers(line, first, 26, 16'hffff, jumps);
-        install_fillers(line, 16 - first, 30, 16'h0000, branches);
+        install_fillers(line, WAYS - first, 30, 16'h0000, branches);
         settle(80);
         exits = random_exits(1 + pass);
         install(line, exit_line(line, exits, 16'(random32())), exits);
@@ -2586,17 +2840,19 @@ module btb_tb;
       bit [15:0] exits_a;
       bit [15:0] exits_b;
       s        = trial % 4;
-      group    = (trial / 4) % 4;
+      group    = (trial / 4) % GROUPS;
       a_first  = trial < 16 || trial % 3 == 0;
       fold_bit = below(10);
       filler   = 4 * group + (trial / 16 == 0 ? 0 : (trial % 2 ? 2 : -1));
       if (filler < 1) filler = 1;
-      if (filler > 11) filler = 11;
+      if (filler > WAYS - 5) filler = WAYS - 5;
 
-      // Both first streams start at slot 0 and lie on either side of a group edge.
-      if (trial >= 32) begin
+      // Both first streams start at slot 0 and lie on either side of a group edge: B's first
+      // stream just below the edge and A's at it or just above.
+      if (trial >= 32 && GROUPS > 1) begin
         a_first = 1'b0;
-        filler  = group < 2 ? 6 + group : 8 + group;
+        group   = 1 + (trial - 32) % (GROUPS - 1);
+        filler  = 4 * group - 2 + ((trial - 32) / (GROUPS - 1)) % 2;
       end
       line_a   = random_line(8'h60 + trial, s);
       line_b   = line_a ^ (42'h1 << (16 + fold_bit));
@@ -2617,8 +2873,8 @@ module btb_tb;
           longer  = shorter;
           shorter = swap;
         end
-        exits_a = 16'h8000 | (16'h1 << (group < 2 ? longer : shorter));
-        exits_b = (16'h1 << (group < 2 ? shorter : longer)) | 16'h4000;
+        exits_a = 16'h8000 | (16'h1 << (group % 2 ? longer : shorter));
+        exits_b = (16'h1 << (group % 2 ? shorter : longer)) | 16'h4000;
       end
 
       install_fillers(line_a, filler, 26 + below(8), '0, fillers);
@@ -2965,6 +3221,9 @@ module btb_tb;
     prev_ctl         = '0;
     ctl_reset_edges  = 0;
     ctl_quiet        = 3;
+    aclk_sampled_low = 1'b0;
+    aclk_released    = 1'b0;
+    axi_transfers    = 0;
     hit_count        = 0;
     miss_count       = 0;
     measure_interval = 1'b0;
@@ -3052,6 +3311,9 @@ module btb_tb;
     void'($value$plusargs("seed=%d", seed));
     rng = mix(64'(seed) ^ 64'h9e37_79b9_7f4a_7c15);
     foreach (test[i]) rng = mix(rng ^ 64'(test[i]));
+    // The slave's reset is checked cycle by cycle in the axi run, and only against its
+    // outputs in reset elsewhere, so that a fault there does not stop every other run.
+    axi_strict = test == "axi";
     max_cycles = test == "select" || test == "bist" ? 200000 : test == "resets" ? 150000 : 60000;
     trace_from = -1;
     trace_to   = -1;
