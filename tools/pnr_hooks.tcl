@@ -5,12 +5,6 @@
 # so the enable path keeps the port budget.
 lappend clock_tree_options -clone_clock_gates
 
-# EXTRACTION
-# A level whose detailed route still has shorts gets parasitics all the same,
-# so that its views and the top can be built; the sign-off's routing check
-# counts the faults.
-lappend extraction_options -allow_connection_faults
-
 # DETAILED ROUTE
 # A level routed on with listed overflow gets ten minutes of detailed route,
 # which is enough to show where its violations are.
