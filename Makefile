@@ -26,6 +26,14 @@ endef
 
 FLOW_COMMON := flow/open.tcl flow/kit.tcl $(PNR_HOOKS)
 
+# EXTRACTION
+# $(1) level, $(2) stage whose DEF is read, $(3) SPEF, $(4) log, appended to
+define extract
+	@echo "extract: $(2) of $(1)"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$(1)/$(2).def SPEF=$(3) \
+	  openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl >> $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
+
 # $(1) level
 define level_rules
 flow_settings_$(1) := flow/levels/$(1).tcl flow/levels/$(1)_plan.tcl
@@ -83,20 +91,24 @@ $(BUILD)/$(1)/route.def: $(BUILD)/$(1)/route.key
 	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=SS IN_DB=$(BUILD)/$(1)/hold.odb,route,$(BUILD)/$(1))
 
 # Hold and setup mended on the extracted routed wires, and the touched nets
-# routed again.
+# routed again. The wires are extracted as sign-off extracts them, in
+# OpenROAD from the DEF.
 $(BUILD)/$(1)/eco.key: FORCE $(BUILD)/$(1)/route.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
-    $$(flow_settings_$(1)) flow/eco.tcl
+    $$(flow_settings_$(1)) flow/eco.tcl flow/extract.tcl
 	$$(write_key)
 $(BUILD)/$(1)/eco.def: $(BUILD)/$(1)/eco.key
+	$$(call extract,$(1),route,$(BUILD)/$(1)/route.spef,$(BUILD)/$(1)/route_extract.log)
 	$$(call pnr_stage,$$(stage_env_$(1)) CORNERS="SS FF" IN_DB=$(BUILD)/$(1)/route.odb,eco,$(BUILD)/$(1))
 
 $(BUILD)/$(1)/final.key: FORCE $(BUILD)/$(1)/eco.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
-    $$(flow_settings_$(1)) flow/finish.tcl
+    $$(flow_settings_$(1)) flow/finish.tcl flow/extract.tcl
 	$$(write_key)
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.key
 	$$(call pnr_stage,$$(stage_env_$(1)) CORNERS="SS FF" IN_DB=$(BUILD)/$(1)/eco.odb,finish,$(BUILD)/$(1))
+	$$(call extract,$(1),final,$(BUILD)/$(1)/final_SS.spef,$(BUILD)/$(1)/finish.log)
+	cp $(BUILD)/$(1)/final_SS.spef $(BUILD)/$(1)/final_FF.spef
 
-# The finishing stage writes these beside its DEF.
+# The finishing stage and its extraction write these beside its DEF.
 $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_SS.spef $(BUILD)/$(1)/final_FF.spef: $(BUILD)/$(1)/final.def
 	@test -f $$@ || { echo "$$@ is missing after the finishing stage"; exit 1; }
 

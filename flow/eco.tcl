@@ -1,7 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 
 # LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -9,29 +7,39 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # PARASITICS
-# The routed wires are extracted, and both corners read them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
-write_spef $build/eco_before.spef
-foreach analysis_corner $corners {
-  read_spef -corner $analysis_corner $build/eco_before.spef
+# The routed wires come extracted as sign-off extracts them, and both
+# corners read them. The constraints are read after, so that the port delays
+# count from the mean clock arrival on these wires, and the parasitics once
+# more, for the loads that the constraints set.
+proc read_extracted {} {
+  global corners build
+  foreach analysis_corner $corners {
+    read_spef -corner $analysis_corner $build/route.spef
+  }
 }
+proc read_mode {sdc} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+read_extracted
+read_mode $::env(SDC)
+read_extracted
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR ON EXTRACTED WIRES
 # Hold buffers placed before routing were sized on estimates; what routing
 # changed is mended here, with setup at SS kept in view, and setup is
-# repaired after, each to the level's ECO margins.
+# repaired after, each to the level's ECO margins. The extracted file is not
+# read again after a repair, since it would undo the estimates of the nets
+# that the repair changed.
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 regsub {\.func\.sdc$} $::env(SDC) .shift.sdc shift_sdc
-read_sdc $shift_sdc
-set_propagated_clock [all_clocks]
+read_mode $shift_sdc
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin 0
+read_mode $::env(SDC)
+repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt

@@ -9,12 +9,3 @@ global_connect
 check_placement -verbose
 
 save_stage final
-
-# PARASITICS
-# The kit has one set of extraction rules, so every corner reads the same
-# parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
-foreach analysis_corner $corners {
-  write_spef $build/final_$analysis_corner.spef
-}

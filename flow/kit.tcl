@@ -79,11 +79,22 @@ set clock_tree_options {}
 set detailed_route_options {}
 
 # EXTRACTION
-set extraction_options {}
+# The technology LEF gives the cut layers no resistance, so extraction would
+# take every via as a short. Each cut gets the kit's via resistance (ohms,
+# as in the platform's RC settings) before the routed wires are extracted.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+proc set_cut_resistance {} {
+  global cut_resistance
+  set tech [[ord::get_db] getTech]
+  dict for {layer ohms} $cut_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
 
 # HOLD REPAIR
 set hold_repair_options {}
-set eco_hold_margin 0                 ;# 5 ps on the slice met hold but cost its outputs 11.9 ps of setup
+set eco_hold_margin 2
+set eco_setup_margin 2
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

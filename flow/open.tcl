@@ -53,6 +53,56 @@ if {[info exists ::env(IN_DB)]} {
   link_design $level
 }
 
+# PORT DELAYS FROM A REFERENCE PIN
+# The router's timer reads a reference pin unlike the sign-off's timer in
+# two cases. It takes an output delay's reference pin as a capturing clock,
+# early for setup and late for hold, where the sign-off takes the late
+# arrival for setup and the early one for hold, which left the flow 17 ps
+# (FF) to 22 ps (SS) short on every output. For a generated clock it also
+# counts an input's reference arrival from the master clock on the wrong
+# side, 22 ps (FF) to 33 ps (SS) short on the control inputs. These delays
+# are therefore given from the clock itself, with the reference pin's
+# arrival added (inputs) or taken off (outputs): the late one for -max and
+# the early one for -min. A generated clock brings its own source latency
+# to the port, so only the arrival beyond its source pin counts. With both
+# corners loaded these are the slow corner's late and the fast corner's
+# early arrivals, where setup and hold are judged.
+proc delay_from_clock {command sign args} {
+  set at [lsearch -exact $args -reference_pin]
+  set clock_at [lsearch -exact $args -clock]
+  if {$at < 0 || $clock_at < 0} {
+    return [${command}_at_pin {*}$args]
+  }
+  set clock [get_clocks [lindex $args $clock_at+1]]
+  if {$command eq "set_input_delay" && ![get_property $clock is_generated]} {
+    return [${command}_at_pin {*}$args]
+  }
+  set pin [get_pins [lindex $args $at+1]]
+  set args [lreplace $args $at $at+1]
+  set sides [lmap side {-max -min} { if {$side ni $args} continue; set side }]
+  if {[llength $sides] == 0} {
+    set sides {-max -min}
+    lappend args -add_delay
+  }
+  set delay [lindex $args end-1]
+  foreach side $sides {
+    set property [expr {$side eq "-max" ? "arrival_max_rise" : "arrival_min_rise"}]
+    set arrival [get_property $pin $property]
+    if {[get_property $clock is_generated]} {
+      set arrival [expr {$arrival - [get_property [get_property $clock sources] $property]}]
+    }
+    set words [lreplace $args end-1 end-1 [expr {$delay + $sign * $arrival}]]
+    if {$side ni $words} {
+      set words [linsert $words 0 $side]
+    }
+    ${command}_at_pin {*}$words
+  }
+}
+rename set_output_delay set_output_delay_at_pin
+rename set_input_delay set_input_delay_at_pin
+interp alias {} set_output_delay {} delay_from_clock set_output_delay -1
+interp alias {} set_input_delay {} delay_from_clock set_input_delay 1
+
 read_sdc $::env(SDC)
 set_kit_rc
 set_dont_use $dont_use

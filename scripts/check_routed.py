@@ -3,7 +3,7 @@
 
 Fails on a missing or unread log, on global-route overflow, router
 violations, or negative setup (SS) or hold (FF) slack on the extracted
-parasitics, unless signoff/pending lists the miss under the key named below.
+parasitics in any mode, unless signoff/pending lists the miss under the key named below.
 A listed miss that has gone away fails too, so the list stays true.
 
 Overflow is read from the last global route: the gcell edges that hold more
@@ -32,6 +32,11 @@ def pending_keys(path):
 def last(pattern, text):
     found = re.findall(pattern, text, re.M)
     return found[-1] if found else None
+
+
+def worst(pattern, text):
+    found = [float(value) for value in re.findall(pattern, text, re.M)]
+    return min(found) if found else None
 
 
 def routing_overflow(text):
@@ -72,8 +77,8 @@ def main():
     figures = {
         "overflow": routing_overflow(route),
         "violations": last(r"Number of violations = (\d+)\.", texts.get("eco", route)),
-        "setup": last(r"^worst slack max (-?[0-9.]+)$", texts["setup"]),
-        "hold": last(r"^worst slack min (-?[0-9.]+)$", texts["hold"]),
+        "setup": worst(r"^worst slack max (-?[0-9.]+)$", texts["setup"]),
+        "hold": worst(r"^worst slack min (-?[0-9.]+)$", texts["hold"]),
     }
     sources = {"overflow": args.route_log, "violations": last_route,
                "setup": args.setup_log, "hold": args.hold_log}
