@@ -60,7 +60,8 @@ define timing_session
 	@mkdir -p $(dir $(1))
 	@echo "timing $(2) $(3) $(4): $(1)"
 	@TOP=$(2) MODE=$(3) CORNER=$(4) SDC=$(5) REPORTS="$(6)" NETLISTS="$(7)" SPEF_FILES="$(8)" \
-	  PARASITICS=$(PARASITICS_READ) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(9) \
+	  PARASITICS=$(PARASITICS_READ) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIBERTY_COPIES=$(CHECKS)/liberty/$(notdir $(1)) $(9) \
 	  $(STA) -no_splash -exit scripts/timing.tcl > $(1).new 2>&1 \
 	  && mv $(1).new $(1) || { grep -v "^Warning" $(1).new | tail -5; exit 1; }
 endef

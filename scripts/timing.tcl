@@ -8,8 +8,33 @@ set parasitics $::env(PARASITICS)
 
 # LIBRARIES
 # Partitions come as their netlists, so no partition view is read.
+# The kit's clock gates pass CLK to GCLK only under the condition "ENA or
+# SE", and this timer then passes no rising edge where case analysis holds
+# SE at 1. In shift that dropped aclk's source latency through its gate
+# (115 ps of latency at FF, against 277.7 ps in the router's timer). The
+# sequential libraries are therefore read from run-time copies without the
+# condition, as sign-off reads them.
+set copies $::env(LIBERTY_COPIES)
+file mkdir $copies
+proc unconditioned_gates {file} {
+  global copies
+  if {![string match *_SEQ_* [file tail $file]]} {
+    return $file
+  }
+  set copy $copies/[file tail $file]
+  set input [open $file]
+  set output [open $copy w]
+  while {[gets $input line] >= 0} {
+    if {![regexp {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $line]} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+  return $copy
+}
 foreach file [concat [corner_libs $corner] $macro_libs] {
-  read_liberty $file
+  read_liberty [unconditioned_gates $file]
 }
 
 # DESIGN
