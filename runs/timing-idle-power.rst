@@ -1,0 +1,43 @@
+Idle power
+==========
+
+The idle check read the standard cells' idle power at 15.0% of full load
+(5.48 mW against 36.58 mW, limit 15%) on the second pass's netlists. In the
+idle window (1745.6 to 4445.6 ns of the bench, both threads stalled, no
+fills or retires) the run's own activity shows every clock gate closed:
+
+::
+
+    u_aclk_gate.u_icg/GCLK                 0.00111111
+    u_slice0/u_root_gate.u_icg/GCLK        0
+    u_prefill/u_root_gate.u_icg/GCLK       0
+    u_prefill/u_fill_gate.u_icg/GCLK       0
+    ...                                    (9 gates, all at 0)
+
+Yet idle power keeps 2.46 mW in the clock network and 2.53 mW of internal
+power in the registers (20% and 12% of their full-load figures), and each
+slice still draws 0.46 mW of internal power.
+
+Cause
+-----
+
+The router copies clock gates next to their registers (``-clone_clock_gates``):
+``clone_1_u_root_gate_u_icg`` and ``clone_2_u_root_gate_u_icg`` in each
+slice and 9 more in the prefill and the top. These copies are not in the
+simulated netlist, so the activity file gives them nothing (0 of the 24,891
+annotated pins name a ``clone_``), and the timer carries activity through
+them by the gate's function, with the clock toggling at its input. Most of
+each slice's tree hangs below these copies (its registers' clock paths run
+``clkbuf_leaf_1_clk`` to ``clone_1_u_root_gate_u_icg/GCLK``), so the slices
+look clocked while their root gate is shut.
+
+Fix
+---
+
+The RTL needs no change. The activity script (``scripts/activity.py``)
+should give each copy ``clone_<n>_<path>_u_icg`` the GCLK activity of the
+gate whose path it carries (dots turned into underscores, for example
+``u_root_gate.u_icg``), before the power session reads the file. We have not
+made this change or run the check again, so the figure after the fix is not
+known. The clock network and the registers' internal power (4.99 mW of the
+5.48 mW) bound what it can remove.
