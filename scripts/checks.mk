@@ -80,6 +80,16 @@ $(CHECKS)/flat/$(1)_$(2).log: $(CHECK_NETLISTS) $(call spef_inputs,$(2)) scripts
 endef
 $(foreach mode,func bist shift,$(foreach corner,SS FF,$(eval $(call flat_session,$(mode),$(corner)))))
 
+# CLOCK TREES
+# Insertion delay and skew to the registers of every partition instance and
+# of the top, on the flat extracted design, in func at both corners.
+$(foreach corner,SS FF,$(eval $(CHECKS)/clocks/$(corner).log: $(CHECK_NETLISTS) $(call spef_inputs,$(corner)) scripts/timing.tcl \
+    $(wildcard constraints/btb_top.*.sdc) ; $$(call timing_session,$$@,btb_top,func,$(corner),constraints/btb_top.func.sdc,clocks,$(CHECK_NETLISTS),$(call spef_files,$(corner)))))
+
+.PHONY: clock-trees
+clock-trees: $(CHECKS)/clocks/SS.log $(CHECKS)/clocks/FF.log
+	@grep -h "^CLOCK" $^
+
 check-flat-timing: $(foreach session,$(FLAT_SESSIONS),$(CHECKS)/flat/$(session).log)
 	python3 scripts/check_timing.py flat $(ALLOW_ESTIMATE) --log $^
 

@@ -8,12 +8,12 @@ set parasitics $::env(PARASITICS)
 
 # LIBRARIES
 # Partitions come as their netlists, so no partition view is read.
-# The kit's clock gates pass CLK to GCLK only under the condition "ENA or
-# SE", and this timer then passes no rising edge where case analysis holds
-# SE at 1. In shift that dropped aclk's source latency through its gate
-# (115 ps of latency at FF, against 277.7 ps in the router's timer). The
-# sequential libraries are therefore read from run-time copies without the
-# condition, as sign-off reads them.
+# The kit's clock gates give their falling-only CLK to GCLK arc the
+# condition "ENA or SE", and the timer then passes no rising edge through a
+# gate that case analysis holds open. In shift that dropped aclk's latency
+# through its gate to 114 ps, against 288 ps in the flow's timer. The
+# sequential libraries are read from copies without that one condition, as
+# sign-off reads them.
 set copies $::env(LIBERTY_COPIES)
 file mkdir $copies
 proc unconditioned_gates {file} {
@@ -24,10 +24,13 @@ proc unconditioned_gates {file} {
   set copy $copies/[file tail $file]
   set input [open $file]
   set output [open $copy w]
+  set previous ""
   while {[gets $input line] >= 0} {
-    if {![regexp {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $line]} {
+    if {!([regexp {combinational_fall;} $previous]
+          && [regexp {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $line])} {
       puts $output $line
     }
+    set previous $line
   }
   close $input
   close $output
@@ -164,6 +167,38 @@ proc sram_slack {margin} {
   puts "REPORT srams [llength $macros]"
 }
 
+# CLOCK TREES
+# Insertion delay of each clock to the registers of every partition
+# instance and of the top's own: the mean of early and late arrivals, the
+# earliest and latest late arrival, and the skew between these two, which
+# leaves the derates' spread out.
+proc clock_tree_table {} {
+  global mode corner
+  set groups {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      continue
+    }
+    foreach clock [get_property $pin clocks] {
+      dict lappend groups [list [partition_of $pin] [get_name $clock]] [list $early $late]
+    }
+  }
+  puts [format "%-6s %-10s %-8s %6s %8s %8s %8s %8s" clocks group clock pins mean first last skew]
+  foreach key [lsort [dict keys $groups]] {
+    lassign $key group clock
+    set arrivals [dict get $groups $key]
+    set earlies [lmap pair $arrivals { lindex $pair 0 }]
+    set lates [lmap pair $arrivals { lindex $pair 1 }]
+    set mean [expr {([tcl::mathop::+ {*}$earlies] + [tcl::mathop::+ {*}$lates]) / (2.0 * [llength $arrivals])}]
+    set first [tcl::mathfunc::min {*}$lates]
+    set last [tcl::mathfunc::max {*}$lates]
+    puts [format "CLOCK %s %s %-10s %-8s %6d %8.1f %8.1f %8.1f %8.1f" $mode $corner $group $clock \
+      [llength $arrivals] $mean $first $last [expr {$last - $first}]]
+  }
+}
+
 foreach report $::env(REPORTS) {
   switch $report {
     slack {
@@ -176,6 +211,9 @@ foreach report $::env(REPORTS) {
     }
     sram {
       sram_slack 45.0
+    }
+    clocks {
+      clock_tree_table
     }
     power {
       foreach {run files} $::env(ACTIVITY) {
