@@ -60,7 +60,8 @@ define timing_session
 	@mkdir -p $(dir $(1))
 	@echo "timing $(2) $(3) $(4): $(1)"
 	@TOP=$(2) MODE=$(3) CORNER=$(4) SDC=$(5) REPORTS="$(6)" NETLISTS="$(7)" SPEF_FILES="$(8)" \
-	  PARASITICS=$(PARASITICS_READ) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(9) \
+	  PARASITICS=$(PARASITICS_READ) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIBERTY_COPIES=$(CHECKS)/liberty/$(notdir $(1)) $(9) \
 	  $(STA) -no_splash -exit scripts/timing.tcl > $(1).new 2>&1 \
 	  && mv $(1).new $(1) || { grep -v "^Warning" $(1).new | tail -5; exit 1; }
 endef
@@ -78,6 +79,16 @@ $(CHECKS)/flat/$(1)_$(2).log: $(CHECK_NETLISTS) $(call spef_inputs,$(2)) scripts
 	  slack crossing$(if $(filter func_SS,$(1)_$(2)), sram),$(CHECK_NETLISTS),$(call spef_files,$(2)))
 endef
 $(foreach mode,func bist shift,$(foreach corner,SS FF,$(eval $(call flat_session,$(mode),$(corner)))))
+
+# CLOCK TREES
+# Insertion delay and skew to the registers of every partition instance and
+# of the top, on the flat extracted design, in func at both corners.
+$(foreach corner,SS FF,$(eval $(CHECKS)/clocks/$(corner).log: $(CHECK_NETLISTS) $(call spef_inputs,$(corner)) scripts/timing.tcl \
+    $(wildcard constraints/btb_top.*.sdc) ; $$(call timing_session,$$@,btb_top,func,$(corner),constraints/btb_top.func.sdc,clocks,$(CHECK_NETLISTS),$(call spef_files,$(corner)))))
+
+.PHONY: clock-trees
+clock-trees: $(CHECKS)/clocks/SS.log $(CHECKS)/clocks/FF.log
+	@grep -h "^CLOCK" $^
 
 check-flat-timing: $(foreach session,$(FLAT_SESSIONS),$(CHECKS)/flat/$(session).log)
 	python3 scripts/check_timing.py flat $(ALLOW_ESTIMATE) --log $^
