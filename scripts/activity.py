@@ -205,10 +205,28 @@ def main():
 
     modules = netlist.read(args.netlist)
     found = targets(modules, args.top)
+
+    # CLOCK-GATE COPIES
+    # The layout copies a clock gate next to its registers and names the copy
+    # clone_<n>_<gate path with underscores>. The copy has no signal of its
+    # own in the run, so it takes the activity of the gate it copies.
+    originals = {}
+    for kind, path, name, pin in found:
+        if kind == "gate" and not name.startswith("clone_"):
+            originals[(tuple(path), name.replace(".", "_"))] = name
+    copies = 0
     wanted = {}
     keys = {}
     for kind, path, name, pin in found:
-        key = rtl_key(kind, path, name, pin)
+        source = name
+        match = re.match(r"clone_\d+_(.+)$", name) if kind == "gate" else None
+        if match:
+            source = originals.get((tuple(path), match.group(1)))
+            if source is None:
+                print(f"FAIL  clock-gate copy {'/'.join(path + [name])} matches no gate of the netlist")
+                return 1
+            copies += 1
+        key = rtl_key(kind, path, source, pin)
         if key is not None:
             wanted.setdefault(key, [])
             keys[(tuple(path), name, pin)] = key
@@ -241,6 +259,7 @@ def main():
             annotated[kind] += 1
     for kind in annotated:
         print(f"{args.window}: {annotated[kind]} of {total[kind]} {kind}s annotated from the run")
+    print(f"{args.window}: {copies} clock-gate copies take their gate's activity")
     print(f"{args.window}: window {start / 1000:.1f} to {end / 1000:.1f} ns, {cycles:.0f} cycles")
     return 0
 
