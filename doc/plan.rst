@@ -19,10 +19,11 @@ and where its budgets come from.
 Figures in this plan are planned figures, derived from the targets and the
 estimates below, unless they are marked as measured. A measured figure names
 the run record under ``runs/`` that holds it. The plan was made for 12 ways.
-The first counts set ``WAYS`` to 16, so every figure that depends on the way
-count is given here for 16 ways. Timing figures at SRAM pins, and those of the
-top that cross a partition, rest on typical-only or one-corner models and are
-estimates.
+The first counts set ``WAYS`` to 16, and the first full pass was built so, but
+16 ways give 72 SRAMs where the requirements name 56, and a die of 2.06:1
+where they name 1.6:1 (R16, R17). ``WAYS`` is 12 again, and every figure here
+is for 12 ways. Timing figures at SRAM pins, and those of the top that cross
+a partition, rest on typical-only or one-corner models and are estimates.
 
 Levels and sizes
 ----------------
@@ -37,9 +38,9 @@ Levels and sizes
    * - ``btb_slice``
      - ``u_slice0`` to ``u_slice3``
      - lookup pipeline, per-way tag and length compare with a four-way
-       pre-select in each macro channel, select among the four group
+       pre-select in each macro channel, select among the three group
        winners, next-address candidates, prefill write queue, BIST collars
-     - 16 ``fakeram_256x64``
+     - 12 ``fakeram_256x64``
    * - ``btb_prefill``
      - ``u_prefill``
      - footprint table, retire merge buffer, predecoder, stream former,
@@ -53,15 +54,14 @@ Levels and sizes
    * - all six instances
      -
      -
-     - 64 + 8 = 72
+     - 48 + 8 = 56
 
 Cell counts are given for one copy of each level and summed over the six
-instances. The planned columns are the estimates made for 12 ways. The
-measured synthesis is of RTL commit 9faf3e6 at 16 ways (``runs/synthesis.rst``).
-The measured placed counts are from the first placement of each level
-(``runs/placement-btb_slice.rst``, ``runs/placement-btb_prefill.rst``,
-``runs/placement-btb_top.rst``). The slice was placed from RTL commit fed2f1a,
-which moved the four-way pre-select into the channels.
+instances. The synthesized counts are of RTL commit c9a6140 (the four-line
+write queue, ``runs/rtl-freeze.rst``), and the placed and routed counts are
+of the third pass (``runs/third-pass.rst``). Placed cells are counted as
+sign-off's ``placed_cells`` counts them, without taps, endcaps, fill or
+decap, and taps are given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -69,57 +69,54 @@ which moved the four-way pre-select into the channels.
    * - Level
      - Synthesized, plan
      - Synthesized, measured
-     - Placed, plan
      - Placed, measured
-     - Taps and endcaps, measured
+     - Routed, measured
+     - Taps, measured
    * - ``btb_slice``
      - 38,000
-     - 27,617
-     - 44,600
-     - 29,309
-     - 3,082
+     - 15,209
+     - 17,006
+     - 18,565
+     - 500
    * - ``btb_prefill``
      - 42,000
-     - 41,526
-     - 49,300
-     - 48,173
-     - 2,879
+     - 32,418
+     - 37,029
+     - 39,041
+     - 1,747
    * - ``btb_top``
      - 25,000
-     - 3,650
-     - 29,300
-     - 7,255
-     - 8,969
+     - 3,840
+     - 7,089
+     - 9,969
+     - 7,964
    * - all six instances
      - 219,000
-     - 155,644
-     - 257,000
-     - 172,664
-     - 24,176
+     - 97,094
+     - 112,142
+     - 123,270
+     - 11,711
 
-The planned placed column is the synthesized one grown by 17% for scan flops,
-the clock trees and repair buffers. Placed cells are counted as sign-off's
-``placed_cells`` counts them, without taps, endcaps, fill or decap. Taps and
-endcaps are reported beside the count, not in it. The plan expected about
-30,000 of them, and the placements give 24,176.
+The requirements estimate about 257,000 placed cells. No accepted way count
+reaches that with this microarchitecture: 16 ways placed about 130,400 cells
+(routed, taps apart) and 12 ways place 112,142. The planned size is therefore
+the count measured at 12 ways, about 112,000 placed cells. We add no logic to
+reach a size and cut no function to save area. The gap to the estimate comes
+mostly from the slice: four streams a line (below) and a four-way pre-select
+in each macro channel keep its write crossbar and its compare small, and the
+top's steering needs far fewer cells than its estimate.
 
-The one sizing parameter is ``WAYS``, the ways per slice (4 to 16). The plan
-set 12 and decided the value from counts: ``WAYS`` takes the value whose placed
-count over the six instances comes nearest 257,000, and a value other than 12
-only if 12 misses by more than one way's worth (about 11,000 placed cells over
-the four slices). At 12 ways the first counts came to about 134,000 placed
-cells, eleven ways' worth short, so ``WAYS`` is 16, the largest accepted value
-(``runs/ways.rst``). That gives 4 x 256 x 16 = 16,384 streams and 72 SRAMs in
-place of 56. ``LINE_STREAMS``, the streams that one line keeps, was 16 at
-first, so that a line kept every exit, and is 4 since the slice's route
-closed only so (R8): a line's streams reach all sixteen ways in one write,
-and sixteen streams of 64 bits, fanned out to every way, overflowed the
-logic band. All other sizes are fixed:
-4 slices, 256 sets, 64-bit entries, 2 threads, and a footprint of 1,024
-regions in 4 ways of 256 sets.
-
-At 16 ways the block still comes to 172,664 placed cells, about 84,300 short
-of 257,000. The shortfall stays open. We add no logic to reach a size.
+The one sizing parameter is ``WAYS``, the ways per slice (4 to 16), fixed at
+12. That gives 4 x 256 x 12 = 12,288 streams and 48 + 8 = 56 SRAMs, the count
+that fixes the die and the BIST of every core. The first counting rule chose
+16, the value nearest the cell estimate (``runs/ways.rst``). It was dropped
+once the first full pass showed the SRAM count and outline that it cost.
+``LINE_STREAMS``, the streams that one line keeps, is 4, since the slice's
+route closed only so (R8): a line's streams reach every way in one write, and
+sixteen streams of 64 bits, fanned out to every way, overflowed the logic
+band. With 12 ways a set holds the streams of three lines. All other sizes
+are fixed: 4 slices, 256 sets, 64-bit entries, 2 threads, and a footprint of
+1,024 regions in 4 ways of 256 sets.
 
 Table formats
 -------------
