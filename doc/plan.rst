@@ -451,155 +451,163 @@ Clock gates open in shift through their test enable, driven by ``scan_en``.
 Floorplan
 ---------
 
-The die is a rectangle with its long side north, toward the fetch unit. The
-plan asks for 1.6:1, fixed at RTL freeze from the measured partition areas at
-62% utilization, and for 12 ways it gave an outline of 452 x 281 um. The first
-placement at 16 ways gives 581.42 x 272.70 um, or 2.13:1
-(``runs/placement-btb_top.rst``), because each slice is now eight macro
-columns wide. The 1.6:1 outline stays open until RTL freeze.
+The die is a rectangle with its long side north, toward the fetch unit. Its
+outline is derived from the partitions, and each partition's outline from its
+synthesized cell area at 62% utilization (flops counted as their scan twins).
+The figures below are from the run of ``runs/floorplan-twelve-ways.rst``
+(RTL of commit ccdf502, floorplan of commit dd4152a).
 
 ::
 
-                    north: ftq_ pins, centred on the spine
-       +----------------------------------------------------------------+
-       |                    port-buffer row                             |
-       |  +------------------+     +------------------+   +----------+  |
-       |  | SRAM row         |     | SRAM row         |   |          |  |
-       |  | u_slice0 (MY)    |  s  | u_slice1 (R0)    |   | u_prefill|  |
-       |  |       logic band |  p  | logic band       |   |          |  |
-       |  |           [pins] |  i  | [pins]           |   | two      |  |
-       |  +------------------+  n  +------------------+   | facing   |  |  east:
-       |      central channel: steering logic             | SRAM     |  |  fill_
-       |  +------------------+  e  +------------------+   | columns  |  |
-       |  |           [pins] |     | [pins]           |   |          |  |
-       |  |       logic band |     | logic band       |   |          |  |
-       |  | u_slice2 (R180)  |     | u_slice3 (MX)    |   |          |  |
-       |  | SRAM row         |     | SRAM row         |   |          |  |
-       |  +------------------+     +------------------+   +----------+  |
-       |                    port-buffer row                             |
-       +----------------------------------------------------------------+
-        west: ctl_, scan_, clk,                    south: ret_ pins
-        rst_n, aclk_en                             under u_prefill
+                    north: ftq_ pins over the spine
+       +--------------------------------------------------------------+
+       |                    port-buffer row                           |
+       |  +----------------+      +----------------+   +----------+   |
+       |  | SRAM row       |      | SRAM row       |   |          |   |
+       |  |     logic band |[s] [s| logic band     |   | u_prefill|   |
+       |  | u_slice0 (MY)  |  p   | u_slice1 (R0)  |   | bitmaps  |   |
+       |  | SRAM row       |  i   | SRAM row       |   | west and |   |
+       |  +----------------+  n   +----------------+   | east,    |   |  east:
+       |      central channel  e                       | tags in  |   |  fill_
+       |  +----------------+      +----------------+   | the      |   |
+       |  | SRAM row       |      | SRAM row       |   | middle   |   |
+       |  | u_slice2 (R180)|      | u_slice3 (MX)  |   |          |   |
+       |  |     logic band |[s] [s| logic band     |   |          |   |
+       |  | SRAM row       |      | SRAM row       |   |          |   |
+       |  +----------------+      +----------------+   +----------+   |
+       |                    port-buffer row                           |
+       +--------------------------------------------------------------+
+        west: ctl_, scan_, clk, rst_n, aclk_en     south: ret_ pins
 
-        placed, east-west:   6 + 223.94 + 20 + 223.94 + 10.04 + 91.37 + 6 = 581.3 um
-        placed, north-south: 6 + 260.28 + 6                              = 272.3 um
-        plan (12 ways):      6 + 168 + 20 + 168 + 10 + 74 + 6 = 452 um by
-                             6 + 128.5 + 12 + 128.5 + 6 = 281 um
+        east-west:   6 + 145.26 + 20 + 145.26 + 10.10 + 84.73 + 6 = 417.47 um
+        north-south: 6.48 + 117.72 + 11.88 + 117.72 + 6           = 260.01 um
 
-The 6 um terms are the port-buffer rows along the die edges, 20 um is the
-spine, 12 um the central channel and about 10 um the channel between the
-slices and the prefill. Each origin is put on the placement grid, which
-rounds the placed die up to 581.42 x 272.70 um. The prefill is taller than the
-slice stack (2 x 111.78 + 12 = 235.6 um), so the stack is centred on it.
+[s] marks each slice's pins. The 6 um terms are the port-buffer rows, 20 um is
+the spine and 10.10 um the plain channel to the prefill. The die is
+108,547 um2 at 1.606:1, against the specification's 116,500 um2 and 1.58 to
+1.62.
 
 Slice outline
 ~~~~~~~~~~~~~
 
-The SRAMs block M1 to M4, and M2 and M4 are the only horizontal layers below
-M5, so no wire can cross an SRAM east to west. We keep all east-west traffic
-out of the macro area:
+The SRAMs block M1 to M4 and have their 139 pins on the west edge, so no wire
+crosses one east to west below M5. The slice is built around that:
 
-* The 16 SRAMs stand in one row along the slice's outer edge, eight columns of
-  two macros (2 x 42 = 84 um deep).
-* The columns form four facing pairs (MY and R0), each pair with its pins
-  toward a channel of 22 um between them. Across the slice that is
-  8 x 16.72 + 4 x 22 = 221.8 um, so the macros set the width.
-* Channel g serves ways 4g to 4g+3. Their compare and the four-way pre-select
-  sit in the channel, so only the group's registered winner and three
-  write-order bits a way leave it.
-* Each channel opens straight onto the logic band along the inner edge, which
-  holds the port registers, the select among the four group winners and the
-  write queue. Vertical routes cross the macros on M5.
+* Six macros stand along the north edge and six along the south edge. Each
+  row holds three facing pairs (MY and R0 north, R180 and MX south), each pair
+  with its pins toward a channel between them.
+* Group g (ways 4g to 4g+3) takes pair g of both rows, so its compare sits in
+  the band between its four macros. The south row is flipped, so the read data
+  of every macro leaves next to the band.
+* The logic band runs east to west between the rows and holds the port
+  registers, the select among the group winners and the write queue. The
+  channels are kept free of logic by soft blockages above and below it.
 
-The height follows from the cell area at 62%. The plan drew a band of 44.5 um
-for 12 ways and a larger cell estimate. As placed, the slice is
-223.94 x 111.78 um at 64.0% utilization, with a band of about 25 um
-(``runs/placement-btb_slice.rst``). Its trial global route still overflows by
-57,733 tracks, centred on the two middle channels, so the slice floorplan is
-open (design review, R8).
+The core keeps a shape of 1.24:1 (``core_aspect``), chosen so that four slices
+and the prefill make a die of 1.6:1. Its area is (1,822 + 8,427) um2 / 0.62 =
+16,531 um2, and its height is rounded to an odd number of 1.08 um steps, which
+gives a core of 143.10 x 115.56 um and an outline of 145.26 x 117.72 um. The
+width gives three pairs of 47.68 um, so each channel is 14.24 um, and the band
+has 27.56 um of rows.
 
-The master is ``u_slice1`` (R0), with its SRAM row on the north edge and its
-pins on the south edge, in the west half. The mirrored copies ``u_slice0``
-(MY), ``u_slice2`` (R180) and ``u_slice3`` (MX) bring all four slices' pins to
-the die center, where the spine meets the central channel and the steering
-logic sits. The farthest pin is then about 112 um along the slice edge plus
-about 16 um across the spine and channel, so cycle D stays within about
-130 um of the center. The copies are placed on the placement grid.
-
-A slice has 307 signal pins (``lk_`` 44, ``rsp_`` 138, ``pw_`` 75, ``bist_``
-32, ``scan_`` 16, ``clk`` and ``rst_n``). On the 112 um of its pin edge that is
-a pin pitch of 0.36 um, and as placed they are all on M3.
+The 302 pins are on M4, on the west edge between 37% and 63% of its height,
+where the band meets it. The master ``u_slice1`` is R0, and the copies
+``u_slice0`` (MY), ``u_slice2`` (R180) and ``u_slice3`` (MX) bring every
+slice's pins to the spine, on either side of the central channel. The top's
+cycle D path runs from a slice's output register along the spine to any
+slice's input register, about 130 um from the north bands to the south bands.
 
 Prefill outline
 ~~~~~~~~~~~~~~~
 
-``u_prefill`` is inset from the north, east and south die edges by the
-port-buffer rows. Its eight SRAMs stand in two facing columns, each of two
-``fakeram_256x128`` and two ``fakeram7_256x32`` (84 + 84 + 42 + 42 = 252 um).
-The columns set the prefill's height. With 6 um of rows under them for the
-retire pins and the core margins, it is 260.28 um high as placed. The width
-follows from the cell area at 62%. The plan had 74 x 269 um for a smaller cell
-estimate, and as placed the prefill is 91.37 x 260.28 um at 64.7%
-(``runs/placement-btb_prefill.rst``).
+The prefill spans the slice stack. Its two ``fakeram_256x128`` columns stand
+against the west and east edges (ways 0 and 1 east, 2 and 3 west), and its
+four ``fakeram7_256x32`` tag macros stand back to back in the middle of the
+channel, each pair facing its own bitmaps. Every column is centred on the
+middle with its lower macros flipped, so all read data leaves beside the
+compare logic, and the macros need only 168.5 um of height.
 
-The footprint compare, the predecoder and the merge buffer sit in the channel
-between the columns, about 56 um wide as placed. Fill data enters on the east
-edge and crosses the east column on M6. The ``ret_`` pins are on the south
-edge, and the ``pw_`` and ``bist_`` pins face the slices on the west edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Prefill edge
-     - Ports
-     - Pins
-     - Spacing over the placed edge
-   * - east
-     - ``fill_``
-     - 556
-     - 0.47 um over 260.28 um
-   * - south
-     - ``ret_valid``, ``ret_pc``, ``ret_type``, ``ret_taken``
-     - 94
-     - 0.97 um over 91.37 um
-   * - west
-     - ``pw_`` (300), ``bist_`` (24), ``ret_merged`` and ``ret_dropped``
-       (64), ``scan_`` (32), ``clk``, ``rst_n``
-     - 422
-     - 0.62 um over 260.28 um
+The top puts the prefill on its 8.64 um pin grid, 2.16 um above the slices,
+so the prefill is that much shorter than the stack: 2 x 117.72 + 11.88 - 2.16
+= 245.16 um, which the row grid takes to 244.89 um. The width follows from
+(5,397 + 7,022) um2 / 0.62 over that height, 84.73 um. Fill data enters on the
+east edge and crosses the east column on M6. The ``ret_`` pins are on the
+south edge and the ``pw_`` and ``bist_`` pins on the west edge, facing the
+slices.
 
 Top and pins
 ~~~~~~~~~~~~
 
-The top's cells sit in the spine, the central channel and the port-buffer rows,
-which hold a buffer for each top port. The central channel, which holds the
-steering logic, is 12 um wide, and the plain channel between the slices and the
-prefill is 10.04 um wide as placed, within the 12 um allowed for plain
-channels.
+The top's cells sit in the spine, the central channel and the port-buffer
+rows. Slice origins lie on a 2.16 um grid, a multiple of both the row pitch
+and the M4 pitch, and the slices are an odd number of 1.08 um steps high, so
+the M4 pins of the flipped copies land on the top's tracks. The central
+channel is therefore 11.88 um, the step of that grid nearest 12 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
-     - Pins
      - Placement
    * - north
      - ``ftq_``
-     - 184
-     - centred over the spine
+     - over the spine, 37% to 41% of the edge
    * - east
      - ``fill_``
-     - 556
-     - along ``u_prefill``, 0.45 um apart as placed
+     - along ``u_prefill``
    * - south
      - ``ret_``
-     - 180
-     - under ``u_prefill``, 0.52 um apart as placed
+     - under ``u_prefill``, 81% to 97% of the edge
    * - west
-     - ``ctl_`` (107), ``scan_`` (92), ``clk``, ``rst_n``, ``aclk_en``
-     - 202
-     - ``aclk`` gate beside ``aclk_en``
+     - ``ctl_``, ``scan_``, ``clk``, ``rst_n``, ``aclk_en``
+     - 30% to 70% of the edge, ``aclk`` gate beside ``aclk_en``
+
+Floorplan trials
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Outline (um)
+     - Utilization placed / routed
+     - Global route
+     - Router violations
+     - Picture
+   * - slice, two macro rows around a central band
+     - 145.26 x 117.72
+     - 63.0% / 64.3%
+     - 7 tracks over at placement, none routed
+     - 0
+     - ``runs/congestion-btb_slice.png``
+   * - prefill, tags in the channel, as tall as the stack
+     - 83.92 x 247.32
+     - 64.2% placed
+     - 60 tracks over at placement
+     - not kept
+     -
+   * - prefill, ending level with the stack
+     - 84.73 x 244.89
+     - 64.3% / 65.5%
+     - 56 tracks over at placement, none routed
+     - 0
+     - ``runs/congestion-btb_prefill.png``
+   * - top, slice origins on the row grid
+     - 417.47 x 259.74
+     - 84.4% placed
+     - 1 track over at placement
+     - stopped, 604 slice pins without access
+     -
+   * - top, slice origins on 2.16 um
+     - 417.47 x 260.01
+     - 84.4% / 84.6%
+     - 1 track over at placement, none routed
+     - 0
+     - ``runs/final-btb_top.png``
+
+The die cap leaves 7,953 um2, about 1,000 um2 more cells in each slice, if
+``core_aspect`` is set again for the new area (``runs/floorplan-twelve-ways.rst``).
 
 Layers and power
 ----------------
