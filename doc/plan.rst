@@ -235,14 +235,21 @@ slice's write queue. A line of at most four streams leaves its buffer in four
 cycles, so a burst of such lines spread over the four slices is taken at one
 line a cycle.
 
-The write queue in each slice holds two lines. A line takes two SRAM slots:
-a read of its set in all ways, as for a lookup, and then one write cycle that
-puts each stream into its own way. The read is needed because the way order
-reuses the ways that already hold the line. Lookups always win the SRAMs. A
-slice sees at most two lookups in any four cycles, one a thread, so the line
-at the head of the queue is written within eight cycles and no high-water mark
-is needed. The way order and what a lookup sees between the two slots are in
-the interface specification, section Writing a line into its slice.
+The write queue in each slice holds four lines, and the prefill holds four
+credits for each slice. A line takes two SRAM slots: a read of its set in all
+ways, as for a lookup, and then one write cycle that puts each stream into its
+own way. The read is needed because the way order reuses the ways that
+already hold the line. A line's read goes as soon as its first stream is in,
+beside the choice and write of the lines ahead of it, but never ahead of the
+write of an earlier line in the same set, so the table ends as if the lines
+were written one at a time. A line frees its slot and returns its credit
+when it moves to its write. The credit loop is 10 cycles, so four credits
+carry one line every 2.5 cycles a slice without lookups. Lookups always win
+the SRAMs, and a slice sees at most two in any four cycles, one a thread,
+which leaves two slots in four for a line: one line every four cycles a
+slice, and one line a cycle over the four slices, the rate of the
+predecoder (R22). The way order and what a lookup sees between the two slots
+are in the interface specification, section Writing a line into its slice.
 
 Retire records (two a cycle, no back-pressure) go into a merge buffer of four
 regions, each with a 128-bit mask of new exits. The oldest entry is written
@@ -340,12 +347,12 @@ its registered reset.
 Memory BIST
 -----------
 
-One controller in the top tests all 72 SRAMs at once, since all are 256 words
+One controller in the top tests all 56 SRAMs at once, since all are 256 words
 deep. It broadcasts a registered command (operation, address, background,
 polarity, compare) to the ``bist_`` port of each partition. Each collar builds
 the write word from the background and the polarity, compares its SRAM's read
 data with the expected word that travels one cycle behind the command, and
-keeps a sticky fail bit. The slices return 16 fail bits each and the prefill
+keeps a sticky fail bit. The slices return 12 fail bits each and the prefill
 8, which the controller collects into AXI4-Lite registers. The sequence, the
 registers and what happens to traffic are in the interface specification,
 sections BIST and Registers.
