@@ -208,9 +208,10 @@ check-idle-power: $(CHECKS)/power/power.log
 # fails the target.
 .PHONY: checks-cases check-flat-timing-case check-sram-slack-case check-utilization-case \
     check-channels-case check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case \
-    check-reset-x-case
+    check-reset-x-case check-bist-netlist-case
 CHECK_CASES := check-flat-timing-case check-sram-slack-case check-utilization-case check-channels-case \
-    check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case check-reset-x-case
+    check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case check-reset-x-case \
+    check-bist-netlist-case
 checks-cases: $(CHECK_CASES)
 
 # $(1) command, $(2) text that the failure must print
