@@ -55,13 +55,16 @@ set pin_layer_vertical M3
 # The grid runs up to M9, which carries only power. M6 straps join the
 # slices' M5 supply pins and M7 straps the prefill's M6 pins. Vias from M6
 # up and from M8 to M9 get a wider cut pitch to keep the cut spacing rule.
+# M8 and M9 are at 10.8 um, the M7 pitch, since at 21.6 um each M8 to M9
+# stack over a slice carried 1.2 mA and the drop reached 2.3% of the supply.
+# Every M9 strap is a supply pin, so the feeds follow the die's width.
 set supply_pin_layer M9
 set straps {
   {M5 0.12 0.072 5.4 0.3}
   {M6 0.288 0.096 5.4 0.513}
   {M7 0.544 0.096 10.8 1.0}
-  {M8 1.6 1.0 21.6 2.0}
-  {M9 1.6 1.0 21.6 2.0}
+  {M8 1.6 1.0 10.8 2.0}
+  {M9 1.6 1.0 10.8 2.0}
 }
 set strap_connects {
   {M1 M2}
