@@ -53,3 +53,32 @@ could not be rebuilt, routed and run through the sign-off's ir check on the
 16-way copies in the time given, and the 12-way top must be checked with
 ``signoff run signoff/btb_top.toml --only ir --out build/so_ir`` once it is
 routed. The VSS drop is the larger, so it should be judged first.
+
+Result
+------
+
+We built the first step, M8 and M9 at 10.8 um with the rest of the grid
+unchanged, on the 16-way copies. The top was rebuilt from its power stage
+and routed with no violation, and its timing met 51.6 ps of setup at SS and
+3.0 ps of hold at FF. The M9 supply pins went from 27 to 53 a net. The
+sign-off's ir check of that layout (``build/so_ir_2``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - Worst point
+   * - M8, M9 at 21.6 um (second pass)
+     - 15.1 mV, 2.15%
+     - ``u_slice2`` M1 at 120.4, 73.8 um, 0.6849 V
+   * - M8, M9 at 10.8 um
+     - 12.8 mV, 1.82%
+     - ``u_slice2`` M1 at 120.4, 73.8 um, 0.6872 V
+
+The worst point did not move and fell by only 2.3 mV, so the via stacks
+under the M9 straps are not the main term. The next step is to find how the
+remaining 12.8 mV divides between the slice's own grid and the top's straps
+from M7 down to the slice's M5 pins, from ``ir/VDD.voltage.csv`` along a line
+through the worst point. The check still fails against 1.5%, and the VSS
+net had not been reported when this record was written.
