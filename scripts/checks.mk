@@ -12,9 +12,9 @@ $(foreach level,$(CHECK_LEVELS),$(eval DEF_$(level) ?= $(BUILD)/$(level)/$(CHECK
 CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(NETLIST_$(level)))
 
 .PHONY: checks check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
-    check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x
+    check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x check-ir-levels
 checks: check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
-    check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x
+    check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x check-ir-levels
 
 # PARASITICS
 # Extracted files come from the layout. Estimated ones are written here
@@ -203,15 +203,27 @@ $(CHECKS)/power/power.log: $(CHECKS)/power/idle.tcl $(CHECKS)/power/workload.tcl
 check-idle-power: $(CHECKS)/power/power.log
 	python3 scripts/check_timing.py power $(ALLOW_ESTIMATE) --log $<
 
+# IR DROP BY LEVEL
+# The sign-off's ir check at the top puts each partition's whole current
+# into one node of its pins, so its worst point there is that of 67 mA
+# meeting at one via stack. This check adds what each level measures for
+# itself: each partition's own drop, fed over its pins, from its own whole
+# run, and the top's own cells from the top's run.
+IR_RUNS ?= $(BUILD)/signoff_full
+check-ir-levels:
+	python3 scripts/check_ir_levels.py --top-ir $(IR_RUNS)/btb_top/ir \
+	  --partition u_slice $(IR_RUNS)/btb_slice/report.json 1.0 \
+	  --partition u_prefill $(IR_RUNS)/btb_prefill/report.json 1.0
+
 # BAD CASES
 # Each case holds one miss that its check must report; a case that passes
 # fails the target.
 .PHONY: checks-cases check-flat-timing-case check-sram-slack-case check-utilization-case \
     check-channels-case check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case \
-    check-reset-x-case check-bist-netlist-case
+    check-reset-x-case check-bist-netlist-case check-ir-levels-case
 CHECK_CASES := check-flat-timing-case check-sram-slack-case check-utilization-case check-channels-case \
     check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case check-reset-x-case \
-    check-bist-netlist-case
+    check-bist-netlist-case check-ir-levels-case
 checks-cases: $(CHECK_CASES)
 
 # $(1) command, $(2) text that the failure must print
@@ -313,3 +325,8 @@ $(CHECKS)/cases/power.log: $(CHECKS)/power/idle.tcl $(CHECKS)/power/workload.tcl
 
 check-idle-power-case: $(CHECKS)/cases/power.log
 	$(call expect_failure,python3 scripts/check_timing.py power $(ALLOW_ESTIMATE) --log $<,FAIL  idle standard-cell power)
+
+check-ir-levels-case:
+	$(call expect_failure,python3 scripts/check_ir_levels.py --top-ir $(CASE)/ir_levels_bad \
+	  --partition u_slice $(CASE)/ir_levels_bad/slice_report.json 1.0 \
+	  --partition u_prefill $(CASE)/ir_levels_bad/slice_report.json 1.0,^FAIL  VDD: top's own cells)
