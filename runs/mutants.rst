@@ -60,3 +60,46 @@ Survivors left, each read against the ports:
 
 These are argued, not proved. The bars are met at every level, so no row
 stands in ``signoff/pending``. Coverage has not been run yet.
+
+Twelve ways and the four-line write queue
+-----------------------------------------
+
+We drew the slice again at commit 1fc445f, with twelve ways, the write queue
+of four lines and four credits a slice (RTL 5fc0b97), and the bench that adds
+the 64-line sustained burst, the BIST map over two complementary fault sets
+and the AXI4-Lite reset checks. The draw is new because the queue was
+rewritten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control
+   * - btb_slice
+     - 26 of 30 (one proved equivalent and replaced)
+     - 16 of 20 (one proved equivalent and replaced)
+
+Both bars are met. The survivors are:
+
+- ``btb_clock_gate.sv:9`` root gate enable stuck at 1 (all 6) and
+  ``btb_slice.sv:132`` ``background_ce`` term of the root enable stuck at 1
+  (control 93): the gate opens more often, which changes no port.
+- ``btb_slice_group.sv:96`` bit 0 of the way category increment stuck at 1
+  (all 13), in group 2 alone.
+- ``btb_mem_collar.sv:75`` ``!bist_we`` stuck at 1 in the collar's pending
+  check of way 4 (all 23).
+- ``btb_slice.sv:204`` bit 3 of the background clock enable constant on a
+  queue write (all 27).
+- ``btb_slice_queue.sv:122`` the read-clash compare against the line being
+  read inverted (control 103). This needs a line read ahead while an earlier
+  line of the same set is still queued, which no run arranges at the moment
+  the compare matters.
+- ``btb_slice_queue.sv:153`` lost reset of ``read_sent`` (control 104). A
+  reset with a queue read in flight would show it.
+- ``btb_slice_queue.sv:217`` queue ``empty`` stuck at 1 (control 105). It
+  feeds the slice's BIST idle flag, so a BIST start with lines still queued
+  would show it.
+
+The last three are open. They have no better test yet, and the top's and
+prefill's draws were not repeated for this change.
