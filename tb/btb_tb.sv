@@ -1361,8 +1361,8 @@ module btb_tb;
     addr_t     lines[$];
     addr_t     pcs[$];
     addr_t     loop_lines [2];
-    addr_t     queued [4];
-    bit [15:0] exits [4];
+    addr_t     queued [12];
+    bit [15:0] exits [12];
     int        count;
     clean = '{default: 0};
 
@@ -1407,9 +1407,9 @@ module btb_tb;
     park(1'b1);
 
     // BIST during traffic
-    // Thread 0 is sent round two lines just before the start, and four lines of slice 2 with
+    // Thread 0 is sent round two lines just before the start, and twelve lines of slice 2 with
     // four streams each are taken at once, so the start meets predictions and a full write
-    // queue. No thread may offer from the start until its next redirect, and none of the
+    // queue that drains for some cycles after the prefill is idle. No thread may offer from the start until its next redirect, and none of the
     // queued lines may be written after the test.
     for (int l = 0; l < 2; l++) begin
       bit [511:0] data;
@@ -1419,7 +1419,7 @@ module btb_tb;
       image[loop_lines[l]] = data;
       pcs.push_back(slot_pc(loop_lines[l], 5));
     end
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 12; k++) begin
       queued[k] = TEST_BASE + 42'h80 + 42'(256 * k);
       exits[k]  = random_exits(4);
       image[queued[k]] = exit_line(queued[k], exits[k], 16'(random32()));
@@ -1481,7 +1481,7 @@ module btb_tb;
       probe(bit'(i % 2), CODE_BASE + 42'(64 * i), seen);
       if (seen.hit) fail("a lookup hit after BIST during traffic");
     end
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 12; k++)
       for (int slot = 0; slot < line_slots; slot++)
         if (stream_starts_of(exits[k])[slot]) begin
           probe(bit'(slot % 2), slot_pc(queued[k], slot), seen);
