@@ -98,8 +98,11 @@ Both bars are met. The survivors are:
 - ``btb_slice_queue.sv:153`` lost reset of ``read_sent`` (control 104). A
   reset with a queue read in flight would show it.
 - ``btb_slice_queue.sv:217`` queue ``empty`` stuck at 1 (control 105). It
-  feeds the slice's BIST idle flag, so a BIST start with lines still queued
-  would show it.
+  feeds the slice's BIST idle flag. The ``bist`` run now starts BIST with
+  twelve lines of slice 2 taken just before, which fill its queue after the
+  prefill is idle, and the mutant still survives with that bench (commit
+  1f0272d, the same eight survivors). Another term of the idle flag or the BIST settle time may cover it,
+  which we have not yet shown.
 
 The last three are open. They have no better test yet, and the top's and
 prefill's draws were not repeated for this change.
