@@ -1,10 +1,11 @@
 RTL freeze
 ==========
 
-The RTL was frozen at commit 4dcfe7d, and stands at commit c9a6140 after the
-changes that reports and reviews called for (below). Only a report, a review
-or a failing test changes it, and each change is recorded with its reason.
-The last changes before the freeze were:
+The RTL was frozen at commit 4dcfe7d, frozen again at twelve ways at commit
+c9a6140 (below), and stands there after the changes that reports and reviews
+called for (below). Only a report, a review or a failing test changes it, and
+each change is recorded with its reason. The last changes before the freeze
+were:
 
 - a ready bit of ``ftq_pred_ready`` for each thread (49346ea, R13);
 - seven BIST data backgrounds ahead of March C- (b016728, R15);
@@ -29,6 +30,11 @@ Changes after the freeze
 - The slices' next and target ports carry bits 41:2 (cd3926a). Bits 1:0 were
   constant, had no arc in the slice's view, and failed the top's crossing
   check.
+- ``WAYS`` is 12 instead of 16 (ccdf502, R16). Sixteen ways gave 72 SRAMs
+  against the 56 that the requirements name, and a die of 2.06:1 against
+  1.6:1, while no way count came near the cell estimate. The interface
+  specification's ``CONFIG`` field, the slice's ``bist_fail`` width and the
+  ``BIST_FAIL_S<s>`` fields follow, and BIST covers 56 SRAMs.
 - The slice's write queue holds four lines instead of two, and the prefill
   holds four credits for each slice instead of two (5a27f4e). A line slot was
   free again about thirteen cycles after the line's first stream, so a slice
@@ -176,3 +182,46 @@ Over the block that is 71,102 um2 of cells, taps and macros. At 62%
 utilization it asks for 114,680 um2, which at 1.6:1 gives an outline of
 428.4 x 267.7 um. The die as built is 569.43 x 276.75 um (2.06:1), for the
 same reason as before, and stays listed.
+
+Freeze at twelve ways
+---------------------
+
+The freeze is declared again at commit c9a6140, with ``WAYS`` = 12, the
+four-line write queue and the registered AXI4-Lite outputs. The areas are
+those of the third pass (runs/third-pass.rst, layouts at 51fdf35, routed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Cells and taps (um2)
+     - Macros (um2)
+     - Placed cells
+   * - btb_slice
+     - 147.80 x 119.88
+     - 17,718
+     - 2,516.4
+     - 8,426.9
+     - 17,006
+   * - btb_prefill
+     - 83.43 x 249.21
+     - 20,792
+     - 6,094.5
+     - 7,022.4
+     - 37,029
+   * - btb_top (own cells)
+     - 421.25 x 264.33
+     - 111,350
+     - 1,439.6
+     - the five partitions
+     - 7,089
+
+Over the block that is 58,330 um2 of cells, taps and macros, and 112,142
+placed cells over the six instances (taps apart), which is now the planned
+size. At 62% in each partition, with the measured core margins and the
+plan's rows and channels, the outline is the 421.25 x 264.33 um built here,
+1.594:1 and 111,350 um2, against the specification's 1.58 to 1.62 and
+116,500 um2 (doc/plan.rst, Floorplan).
+
