@@ -1,6 +1,35 @@
 Sign-off runs of the prefill
 ============================
 
+Third pass
+----------
+
+``signoff run signoff/btb_prefill.toml -j 4 --record`` on the third pass's prefill
+(12 ways, layout and RTL at commit 51fdf35, bench at 0fdc186,
+runs/third-pass.rst), run beside the other partition's, 59 minutes, 15:30 to 16:29::
+
+    SIGNOFF PASS btb_prefill: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst mode and corner
+     - +11.2 ps
+   * - hold slack, worst mode and corner
+     - +0.9 ps
+   * - power (workload)
+     - 38.7 mW
+   * - static drop
+     - 0.26% (limit 1.0%)
+   * - placed cells
+     - 39,041
+   * - clock skew and latency
+     - 35.1 ps, 228.4 ps
+
+The prefill's earlier miss (setup at four ``pw_entry`` outputs in the flow) is met on the sign-off's extraction with the port delays read as sign-off reads them. Its mutant draw passes both bars; the survivors, among them the root enable of its reset register stuck at 1, are listed in the run's mutants report and wait for better tests.
+
 Second pass
 -----------
 

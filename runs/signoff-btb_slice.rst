@@ -1,6 +1,35 @@
 Sign-off runs of the slice
 ==========================
 
+Third pass
+----------
+
+``signoff run signoff/btb_slice.toml -j 4 --record`` on the third pass's slice
+(12 ways, layout and RTL at commit 51fdf35, bench at 0fdc186,
+runs/third-pass.rst), run beside the other partition's, 31 minutes, 15:30 to 16:01::
+
+    SIGNOFF PASS btb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst mode and corner
+     - +27.2 ps
+   * - hold slack, worst mode and corner
+     - +2.5 ps
+   * - power (workload)
+     - 34.7 mW
+   * - static drop
+     - 0.15% (limit 1.0%)
+   * - placed cells
+     - 18,565
+   * - clock skew and latency
+     - 11.1 ps, 202.8 ps
+
+The earlier runs' open items are gone: the hold at the SRAMs' ``wd_in`` that the flow read 2 ps better than sign-off is met at +2.5 ps now that the flow extracts as sign-off does, and the mutant draw of the new RTL is caught at both bars. Four mutants survive the draw over all modules (the root gate's enable stuck at 1, a bit of the way-category adder, a collar's write flag in a compare, a constant bit of the background enable); runs/mutants.rst lists them.
+
 Second pass
 -----------
 
