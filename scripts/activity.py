@@ -208,12 +208,12 @@ def main():
 
     # CLOCK-GATE COPIES
     # The layout copies a clock gate next to its registers and names the copy
-    # clone_<n>_<gate path with underscores>. The copy has no signal of its
+    # clone_<n>_<gate path, every other character an underscore>. The copy has no signal of its
     # own in the run, so it takes the activity of the gate it copies.
     originals = {}
     for kind, path, name, pin in found:
         if kind == "gate" and not name.startswith("clone_"):
-            originals[(tuple(path), name.replace(".", "_"))] = name
+            originals[(tuple(path), re.sub(r"[^A-Za-z0-9_]", "_", name))] = name
     copies = 0
     wanted = {}
     keys = {}

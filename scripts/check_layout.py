@@ -37,7 +37,7 @@ def layout_sizes(level, build_dir, extra_lefs):
 
 
 # UTILIZATION
-# Cells, taps and macros count against the core that the rows span. Fill
+# Cells, taps and macros count against the core. Fill
 # and decap cells are left out, as sign-off leaves them out of placed cells.
 def utilization(args, report):
     layout = read_def(args.def_path)
@@ -46,16 +46,12 @@ def utilization(args, report):
     if unknown:
         report.item(False, f"{args.level}: masters without a LEF size, e.g. {unknown[:3]}")
         return
-    if not layout["rows"]:
-        report.item(False, f"{args.level}: no rows in {args.def_path}")
-        return
-    units = layout["units"]
-    x_low = min(x for x, _, _, _ in layout["rows"]) / units
-    y_low = min(y for _, y, _, _ in layout["rows"]) / units
-    x_high = max(x + count * step for x, _, count, step in layout["rows"]) / units
-    row_height = min(size["height"] for size in sizes.values() if size["class"] == "CORE" and size["height"] > 0)
-    y_high = max(y for _, y, _, _ in layout["rows"]) / units + row_height
-    core = (x_high - x_low) * (y_high - y_low)
+    # The core is the die less the flow's core margin, since rows need not
+    # reach a channel between two macro rows.
+    settings = read_settings(args.level, str(Path(args.def_path).parent))
+    margin = float(settings.get("core_margin", "0"))
+    x_low, y_low, x_high, y_high = layout["die"]
+    core = (x_high - x_low - 2 * margin) * (y_high - y_low - 2 * margin)
 
     areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
     for component in layout["components"]:
