@@ -258,3 +258,93 @@ read on extracted parasitics.
      - 
      - 
      - 
+   * - runs/floorplan-twelve-ways.rst
+     - dd4152a
+     - all
+     - twelve-way floorplans, placement and route trials
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 417.47 x 260.01
+   * - runs/timing-correlation.rst
+     - 9a120c9
+     - all
+     - the flow's extraction and port delays against sign-off's (16 ways)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - runs/timing-flat-shift.rst
+     - 7520c12
+     - all
+     - flat timing's clock model in shift (16 ways)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - runs/ir-top.rst
+     - 780426c
+     - top
+     - M8 and M9 at 10.8 um, ir check only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - runs/third-pass.rst
+     - 51fdf35
+     - slice
+     - routed, ECO, finished (12 ways)
+     - +27.3
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 147.80 x 119.88
+   * - runs/third-pass.rst
+     - 51fdf35
+     - prefill
+     - routed, ECO, finished (12 ways)
+     - +11.3
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 83.43 x 249.21
+   * - runs/third-pass.rst
+     - 51fdf35
+     - top
+     - routed, ECO, finished (12 ways)
+     - +61.2
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 421.25 x 264.33
+   * - runs/signoff-btb_slice.rst
+     - 51fdf35
+     - slice
+     - whole sign-off run, SIGNOFF PASS
+     - +27.2
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 147.80 x 119.88
+   * - runs/signoff-btb_prefill.rst
+     - 51fdf35
+     - prefill
+     - whole sign-off run, SIGNOFF PASS
+     - +11.2
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 83.43 x 249.21
