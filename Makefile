@@ -173,7 +173,10 @@ endef
 # The prefill spans two slices and the channel between them, and the top
 # is built around the partitions' views.
 floorplan_inputs_btb_prefill := $(BUILD)/btb_slice/floorplan.def
-floorplan_inputs_btb_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef $(BUILD)/$(partition)/$(partition)_SS.lib)
+# The top's hold and ECO stages read the partitions' FF views, and its
+# sign-off all three, so every corner's view is an input of the top.
+floorplan_inputs_btb_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef \
+    $(foreach corner,SS TT FF,$(BUILD)/$(partition)/$(partition)_$(corner).lib))
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
