@@ -61,7 +61,7 @@ $(BUILD)/$(1)/scan.key: FORCE $(BUILD)/$(1)/power.def $$(sdc_files_$(1)) $(FLOW_
 $(BUILD)/$(1)/scan.def: $(BUILD)/$(1)/scan.key
 	$$(call pnr_stage,$$(stage_env_$(1)) IN_DB=$(BUILD)/$(1)/power.odb,scan,$(BUILD)/$(1))
 
-$(BUILD)/$(1)/place.key: FORCE $(BUILD)/$(1)/scan.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/place.key: FORCE $(BUILD)/$(1)/scan.def $$(sdc_files_$(1)) $(FLOW_COMMON) $$(stage_inputs_$(1)) \
     $$(flow_settings_$(1)) flow/place.tcl flow/stitch.tcl flow/report.tcl
 	$$(write_key)
 $(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.key
@@ -73,19 +73,19 @@ $(BUILD)/$(1)/congestion.key: FORCE $(BUILD)/$(1)/place.def $$(sdc_files_$(1)) $
 $(BUILD)/$(1)/congestion.rpt: $(BUILD)/$(1)/congestion.key
 	$$(call pnr_stage,$$(stage_env_$(1)) IN_DB=$(BUILD)/$(1)/place.odb,congestion,$(BUILD)/$(1))
 
-$(BUILD)/$(1)/cts.key: FORCE $(BUILD)/$(1)/place.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/cts.key: FORCE $(BUILD)/$(1)/place.def $$(sdc_files_$(1)) $(FLOW_COMMON) $$(stage_inputs_$(1)) \
     $$(flow_settings_$(1)) flow/cts.tcl flow/report.tcl
 	$$(write_key)
 $(BUILD)/$(1)/cts.def: $(BUILD)/$(1)/cts.key
 	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=SS IN_DB=$(BUILD)/$(1)/place.odb,cts,$(BUILD)/$(1))
 
-$(BUILD)/$(1)/hold.key: FORCE $(BUILD)/$(1)/cts.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/hold.key: FORCE $(BUILD)/$(1)/cts.def $$(sdc_files_$(1)) $(FLOW_COMMON) $$(stage_inputs_$(1)) \
     $$(flow_settings_$(1)) flow/hold.tcl
 	$$(write_key)
 $(BUILD)/$(1)/hold.def: $(BUILD)/$(1)/hold.key
 	$$(call pnr_stage,$$(stage_env_$(1)) CORNER=FF IN_DB=$(BUILD)/$(1)/cts.odb,hold,$(BUILD)/$(1))
 
-$(BUILD)/$(1)/route.key: FORCE $(BUILD)/$(1)/hold.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/route.key: FORCE $(BUILD)/$(1)/hold.def $$(sdc_files_$(1)) $(FLOW_COMMON) $$(stage_inputs_$(1)) \
     $$(flow_settings_$(1)) flow/route.tcl
 	$$(write_key)
 $(BUILD)/$(1)/route.def: $(BUILD)/$(1)/route.key
@@ -94,14 +94,14 @@ $(BUILD)/$(1)/route.def: $(BUILD)/$(1)/route.key
 # Hold and setup mended on the extracted routed wires, and the touched nets
 # routed again. The wires are extracted as sign-off extracts them, in
 # OpenROAD from the DEF.
-$(BUILD)/$(1)/eco.key: FORCE $(BUILD)/$(1)/route.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/eco.key: FORCE $(BUILD)/$(1)/route.def $$(sdc_files_$(1)) $(FLOW_COMMON) $$(stage_inputs_$(1)) \
     $$(flow_settings_$(1)) flow/eco.tcl flow/extract.tcl
 	$$(write_key)
 $(BUILD)/$(1)/eco.def: $(BUILD)/$(1)/eco.key
 	$$(call extract,$(1),route,$(BUILD)/$(1)/route.spef,$(BUILD)/$(1)/route_extract.log)
 	$$(call pnr_stage,$$(stage_env_$(1)) CORNERS="SS FF" IN_DB=$(BUILD)/$(1)/route.odb,eco,$(BUILD)/$(1))
 
-$(BUILD)/$(1)/final.key: FORCE $(BUILD)/$(1)/eco.def $$(sdc_files_$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/final.key: FORCE $(BUILD)/$(1)/eco.def $$(sdc_files_$(1)) $(FLOW_COMMON) $$(stage_inputs_$(1)) \
     $$(flow_settings_$(1)) flow/finish.tcl flow/extract.tcl
 	$$(write_key)
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.key
@@ -177,6 +177,7 @@ floorplan_inputs_btb_prefill := $(BUILD)/btb_slice/floorplan.def
 # sign-off all three, so every corner's view is an input of the top.
 floorplan_inputs_btb_top := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/$(partition).lef \
     $(foreach corner,SS TT FF,$(BUILD)/$(partition)/$(partition)_$(corner).lib))
+stage_inputs_btb_top := $(floorplan_inputs_btb_top)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
