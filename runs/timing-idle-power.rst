@@ -41,3 +41,30 @@ gate whose path it carries (dots turned into underscores, for example
 made this change or run the check again, so the figure after the fix is not
 known. The clock network and the registers' internal power (4.99 mW of the
 5.48 mW) bound what it can remove.
+
+Third pass
+----------
+
+With the copies matched to their gates (scripts/activity.py, 34 copies on
+the twelve-way netlists), the check on the third pass's databases (layouts
+at 51fdf35) reads::
+
+    note  idle: standard cells 4.832 mW (sequential 2.593, combinational 0.212, clock 2.028), SRAMs 7.218 mW
+    note  workload: standard cells 21.482 mW (sequential 12.250, combinational 2.728, clock 6.507), SRAMs 62.857 mW
+    FAIL  idle standard-cell power 22.5% of full load, at most 15%
+
+The idle figure fell from 5.48 to 4.83 mW, but full load fell further, from
+36.58 to 21.48 mW, with twelve ways and the smaller write path, so the share
+rose to 22.5%. Two causes stand out:
+
+- Four clock gates that synthesis inferred in the top (``clockgate$_1`` to
+  ``clockgate$_4``) have no name of the RTL, so they take no activity from
+  the run, and the timer carries the clock through them as if they were
+  open. Every register behind them counts as clocked while idle.
+- The ungated part of each partition's tree, up to its root gate, and the
+  input registers on it, run in every cycle by design (R1), and are now a
+  larger share of a smaller full load.
+
+The first is a gap in the check's annotation and the second a real cost.
+Neither is fixed yet. The item stays open as ``idle_power`` in
+signoff/pending, after this one attempt on the twelve-way layout.
