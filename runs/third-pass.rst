@@ -98,9 +98,61 @@ Before and after
      - not measured (1.29 for 32 lines alone)
      - 1.00 cycles a line (bench run ``workload``)
 
+The top rebuilt
+---------------
+
+The top's sign-off run found 16-way ports in the slice's fast and typical
+views: the Makefile had the top depend on the partitions' slow views alone,
+so the fast and typical ones were never written again, and the top's hold
+repair and ECO had read the stale fast views. The top now depends on every
+corner's view at every stage (df47f43) and was rebuilt: setup +3.3 ps at SS
+and hold +4.6 ps at FF on the flow's extraction, no overflow and no router
+violation.
+
+Project checks
+--------------
+
+``make checks`` on these databases (slice and prefill at 51fdf35, top at
+df47f43):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - fails: setup -25.2 ps at SS (``ret_type[4]`` through six hold buffers
+       at the top into the enable of ``u_prefill/g_record[1].u_record_gate``),
+       hold -11.4 ps at FF (``scan_out[38]``, whose budget counts from the
+       mean arrival of all registers of the flat design); before the top's
+       rebuild, +43.3 and +0.8 ps
+   * - SRAM slack
+     - met, worst 143.9 ps in and 50.3 ps out
+   * - utilization
+     - met, slice 63.8%, prefill 65.3%
+   * - channels
+     - met, 10.10 um
+   * - SLVT
+     - met, 4.9% of the block, 7.7% of the top's own cells (before the rebuild)
+   * - scan chains and shift
+     - met, 45 chains, 549 flops at most, every chain shifts
+   * - BIST on the routed netlists
+     - met, 56 SRAMs, three runs, every register compared whole
+   * - four-state reset
+     - met, 53 outputs
+   * - idle power
+     - fails, 22.5% (runs/timing-idle-power.rst)
+   * - IR drop by level
+     - met, 0.58% at the worst level sum (runs/ir-top.rst)
+
+The flat misses are listed as ``flat_timing`` and idle power as
+``idle_power``. The first flat miss comes from hold buffers that the
+partition's fast view asked for at the retire ports and that flat timing
+does not need in full; the second from the different reference of the port
+budgets in flat timing. Neither was mended by an ECO in this pass.
+
 What was not run
 ----------------
 
-The flat-timing, SRAM-slack, idle-power and other project checks and the
-sign-off runs are recorded in runs/signoff-<level>.rst and the README, with
-their own commits.
+``make signoff`` did not run from a clean checkout as one target. The
+sign-off runs are recorded in runs/signoff-<level>.rst.
