@@ -139,6 +139,7 @@ of hold at FF, so the hand-off files time the top as the flow does to within
 0.3 ps. How they compare with the sign-off awaits the top's whole run. The
 top's setup margin lies on the retire inputs (``ret_type[4]`` into
 ``u_prefill``), so the retire unit must keep within the south edge's budget.
+Flat timing misses on the same input (see Open at hand-off).
 The partitions' sign-off runs read setup +27.2 ps (slice) and +11.2 ps
 (prefill) and hold +2.5 ps and +0.9 ps. The partitions' figures count the
 budgets from the mean arrival and not from the flow's reference register, so
@@ -345,10 +346,9 @@ the west edge. Chains 0 and 1 are the top's, slice s has chains 2 + 7s to
 8 + 7s, and chains 30 to 44 are the prefill's. Each partition's chain is closed
 by one flop of the top before its port. The longest chain holds 549 flops
 (chains 36 to 39, in the prefill) on the final layout, against a limit of
-800. Every chain shifted in simulation of the third pass's routed netlists
-(the project's scan checks, ``make checks``). The rebuilt top keeps its two
-chains of 401 and 400 flops by its flow report, and the shift simulation
-must be run again on its netlist.
+800, and every chain shifts in simulation of the routed netlists (the
+project's scan checks, ``make checks``, at commit 71df945 on the final
+layout).
 
 .. list-table::
    :header-rows: 1
@@ -477,6 +477,15 @@ The open items stand in ``signoff/pending``. Those that matter to the chip:
   inferred in the top take no activity from the run, and the partitions'
   ungated trees and input registers are a larger share of the twelve-way
   full load.
+* Flat timing of the final layout, with the partitions' netlists and
+  parasitics in place of their models, misses in the project checks
+  (``make checks`` at commit 71df945). Setup at SS misses by 25.2 ps (TNS
+  -94.4 ps) in func and bist, from ``ret_type[4]`` to the enable of the
+  prefill's clock gate ``g_record[1].u_record_gate``. Hold at FF misses by
+  11.4 ps (TNS -189.1 ps) in every mode, from the top's
+  ``prefill_scan_tail[8]`` to ``scan_out[38]``. The flow and the hand-off
+  files meet both paths. The cause is not found, and the item is not yet
+  listed in ``signoff/pending``.
 * The top's whole sign-off run on the final layout has not finished, so the
   block is not signed off. The slice and the prefill each give SIGNOFF PASS
   in theirs.
@@ -500,5 +509,4 @@ From the top's whole sign-off run (``signoff run signoff/btb_top.toml
 
 Besides that run, we still write ``doc/pin-order.rst`` again with ``make
 pin-order LAYOUT_COMMIT=<commit>``, since it lists the pins of the 16-way
-layout, and we run ``make check-idle-power`` and the scan shift simulation on
-the final top.
+layout, and we run ``make check-idle-power`` on the final top.
