@@ -507,6 +507,6 @@ From the top's whole sign-off run (``signoff run signoff/btb_top.toml
   slack above;
 * the top's static drop on the final layout.
 
-Besides that run, we still write ``doc/pin-order.rst`` again with ``make
-pin-order LAYOUT_COMMIT=<commit>``, since it lists the pins of the 16-way
-layout, and we run ``make check-idle-power`` on the final top.
+``doc/pin-order.rst`` was written from this top's final DEF (layout at
+df47f43). Besides that run, ``make check-idle-power`` must run again on the
+final top.
