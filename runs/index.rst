@@ -348,3 +348,13 @@ read on extracted parasitics.
      - 0
      - 0
      - 83.43 x 249.21
+   * - runs/signoff-btb_top.rst
+     - df47f43
+     - top
+     - whole sign-off run, SIGNOFF FAIL (drc; ir open)
+     - +3.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 421.25 x 264.33

@@ -1,6 +1,40 @@
 Sign-off runs of the top
 ========================
 
+Third pass
+----------
+
+``signoff run signoff/btb_top.toml -j 4 --record`` on the third pass's top
+(12 ways, partitions at 51fdf35 and signed off, top rebuilt at df47f43 on
+their views at every corner, runs/third-pass.rst), 79 minutes::
+
+    SIGNOFF FAIL btb_top (not signed off): 27 passed; failed: drc; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Report
+     - State
+   * - drc
+     - ``rule/M4.S.2: 40 of 'Min. horizontal spacing between M4 : 40nm' at
+       (288.75, 11.11) in btb_top, (288.71, 11.11) in btb_top, (38.98, 174.35)
+       in btb_top and 37 more``; the deck ran on 233 of 1,161 windows
+     - open (``btb_top:drc``). The markers lie inside the slices' outlines
+       (u_slice3 and u_slice0), where the slices' own runs found none, so
+       they come from the merge of the flipped copies with the top's wires;
+       the cause was not found in this pass
+   * - ir
+     - VDD 2.12%, VSS 1.98% at the slices' single current nodes
+     - open as a fault of the check (``btb_top:ir``, runs/ir-top.rst)
+
+Every other check passed: slack by the partitions' views (setup +3.4 ps,
+hold +4.7 ps), levels (both partitions' whole runs PASS on the same GDS and
+RTL), goals (die 111,350 um2 and 1.594:1; ``bench_max_lookup_interval`` 4,
+``bench_max_fill_interval`` 1, ``bench_max_bist_cycles`` 9,767), crossings,
+lvs, gatesim, mutants, bench, coverage, electrical, clocks and power
+(179.9 mW).
+
 Second pass
 -----------
 
