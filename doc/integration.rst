@@ -194,8 +194,9 @@ The drops measured by level (``runs/ir-top.rst``):
      - 0.69%
      - ``make check-ir-levels``, against 2.5%
 
-The sign-off's own ir check of the top reads 2.14% (VDD) and 2.07% (VSS) at
-the node where it feeds a slice's whole current; see Open at hand-off.
+The sign-off's own ir check of the top reads 2.14% (VDD) and 2.07% (VSS)  on
+a slice's middle row, where it feeds the slice's whole current into the
+middle of each supply pin shape; see Open at hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -469,8 +470,8 @@ The open items stand in ``signoff/pending``. Those that matter to the chip:
 * The block is not signed off. The slice and the prefill each give SIGNOFF
   PASS in their whole runs at 22ef3cd; the top gives SIGNOFF OPEN, with
   every check passed but ir. Its ir check reads 2.14% on VDD and 2.07% on
-  VSS at the node where it feeds the whole current of ``u_slice1`` into one
-  pin. We hold this to be a fault of the check (``btb_top:ir``), and
+  VSS on the middle row of ``u_slice1``, where it feeds the slice's whole
+  current into the middle of each of its supply pin shapes. We hold this to be a fault of the check (``btb_top:ir``), and
   ``make check-ir-levels`` stands in with the drops by level given under
   Power. The supply pins stay as listed there.
 * The release runs: see the README, section Release.

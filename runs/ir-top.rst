@@ -164,3 +164,37 @@ The top's own worst point moved from 0.32% to 0.43%, to a filler cell in
 the plain channel between u_slice3 and the prefill; the cause of the rise
 was not looked into. The item stays open as
 ``btb_top:ir``, with the check by level standing in.
+
+The check tried again
+---------------------
+
+We ran ``signoff run signoff/btb_top.toml --only ir --out
+build/so_ir_retry`` again at ee94452 (layout of 22ef3cd, sign-off 1.6d).
+It read the same figures::
+
+    fail drop/VDD: 2.1419 % (at most 1.5), 15 mV at u_slice1 (247.852, 198.18)
+    fail drop/VSS: 2.0747 % (at most 1.5), 14.5 mV at u_slice1 (247.66, 198.18)
+
+Its current file shows more exactly where a partition's current enters.
+The instance has one node, and that node is tied to the middle of every one
+of its supply pin shapes. Each of the 26 M5 straps of ``u_slice1`` inside
+the slice takes 1.77 to 2.02 mA at y = 198.18 um (47.5 mA in all), which is
+the slice's middle row. From there each 0.12 um strap carries its share to
+the top's nearest M6 straps, 1.8 um below and 3.6 um above. The 1.8 um
+stub alone (6.96 ohm at 0.463 ohm a square) takes 1.05 mA, or 7.3 mV of the
+15 mV, and its via to M6 takes most of the rest. The top's M6 to M9 grid
+over the slice adds about 1 mV. In the slice's own run the same strap
+carries current drawn along its whole 118 um length, and the slice reads
+0.19%.
+
+Two changes would move the figure, and we built neither:
+
+- An M6 strap of the top over each partition's middle row puts a crossing
+  at the point where the check feeds the current. It changes no current
+  path of the real block, so it would only move the check's point.
+- Wider M5 straps in the slice lower the stub's resistance for real, at the
+  cost of the slice's M5 routing, and mean rebuilding every level from the
+  slice's power grid. The slice's own drop of 0.19% gives no reason for it.
+
+The row ``btb_top:ir`` stays open as a fault of the check, with its reason
+corrected from "one node" to the middle of each pin shape.
