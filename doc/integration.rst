@@ -194,7 +194,7 @@ The drops measured by level (``runs/ir-top.rst``):
      - 0.69%
      - ``make check-ir-levels``, against 2.5%
 
-The sign-off's own ir check of the top reads 2.14% (VDD) and 2.07% (VSS)  on
+The sign-off's own ir check of the top reads 2.14% (VDD) and 2.07% (VSS) on
 a slice's middle row, where it feeds the slice's whole current into the
 middle of each supply pin shape; see Open at hand-off.
 
