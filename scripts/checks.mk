@@ -208,10 +208,11 @@ check-idle-power: $(CHECKS)/power/power.log
 
 # IR DROP BY LEVEL
 # The sign-off's ir check at the top puts each partition's whole current
-# into one node of its pins, so its worst point there is that of 67 mA
-# meeting at one via stack. This check adds what each level measures for
-# itself: each partition's own drop, fed over its pins, from its own whole
-# run, and the top's own cells from the top's run.
+# at the middle of each of its supply pin shapes, so its worst point lies
+# on a partition's middle row, in the partition's own thin M5 straps. This
+# check adds what each level measures for itself: each partition's own
+# drop, fed over its pins, from its own whole run, and the top's own cells
+# from the top's run.
 IR_RUNS ?= $(BUILD)/signoff_full
 check-ir-levels:
 	python3 scripts/check_ir_levels.py --top-ir $(IR_RUNS)/btb_top/ir \
