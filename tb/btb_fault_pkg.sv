@@ -10,12 +10,15 @@ package btb_fault_pkg;
     int    other_bit;
     bit    wired_or;     // the short reads as OR of both bits, else as AND
     bit    on_write;     // the short acts as the word is written, else as it is read
+    bit    watch;        // changes nothing and only counts the macro's accesses
+    int    accesses;
     int    corrupted;    // words that this fault changed
     string matched;      // path of the macro that took it
   } fault_t;
 
   // SETTINGS
-  // Faults add up until disarm, one macro each.
+  // Faults add up until disarm. A macro takes the first whose scope holds it, and a scope
+  // with no index holds many.
   fault_t faults [$];
   bit     armed     = 1'b0;
   int     change    = 0;      // bumped by arm and disarm so that models re-match
@@ -35,6 +38,8 @@ package btb_fault_pkg;
     fault.other_bit = 0;
     fault.wired_or  = 1'b0;
     fault.on_write  = 1'b0;
+    fault.watch     = 1'b0;
+    fault.accesses  = 0;
     fault.corrupted = 0;
     fault.matched   = "";
     if (!armed) begin
@@ -55,6 +60,11 @@ package btb_fault_pkg;
     faults[faults.size() - 1].on_write  = at_write;
   endfunction
 
+  function automatic void arm_watch(string where, int array_index, int macro_width);
+    arm(where, array_index, macro_width, 0, 1'b0);
+    faults[faults.size() - 1].watch = 1'b1;
+  endfunction
+
   function automatic void disarm();
     faults.delete();
     armed = 1'b0;
@@ -68,6 +78,10 @@ package btb_fault_pkg;
     fault_t       fault;
     fault  = faults[which];
     result = word;
+    if (fault.watch) begin
+      faults[which].accesses++;
+      return result;
+    end
     if (!fault.bridged && !writing) begin
       result[fault.bit_index] = fault.stuck;
     end else if (fault.bridged && writing == fault.on_write) begin

@@ -1348,12 +1348,22 @@ module btb_tb;
     park(1'b0);
     park(1'b1);
     wait_cycles(100);
+    btb_fault_pkg::arm_watch("u_slice", -1, 64);
+    btb_fault_pkg::arm_watch("u_prefill", -1, 32);
+    btb_fault_pkg::arm_watch("u_prefill", -1, 128);
     $display("FIGURE idle_start_ns %0.1f", $realtime);
     for (int i = 0; i < 3000; i++) begin
       next();
       if (ftq_pred_valid) fail("a prediction while both threads are stopped");
     end
     $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+    // No SRAM is enabled while every partition is idle
+    foreach (btb_fault_pkg::faults[k])
+      if (btb_fault_pkg::faults[k].accesses != 0)
+        fail($sformatf("%0d accesses to the %0d-bit SRAMs of %s while idle", btb_fault_pkg::faults[k].accesses,
+                       btb_fault_pkg::faults[k].width, btb_fault_pkg::faults[k].scope));
+    btb_fault_pkg::disarm();
     check_counters("idle");
   endtask
 
@@ -2958,6 +2968,60 @@ module btb_tb;
     end
   endtask
 
+  // Two hits in one group at every pair of its ways, in every slice, with the greater rank at
+  // the higher way and then at the lower. The fault joins B's last branch stream above A, or
+  // its first below A, to A's one jump stream over the whole line, which it must beat. A jump
+  // and a branch are picked so that an OR of both entries never reads as B's.
+  task automatic check_ranked_hits();
+    for (int s = 0; s < 4; s++) begin
+      int set;
+      set = 8'h14;
+      for (int group = 0; group < GROUPS; group++)
+        for (int low = 0; low < 3; low++)
+          for (int high = low + 1; high < 4; high++)
+            for (int b_below = 0; b_below < 2; b_below++) begin
+              int        fold_bit;
+              int        filler;
+              int        way;
+              addr_t     line_a;
+              addr_t     line_b;
+              addr_t     fillers[$];
+              bit [15:0] exits_a;
+              bit [15:0] exits_b;
+              fold_bit = below(10);
+              filler   = 4 * group + low;
+              line_a   = random_line(set, s);
+              line_b   = line_a ^ (42'h1 << (16 + fold_bit));
+              exits_a  = 16'h8000;
+              exits_b  = random_exits(high - low);
+
+              // A lone stream of B over the whole line would tie with A
+              if (exits_b == 16'h8000) exits_b = 16'h1 << below(15);
+              set++;
+
+              install_fillers(line_a, filler, 26 + below(8), '0, fillers);
+              if (!b_below) install(line_a, exit_line(line_a, exits_a, 16'hffff), exits_a);
+              install(line_b, exit_line(line_b, exits_b, 16'h0000), exits_b);
+              if (b_below) install(line_a, exit_line(line_a, exits_a, 16'hffff), exits_a);
+              settle(80);
+
+              way = 4 * group + (b_below ? low : high);
+              btb_fault_pkg::arm($sformatf("u_slice%0d", s), way, 64, 52 + fold_bit, tag_of(line_a)[fold_bit]);
+              model.set_fault(s, way, 52 + fold_bit, tag_of(line_a)[fold_bit]);
+              probe_slots(line_a, 16'hffff);
+              probe_slots(line_b, stream_starts_of(exits_b));
+
+              // The fault may sit in way 0, which holds this slice's parking line
+              park(1'b0, (s + 1) % 4);
+              park(1'b1, (s + 2) % 4);
+              if (btb_fault_pkg::corrupted == 0)
+                fail($sformatf("bench: the fault on way %0d of slice %0d changed no read", way, s));
+              btb_fault_pkg::disarm();
+              model.clear_fault();
+            end
+    end
+  endtask
+
   // One thread loops on a line of its own slice and is served every fourth cycle. The other
   // thread, last served long ago, is sent to its parking line in another slice at each phase
   // of the loop. Where both results reach the queues in one cycle, it must go first.
@@ -3028,6 +3092,7 @@ module btb_tb;
     check_footprint_ways();
     note("refills and footprint ways checked");
     check_multiple_hits();
+    check_ranked_hits();
     note("multiple hits checked");
     check_write_order(20);
     note("write order checked");
