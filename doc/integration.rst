@@ -476,11 +476,13 @@ The open items stand in ``signoff/pending``. Those that matter to the chip:
   Power. The supply pins stay as listed there.
 * The release runs: see the README, section Release.
 * Mutants that survive the sign-off's draws at every level, with the bars
-  met, have no better test yet (``runs/mutants.rst``). Most change only when
-  a clock gate opens; the others are weaknesses of the bench in a group's
-  order among several hits, a way category bit, a collar's BIST compare and
-  two terms of the slice's write queue that are argued, not proved, to be
-  invisible at the ports.
+  met, have no better test (``runs/mutants.rst``). Most change only when a
+  clock gate opens. The others are a way category bit that matters only for
+  an entry of ``conf`` 1, which the block never writes, a collar's BIST
+  compare term that the BIST engine never exercises, and two terms of the
+  slice's write queue. All of them are argued from the RTL, not proved, to
+  be invisible at the ports. The order of a ``conf`` 1 entry in the write
+  order is not specified, and the RTL and the reference model differ on it.
 
 The two other items, ``placed_slack_btb_prefill`` and
 ``placed_slack_btb_top``, are slack at placement before repair, and the

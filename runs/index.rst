@@ -438,3 +438,33 @@ read on extracted parasitics.
      - 0
      - 0
      - 421.25 x 264.33
+   * - runs/signoff-btb_slice.rst
+     - d989061
+     - slice
+     - whole sign-off run with the ranked hits and idle SRAM count, SIGNOFF PASS; release run PASS
+     - +20.9
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 147.80 x 119.88
+   * - runs/signoff-btb_prefill.rst
+     - d989061
+     - prefill
+     - whole sign-off run with the ranked hits and idle SRAM count, SIGNOFF PASS; release run PASS
+     - +11.2
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 83.43 x 249.21
+   * - runs/signoff-btb_top.rst
+     - d989061
+     - top
+     - whole sign-off run with the ranked hits and idle SRAM count, SIGNOFF OPEN (ir, a fault of the check); release run FAIL on ir alone
+     - +30.7
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 421.25 x 264.33

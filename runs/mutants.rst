@@ -259,3 +259,70 @@ top's all 21 (a group's rank compare, which needs several hits in group 2
 of slice 3), the slice's all 13, 23 and 27, and the clock-gate and
 BIST-hold survivors, which change only when a gate opens. Control 104 and
 105 of the slice are argued above to be invisible at the block's ports.
+
+Ranked hits and idle SRAM accesses
+----------------------------------
+
+Two additions to the bench (d989061) answer the top's all 21 and the
+slice's all 27:
+
+- The ``select`` run now makes two hits in one group at every pair of its
+  ways, in every slice and group, once with the greater rank at the higher
+  way and once at the lower. Line A is one jump stream over the whole line,
+  line B has branch streams placed so that the stuck tag bit joins B's last
+  stream above A, or its first below A, to A. The earlier trials placed the
+  hits at random and never put the pair that the mutant breaks, way 11
+  against way 8 of slice 3, in that order. The run fails with ``thread 1
+  prediction differs from the model`` under the mutant. It grows from about
+  65,500 to 107,000 cycles.
+- The ``idle`` run counts every access to the slices' and the prefill's
+  SRAMs over its 3,000 idle cycles, through the bench's SRAM models, and
+  fails on any. The plan's idle power rests on every partition leaving its
+  macros and root gate alone while idle. Under the slice's all 27 way 3 is
+  read on every idle cycle, and the run fails with ``12000 accesses to the
+  64-bit SRAMs of u_slice while idle``.
+
+Drawn again in the whole runs at d989061:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control
+     - Survivors
+   * - btb_top
+     - 30 of 30
+     - 18 of 20
+     - control 91, 93
+   * - btb_slice
+     - 27 of 30
+     - 17 of 20
+     - all 6, 13, 23; control 93, 104, 105
+   * - btb_prefill
+     - 28 of 30
+     - 20 of 20
+     - all 13, 30
+
+Two of the slice's survivors were read against the ports again and given
+no test:
+
+- All 13 changes the write order class only of an entry of ``conf`` 1,
+  which the interface never writes (the prefill writes 2 or 3, the sweep
+  and BIST end on zeros), so only a faulty SRAM can show one. The
+  specification gives conf 1 no place in the write order, and the RTL and
+  the reference model differ on it: the RTL counts it ahead of conf 2, the
+  model after conf 3. A fault test that writes a set while a conf-1 word is
+  visible would fail on that difference. We list it as a weakness of the
+  specification and do not test it.
+- All 23 drops ``!bist_we`` from a collar's compare. The BIST engine sets
+  ``bist_we`` and ``bist_cmp`` from the same operation in exclusive terms,
+  both reset to 0, and every partition registers them in one stage with one
+  reset, so ``bist_cmp`` never comes with ``bist_we`` at a collar. It is
+  argued from the RTL, not proved.
+
+The clock-gate survivors (slice all 6 and control 93, prefill all 13 and
+30, top control 91) open a root gate more often and enable no SRAM, so the
+idle run's count does not see them either. The top's control 93 moves the
+BIST address while no operation is valid, and is of the kind that the
+mutant check sets aside when its analysis finishes.

@@ -1,6 +1,25 @@
 Sign-off runs of the prefill
 ============================
 
+Fourth pass, bench of d989061
+-----------------------------
+
+The same layout run whole again at commit d989061 (the ``select`` run's
+ranked hits and the ``idle`` run's count of SRAM accesses), ``signoff run
+signoff/btb_prefill.toml -j 8 --record --out build/signoff_full/btb_prefill``,
+08:25 to 08:39, beside the slice's::
+
+    SIGNOFF PASS btb_prefill: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every figure equals the runs below (setup +11.2 ps, hold +0.9 ps, 38.7 mW,
+VDD drop 0.26%), and the mutant draw again catches 28 of 30 and 20 of 20,
+with all 13 and 30 surviving.
+
+The release run on the same files, ``signoff run signoff/btb_prefill.toml -j 4
+--release --out build/signoff_release/btb_prefill``, 08:40 to 09:12::
+
+    SIGNOFF PASS btb_prefill: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Fourth pass, final bench
 ------------------------
 

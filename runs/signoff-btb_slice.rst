@@ -1,6 +1,27 @@
 Sign-off runs of the slice
 ==========================
 
+Fourth pass, bench of d989061
+-----------------------------
+
+The same layout run whole again at commit d989061, whose only change of an
+input is the bench's ranked hits in the ``select`` run and its count of
+idle SRAM accesses in the ``idle`` run, ``signoff run
+signoff/btb_slice.toml -j 5 --record --out build/signoff_full/btb_slice``,
+08:25 to 08:37, beside the prefill's::
+
+    SIGNOFF PASS btb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every figure equals the runs below (setup +20.9 ps, hold +2.4 ps, 34.7 mW,
+VSS drop 0.19%). The mutant draw catches 27 of 30 and 17 of 20: the idle
+run catches all 27, an idle read of way 3, and the survivors are all 6, 13
+and 23 and control 93, 104 and 105 (runs/mutants.rst).
+
+The release run on the same files, ``signoff run signoff/btb_slice.toml -j 3
+--release --out build/signoff_release/btb_slice``, 08:40 to 08:59::
+
+    SIGNOFF PASS btb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Fourth pass, final bench
 ------------------------
 

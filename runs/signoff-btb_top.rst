@@ -1,6 +1,28 @@
 Sign-off runs of the top
 ========================
 
+Fourth pass, bench of d989061
+-----------------------------
+
+The same layout run whole again at commit d989061 (the ``select`` run's
+ranked hits and the ``idle`` run's count of SRAM accesses) after both
+partitions' runs of that commit, ``signoff run signoff/btb_top.toml -j 8
+--record --out build/signoff_full/btb_top``, 08:40 to 08:56::
+
+    SIGNOFF OPEN btb_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure equals the runs below (setup +30.7 ps, hold +4.4 ps, 179.6 mW,
+ir 2.14% on u_slice1's middle row). The mutant draw now catches 30 of 30
+(all 21, a group's rank compare, by the ``select`` run's ranked hits) and 18
+of 20, with control 91 and 93 surviving (runs/mutants.rst).
+
+The release run on the same files, ``signoff run signoff/btb_top.toml -j 8
+--release --out build/signoff_release/btb_top``, 08:56 to 09:12::
+
+    SIGNOFF FAIL btb_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The open ir row alone fails the release bars, as before.
+
 Fourth pass, final bench
 ------------------------
 
