@@ -468,3 +468,13 @@ read on extracted parasitics.
      - 0
      - 0
      - 421.25 x 264.33
+   * - runs/drc-windows.rst
+     - d989061
+     - all
+     - drc alone, more draws of windows (seeds 1 to 7 at the top, 1 to 5 in the partitions)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 

@@ -1,0 +1,39 @@
+DRC over more windows
+=====================
+
+The sign-off's drc check runs the kit's deck on a fifth of a die's 10 um
+windows (36 at least), and ``--seed`` draws others. Every whole run so far
+checked one draw: the top's 233 of 1,161 windows, the slice's 36 of 180 and
+the prefill's 45 of 225. We ran more draws on the final layouts (slice at
+cae7dd7, prefill at 51fdf35, top at 22ef3cd), each with ``signoff run
+signoff/<level>.toml --only drc --seed N --out build/so_drc/<level>.seedN``
+at commit d989061:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Windows checked, at least
+     - Violations
+   * - btb_slice
+     - whole run and seeds 1 to 5
+     - 84 of 180
+     - 0 in every draw
+   * - btb_prefill
+     - whole run and seeds 1 to 5
+     - 118 of 225
+     - 0 in every draw
+   * - btb_top
+     - whole run and seeds 1 to 7
+     - 807 of 1,161
+     - 0 in every draw
+
+Every draw passed, and each left its 9 to 15 stock rules' markers unjudged
+as the whole runs do. The draws overlap, so the windows were counted from
+the clipped GDS that each draw writes (``drc/window*.gds``): a window is
+named by the 10 um square that holds the centre of its V1 to V4 shapes.
+Two windows can share a square, so the top's draws count 218 to 225 each
+against the 233 that the check reports, and the figures above are lower
+bounds. The remaining windows (at least 96 of the slice, 107 of the
+prefill and 354 of the top) were not run.
