@@ -96,6 +96,10 @@ need no layout.
    * - ``handoff-check-gds-<level>``
      - the GDS has the level's cell, its outline is the DEF's die to 1 nm, and
        it places every master as often as the DEF does
+   * - ``handoff-check-corners-<level>``
+     - the TT model is faster than the SS one, and the FF model than the TT
+       one, on every delay arc (a model written with several corners loaded
+       keeps the slow delays at FF and hides hold misses)
    * - ``handoff-check-registers``
      - the specification's register table matches the RTL, and the
        partitions' netlists hold exactly the SRAM macros that the fail bits

@@ -89,7 +89,7 @@ $(HANDOFF_WORK)/$(1)/$(1).ports: $(HANDOFF)/$(1)/$(1).v $$(call handoff_libs_$(1
 	  PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_LIBS="$$(call handoff_libs_$(1),SS)" \
 	  PARTITION_LEFS="$(handoff_lefs_$(1))",handoff_check_views,$(HANDOFF_WORK)/$(1)/ports.log)
 
-.PHONY: handoff-$(1) handoff-check-$(1) handoff-check-gds-$(1) \
+.PHONY: handoff-$(1) handoff-check-$(1) handoff-check-gds-$(1) handoff-check-corners-$(1) \
   $(foreach corner,$(HANDOFF_LIB_CORNERS),handoff-check-views-$(1)-$(corner)) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-check-sdc-$(1)-$(mode)_$(corner)))
 handoff-$(1): $$(HANDOFF_FILES_$(1))
@@ -116,9 +116,15 @@ handoff-check-gds-$(1): $(HANDOFF)/$(1)/$(1).gds $(call handoff_final,$(1),def) 
 	$(HANDOFF_PYTHON) scripts/handoff_check_gds.py --level $(1) --def $(call handoff_final,$(1),def) \
 	  --gds $(HANDOFF)/$(1)/$(1).gds
 
+# Each corner's model must be faster than the one before it on every arc.
+handoff-check-corners-$(1): $(foreach corner,$(HANDOFF_LIB_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+    scripts/check_views.py
+	python3 scripts/check_views.py --level $(1) \
+	  $(foreach corner,$(HANDOFF_LIB_CORNERS),--view $(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+
 handoff-check-$(1): $(foreach corner,$(HANDOFF_LIB_CORNERS),handoff-check-views-$(1)-$(corner)) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-check-sdc-$(1)-$(mode)_$(corner))) \
-  handoff-check-gds-$(1)
+  handoff-check-gds-$(1) handoff-check-corners-$(1)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))

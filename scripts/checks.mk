@@ -12,9 +12,11 @@ $(foreach level,$(CHECK_LEVELS),$(eval DEF_$(level) ?= $(BUILD)/$(level)/$(CHECK
 CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(NETLIST_$(level)))
 
 .PHONY: checks check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
-    check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x check-ir-levels
+    check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x check-ir-levels \
+    check-view-corners
 checks: check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
-    check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x check-ir-levels
+    check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x check-ir-levels \
+    check-view-corners
 
 # PARASITICS
 # Extracted files come from the layout. Estimated ones are written here
@@ -219,15 +221,25 @@ check-ir-levels:
 	  --partition u_slice $(IR_RUNS)/btb_slice/report.json 1.0 \
 	  --partition u_prefill $(IR_RUNS)/btb_prefill/report.json 1.0
 
+# PARTITION VIEWS BY CORNER
+# The top's timing reads each partition's model at SS, TT and FF, and each
+# must be faster than the one before it on every delay arc.
+view_corners = $(foreach corner,SS TT FF,--view $(corner)=$(BUILD)/$(1)/$(1)_$(corner).lib)
+
+check-view-corners: $(foreach partition,btb_slice btb_prefill,$(foreach corner,SS TT FF,\
+    $(BUILD)/$(partition)/$(partition)_$(corner).lib))
+	python3 scripts/check_views.py --level btb_slice $(call view_corners,btb_slice)
+	python3 scripts/check_views.py --level btb_prefill $(call view_corners,btb_prefill)
+
 # BAD CASES
 # Each case holds one miss that its check must report; a case that passes
 # fails the target.
 .PHONY: checks-cases check-flat-timing-case check-sram-slack-case check-utilization-case \
     check-channels-case check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case \
-    check-reset-x-case check-bist-netlist-case check-ir-levels-case
+    check-reset-x-case check-bist-netlist-case check-ir-levels-case check-view-corners-case
 CHECK_CASES := check-flat-timing-case check-sram-slack-case check-utilization-case check-channels-case \
     check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case check-reset-x-case \
-    check-bist-netlist-case check-ir-levels-case
+    check-bist-netlist-case check-ir-levels-case check-view-corners-case
 checks-cases: $(CHECK_CASES)
 
 # $(1) command, $(2) text that the failure must print
@@ -334,3 +346,9 @@ check-ir-levels-case:
 	$(call expect_failure,python3 scripts/check_ir_levels.py --top-ir $(CASE)/ir_levels_bad \
 	  --partition u_slice $(CASE)/ir_levels_bad/slice_report.json 1.0 \
 	  --partition u_prefill $(CASE)/ir_levels_bad/slice_report.json 1.0,^FAIL  VDD: top's own cells)
+
+# The slice's slow model given again as its fast one, as a model written
+# with both corners loaded would be.
+check-view-corners-case: $(BUILD)/btb_slice/btb_slice_SS.lib $(BUILD)/btb_slice/btb_slice_TT.lib
+	$(call expect_failure,python3 scripts/check_views.py --level btb_slice --view SS=$(word 1,$^) \
+	  --view TT=$(word 2,$^) --view FF=$(word 1,$^),^FAIL  btb_slice .* FF .* not below TT)

@@ -20,8 +20,8 @@ name = "fakeram7_256x32"
 model = ["tb/fakeram7_256x32.sv"]
 
 # PARTITIONS
-# Hardened blocks: the abstract and timing model written from each placed
-# partition until the routed views exist.
+# Hardened blocks: the abstract and a timing model at each corner, written
+# from each routed partition on its extracted parasitics.
 [[macro]]
 name = "btb_slice"
 lef = "build/btb_slice/btb_slice.lef"
