@@ -198,3 +198,10 @@ Two changes would move the figure, and we built neither:
 
 The row ``btb_top:ir`` stays open as a fault of the check, with its reason
 corrected from "one node" to the middle of each pin shape.
+
+We ran the check once more at b1743b3, sign-off 1.6d unchanged (``signoff
+run signoff/btb_top.toml --only ir --out build/so_ir_retry3``), and it read
+the same figures to the last digit::
+
+    fail drop/VDD: 2.1419 % (at most 1.5), 15 mV at u_slice1 (247.852, 198.18)
+    fail drop/VSS: 2.0747 % (at most 1.5), 14.5 mV at u_slice1 (247.66, 198.18)
