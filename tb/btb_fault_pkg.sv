@@ -10,8 +10,9 @@ package btb_fault_pkg;
     int    other_bit;
     bit    wired_or;     // the short reads as OR of both bits, else as AND
     bit    on_write;     // the short acts as the word is written, else as it is read
-    bit    watch;        // changes nothing and only counts the macro's accesses
+    bit    watch;        // changes nothing and only counts the macro's accesses and clock edges
     int    accesses;
+    int    edges;        // rising edges at the macro's clk, with or without an access
     int    corrupted;    // words that this fault changed
     string matched;      // path of the macro that took it
   } fault_t;
@@ -40,6 +41,7 @@ package btb_fault_pkg;
     fault.on_write  = 1'b0;
     fault.watch     = 1'b0;
     fault.accesses  = 0;
+    fault.edges     = 0;
     fault.corrupted = 0;
     fault.matched   = "";
     if (!armed) begin
@@ -106,6 +108,19 @@ package btb_fault_pkg;
         return k;
       end
     return -1;
+  endfunction
+
+  // The watch that a macro of this width at this path takes, or -1. Unlike selects it sets
+  // no matched path, so a macro that is clocked but never accessed does not show there.
+  function automatic int watches(string path, int macro_width);
+    foreach (faults[k])
+      if (macro_width == faults[k].width && in_scope(path, faults[k].scope, faults[k].index))
+        return faults[k].watch ? k : -1;
+    return -1;
+  endfunction
+
+  function automatic void clocked(int which);
+    faults[which].edges++;
   endfunction
 
   function automatic bit in_scope(string path, string scope, int index);

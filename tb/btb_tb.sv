@@ -1363,6 +1363,12 @@ module btb_tb;
       if (btb_fault_pkg::faults[k].accesses != 0)
         fail($sformatf("%0d accesses to the %0d-bit SRAMs of %s while idle", btb_fault_pkg::faults[k].accesses,
                        btb_fault_pkg::faults[k].width, btb_fault_pkg::faults[k].scope));
+
+    // Nor clocked: a root gate left open changes no port, only the idle power.
+    foreach (btb_fault_pkg::faults[k])
+      if (btb_fault_pkg::faults[k].edges != 0)
+        fail($sformatf("%0d clock edges at the %0d-bit SRAMs of %s while idle", btb_fault_pkg::faults[k].edges,
+                       btb_fault_pkg::faults[k].width, btb_fault_pkg::faults[k].scope));
     btb_fault_pkg::disarm();
     check_counters("idle");
   endtask

@@ -13,11 +13,15 @@ module fakeram7_256x32 (
   string            path;
   int               seen_change;
   int               fault;
+  int               watch_change;
+  int               watch;
 
   initial begin
-    path        = $sformatf("%m");
-    seen_change = -1;
-    fault       = -1;
+    path         = $sformatf("%m");
+    seen_change  = -1;
+    fault        = -1;
+    watch_change = -1;
+    watch        = -1;
   end
 
   // FAULT SELECTION
@@ -29,6 +33,15 @@ module fakeram7_256x32 (
     if (fault < 0) return word;
     return WIDTH'(btb_fault_pkg::damage(128'(word), writing, fault));
   endfunction
+
+  // CLOCK WATCH
+  always @(posedge clk) begin
+    if (watch_change != btb_fault_pkg::change) begin
+      watch_change = btb_fault_pkg::change;
+      watch        = btb_fault_pkg::watches(path, WIDTH);
+    end
+    if (watch >= 0) btb_fault_pkg::clocked(watch);
+  end
 
   // ACCESS
   // An unknown enable, write enable or address spoils every word, and the read data is
