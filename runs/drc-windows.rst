@@ -37,3 +37,43 @@ Two windows can share a square, so the top's draws count 218 to 225 each
 against the 233 that the check reports, and the figures above are lower
 bounds. The remaining windows (at least 96 of the slice, 107 of the
 prefill and 354 of the top) were not run.
+
+More draws
+----------
+
+Later draws on the same GDS files (their checksums are those of the whole
+runs), at commits a35baeb to 636c457, added the slice's seeds 6 to 12, the prefill's 6 to 10 and the top's 8
+and 9, each with ``--only drc --seed N`` as above. Every one passed with 0
+violations. ``scripts/drc_windows.py`` now counts the windows of a set of
+runs by the same rule, and it fails on a folder without clipped windows or a
+window without vias:
+
+::
+
+    $PYTHON_EXE scripts/drc_windows.py build/signoff_full/btb_top build/so_drc/btb_top.seed{1..9}
+    windows checked in all runs: 868
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Windows checked, at least
+     - Not run, at most
+   * - btb_slice
+     - whole run and seeds 1 to 12
+     - 102 of 180
+     - 78
+   * - btb_prefill
+     - whole run and seeds 1 to 10
+     - 134 of 225
+     - 91
+   * - btb_top
+     - whole run and seeds 1 to 9
+     - 868 of 1,161
+     - 293
+
+Each new draw adds fewer new windows (the top's seeds 8 and 9 added 61
+between them), so random draws will not reach every window in the time a
+draw takes (16 to 18 minutes at the top). The windows outside the draws
+were not run.

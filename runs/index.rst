@@ -469,9 +469,9 @@ read on extracted parasitics.
      - 0
      - 421.25 x 264.33
    * - runs/drc-windows.rst
-     - d989061
+     - d989061 to 636c457
      - all
-     - drc alone, more draws of windows (seeds 1 to 7 at the top, 1 to 5 in the partitions)
+     - drc alone, more draws of windows (seeds 1 to 9 at the top, 1 to 12 in the slice, 1 to 10 in the prefill)
      - 
      - 
      - 
