@@ -47,7 +47,9 @@ run records and the testbench's output.
        the OR of the registered valids, reset, sweep, BIST and busy state,
        credits outstanding included.
      - ``wake``: from idle with the gates closed, a lone retire record, a
-       fill and a lookup to each slice, each seen taken. ``idle``.
+       fill and a lookup to each slice, each seen taken. ``idle``: no SRAM
+       access and no clock edge at any SRAM over 3,000 cycles with every
+       partition idle, which shows each root gate closed.
    * - R2
      - ``rst_n`` is held low while all gates are closed. No partition samples
        it, because the top's wake flops reset to 0 and busy is 0, so the sweep
