@@ -480,12 +480,13 @@ The open items stand in ``signoff/pending``. Those that matter to the chip:
   Power. The supply pins stay as listed there.
 * The release runs: see the README, section Release.
 * Mutants that survive the sign-off's draws at every level, with the bars
-  met, have no better test (``runs/mutants.rst``). Most change only when a
-  clock gate opens. The others are a way category bit that matters only for
-  an entry of ``conf`` 1, which the block never writes, a collar's BIST
-  compare term that the BIST engine never exercises, and two terms of the
-  slice's write queue. All of them are argued from the RTL, not proved, to
-  be invisible at the ports. The order of a ``conf`` 1 entry in the write
+  met, have no better test (``runs/mutants.rst``). They are a way category
+  bit that matters only for an entry of ``conf`` 1, which the block never
+  writes, a collar's BIST compare term that the BIST engine never
+  exercises, two terms of the slice's write queue, and a BIST address that
+  moves while no operation is valid. All of them are argued from the RTL,
+  not proved, to be invisible at the ports. The bench's idle run checks
+  that no SRAM is accessed or clocked while every partition is idle. The order of a ``conf`` 1 entry in the write
   order is not specified, and the RTL and the reference model differ on it.
 
 The two other items, ``placed_slack_btb_prefill`` and

@@ -468,6 +468,36 @@ read on extracted parasitics.
      - 0
      - 0
      - 421.25 x 264.33
+   * - runs/signoff-btb_slice.rst
+     - aef7bf0
+     - slice
+     - whole sign-off run with the idle SRAM clock count, SIGNOFF PASS; release run PASS
+     - +20.9
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 147.80 x 119.88
+   * - runs/signoff-btb_prefill.rst
+     - aef7bf0
+     - prefill
+     - whole sign-off run with the idle SRAM clock count, SIGNOFF PASS; release run PASS
+     - +11.2
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 83.43 x 249.21
+   * - runs/signoff-btb_top.rst
+     - aef7bf0
+     - top
+     - whole sign-off run with the idle SRAM clock count, SIGNOFF OPEN (ir, a fault of the check); release run FAIL on ir alone
+     - +30.7
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 421.25 x 264.33
    * - runs/drc-windows.rst
      - d989061 to 636c457
      - all

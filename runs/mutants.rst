@@ -326,3 +326,49 @@ The clock-gate survivors (slice all 6 and control 93, prefill all 13 and
 idle run's count does not see them either. The top's control 93 moves the
 BIST address while no operation is valid, and is of the kind that the
 mutant check sets aside when its analysis finishes.
+
+SRAM clock edges while idle
+---------------------------
+
+The clock-gate survivors keep a root gate open while every partition is
+idle. They enable no SRAM, so the access count did not see them, but every
+SRAM of a partition is clocked from its root gate. The ``idle`` run now also
+counts the rising edges at each SRAM model's clock pin over its 3,000 idle
+cycles and fails on any (aef7bf0). The unmutated design gives none, on RTL
+and on the routed and synthesized netlists of every level, and the mutants
+fail with, for example::
+
+    144000 clock edges at the 64-bit SRAMs of u_slice while idle
+    12000 clock edges at the 128-bit SRAMs of u_prefill while idle
+
+Drawn again in the whole runs at aef7bf0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control
+     - Survivors
+   * - btb_top
+     - 30 of 30
+     - 19 of 20
+     - control 93
+   * - btb_slice
+     - 28 of 30
+     - 18 of 20
+     - all 13, 23; control 104, 105
+   * - btb_prefill
+     - 30 of 30
+     - 20 of 20
+     - none
+
+Caught now by the clock count: the slice's all 6 and control 93, the
+prefill's all 13 and 30 and the top's control 91. By the check's own rule,
+the prefill's draw set aside control 100 and the top's all 3, each drawn
+again. The survivors left are argued above from the
+RTL and not proved: the slice's all 13 (the write order of a conf-1 entry,
+which the specification leaves open), all 23 (``bist_we`` never comes with
+``bist_cmp``), control 104 (a reset of one edge) and 105 (covered by the
+prefill's credit term), and the top's control 93 (the BIST address moves
+while no operation is valid).

@@ -1,6 +1,27 @@
 Sign-off runs of the prefill
 ============================
 
+Fourth pass, bench of aef7bf0
+-----------------------------
+
+The same layout run whole again at commit aef7bf0, whose only change of an
+input is the bench's count of clock edges at the SRAMs in the ``idle`` run,
+``signoff run signoff/btb_prefill.toml -j 7 --record --out
+build/signoff_full/btb_prefill``, 15:32 to 15:53, beside the slice's::
+
+    SIGNOFF PASS btb_prefill: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every figure equals the runs below (setup +11.2 ps, hold +0.9 ps, 38.7 mW,
+drop 0.26%). The mutant draw catches 30 of 30 and 20 of 20: the idle run's
+clock count catches all 13 (the reset term of the root enable held at 1) and
+all 30 (a ``bist_hold`` reload term), and no mutant survives
+(runs/mutants.rst).
+
+The release run on the same files, ``signoff run signoff/btb_prefill.toml -j
+4 --release --out build/signoff_release/btb_prefill``, 15:53 to 16:32::
+
+    SIGNOFF PASS btb_prefill: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Fourth pass, bench of d989061
 -----------------------------
 

@@ -1,6 +1,27 @@
 Sign-off runs of the slice
 ==========================
 
+Fourth pass, bench of aef7bf0
+-----------------------------
+
+The same layout run whole again at commit aef7bf0, whose only change of an
+input is the bench's count of clock edges at the SRAMs in the ``idle`` run,
+``signoff run signoff/btb_slice.toml -j 7 --record --out
+build/signoff_full/btb_slice``, 15:32 to 15:44, beside the prefill's::
+
+    SIGNOFF PASS btb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every figure equals the runs below (setup +20.9 ps, hold +2.4 ps, 34.7 mW,
+VSS drop 0.19%). The mutant draw catches 28 of 30 and 18 of 20: the idle
+run's clock count catches all 6 (the root gate's enable held at 1) and
+control 93 (its ``background_ce`` term held at 1), and the survivors are all
+13 and 23 and control 104 and 105 (runs/mutants.rst).
+
+The release run on the same files, ``signoff run signoff/btb_slice.toml -j 4
+--release --out build/signoff_release/btb_slice``, 15:53 to 16:12::
+
+    SIGNOFF PASS btb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Fourth pass, bench of d989061
 -----------------------------
 

@@ -1,6 +1,29 @@
 Sign-off runs of the top
 ========================
 
+Fourth pass, bench of aef7bf0
+-----------------------------
+
+The same layout run whole again at commit aef7bf0 (the ``idle`` run's count
+of clock edges at the SRAMs) after both partitions' runs of that commit,
+``signoff run signoff/btb_top.toml -j 7 --record --out
+build/signoff_full/btb_top``, 15:53 to 16:15::
+
+    SIGNOFF OPEN btb_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure equals the runs below (setup +30.7 ps, hold +4.4 ps, 179.6 mW,
+ir 2.14% VDD and 2.07% VSS on u_slice1's middle row, BIST 9,767 cycles). The
+mutant draw catches 30 of 30 and 19 of 20: the idle run's clock count
+catches control 91 (the prefill's ``bist_hold`` reload), and control 93
+survives (runs/mutants.rst).
+
+The release run on the same files, ``signoff run signoff/btb_top.toml -j 14
+--release --out build/signoff_release/btb_top``, 16:32 to 16:45::
+
+    SIGNOFF FAIL btb_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The open ir row alone fails the release bars, as before.
+
 Fourth pass, bench of d989061
 -----------------------------
 
