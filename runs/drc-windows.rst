@@ -42,16 +42,16 @@ More draws
 ----------
 
 Later draws on the same GDS files (their checksums are those of the whole
-runs), at commits a35baeb to 636c457, added the slice's seeds 6 to 12, the prefill's 6 to 10 and the top's 8
-and 9, each with ``--only drc --seed N`` as above. Every one passed with 0
+runs), at commits a35baeb to aa9a737, added the slice's seeds 6 to 12, the
+prefill's 6 to 10 and the top's 8 to 13, each with ``--only drc --seed N`` as above. Every one passed with 0
 violations. ``scripts/drc_windows.py`` now counts the windows of a set of
 runs by the same rule, and it fails on a folder without clipped windows or a
 window without vias:
 
 ::
 
-    $PYTHON_EXE scripts/drc_windows.py build/signoff_full/btb_top build/so_drc/btb_top.seed{1..9}
-    windows checked in all runs: 868
+    $PYTHON_EXE scripts/drc_windows.py build/signoff_full/btb_top build/so_drc/btb_top.seed{1..13}
+    windows checked in all runs: 947
 
 .. list-table::
    :header-rows: 1
@@ -69,11 +69,11 @@ window without vias:
      - 134 of 225
      - 91
    * - btb_top
-     - whole run and seeds 1 to 9
-     - 868 of 1,161
-     - 293
+     - whole run and seeds 1 to 13
+     - 947 of 1,161
+     - 214
 
 Each new draw adds fewer new windows (the top's seeds 8 and 9 added 61
-between them), so random draws will not reach every window in the time a
-draw takes (16 to 18 minutes at the top). The windows outside the draws
+between them, and seeds 10 to 13 another 79), so random draws will not
+reach every window in the time a draw takes (14 to 18 minutes at the top). The windows outside the draws
 were not run.
