@@ -42,9 +42,9 @@ More draws
 ----------
 
 Later draws on the same GDS files (their checksums are those of the whole
-runs), at commits a35baeb to aa9a737, added the slice's seeds 6 to 12, the
-prefill's 6 to 10 and the top's 8 to 13, each with ``--only drc --seed N`` as above. Every one passed with 0
-violations. ``scripts/drc_windows.py`` now counts the windows of a set of
+runs), at commits a35baeb to 89e2f4e, added the slice's seeds 6 to 48, the
+prefill's 6 to 23 and the top's 8 to 13, each with ``--only drc --seed N``
+as above. Every one passed with 0 violations. ``scripts/drc_windows.py`` now counts the windows of a set of
 runs by the same rule, and it fails on a folder without clipped windows or a
 window without vias:
 
@@ -61,19 +61,20 @@ window without vias:
      - Windows checked, at least
      - Not run, at most
    * - btb_slice
-     - whole run and seeds 1 to 12
-     - 102 of 180
-     - 78
+     - whole run and seeds 1 to 48
+     - 144 of 180
+     - 36
    * - btb_prefill
-     - whole run and seeds 1 to 10
-     - 134 of 225
-     - 91
+     - whole run and seeds 1 to 23
+     - 154 of 225
+     - 71
    * - btb_top
      - whole run and seeds 1 to 13
      - 947 of 1,161
      - 214
 
 Each new draw adds fewer new windows (the top's seeds 8 and 9 added 61
-between them, and seeds 10 to 13 another 79), so random draws will not
-reach every window in the time a draw takes (14 to 18 minutes at the top). The windows outside the draws
-were not run.
+between them and its seeds 10 to 13 another 79, and the slice's last 36
+draws added 42), so random draws will not reach every window in the time
+they take (14 to 18 minutes a draw at the top, 3 to 6 in a partition). The
+windows outside the draws were not run.

@@ -499,9 +499,9 @@ read on extracted parasitics.
      - 0
      - 421.25 x 264.33
    * - runs/drc-windows.rst
-     - d989061 to aa9a737
+     - d989061 to 89e2f4e
      - all
-     - drc alone, more draws of windows (seeds 1 to 13 at the top, 1 to 12 in the slice, 1 to 10 in the prefill)
+     - drc alone, more draws of windows (seeds 1 to 13 at the top, 1 to 48 in the slice, 1 to 23 in the prefill)
      - 
      - 
      - 
