@@ -663,7 +663,12 @@ together. The slice reads the set, then writes each stream into its own way:
 
 1. ways that hold a valid entry with the line's tag, in way order;
 2. then invalid ways, in way order;
-3. then ways of ``conf`` 2, then of ``conf`` 3, in way order.
+3. then ways of the lowest confidence: ``conf`` 1, then 2, then 3, each in
+   way order.
+
+A line writes only ``conf`` 2 and 3, so a ``conf`` 1 entry is seen only where
+an SRAM bit is faulty; such a way still goes before the ways of ``conf`` 2
+and 3.
 
 Ways with the line's tag that are left over are written with zeros. Other ways
 are unchanged. Stream j (in slot order) goes to the j-th way of that order. A

@@ -198,8 +198,9 @@ package btb_model_pkg;
   endfunction
 
   // LINE WRITE INTO ONE SET
-  // Ways of the same line first, then invalid ways, then conf 2, then conf 3; same-line
-  // ways left over are zeroed.
+  // Ways of the same line first, then invalid ways, then the lowest confidence first (conf 1,
+  // 2, then 3), each in way order; same-line ways left over are zeroed. Only a faulty SRAM
+  // shows a conf 1 entry, since a line writes conf 2 or 3.
   function automatic void write_set(inout set_t ways, input line_write write, input stuck_t stuck); /*verilator no_inline_task*/
     int       order[$];
     int       same;
@@ -213,12 +214,9 @@ package btb_model_pkg;
     same = order.size();
     for (int way = 0; way < WAYS; way++)
       if (seen[way].conf == 2'd0) order.push_back(way);
-    for (int way = 0; way < WAYS; way++)
-      if (seen[way].conf == 2'd2 && seen[way].tag != tag) order.push_back(way);
-    for (int way = 0; way < WAYS; way++)
-      if (seen[way].conf == 2'd3 && seen[way].tag != tag) order.push_back(way);
-    for (int way = 0; way < WAYS; way++)
-      if (seen[way].conf == 2'd1 && seen[way].tag != tag) order.push_back(way);
+    for (int conf = 1; conf < 4; conf++)
+      for (int way = 0; way < WAYS; way++)
+        if (int'(seen[way].conf) == conf && seen[way].tag != tag) order.push_back(way);
     for (int j = 0; j < write.streams.size(); j++) ways[order[j]] = write.streams[j];
     for (int j = write.streams.size(); j < same; j++) ways[order[j]] = '0;
   endfunction

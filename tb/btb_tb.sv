@@ -2810,6 +2810,58 @@ module btb_tb;
     park(1'b1);
   endtask
 
+  // A conf 1 entry goes before conf 2 and 3. A line never writes conf 1, so bit 63 of way w's
+  // SRAM is held at 0 as it is read, and a jump written there (conf 3) reads as conf 1. Ways
+  // below w hold branches (conf 2) and ways above it jumps. A new line of one stream must
+  // take way w, and a line of two way w and then way 0, in every slice and at every way w.
+  // The first set from the given one on that holds no entry in the model, so that lines
+  // land in the ways that a test plans for them.
+  function automatic int empty_set(int slice, int from);
+    for (int k = 0; k < SETS; k++) begin
+      int set;
+      bit empty;
+      set   = (from + k) % SETS;
+      empty = 1'b1;
+      for (int way = 0; way < WAYS; way++) if (model.table_ways[slice][set][way].conf != 2'd0) empty = 1'b0;
+      if (empty) return set;
+    end
+    fail($sformatf("bench: no empty set in slice %0d", slice));
+    return from;
+  endfunction
+
+  task automatic check_low_confidence();
+    for (int s = 0; s < 4; s++)
+      for (int w = 1; w < WAYS; w++) begin
+        addr_t     line;
+        addr_t     fillers[$];
+        bit [15:0] exits;
+        line = random_line(empty_set(s, 8'h2c + w), s);
+        fillers.delete();
+        for (int k = 0; 4 * k < WAYS; k++) begin
+          addr_t     filler;
+          bit [15:0] jumps;
+          filler = line ^ (42'(3 * (k + 1)) << 26);
+          jumps  = '0;
+          for (int j = 0; j < 4; j++) jumps[j] = (4 * k + j) >= w;
+          install(filler, exit_line(filler, 16'h000f, jumps), 16'h000f);
+          fillers.push_back(filler);
+        end
+        settle(80);
+        btb_fault_pkg::arm($sformatf("u_slice%0d", s), w, 64, 63, 1'b0);
+        model.set_fault(s, w, 63, 1'b0);
+        exits = random_exits(1 + (w + s) % 2);
+        install(line, exit_line(line, exits, 16'(random32())), exits);
+        settle(80);
+        probe_slots(line, stream_starts_of(exits));
+        probe_fillers(fillers);
+        park(1'b0);
+        park(1'b1);
+        if (btb_fault_pkg::corrupted == 0) fail($sformatf("bench: the fault on way %0d of slice %0d changed no read", w, s));
+        btb_fault_pkg::disarm();
+        model.clear_fault();
+      end
+  endtask
+
   // Line A takes ways 0 and 1 and line B ways 2 to 4. A comes back with one stream, which
   // leaves way 1 invalid between valid ways, or with three, which reuse ways 0 and 1 and
   // take way 5. Line C then takes the invalid ways in way order.
@@ -3105,7 +3157,8 @@ module btb_tb;
     check_stream_ways();
     check_class_positions();
     check_reused_ways();
-    note("stream ways, class positions and reused ways checked");
+    check_low_confidence();
+    note("stream ways, class positions, reused ways and low confidence checked");
     check_counters("select");
   endtask
 
