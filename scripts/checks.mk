@@ -13,10 +13,10 @@ CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(NETLIST_$(level)))
 
 .PHONY: checks check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
     check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x check-ir-levels \
-    check-view-corners
+    check-view-corners check-bist-proofs
 checks: check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
     check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x check-ir-levels \
-    check-view-corners
+    check-view-corners check-bist-proofs
 
 # PARASITICS
 # Extracted files come from the layout. Estimated ones are written here
@@ -231,15 +231,44 @@ check-view-corners: $(foreach partition,btb_slice btb_prefill,$(foreach corner,S
 	python3 scripts/check_views.py --level btb_slice $(call view_corners,btb_slice)
 	python3 scripts/check_views.py --level btb_prefill $(call view_corners,btb_prefill)
 
+# PROOFS
+# Properties of the BIST command lines (formal/bist_commands.sv), proved on the
+# top's RTL by property-directed reachability. The engine's start request,
+# idle flags and core_ready are cut and free in every cycle, so the proof
+# holds for any inputs to the engine. Only a proof passes: a counterexample,
+# an error or a run that does not finish fails.
+# $(1) job folder, $(2) the engine's source file
+PROOF_TIMEOUT ?= 1200
+PROOF_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/btb_top.json"))["files"]))')
+PROOF_FILES = $(PROOF_RTL) formal/black_boxes.sv formal/bist_commands.sv
+define bist_proof
+	@rm -rf $(1) && mkdir -p $(1)
+	@{ printf '[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\nread_slang'; \
+	   for file in $(notdir $(PROOF_FILES)); do printf ' %s' $$file; done; \
+	   printf ' --top btb_top\nprep -top btb_top\ncutpoint w:bist_start w:partition_idle w:core_ready\nmemory_map\nopt -fast\n\n[files]\n'; \
+	   for file in $(filter-out rtl/btb_top_bist.sv,$(PROOF_FILES)) $(2); do realpath $$file; done; \
+	 } > $(1)/job.sby
+	@cd $(1) && timeout $(PROOF_TIMEOUT) sby -f job.sby -d run > sby.log 2>&1; echo "proof exit $$?" >> sby.log
+endef
+
+check-bist-proofs: $(PROOF_FILES)
+	$(call bist_proof,$(CHECKS)/proofs/bist_commands,rtl/btb_top_bist.sv)
+	@grep -q "DONE (PASS, rc=0)" $(CHECKS)/proofs/bist_commands/sby.log \
+	  && grep -q "^proof exit 0$$" $(CHECKS)/proofs/bist_commands/sby.log \
+	  || { grep "ERROR\|failed assertion\|DONE\|proof exit" $(CHECKS)/proofs/bist_commands/sby.log; \
+	       echo "FAIL BIST command proofs"; exit 1; }
+	@echo "PASS BIST command proofs: the $$(grep -c '// property:' formal/bist_commands.sv) assertions of formal/bist_commands.sv proved, the collars' one at every collar"
+
 # BAD CASES
 # Each case holds one miss that its check must report; a case that passes
 # fails the target.
 .PHONY: checks-cases check-flat-timing-case check-sram-slack-case check-utilization-case \
     check-channels-case check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case \
-    check-reset-x-case check-bist-netlist-case check-ir-levels-case check-view-corners-case
+    check-reset-x-case check-bist-netlist-case check-ir-levels-case check-view-corners-case \
+    check-bist-proofs-case
 CHECK_CASES := check-flat-timing-case check-sram-slack-case check-utilization-case check-channels-case \
     check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case check-reset-x-case \
-    check-bist-netlist-case check-ir-levels-case check-view-corners-case
+    check-bist-netlist-case check-ir-levels-case check-view-corners-case check-bist-proofs-case
 checks-cases: $(CHECK_CASES)
 
 # $(1) command, $(2) text that the failure must print
@@ -352,3 +381,24 @@ check-ir-levels-case:
 check-view-corners-case: $(BUILD)/btb_slice/btb_slice_SS.lib $(BUILD)/btb_slice/btb_slice_TT.lib
 	$(call expect_failure,python3 scripts/check_views.py --level btb_slice --view SS=$(word 1,$^) \
 	  --view TT=$(word 2,$^) --view FF=$(word 1,$^),^FAIL  btb_slice .* FF .* not below TT)
+
+# Two engines, each with one fault that a property must find: a compare
+# issued with every write, and bist_valid raised one cycle early, in SELECT,
+# before the first address is loaded. Each must fail on its own property.
+# $(1) case name, $(2) sed expression, $(3) property that must fail
+define bist_proof_case
+	@mkdir -p $(CHECKS)/proofs/case_$(1)
+	@sed '$(2)' rtl/btb_top_bist.sv > $(CHECKS)/proofs/case_$(1)/btb_top_bist.sv
+	@! cmp -s rtl/btb_top_bist.sv $(CHECKS)/proofs/case_$(1)/btb_top_bist.sv || { echo "the case $(1) changed nothing"; exit 1; }
+	$(call bist_proof,$(CHECKS)/proofs/case_$(1)/job,$(CHECKS)/proofs/case_$(1)/btb_top_bist.sv)
+	@log=$(CHECKS)/proofs/case_$(1)/job/sby.log; \
+	grep -q "DONE (FAIL, rc=2)" $$log || { grep "ERROR\|DONE\|proof exit" $$log; echo "the bad case $(1) was not disproved"; exit 1; }; \
+	line=$$(sed -n 's/.*failed assertion .* at bist_commands\.sv:\([0-9]*\)\..*/\1/p' $$log | head -n 1); \
+	test -n "$$line" && sed -n "$${line}p" formal/bist_commands.sv | grep -q "property: $(3)" \
+	  || { grep "failed assertion" $$log; echo "the bad case $(1) failed for another reason"; exit 1; }; \
+	echo "bad case $(1) caught by the $(3) property at formal/bist_commands.sv:$$line"
+endef
+
+check-bist-proofs-case: $(PROOF_FILES)
+	$(call bist_proof_case,compare_with_write,s/bist_cmp   <= (state_q == MARCH) \&\& !op_we;/bist_cmp   <= (state_q == MARCH);/,exclusive)
+	$(call bist_proof_case,valid_early,s/bist_valid <= (state_q == MARCH);/bist_valid <= (state_q == MARCH) || (state_q == SELECT);/,address)
