@@ -479,15 +479,18 @@ The open items stand in ``signoff/pending``. Those that matter to the chip:
   ``make check-ir-levels`` stands in with the drops by level given under
   Power. The supply pins stay as listed there.
 * The release runs: see the README, section Release.
-* Mutants that survive the sign-off's draws at every level, with the bars
-  met, have no better test (``runs/mutants.rst``). They are a way category
-  bit that matters only for an entry of ``conf`` 1, which the block never
-  writes, a collar's BIST compare term that the BIST engine never
-  exercises, two terms of the slice's write queue, and a BIST address that
-  moves while no operation is valid. All of them are argued from the RTL,
-  not proved, to be invisible at the ports. The bench's idle run checks
-  that no SRAM is accessed or clocked while every partition is idle. The order of a ``conf`` 1 entry in the write
-  order is not specified, and the RTL and the reference model differ on it.
+* Four mutants survive the sign-off's draws (whole runs at 8de12f6), with
+  the bars met at every level (``runs/mutants.rst``). Two are proved
+  equivalent by ``make check-bist-proofs``: a collar's BIST compare term
+  without ``!bist_we``, since a write and a compare never reach a collar
+  together, and a BIST address loaded in every cycle, since every partition's
+  BIST address, background and polarity are the same in each cycle in which
+  its ``bist_valid`` is 1. Two terms of the slice's write queue are argued
+  from the RTL, not proved, to be invisible at the ports: the reset of
+  ``read_sent``, which a reset of the minimum length clears anyway, and the
+  slot term of the queue's ``empty`` in the slice's BIST idle flag, which the
+  prefill's credit count covers. The bench's idle run checks that no SRAM is
+  accessed or clocked while every partition is idle.
 
 The two other items, ``placed_slack_btb_prefill`` and
 ``placed_slack_btb_top``, are slack at placement before repair, and the

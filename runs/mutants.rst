@@ -372,3 +372,84 @@ which the specification leaves open), all 23 (``bist_we`` never comes with
 ``bist_cmp``), control 104 (a reset of one edge) and 105 (covered by the
 prefill's credit term), and the top's control 93 (the BIST address moves
 while no operation is valid).
+
+The order of a ``conf`` 1 entry, and proofs of the BIST command lines
+---------------------------------------------------------------------
+
+The plan's write order replaces "the lowest confidence" first. The interface
+specification named only ``conf`` 2 and 3 and the reference model put
+``conf`` 1 last, while the RTL puts it ahead of ``conf`` 2. The specification
+and the model now follow the plan: same-line ways, then invalid ways, then
+``conf`` 1, 2 and 3, each in way order (e3a868e). A line never writes
+``conf`` 1, so the ``select`` run's new low-confidence test makes one with a
+fault: bit 63 of way *w*'s SRAM is held at 0 as it is read, and a jump written
+there (``conf`` 3) reads as ``conf`` 1. Ways below *w* hold branches
+(``conf`` 2) and ways above it jumps, in a set that the model shows empty
+first. A line of one stream must take way *w*, and a line of two way *w* and
+then way 0, in every slice and at every way from 1 to 11. The run grows from
+about 107,000 to 124,000 cycles. The slice's all 13 (bit 0 of way 9's
+category stuck at 1, which ties ``conf`` 1 with ``conf`` 2) fails it with
+``thread 1 prediction differs from the model``, and the unmutated slice
+passes every run (scratch build of the mutant bench at e3a868e).
+
+Drawn again in the whole runs at 8de12f6 (runs/signoff-<level>.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control
+     - Survivors
+   * - btb_top
+     - 30 of 30
+     - 19 of 20
+     - control 93
+   * - btb_slice
+     - 29 of 30
+     - 18 of 20
+     - all 23; control 104, 105
+   * - btb_prefill
+     - 30 of 30
+     - 20 of 20
+     - none
+
+Two of the survivors are now proved equivalent, by ``make check-bist-proofs``
+(formal/bist_commands.sv; SymbiYosys with ABC's property-directed
+reachability on the top's RTL, about 10 s):
+
+- All 23 replaces ``!bist_we`` by 1 in a collar's compare term
+  ``bist_sel && bist_valid && !bist_we && bist_cmp``. The proof shows that a
+  write and a compare never reach any collar together once the collar has
+  seen its reset, so the term is the same with or without it.
+- Top control 93 loads the engine's address, background and polarity
+  registers in every cycle instead of only in MARCH. The proof shows that,
+  whenever a partition's registered ``bist_valid`` is 1, its registered
+  address, background and polarity equal those of free registers loaded in
+  every cycle and passed through one stage like the partition's. A collar
+  uses these lines only with ``bist_valid``: at the SRAM, whose address and
+  data count only with its enable, and in its compare, which takes them one
+  cycle after a valid compare.
+
+The proof cuts the engine's start request, the idle flags and ``core_ready``,
+so it holds for any inputs to the engine, and steps every register on one
+clock; the registers that the properties rest on are all on the ungated
+``clk``. ``make check-bist-proofs-case`` shows each property failing on an
+engine with one fault: a compare issued with every write (the collar
+property), and ``bist_valid`` raised one cycle early, in SELECT (the address
+property).
+
+Still argued and not proved:
+
+- Slice control 104, the lost reset of the queue's ``read_sent``. The register
+  is on the ungated clock. From the first edge of a reset the sweep flag
+  holds the queue, so ``op_read`` is 0 from the second edge on, and
+  ``read_sent`` is 0 at the end of any reset of the minimum length (four
+  cycles) with or without its reset term. In the one cycle in which it may
+  differ, it can load the queue's ``back_line`` and ``line_tag``, which are
+  loaded again before any later use.
+- Slice control 105, the term ``slot_count == '0`` of the queue's ``empty``
+  stuck at 1, so that the slice's BIST idle flag ignores lines still in the
+  queue's slots. A line in a slot holds one of the prefill's credits until it
+  moves on to its write, and the prefill's idle flag stays low while any
+  credit is out, registered later than the slice's own flag.

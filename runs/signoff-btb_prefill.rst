@@ -1,6 +1,24 @@
 Sign-off runs of the prefill
 ============================
 
+Fourth pass, bench of e3a868e
+-----------------------------
+
+The same layout run whole again at commit 8de12f6 (the model's ``conf`` 1
+write order and the ``select`` run's low-confidence test, e3a868e),
+``signoff run signoff/btb_prefill.toml -j 7 --record --out
+build/signoff_full/btb_prefill``, 20:48 to 21:09, beside the slice's::
+
+    SIGNOFF PASS btb_prefill: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every figure equals the runs below (setup +11.2 ps, hold +0.9 ps, 38.7 mW,
+drop 0.26%), and the mutant draw again catches 30 of 30 and 20 of 20.
+
+The release run on the same files, ``signoff run signoff/btb_prefill.toml -j
+4 --release --out build/signoff_release/btb_prefill``, 21:09 to 21:45::
+
+    SIGNOFF PASS btb_prefill: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Fourth pass, bench of aef7bf0
 -----------------------------
 

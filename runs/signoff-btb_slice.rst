@@ -1,6 +1,28 @@
 Sign-off runs of the slice
 ==========================
 
+Fourth pass, bench of e3a868e
+-----------------------------
+
+The same layout run whole again at commit 8de12f6, whose only change of an
+input since aef7bf0 is the ``conf`` 1 write order of the model and the
+``select`` run's low-confidence test (e3a868e), ``signoff run
+signoff/btb_slice.toml -j 7 --record --out build/signoff_full/btb_slice``,
+20:48 to 20:58, beside the prefill's::
+
+    SIGNOFF PASS btb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every figure equals the runs below (setup +20.9 ps, hold +2.4 ps, 34.7 mW,
+drop 0.19%). The mutant draw catches 29 of 30 and 18 of 20: the new test
+catches all 13, and the survivors are all 23, which ``make
+check-bist-proofs`` proves equivalent, and control 104 and 105
+(runs/mutants.rst).
+
+The release run on the same files, ``signoff run signoff/btb_slice.toml -j 4
+--release --out build/signoff_release/btb_slice``, 21:09 to 21:28::
+
+    SIGNOFF PASS btb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Fourth pass, bench of aef7bf0
 -----------------------------
 

@@ -1,6 +1,28 @@
 Sign-off runs of the top
 ========================
 
+Fourth pass, bench of e3a868e
+-----------------------------
+
+The same layout run whole again at commit 8de12f6 (the model's ``conf`` 1
+write order and the ``select`` run's low-confidence test, e3a868e) after both
+partitions' runs of that commit, ``signoff run signoff/btb_top.toml -j 7
+--record --out build/signoff_full/btb_top``, 21:09 to 21:30::
+
+    SIGNOFF OPEN btb_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure equals the runs below (setup +30.7 ps, hold +4.4 ps, 179.6 mW,
+ir 2.14% VDD on u_slice1's middle row, BIST 9,767 cycles). The mutant draw
+catches 30 of 30 and 19 of 20; control 93 survives, and ``make
+check-bist-proofs`` proves it equivalent (runs/mutants.rst).
+
+The release run on the same files, ``signoff run signoff/btb_top.toml -j 14
+--release --out build/signoff_release/btb_top``, 21:45 to 21:56::
+
+    SIGNOFF FAIL btb_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The open ir row alone fails the release bars, as before.
+
 Fourth pass, bench of aef7bf0
 -----------------------------
 
