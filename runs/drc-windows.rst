@@ -69,12 +69,21 @@ window without vias:
      - 154 of 225
      - 71
    * - btb_top
-     - whole run and seeds 1 to 13
-     - 947 of 1,161
-     - 214
+     - whole run and seeds 1 to 21
+     - 1,019 of 1,161
+     - 142
+
+The top's seeds 14 to 21 ran at commit 62ff7cf, two at a time with ``-j
+7``, 22:24 to 23:22, on the same layout (the ``final.def`` copied into each
+run's ``layout/`` folder has the MD5 sum 4d69ffde4345ed17efef1498994d774b,
+that of the whole runs), and each passed with 0 violations::
+
+    $PYTHON_EXE scripts/drc_windows.py build/signoff_full/btb_top build/so_drc/btb_top.seed{1..21}
+    windows checked in all runs: 1019
 
 Each new draw adds fewer new windows (the top's seeds 8 and 9 added 61
-between them and its seeds 10 to 13 another 79, and the slice's last 36
+between them, its seeds 10 to 13 another 79 and its seeds 14 to 21 another
+72, and the slice's last 36
 draws added 42), so random draws will not reach every window in the time
 they take (14 to 18 minutes a draw at the top, 3 to 6 in a partition). The
 windows outside the draws were not run.
