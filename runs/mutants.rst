@@ -452,4 +452,9 @@ Still argued and not proved:
   stuck at 1, so that the slice's BIST idle flag ignores lines still in the
   queue's slots. A line in a slot holds one of the prefill's credits until it
   moves on to its write, and the prefill's idle flag stays low while any
-  credit is out, registered later than the slice's own flag.
+  credit is out, registered later than the slice's own flag. A proof was
+  tried in the same way as the BIST ones: free registers that load each
+  slice's idle flag without the slot term, and an assertion that the
+  prefill's idle flag is 0 whenever one differs from the slice's. It had no
+  answer after 60 minutes (ABC's PDR at frame 20), so it is not a proof, and
+  the property is not in the project.
