@@ -456,5 +456,6 @@ Still argued and not proved:
   tried in the same way as the BIST ones: free registers that load each
   slice's idle flag without the slot term, and an assertion that the
   prefill's idle flag is 0 whenever one differs from the slice's. It had no
-  answer after 60 minutes (ABC's PDR at frame 20), so it is not a proof, and
-  the property is not in the project.
+  answer when its one-hour limit stopped it (ABC's PDR at frame 20, after a
+  first try of 15 minutes), so it is not a proof, and the property is not in
+  the project.
