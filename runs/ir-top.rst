@@ -205,3 +205,11 @@ the same figures to the last digit::
 
     fail drop/VDD: 2.1419 % (at most 1.5), 15 mV at u_slice1 (247.852, 198.18)
     fail drop/VSS: 2.0747 % (at most 1.5), 14.5 mV at u_slice1 (247.66, 198.18)
+
+It was run again at 29c9b76, sign-off 1.6d unchanged (``signoff run
+signoff/btb_top.toml --only ir --out build/so_ir_retry4``, 23:47 to 23:53 on
+24 December), on the layout whose ``final.def`` has the MD5 sum
+4d69ffde4345ed17efef1498994d774b, and read the same figures again::
+
+    fail drop/VDD: 2.1419 % (at most 1.5), 15 mV at u_slice1 (247.852, 198.18)
+    fail drop/VSS: 2.0747 % (at most 1.5), 14.5 mV at u_slice1 (247.66, 198.18)
