@@ -1,7 +1,7 @@
 # REQUIRED TOOLS
 # The flow's own tools and the open ones that the make targets call; a
 # missing one stops the run before anything is built.
-REQUIRED_TOOLS := signoff gatesyn laypnr poppy eqcheck openroad verilator yosys sby python3 tclsh
+REQUIRED_TOOLS := signoff gatesyn laypnr poppy eqcheck openroad verilator yosys sby yosys-smtbmc yices-smt2 python3 tclsh
 
 .PHONY: check-tools
 check-tools:
