@@ -13,10 +13,10 @@ CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(NETLIST_$(level)))
 
 .PHONY: checks check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
     check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x check-ir-levels \
-    check-view-corners check-bist-proofs
+    check-view-corners check-bist-proofs check-queue-reset-proof
 checks: check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
     check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x check-ir-levels \
-    check-view-corners check-bist-proofs
+    check-view-corners check-bist-proofs check-queue-reset-proof
 
 # PARASITICS
 # Extracted files come from the layout. Estimated ones are written here
@@ -259,6 +259,66 @@ check-bist-proofs: $(PROOF_FILES)
 	       echo "FAIL BIST command proofs"; exit 1; }
 	@echo "PASS BIST command proofs: the $$(grep -c '// property:' formal/bist_commands.sv) assertions of formal/bist_commands.sv proved, the collars' one at every collar"
 
+# The slice's control mutant 104, read_sent of the write queue taking op_read
+# during reset, proved to change no port of the queue that the slice uses for
+# any reset of two edges or more (formal/queue_reset.sv), with the two facts
+# about the slice that the proof assumes proved on the slice's RTL
+# (formal/queue_environment.sv). The mutated queue is made from the RTL here.
+# A cover run shows that the copies' read_sent do differ under such a reset
+# and that reads, writes and credits follow it.
+QUEUE_PROOF := $(CHECKS)/proofs/queue_reset
+QUEUE_MUTANT := $(QUEUE_PROOF)/btb_slice_queue_mutant.sv
+SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/btb_slice.json"))["files"]))')
+QUEUE_PROOF_FILES := rtl/btb_pkg.sv rtl/btb_slice_queue.sv formal/queue_reset.sv
+
+$(QUEUE_MUTANT): rtl/btb_slice_queue.sv
+	@mkdir -p $(dir $@)
+	@sed -e 's/^module btb_slice_queue (/module btb_slice_queue_mutant (/' \
+	  -e "s/^\( *\)read_sent     <= 1'b0;/\1read_sent     <= op_read;/" $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 2 || { echo "FAIL the mutated queue was not made: the RTL's lines moved"; exit 1; }
+
+# $(1) job folder, $(2) mode and depth lines, $(3) engine, $(4) the miter's parameters
+define queue_proof
+	@rm -rf $(1) && mkdir -p $(1)
+	@{ printf '[options]\n$(2)\nmulticlock on\n\n[engines]\n$(3)\n\n[script]\n'; \
+	   printf 'read_slang btb_pkg.sv btb_slice_queue.sv btb_slice_queue_mutant.sv queue_reset.sv'; \
+	   printf ' --top queue_reset_miter $(4)\nprep -top queue_reset_miter\nzinit -all\nmemory_map\nopt -fast\n\n[files]\n'; \
+	   for file in $(QUEUE_PROOF_FILES) $(QUEUE_MUTANT); do realpath $$file; done; \
+	 } > $(1)/job.sby
+	@cd $(1) && timeout $(PROOF_TIMEOUT) sby -f job.sby -d run > sby.log 2>&1; echo "proof exit $$?" >> sby.log
+endef
+
+.PHONY: check-queue-reset-proof check-queue-reset-proof-case
+check-queue-reset-proof: $(QUEUE_PROOF_FILES) $(QUEUE_MUTANT) $(SLICE_RTL) formal/black_boxes.sv \
+    formal/queue_environment.sv
+	@rm -rf $(QUEUE_PROOF)/environment && mkdir -p $(QUEUE_PROOF)/environment
+	@{ printf '[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\nread_slang'; \
+	   for file in $(notdir $(SLICE_RTL)) black_boxes.sv queue_environment.sv; do printf ' %s' $$file; done; \
+	   printf ' --top btb_slice\nprep -top btb_slice\nmemory_map\nopt -fast\n\n[files]\n'; \
+	   for file in $(SLICE_RTL) formal/black_boxes.sv formal/queue_environment.sv; do realpath $$file; done; \
+	 } > $(QUEUE_PROOF)/environment/job.sby
+	@cd $(QUEUE_PROOF)/environment && timeout $(PROOF_TIMEOUT) sby -f job.sby -d run > sby.log 2>&1; \
+	  echo "proof exit $$?" >> sby.log
+	$(call queue_proof,$(QUEUE_PROOF)/miter,mode prove\ndepth 2,smtbmc yices,-G MIN_RESET=2)
+	$(call queue_proof,$(QUEUE_PROOF)/cover,mode cover\ndepth 24,smtbmc yices,-G MIN_RESET=2)
+	@for job in environment miter cover; do \
+	  log=$(QUEUE_PROOF)/$$job/sby.log; \
+	  grep -q "DONE (PASS, rc=0)" $$log && grep -q "^proof exit 0$$" $$log \
+	    || { grep "ERROR\|failed assertion\|unreached\|DONE\|proof exit" $$log; echo "FAIL queue reset proof: $$job"; exit 1; }; \
+	done
+	@echo "PASS queue reset proof: the slice's control mutant 104 changes no port of the queue under a reset of two edges or more; the environment's $$(grep -c '// property:' formal/queue_environment.sv) properties proved on the slice; every cover reached"
+
+# With a reset of a single edge the copies differ at a port, and a bounded
+# run from reset, without the lemmas, must find it there.
+check-queue-reset-proof-case: $(QUEUE_PROOF_FILES) $(QUEUE_MUTANT)
+	$(call queue_proof,$(QUEUE_PROOF)/case_one_edge,mode bmc\ndepth 32,smtbmc yices,-G MIN_RESET=1 -G LEMMAS=0)
+	@log=$(QUEUE_PROOF)/case_one_edge/sby.log; \
+	grep -q "DONE (FAIL, rc=2)" $$log || { grep "ERROR\|DONE\|proof exit" $$log; echo "the bad case was not disproved"; exit 1; }; \
+	line=$$(sed -n 's/.*failed assertion .* at queue_reset\.sv:\([0-9]*\)\..*/\1/p' $$log | head -n 1); \
+	test -n "$$line" && sed -n "$${line}p" formal/queue_reset.sv | grep -q "property: " \
+	  || { grep "failed assertion" $$log; echo "the bad case failed for another reason"; exit 1; }; \
+	echo "bad case caught: a reset of one edge shows the mutant at formal/queue_reset.sv:$$line, $$(sed -n "$${line}p" formal/queue_reset.sv | sed 's/.*property: //')"
+
 # BAD CASES
 # Each case holds one miss that its check must report; a case that passes
 # fails the target.
@@ -268,7 +328,8 @@ check-bist-proofs: $(PROOF_FILES)
     check-bist-proofs-case
 CHECK_CASES := check-flat-timing-case check-sram-slack-case check-utilization-case check-channels-case \
     check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case check-reset-x-case \
-    check-bist-netlist-case check-ir-levels-case check-view-corners-case check-bist-proofs-case
+    check-bist-netlist-case check-ir-levels-case check-view-corners-case check-bist-proofs-case \
+    check-queue-reset-proof-case
 checks-cases: $(CHECK_CASES)
 
 # $(1) command, $(2) text that the failure must print
