@@ -485,11 +485,13 @@ The open items stand in ``signoff/pending``. Those that matter to the chip:
   without ``!bist_we``, since a write and a compare never reach a collar
   together, and a BIST address loaded in every cycle, since every partition's
   BIST address, background and polarity are the same in each cycle in which
-  its ``bist_valid`` is 1. Two terms of the slice's write queue are argued
-  from the RTL, not proved, to be invisible at the ports: the reset of
-  ``read_sent``, which a reset of the minimum length clears anyway, and the
-  slot term of the queue's ``empty`` in the slice's BIST idle flag, which the
-  prefill's credit count covers. The bench's idle run checks that no SRAM is
+  its ``bist_valid`` is 1. A third, the lost reset of the write queue's
+  ``read_sent``, is proved by ``make check-queue-reset-proof`` to change no
+  port of the queue that the slice uses under any reset of two edges or
+  more; the interface's reset gives four. One term is argued from the RTL,
+  not proved, to be invisible at the ports: the slot term of the queue's
+  ``empty`` in the slice's BIST idle flag, which the prefill's credit count
+  covers. The bench's idle run checks that no SRAM is
   accessed or clocked while every partition is idle.
 
 The two other items, ``placed_slack_btb_prefill`` and

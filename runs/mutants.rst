@@ -441,13 +441,6 @@ property).
 
 Still argued and not proved:
 
-- Slice control 104, the lost reset of the queue's ``read_sent``. The register
-  is on the ungated clock. From the first edge of a reset the sweep flag
-  holds the queue, so ``op_read`` is 0 from the second edge on, and
-  ``read_sent`` is 0 at the end of any reset of the minimum length (four
-  cycles) with or without its reset term. In the one cycle in which it may
-  differ, it can load the queue's ``back_line`` and ``line_tag``, which are
-  loaded again before any later use.
 - Slice control 105, the term ``slot_count == '0`` of the queue's ``empty``
   stuck at 1, so that the slice's BIST idle flag ignores lines still in the
   queue's slots. A line in a slot holds one of the prefill's credits until it
@@ -459,3 +452,47 @@ Still argued and not proved:
   answer when its one-hour limit stopped it (ABC's PDR at frame 20, after a
   first try of 15 minutes), so it is not a proof, and the property is not in
   the project.
+
+Control 104 proved equivalent
+-----------------------------
+
+``make check-queue-reset-proof`` (formal/queue_reset.sv and
+formal/queue_environment.sv) proves that
+the slice's control 104 changes no port of the write queue that the slice
+uses, for any reset of two edges or more. The interface's reset of four
+``clk`` cycles reaches the queue as four edges.
+
+- The check makes the mutated queue from the RTL, with ``read_sent <=
+  op_read`` in place of its reset, and fails if the RTL's lines have moved.
+- A miter holds the original queue and the mutated copy on the same inputs.
+  The slice's root clock gate is a free enable, latched while ``clk`` is low;
+  it is assumed open whenever the queue is reset or busy. ``hold`` is assumed
+  1 in every cycle after a cycle of reset. The ways' categories, which the
+  groups class against ``line_tag``, are free: equal for the two copies
+  while their ``line_tag`` agree, and independent while they differ. The
+  registers start at zero, and the clock is a free input.
+- Asserted in every cycle: ``op_read``, ``op_write``, ``write_data``,
+  ``credit``, ``busy`` and ``empty`` equal, and ``op_set`` and ``op_mask``
+  equal with a read or a write, the only cycles in which the slice loads
+  them. 29 lemmas make it inductive, and are proved with it: every other
+  register equal, ``read_sent`` different only one edge into a reset,
+  ``read_sent`` only with its line's slot taken, and ``back_line`` and
+  ``line_tag`` equal whenever the stage after the read uses them.
+- SymbiYosys with yosys-smtbmc and Yices proved it by k-induction at depth
+  two, in 236 s (``make check-queue-reset-proof`` at 49cdccf, 00:23 to 00:28
+  on 25 December).
+- The two assumptions about the slice are proved on the slice's RTL by ABC's
+  PDR, in 1 s: ``hold`` is 1 after every cycle of reset (the sweep flag
+  rises on the first edge), and the root enable is 1 whenever the queue's
+  reset is low or the queue is busy.
+- A cover run reaches, under the same assumptions, the two copies'
+  ``read_sent`` differing, and reads, writes and credits after a reset, so
+  the assumptions leave those traces open.
+- ``make check-queue-reset-proof-case`` runs the miter with a reset of one
+  edge and without the lemmas. A bounded run from reset then finds the
+  copies' ``op_read``, and with it ``op_set``, differing at its step 8, as
+  the argument above expects; it ran in 5 s in the same make run.
+
+The check is in ``make checks`` and in CI. Control 104 is now proved
+equivalent, and control 105 stays argued.
+
