@@ -87,3 +87,18 @@ between them, its seeds 10 to 13 another 79 and its seeds 14 to 21 another
 draws added 42), so random draws will not reach every window in the time
 they take (14 to 18 minutes a draw at the top, 3 to 6 in a partition). The
 windows outside the draws were not run.
+
+The top's seeds 22 to 25 ran at commits 29c9b76 and b690a39, two at a time
+with ``-j 6``, 23:49 to 00:31 on 24 and 25 December, on the same layout (the
+``final.def`` of each run has the MD5 sum 4d69ffde4345ed17efef1498994d774b),
+and each passed with 0 violations in 988 to 1,156 s::
+
+    $PYTHON_EXE scripts/drc_windows.py build/signoff_full/btb_top build/so_drc/btb_top.seed{1..25}
+    windows checked in all runs: 1032
+
+The four draws added 13 windows. A draw of 233 windows among the 142 left
+would add about 28 if it drew evenly, so the draw seems to favour some
+windows over others, and more seeds were not run. The top's windows checked
+now number at least 1,032 of 1,161 over 26 draws (the whole run and seeds 1
+to 25), and at most 129 were not run.
+
