@@ -109,9 +109,9 @@ read on extracted parasitics.
      - not run
      - 581.42 x 272.70
    * - runs/mutants.rst
-     - ead7162
+     - ead7162 to 49cdccf
      - all
-     - bench and mutants
+     - bench and mutants; proofs of survivors (BIST command lines, the write queue's reset)
      - 
      - 
      - 
@@ -499,9 +499,9 @@ read on extracted parasitics.
      - 0
      - 421.25 x 264.33
    * - runs/drc-windows.rst
-     - d989061 to 89e2f4e
+     - d989061 to b690a39
      - all
-     - drc alone, more draws of windows (seeds 1 to 13 at the top, 1 to 48 in the slice, 1 to 23 in the prefill)
+     - drc alone, more draws of windows (seeds 1 to 25 at the top, 1 to 48 in the slice, 1 to 23 in the prefill)
      - 
      - 
      - 
