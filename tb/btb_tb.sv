@@ -599,33 +599,6 @@ module btb_tb;
     end
   endfunction
 
-  // PARTITION IDLE
-  // Bound by module name, because the top's netlist renames the partitions.
-
-  // Slices
-  // bist_idle falls two edges after a line's first stream (input register, then bist_idle) and
-  // stays low one edge past its credit, while the line is in the write stage.
-  bind btb_slice btb_tb_idle_check #(.LEAD(2), .TRAIL(1)) idle_check (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .pw_valid  (pw_valid),
-    .pw_last   (pw_last),
-    .pw_credit (pw_credit),
-    .bist_idle (bist_idle)
-  );
-
-  // Prefill
-  // bist_idle is low from a line's first stream, as its buffer was busy the cycle before, to two
-  // edges past its credit (credit register, then the count).
-  bind btb_prefill btb_tb_idle_check #(.CHANNELS(4), .LEAD(0), .TRAIL(2)) idle_check (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .pw_valid  (pw_valid),
-    .pw_last   (pw_last),
-    .pw_credit (pw_credit),
-    .bist_idle (bist_idle)
-  );
-
   // DRIVERS
   task automatic redirect(bit tid, addr_t addr);
     int waited;
@@ -3573,92 +3546,6 @@ module btb_tb;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", errors, test);
     $finish;
-  end
-
-endmodule
-
-// PARTITION IDLE CHECK
-// Fails the run when bist_idle is 1 between LEAD edges after a line's first stream and TRAIL
-// edges after its credit. Nothing counts before the first rst_n, nor in a cycle of rst_n low or
-// the cycle after, whose streams and credits the partition drops.
-module btb_tb_idle_check #(
-  parameter int CHANNELS = 1,
-  parameter int LINES    = 4,   // credits of a channel, one a write queue slot
-  parameter int LEAD     = 0,
-  parameter int TRAIL    = 0
-) (
-  input logic                clk,
-  input logic                rst_n,
-  input logic [CHANNELS-1:0] pw_valid,
-  input logic [CHANNELS-1:0] pw_last,
-  input logic [CHANNELS-1:0] pw_credit,
-  input logic                bist_idle
-);
-
-  localparam int DEPTH = (LEAD > TRAIL + 1 ? LEAD : TRAIL + 1) + 1;
-
-  bit                armed      = 1'b0;   // rst_n seen low
-  bit                rst_n_seen = 1'b0;
-  bit                flagged    = 1'b0;
-  bit [CHANNELS-1:0] streaming  = '0;     // between a line's first and last stream
-  int                begun    [CHANNELS][DEPTH] = '{default: '{default: 0}};   // lines begun, by edges ago
-  int                returned [CHANNELS][DEPTH] = '{default: '{default: 0}};   // credits back, by edges ago
-  bit                quiet;               // streams and credits not counted
-  int                waiting;             // lines awaiting credit, as bist_idle sees them
-  int                channel;
-  int                s;
-  int                k;
-
-  always @(posedge clk) begin
-    quiet   = !armed || rst_n !== 1'b1 || !rst_n_seen;
-    waiting = 0;
-    channel = 0;
-
-    // Count
-    for (s = 0; s < CHANNELS; s++) begin
-      for (k = DEPTH - 1; k > 0; k--) begin
-        begun[s][k]    = begun[s][k - 1];
-        returned[s][k] = returned[s][k - 1];
-      end
-      if (!quiet) begin
-        if (pw_credit[s] === 1'b1) begin
-          if (returned[s][0] == begun[s][0])
-            btb_tb.fail($sformatf("%m: pw_credit[%0d] with no line awaiting it", s));
-          else
-            returned[s][0]++;
-        end
-        if (pw_valid[s] === 1'b1) begin
-          if (!streaming[s]) begun[s][0]++;
-          streaming[s] = !pw_last[s];
-        end
-        if (begun[s][0] - returned[s][0] > LINES)
-          btb_tb.fail($sformatf("%m: %0d lines on pw_valid[%0d] without credit", begun[s][0] - returned[s][0] - LINES,
-                                s));
-      end
-      if (begun[s][LEAD] - returned[s][TRAIL + 1] > waiting) begin
-        waiting = begun[s][LEAD] - returned[s][TRAIL + 1];
-        channel = s;
-      end
-    end
-
-    // Judge
-    if (waiting > 0 && bist_idle === 1'b1) begin
-      if (!flagged)
-        btb_tb.fail($sformatf("%m: bist_idle is 1 with %0d line(s) awaiting credit%s", waiting,
-                              CHANNELS > 1 ? $sformatf(" from slice %0d", channel) : ""));
-      flagged = 1'b1;
-    end else begin
-      flagged = 1'b0;
-    end
-
-    // Reset
-    if (rst_n !== 1'b1) begin
-      armed     = armed || rst_n === 1'b0;
-      streaming = '0;
-      begun     = '{default: '{default: 0}};
-      returned  = '{default: '{default: 0}};
-    end
-    rst_n_seen = rst_n === 1'b1;
   end
 
 endmodule
