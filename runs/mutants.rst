@@ -496,3 +496,36 @@ uses, for any reset of two edges or more. The interface's reset of four
 The check is in ``make checks`` and in CI. Control 104 is now proved
 equivalent, and control 105 stays argued.
 
+Control 105: two more attempts
+------------------------------
+
+Both were tried on 25 December and neither is kept.
+
+- **A check at the partition's ports.** The slice's interface gives its
+  ``bist_idle`` as "out of reset, swept, and the write queue and pipeline
+  are empty", and a line holds its slot until its ``pw_credit`` pulse. A
+  monitor bound to ``btb_slice`` and ``btb_prefill`` checked both flags
+  against the lines awaiting credit on ``pw_valid``, ``pw_last`` and
+  ``pw_credit``. It failed every one of the 12 runs under control 105, and
+  the unmutated design passed on the RTL and the final netlists (commit
+  dceaf14). The sign-off's design check refused it, since the bench may not
+  reach inside the design::
+
+      fail bench/inside: 2 places where the bench reaches inside the design: tb/btb_tb.sv:608 bind btb_slice, tb/btb_tb.sv:620 bind btb_prefill
+
+  The bench was reverted (d0dab92). At the top's ports the mutant cannot be
+  seen, which is the claim of the argument above.
+- **A proof on the top's RTL.** The property was that, whenever a slice is
+  out of reset and its queue holds a line in a slot, the prefill's ``busy``
+  is 1, so that its ``bist_idle`` falls on the same edge as the slice's would
+  rise. The model had a free clock, each clock gate as a latch and an AND,
+  and a reset of at least four cycles. ABC's interpolation reported each
+  slice's property proved in 36 to 284 s. It also reported it proved on a
+  prefill whose output buffer's ``busy`` ignored the credit count, which the
+  bench monitor above saw fail in all 11 runs it was tried on, and a bounded
+  run of 200 frames never reached a line in a slot, since the slices' sweep
+  after reset takes 256 cycles. The model was not shown to reach the states that matter, so
+  the result is not a proof and is not kept.
+
+Control 105 stays argued from the RTL.
+
