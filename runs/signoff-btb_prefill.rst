@@ -1,6 +1,25 @@
 Sign-off runs of the prefill
 ============================
 
+Fourth pass, again at d0dab92
+-----------------------------
+
+The layout and the sign-off inputs are those of 8de12f6 (RTL, bench,
+model, constraints and configuration unchanged), after a bench change that
+the sign-off refused (dceaf14, reverted in d0dab92, runs/mutants.rst) had
+emptied this run's folder. It ran as ``signoff run signoff/btb_prefill.toml -j 7 --record --out
+build/signoff_full/btb_prefill``, 02:32 to 02:50 on 25 December::
+
+    SIGNOFF PASS btb_prefill: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every figure is unchanged (setup +11.2 ps, hold +0.9 ps, 38.7 mW, drop
+0.26%), and the mutant draw catches 30 of 30 and 20 of 20.
+
+The release run, ``--release --out build/signoff_release/btb_prefill -j 4``,
+02:50 to 03:23::
+
+    SIGNOFF PASS btb_prefill: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Fourth pass, bench of e3a868e
 -----------------------------
 

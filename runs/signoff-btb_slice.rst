@@ -1,6 +1,27 @@
 Sign-off runs of the slice
 ==========================
 
+Fourth pass, again at d0dab92
+-----------------------------
+
+The layout and the sign-off inputs are those of 8de12f6 (RTL, bench,
+model, constraints and configuration unchanged), after a bench change that
+the sign-off refused (dceaf14, reverted in d0dab92, runs/mutants.rst) had
+emptied this run's folder. It ran as ``signoff run signoff/btb_slice.toml -j 7 --record --out
+build/signoff_full/btb_slice``, 02:32 to 02:42 on 25 December::
+
+    SIGNOFF PASS btb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every figure is unchanged (setup +20.9 ps, hold +2.4 ps, 34.7 mW, drop
+0.19%), and so is the mutant draw: 29 of 30 and 18 of 20. Its survivors are
+all 23 and control 104, both proved equivalent (``make check-bist-proofs``,
+``make check-queue-reset-proof``), and control 105, argued.
+
+The release run, ``--release --out build/signoff_release/btb_slice -j 4``,
+02:50 to 03:10::
+
+    SIGNOFF PASS btb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Fourth pass, bench of e3a868e
 -----------------------------
 

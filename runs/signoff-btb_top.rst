@@ -1,6 +1,31 @@
 Sign-off runs of the top
 ========================
 
+Fourth pass, again at d0dab92
+-----------------------------
+
+The layout and the sign-off inputs are those of 8de12f6 (RTL, bench,
+model, constraints and configuration unchanged), after a bench change that
+the sign-off refused (dceaf14, reverted in d0dab92, runs/mutants.rst) had
+emptied this run's folder. It ran as ``signoff run signoff/btb_top.toml -j 7 --record --out
+build/signoff_full/btb_top``, after both partitions' runs, 02:50 to 03:12 on
+25 December::
+
+    SIGNOFF OPEN btb_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    fail drop/VDD: 2.1419 % (at most 1.5), 15 mV at u_slice1 (247.852, 198.18)
+    fail drop/VSS: 2.0747 % (at most 1.5), 14.5 mV at u_slice1 (247.66, 198.18)
+
+Every figure is unchanged (setup +30.7 ps, hold +4.4 ps, 179.6 mW, BIST
+9,767 cycles), and the mutant draw again catches 30 of 30 and 19 of 20, with
+control 93 proved equivalent.
+
+The release run, ``--release --out build/signoff_release/btb_top -j 14``,
+03:23 to 03:35::
+
+    SIGNOFF FAIL btb_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The open ir row alone fails the release bars, as before.
+
 Fourth pass, bench of e3a868e
 -----------------------------
 
