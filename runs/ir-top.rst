@@ -213,3 +213,14 @@ signoff/btb_top.toml --only ir --out build/so_ir_retry4``, 23:47 to 23:53 on
 
     fail drop/VDD: 2.1419 % (at most 1.5), 15 mV at u_slice1 (247.852, 198.18)
     fail drop/VSS: 2.0747 % (at most 1.5), 14.5 mV at u_slice1 (247.66, 198.18)
+
+The sign-off's notes for this machine were revised on 25 December and ask
+for every 'tool:' row to be tried again. We ran the check at c2f301f,
+sign-off 1.6d unchanged (``signoff run signoff/btb_top.toml --only ir --out
+build/so_ir_retry5``, 03:56 to 04:01 on 25 December, 295 s), on the same
+layout (``final.def`` MD5 4d69ffde4345ed17efef1498994d774b). It read the
+same figures::
+
+    fail drop/VDD: 2.1419 % (at most 1.5), 15 mV at u_slice1 (247.852, 198.18)
+    fail drop/VSS: 2.0747 % (at most 1.5), 14.5 mV at u_slice1 (247.66, 198.18)
+    note: static, with ideal supplies: VDD over its 39 pin shapes on M9; VSS over its 39 pin shapes on M9
