@@ -13,10 +13,10 @@ CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(NETLIST_$(level)))
 
 .PHONY: checks check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
     check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x check-ir-levels \
-    check-view-corners check-bist-proofs check-queue-reset-proof
+    check-view-corners check-bist-proofs check-queue-reset-proof check-queue-credit-proof
 checks: check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
     check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x check-ir-levels \
-    check-view-corners check-bist-proofs check-queue-reset-proof
+    check-view-corners check-bist-proofs check-queue-reset-proof check-queue-credit-proof
 
 # PARASITICS
 # Extracted files come from the layout. Estimated ones are written here
@@ -277,6 +277,19 @@ $(QUEUE_MUTANT): rtl/btb_slice_queue.sv
 	  -e "s/^\( *\)read_sent     <= 1'b0;/\1read_sent     <= op_read;/" $< > $@
 	@test "$$(diff $< $@ | grep -c '^>')" = 2 || { echo "FAIL the mutated queue was not made: the RTL's lines moved"; exit 1; }
 
+# The facts about the slice that the queue proofs assume (formal/queue_environment.sv),
+# proved on the slice's RTL. $(1) job folder
+define slice_environment_proof
+	@rm -rf $(1) && mkdir -p $(1)
+	@{ printf '[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\nread_slang'; \
+	   for file in $(notdir $(SLICE_RTL)) black_boxes.sv queue_environment.sv; do printf ' %s' $$file; done; \
+	   printf ' --top btb_slice\nprep -top btb_slice\nmemory_map\nopt -fast\n\n[files]\n'; \
+	   for file in $(SLICE_RTL) formal/black_boxes.sv formal/queue_environment.sv; do realpath $$file; done; \
+	 } > $(1)/job.sby
+	@cd $(1) && timeout $(PROOF_TIMEOUT) sby -f job.sby -d run > sby.log 2>&1; \
+	  echo "proof exit $$?" >> sby.log
+endef
+
 # $(1) job folder, $(2) mode and depth lines, $(3) engine, $(4) the miter's parameters
 define queue_proof
 	@rm -rf $(1) && mkdir -p $(1)
@@ -291,14 +304,7 @@ endef
 .PHONY: check-queue-reset-proof check-queue-reset-proof-case
 check-queue-reset-proof: $(QUEUE_PROOF_FILES) $(QUEUE_MUTANT) $(SLICE_RTL) formal/black_boxes.sv \
     formal/queue_environment.sv
-	@rm -rf $(QUEUE_PROOF)/environment && mkdir -p $(QUEUE_PROOF)/environment
-	@{ printf '[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\nread_slang'; \
-	   for file in $(notdir $(SLICE_RTL)) black_boxes.sv queue_environment.sv; do printf ' %s' $$file; done; \
-	   printf ' --top btb_slice\nprep -top btb_slice\nmemory_map\nopt -fast\n\n[files]\n'; \
-	   for file in $(SLICE_RTL) formal/black_boxes.sv formal/queue_environment.sv; do realpath $$file; done; \
-	 } > $(QUEUE_PROOF)/environment/job.sby
-	@cd $(QUEUE_PROOF)/environment && timeout $(PROOF_TIMEOUT) sby -f job.sby -d run > sby.log 2>&1; \
-	  echo "proof exit $$?" >> sby.log
+	$(call slice_environment_proof,$(QUEUE_PROOF)/environment)
 	$(call queue_proof,$(QUEUE_PROOF)/miter,mode prove\ndepth 2,smtbmc yices,-G MIN_RESET=2)
 	$(call queue_proof,$(QUEUE_PROOF)/cover,mode cover\ndepth 24,smtbmc yices,-G MIN_RESET=2)
 	@for job in environment miter cover; do \
@@ -319,17 +325,103 @@ check-queue-reset-proof-case: $(QUEUE_PROOF_FILES) $(QUEUE_MUTANT)
 	  || { grep "failed assertion" $$log; echo "the bad case failed for another reason"; exit 1; }; \
 	echo "bad case caught: a reset of one edge shows the mutant at formal/queue_reset.sv:$$line, $$(sed -n "$${line}p" formal/queue_reset.sv | sed 's/.*property: //')"
 
+# The slice's control mutant 105 (the queue's empty without its slot term)
+# proved invisible at the top: a line in a slot keeps the prefill's buffer for
+# that slice busy, so the prefill's idle flag is 0 in every cycle in which the
+# two forms of the slice's flag differ (formal/queue_credit.sv). The model
+# joins the RTL's buffer and queue through the registers between them; the top's
+# wiring and registers that it copies, and the prefill's load and busy, are
+# proved on the top's RTL (formal/queue_credit_environment.sv), and the facts
+# about the slice on the slice's RTL. A cover run reaches a line in a slot with
+# the write stage empty, every credit out, and a credit coming back.
+QUEUE_CREDIT := $(CHECKS)/proofs/queue_credit
+QUEUE_CREDIT_BROKEN := $(QUEUE_CREDIT)/btb_prefill_outbuf_broken.sv
+QUEUE_CREDIT_MISWIRED := $(QUEUE_CREDIT)/btb_top.sv
+QUEUE_CREDIT_FILES := rtl/btb_pkg.sv rtl/btb_prefill_outbuf.sv rtl/btb_slice_queue.sv formal/queue_credit.sv
+
+# The bad buffer: busy without its credit term.
+$(QUEUE_CREDIT_BROKEN): rtl/btb_prefill_outbuf.sv
+	@mkdir -p $(dir $@)
+	@sed -e 's/^module btb_prefill_outbuf$$/module btb_prefill_outbuf_broken/' \
+	  -e "s/^\( *assign busy *= held || pw_valid\) || (credits != CREDIT_BITS'(QUEUE_LINES));/\1;/" $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 2 || { echo "FAIL the bad buffer was not made: the RTL's lines moved"; exit 1; }
+
+# The bad top: the credits of slices 0 and 1 crossed.
+$(QUEUE_CREDIT_MISWIRED): rtl/btb_top.sv
+	@mkdir -p $(dir $@)
+	@sed -e 's/^\( *\.pw_credit *\)(pw_credit\[0\]),/\1(pw_credit[9]),/' \
+	  -e 's/^\( *\.pw_credit *\)(pw_credit\[1\]),/\1(pw_credit[0]),/' \
+	  -e 's/^\( *\.pw_credit *\)(pw_credit\[9\]),/\1(pw_credit[1]),/' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 2 || { echo "FAIL the bad top was not made: the RTL's lines moved"; exit 1; }
+
+# $(1) job folder, $(2) mode and depth lines, $(3) the model's parameters
+define queue_credit_proof
+	@rm -rf $(1) && mkdir -p $(1)
+	@{ printf '[options]\n$(2)\nmulticlock on\n\n[engines]\nsmtbmc yices\n\n[script]\n'; \
+	   printf 'read_slang btb_pkg.sv btb_prefill_outbuf.sv btb_prefill_outbuf_broken.sv btb_slice_queue.sv queue_credit.sv'; \
+	   printf ' --top queue_credit_model $(3)\nprep -top queue_credit_model\nzinit -all\nmemory_map\nopt -fast\n\n[files]\n'; \
+	   for file in $(QUEUE_CREDIT_FILES) $(QUEUE_CREDIT_BROKEN); do realpath $$file; done; \
+	 } > $(1)/job.sby
+	@cd $(1) && timeout $(PROOF_TIMEOUT) sby -f job.sby -d run > sby.log 2>&1; echo "proof exit $$?" >> sby.log
+endef
+
+# $(1) job folder, $(2) the top's source file
+define queue_credit_environment_proof
+	@rm -rf $(1) && mkdir -p $(1)
+	@{ printf '[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\nread_slang'; \
+	   for file in $(notdir $(PROOF_RTL)) black_boxes.sv queue_credit_environment.sv; do printf ' %s' $$file; done; \
+	   printf ' --top btb_top\nprep -top btb_top\nmemory_map\nopt -fast\n\n[files]\n'; \
+	   for file in $(filter-out rtl/btb_top.sv,$(PROOF_RTL)) $(2) formal/black_boxes.sv formal/queue_credit_environment.sv; do \
+	     realpath $$file; done; \
+	 } > $(1)/job.sby
+	@cd $(1) && timeout $(PROOF_TIMEOUT) sby -f job.sby -d run > sby.log 2>&1; echo "proof exit $$?" >> sby.log
+endef
+
+.PHONY: check-queue-credit-proof check-queue-credit-proof-case
+check-queue-credit-proof: $(QUEUE_CREDIT_FILES) $(QUEUE_CREDIT_BROKEN) $(PROOF_RTL) $(SLICE_RTL) \
+    formal/black_boxes.sv formal/queue_environment.sv formal/queue_credit_environment.sv
+	$(call slice_environment_proof,$(QUEUE_CREDIT)/slice_environment)
+	$(call queue_credit_environment_proof,$(QUEUE_CREDIT)/top_environment,rtl/btb_top.sv)
+	$(call queue_credit_proof,$(QUEUE_CREDIT)/model,mode prove\ndepth 3,)
+	$(call queue_credit_proof,$(QUEUE_CREDIT)/cover,mode cover\ndepth 40,)
+	@for job in slice_environment top_environment model cover; do \
+	  log=$(QUEUE_CREDIT)/$$job/sby.log; \
+	  grep -q "DONE (PASS, rc=0)" $$log && grep -q "^proof exit 0$$" $$log \
+	    || { grep "ERROR\|failed assertion\|unreached\|DONE\|proof exit" $$log; echo "FAIL queue credit proof: $$job"; exit 1; }; \
+	done
+	@echo "PASS queue credit proof: a line in a slice's queue slot keeps the prefill's buffer busy, by k-induction with $$(grep -c '// lemma:' formal/queue_credit.sv) lemmas; the top's $$(grep -c '// property:' formal/queue_credit_environment.sv) facts and the slice's $$(grep -c '// property:' formal/queue_environment.sv) proved; every cover reached"
+
+# Two bad cases: the buffer without its credit term must fail the property in
+# a bounded run from reset, and the top with two slices' credits crossed must
+# fail a channel fact.
+check-queue-credit-proof-case: $(QUEUE_CREDIT_FILES) $(QUEUE_CREDIT_BROKEN) $(QUEUE_CREDIT_MISWIRED) $(PROOF_RTL) \
+    formal/black_boxes.sv formal/queue_credit_environment.sv
+	$(call queue_credit_proof,$(QUEUE_CREDIT)/case_buffer,mode bmc\ndepth 40,-G BROKEN=1 -G LEMMAS=0)
+	$(call queue_credit_environment_proof,$(QUEUE_CREDIT)/case_wiring,$(QUEUE_CREDIT_MISWIRED))
+	@log=$(QUEUE_CREDIT)/case_buffer/sby.log; \
+	grep -q "DONE (FAIL, rc=2)" $$log || { grep "ERROR\|DONE\|proof exit" $$log; echo "the bad buffer was not disproved"; exit 1; }; \
+	line=$$(sed -n 's/.*failed assertion .* at queue_credit\.sv:\([0-9]*\)\..*/\1/p' $$log | head -n 1); \
+	test -n "$$line" && sed -n "$${line}p" formal/queue_credit.sv | grep -q "property: credit" \
+	  || { grep "failed assertion" $$log; echo "the bad buffer failed for another reason"; exit 1; }; \
+	echo "bad case caught: the buffer without its credit term fails formal/queue_credit.sv:$$line, credit"
+	@log=$(QUEUE_CREDIT)/case_wiring/sby.log; \
+	grep -q "DONE (FAIL, rc=2)" $$log || { grep "ERROR\|DONE\|proof exit" $$log; echo "the bad top was not disproved"; exit 1; }; \
+	line=$$(sed -n 's/.*failed assertion .* at queue_credit_environment\.sv:\([0-9]*\)\..*/\1/p' $$log | head -n 1); \
+	test -n "$$line" && sed -n "$${line}p" formal/queue_credit_environment.sv | grep -q "property: channel" \
+	  || { grep "failed assertion\|Assert" $$log; echo "the bad top failed for another reason"; exit 1; }; \
+	echo "bad case caught: two slices' credits crossed fail formal/queue_credit_environment.sv:$$line, channel"
+
 # BAD CASES
 # Each case holds one miss that its check must report; a case that passes
 # fails the target.
 .PHONY: checks-cases check-flat-timing-case check-sram-slack-case check-utilization-case \
     check-channels-case check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case \
     check-reset-x-case check-bist-netlist-case check-ir-levels-case check-view-corners-case \
-    check-bist-proofs-case
+    check-bist-proofs-case check-queue-reset-proof-case check-queue-credit-proof-case
 CHECK_CASES := check-flat-timing-case check-sram-slack-case check-utilization-case check-channels-case \
     check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case check-reset-x-case \
     check-bist-netlist-case check-ir-levels-case check-view-corners-case check-bist-proofs-case \
-    check-queue-reset-proof-case
+    check-queue-reset-proof-case check-queue-credit-proof-case
 checks-cases: $(CHECK_CASES)
 
 # $(1) command, $(2) text that the failure must print
