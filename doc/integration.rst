@@ -488,10 +488,12 @@ The open items stand in ``signoff/pending``. Those that matter to the chip:
   its ``bist_valid`` is 1. A third, the lost reset of the write queue's
   ``read_sent``, is proved by ``make check-queue-reset-proof`` to change no
   port of the queue that the slice uses under any reset of two edges or
-  more; the interface's reset gives four. One term is argued from the RTL,
-  not proved, to be invisible at the ports: the slot term of the queue's
-  ``empty`` in the slice's BIST idle flag, which the prefill's credit count
-  covers. The bench's idle run checks that no SRAM is
+  more; the interface's reset gives four. The fourth, the slot term of the
+  queue's ``empty`` in the slice's BIST idle flag, is shown invisible at the
+  top's ports by ``make check-queue-credit-proof``: a line in a slot keeps
+  the prefill's output buffer busy, so the prefill's own idle flag is low
+  whenever the slot term matters. Two steps of that argument, that each flag
+  has a single reader, are read from the RTL. The bench's idle run checks that no SRAM is
   accessed or clocked while every partition is idle.
 
 The two other items, ``placed_slack_btb_prefill`` and

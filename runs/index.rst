@@ -109,9 +109,9 @@ read on extracted parasitics.
      - not run
      - 581.42 x 272.70
    * - runs/mutants.rst
-     - ead7162 to 49cdccf
+     - ead7162 to a1e9acf
      - all
-     - bench and mutants; proofs of survivors (BIST command lines, the write queue's reset)
+     - bench and mutants; proofs of survivors (BIST command lines, the write queue's reset, its slot term against the prefill's credits)
      - 
      - 
      - 

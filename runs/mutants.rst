@@ -529,3 +529,75 @@ Both were tried on 25 December and neither is kept.
 
 Control 105 stays argued from the RTL.
 
+
+Control 105 proved invisible at the top
+---------------------------------------
+
+``make check-queue-credit-proof`` (formal/queue_credit.sv and
+formal/queue_credit_environment.sv) proves the claim on which the argument
+for control 105 rests: while a slice and the prefill are out of reset, a
+line in any slot of the slice's write queue keeps the prefill's output
+buffer for that slice busy.
+
+- The model joins the RTL's output buffer (``btb_prefill_outbuf``) and
+  write queue (``btb_slice_queue``) through the registers that stand between
+  them: the top's reset register and each partition's copy of it, the
+  slice's pin registers of the write channel, and the prefill's pin register
+  of the credit.
+- Everything else is free. That covers the pin reset, of any length, and
+  the lines that the prefill loads and when. It covers the queue's hold and
+  slot_lost and the ways' categories. It also covers both root clock gates,
+  each a latched free enable.
+- The two facts about the slice from the control 104 proof are assumed, and
+  proved again on the slice's RTL in the same check. They are the hold after
+  reset, and the root gate open while the queue is reset or busy.
+- 29 facts of the top's RTL are proved by ABC's PDR on the whole top:
+  - the wires between the partitions' write channels and credits, and into
+    the buffer and the queue;
+  - the clocks and resets of both partitions;
+  - the registers that the model copies;
+  - the prefill's loading of a buffer only while it accepts a line;
+  - the prefill's busy taking each buffer's;
+  - the prefill's idle flag being 0 after any cycle in which it is busy.
+- SymbiYosys with yosys-smtbmc and Yices proves the property by k-induction
+  at depth three. 30 lemma lines, some for every slot, make it inductive:
+  - every credit out is one line, in a slot, on its way, or a credit
+    coming back;
+  - the buffer sends a line's streams on consecutive edges;
+  - slots fill in ring order from the oldest line;
+  - lines pass the read, KEY and SELECT stages in that order;
+  - at most three lines lie between the read and the write.
+- A cover run reaches four cases: a line in a slot while the queue's write
+  stage is empty (the cycle in which the two forms of the slice's flag
+  differ), every credit out, a credit coming back, and a line in a slot
+  beside a write.
+- ``make check-queue-credit-proof-case`` has two bad cases, and each must
+  fail:
+  - A buffer whose ``busy`` leaves out the credit count, made from the RTL.
+    A bounded run from reset finds the property failing at step 13.
+  - A top with the credits of slices 0 and 1 crossed. It fails a channel
+    fact.
+
+Run at a1e9acf (04:43 to 04:44 on 25 December, 22 s for the check and its
+cases together)::
+
+    PASS queue credit proof: a line in a slice's queue slot keeps the prefill's buffer busy, by k-induction with 30 lemmas; the top's 29 facts and the slice's 2 proved; every cover reached
+    bad case caught: the buffer without its credit term fails formal/queue_credit.sv:296, credit
+    bad case caught: two slices' credits crossed fail formal/queue_credit_environment.sv:91, channel
+
+The argument for control 105 runs as follows:
+
+1. The mutant drops the term ``slot_count == '0`` from the queue's
+   ``empty``. The slice reads ``empty`` only in its ``bist_idle`` register.
+2. The two forms of that register therefore differ only after a cycle in
+   which the slice is out of reset and a slot holds a line.
+3. In that cycle the buffer is busy, by the proof, so the prefill's
+   ``bist_idle`` falls on the same edge.
+4. The top's AND of the five flags is therefore the same under the mutant.
+5. That AND is the only reader of the flags.
+
+Two steps are read from the RTL and not proved: that ``queue_empty`` has no
+reader in ``btb_slice.sv`` but ``bist_idle``, and that ``partition_idle``
+has no reader in ``btb_top.sv`` and ``btb_top_bist.sv`` but the AND. With
+that reading, control 105 is equivalent at the top's ports. All four
+survivors of the draws at 8de12f6 are now proved equivalent.
