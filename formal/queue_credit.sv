@@ -4,8 +4,9 @@
 // 105 drops. The prefill's flag is registered on the same clk edge and is 0 after any cycle
 // in which a buffer is busy. With this property the prefill's flag is therefore 0 in every
 // cycle in which the two forms of the slice's flag differ, and the top's AND of the five
-// flags is the same for both. That AND is the only reader of the flags in the top's RTL
-// (read from btb_top.sv and btb_top_bist.sv, not proved).
+// flags is the same for both. The same check shows, on the flattened RTL, that the queue's
+// empty reaches no register but the slice's flag and that the AND is the only reader of the
+// five flags (scripts/check_flag_readers.py).
 //
 // The model joins the RTL's output buffer (btb_prefill_outbuf) and write queue
 // (btb_slice_queue) as the top joins them, through the registers that stand between them in

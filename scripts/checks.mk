@@ -377,25 +377,58 @@ define queue_credit_environment_proof
 	@cd $(1) && timeout $(PROOF_TIMEOUT) sby -f job.sby -d run > sby.log 2>&1; echo "proof exit $$?" >> sby.log
 endef
 
+# The two steps of the argument that are not in the proof: the queue's empty
+# reaches no register but the slice's bist_idle within a cycle, and the five
+# idle flags are read only by the top's AND. Read from the flattened RTL.
+# $(1) folder, $(2) the slice's source, $(3) the BIST engine's source
+QUEUE_CREDIT_READERS := $(foreach s,0 1 2 3,--reach u_slice$(s).queue_empty:u_slice$(s).bist_idle) \
+  --and partition_idle:u_bist.all_idle
+define queue_credit_readers
+	@rm -rf $(1) && mkdir -p $(1)
+	@yosys -q -l $(1)/yosys.log -p "read_slang $(filter-out rtl/btb_slice.sv rtl/btb_top_bist.sv,$(PROOF_RTL)) $(2) $(3) \
+	  formal/black_boxes.sv --top btb_top; hierarchy -top btb_top; proc; flatten; opt_clean; write_json $(1)/top.json" \
+	  > /dev/null 2>&1 || { tail -5 $(1)/yosys.log; echo "FAIL flag readers: the design was not read"; exit 1; }
+	@python3 scripts/check_flag_readers.py --json $(1)/top.json $(QUEUE_CREDIT_READERS) > $(1)/readers.log 2>&1; \
+	  echo "check exit $$?" >> $(1)/readers.log
+endef
+
+# A slice whose BIST fail register also takes the queue's empty, and an
+# engine whose core_ready takes slice 0's flag alone.
+QUEUE_CREDIT_BAD_SLICE := $(QUEUE_CREDIT)/bad_readers/btb_slice.sv
+QUEUE_CREDIT_BAD_BIST := $(QUEUE_CREDIT)/bad_readers/btb_top_bist.sv
+$(QUEUE_CREDIT_BAD_SLICE): rtl/btb_slice.sv
+	@mkdir -p $(dir $@)
+	@sed -e 's/^\( *bist_fail <= collar_fail\);/\1 ^ {WAYS{queue_empty}};/' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "FAIL the bad slice was not made: the RTL's lines moved"; exit 1; }
+$(QUEUE_CREDIT_BAD_BIST): rtl/btb_top_bist.sv
+	@mkdir -p $(dir $@)
+	@sed -e 's/^\( *core_ready <= port_rst_n && (core_ready || \)all_idle);/\1partition_idle[0]);/' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "FAIL the bad engine was not made: the RTL's lines moved"; exit 1; }
+
 .PHONY: check-queue-credit-proof check-queue-credit-proof-case
 check-queue-credit-proof: $(QUEUE_CREDIT_FILES) $(QUEUE_CREDIT_BROKEN) $(PROOF_RTL) $(SLICE_RTL) \
-    formal/black_boxes.sv formal/queue_environment.sv formal/queue_credit_environment.sv
+    formal/black_boxes.sv formal/queue_environment.sv formal/queue_credit_environment.sv scripts/check_flag_readers.py
 	$(call slice_environment_proof,$(QUEUE_CREDIT)/slice_environment)
 	$(call queue_credit_environment_proof,$(QUEUE_CREDIT)/top_environment,rtl/btb_top.sv)
 	$(call queue_credit_proof,$(QUEUE_CREDIT)/model,mode prove\ndepth 3,)
 	$(call queue_credit_proof,$(QUEUE_CREDIT)/cover,mode cover\ndepth 40,)
+	$(call queue_credit_readers,$(QUEUE_CREDIT)/readers,rtl/btb_slice.sv,rtl/btb_top_bist.sv)
+	@grep -q "^FLAG READERS PASS$$" $(QUEUE_CREDIT)/readers/readers.log && grep -q "^check exit 0$$" $(QUEUE_CREDIT)/readers/readers.log \
+	  || { cat $(QUEUE_CREDIT)/readers/readers.log; echo "FAIL queue credit proof: readers"; exit 1; }
 	@for job in slice_environment top_environment model cover; do \
 	  log=$(QUEUE_CREDIT)/$$job/sby.log; \
 	  grep -q "DONE (PASS, rc=0)" $$log && grep -q "^proof exit 0$$" $$log \
 	    || { grep "ERROR\|failed assertion\|unreached\|DONE\|proof exit" $$log; echo "FAIL queue credit proof: $$job"; exit 1; }; \
 	done
-	@echo "PASS queue credit proof: a line in a slice's queue slot keeps the prefill's buffer busy, by k-induction with $$(grep -c '// lemma:' formal/queue_credit.sv) lemmas; the top's $$(grep -c '// property:' formal/queue_credit_environment.sv) facts and the slice's $$(grep -c '// property:' formal/queue_environment.sv) proved; every cover reached"
+	@echo "PASS queue credit proof: a line in a slice's queue slot keeps the prefill's buffer busy, by k-induction with $$(grep -c '// lemma:' formal/queue_credit.sv) lemmas; the top's $$(grep -c '// property:' formal/queue_credit_environment.sv) facts and the slice's $$(grep -c '// property:' formal/queue_environment.sv) proved; every cover reached; the queue's empty and the idle flags have the single readers that the argument needs"
 
-# Two bad cases: the buffer without its credit term must fail the property in
-# a bounded run from reset, and the top with two slices' credits crossed must
-# fail a channel fact.
+# Three bad cases: the buffer without its credit term must fail the property
+# in a bounded run from reset, the top with two slices' credits crossed must
+# fail a channel fact, and extra readers of the queue's empty and of a flag
+# must fail the readers' checks.
 check-queue-credit-proof-case: $(QUEUE_CREDIT_FILES) $(QUEUE_CREDIT_BROKEN) $(QUEUE_CREDIT_MISWIRED) $(PROOF_RTL) \
-    formal/black_boxes.sv formal/queue_credit_environment.sv
+    formal/black_boxes.sv formal/queue_credit_environment.sv scripts/check_flag_readers.py \
+    $(QUEUE_CREDIT_BAD_SLICE) $(QUEUE_CREDIT_BAD_BIST)
 	$(call queue_credit_proof,$(QUEUE_CREDIT)/case_buffer,mode bmc\ndepth 40,-G BROKEN=1 -G LEMMAS=0)
 	$(call queue_credit_environment_proof,$(QUEUE_CREDIT)/case_wiring,$(QUEUE_CREDIT_MISWIRED))
 	@log=$(QUEUE_CREDIT)/case_buffer/sby.log; \
@@ -410,6 +443,12 @@ check-queue-credit-proof-case: $(QUEUE_CREDIT_FILES) $(QUEUE_CREDIT_BROKEN) $(QU
 	test -n "$$line" && sed -n "$${line}p" formal/queue_credit_environment.sv | grep -q "property: channel" \
 	  || { grep "failed assertion\|Assert" $$log; echo "the bad top failed for another reason"; exit 1; }; \
 	echo "bad case caught: two slices' credits crossed fail formal/queue_credit_environment.sv:$$line, channel"
+	$(call queue_credit_readers,$(QUEUE_CREDIT)/case_readers,$(QUEUE_CREDIT_BAD_SLICE),$(QUEUE_CREDIT_BAD_BIST))
+	@log=$(QUEUE_CREDIT)/case_readers/readers.log; \
+	grep -q "^check exit 1$$" $$log && grep -q "^FAIL reach u_slice0.queue_empty: also reaches register" $$log \
+	  && grep -q "^FAIL and partition_idle: read by 2 cells" $$log \
+	  || { cat $$log; echo "the bad readers were not caught"; exit 1; }; \
+	echo "bad case caught: $$(grep -c '^FAIL' $$log) readers' checks fail on a slice whose fail register takes the queue's empty and an engine that reads one flag alone"
 
 # BAD CASES
 # Each case holds one miss that its check must report; a case that passes
