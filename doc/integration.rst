@@ -492,8 +492,8 @@ The open items stand in ``signoff/pending``. Those that matter to the chip:
   queue's ``empty`` in the slice's BIST idle flag, is shown invisible at the
   top's ports by ``make check-queue-credit-proof``: a line in a slot keeps
   the prefill's output buffer busy, so the prefill's own idle flag is low
-  whenever the slot term matters. Two steps of that argument, that each flag
-  has a single reader, are read from the RTL. The bench's idle run checks that no SRAM is
+  whenever the slot term matters, and the same check shows on the flattened
+  RTL that the flags have no other reader. The bench's idle run checks that no SRAM is
   accessed or clocked while every partition is idle.
 
 The two other items, ``placed_slack_btb_prefill`` and

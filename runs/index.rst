@@ -109,7 +109,7 @@ read on extracted parasitics.
      - not run
      - 581.42 x 272.70
    * - runs/mutants.rst
-     - ead7162 to a1e9acf
+     - ead7162 to 14128ed
      - all
      - bench and mutants; proofs of survivors (BIST command lines, the write queue's reset, its slot term against the prefill's credits)
      - 

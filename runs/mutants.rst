@@ -579,11 +579,13 @@ buffer for that slice busy.
     fact.
 
 Run at a1e9acf (04:43 to 04:44 on 25 December, 22 s for the check and its
-cases together)::
+cases together), and again at 14128ed with the readers' checks below
+(04:48, 32 s)::
 
-    PASS queue credit proof: a line in a slice's queue slot keeps the prefill's buffer busy, by k-induction with 30 lemmas; the top's 29 facts and the slice's 2 proved; every cover reached
-    bad case caught: the buffer without its credit term fails formal/queue_credit.sv:296, credit
+    PASS queue credit proof: a line in a slice's queue slot keeps the prefill's buffer busy, by k-induction with 30 lemmas; the top's 29 facts and the slice's 2 proved; every cover reached; the queue's empty and the idle flags have the single readers that the argument needs
+    bad case caught: the buffer without its credit term fails formal/queue_credit.sv:297, credit
     bad case caught: two slices' credits crossed fail formal/queue_credit_environment.sv:91, channel
+    bad case caught: 5 readers' checks fail on a slice whose fail register takes the queue's empty and an engine that reads one flag alone
 
 The argument for control 105 runs as follows:
 
@@ -596,8 +598,19 @@ The argument for control 105 runs as follows:
 4. The top's AND of the five flags is therefore the same under the mutant.
 5. That AND is the only reader of the flags.
 
-Two steps are read from the RTL and not proved: that ``queue_empty`` has no
-reader in ``btb_slice.sv`` but ``bist_idle``, and that ``partition_idle``
-has no reader in ``btb_top.sv`` and ``btb_top_bist.sv`` but the AND. With
-that reading, control 105 is equivalent at the top's ports. All four
-survivors of the draws at 8de12f6 are now proved equivalent.
+Steps 1 and 5 were first read from the RTL. They are now checked in the
+same target, on the top's RTL after the synthesizer's open front end has
+flattened it, by scripts/check_flag_readers.py:
+
+- each slice's ``queue_empty`` reaches, within a cycle, only the registers
+  of that slice's ``bist_idle``, and no other register, memory, macro or
+  output port;
+- ``partition_idle`` is read by a single cell, one AND of all five bits,
+  whose output is ``all_idle``.
+
+Its bad case makes a slice whose ``bist_fail`` register also takes
+``queue_empty``, and a BIST engine whose ``core_ready`` reads slice 0's flag
+alone. All five of its checks fail. The top's ``all_idle`` is read by the
+engine alone, and it is the same under the mutant. Control 105 is therefore
+equivalent at the top's ports, and all four survivors of the draws at
+8de12f6 are now proved equivalent.
