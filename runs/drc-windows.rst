@@ -102,3 +102,21 @@ windows over others, and more seeds were not run. The top's windows checked
 now number at least 1,032 of 1,161 over 26 draws (the whole run and seeds 1
 to 25), and at most 129 were not run.
 
+
+The partitions' seeds 24 to 35 (prefill) and 49 to 56 (slice) ran at
+commit 346fef0, three at a time with ``-j 4``, 05:03 to 05:46 on 25
+December, on the same layouts (the ``final.def`` of each run has the MD5
+sum 057362033c927c2d2b995a0004d2fdd3 for the prefill and
+4b08e891845f7ccdf8735a9fe21df53c for the slice, those of the whole runs).
+Each passed with 0 violations, in 397 to 434 s (prefill) and 276 to 334 s
+(slice)::
+
+    $PYTHON_EXE scripts/drc_windows.py build/signoff_full/btb_prefill build/so_drc/btb_prefill.seed{1..35}
+    windows checked in all runs: 161
+    $PYTHON_EXE scripts/drc_windows.py build/signoff_full/btb_slice build/so_drc/btb_slice.seed{1..56}
+    windows checked in all runs: 146
+
+The twelve prefill draws added 7 windows and the eight slice draws 2. The
+windows checked now number at least 161 of the prefill's 225 (36 draws) and
+146 of the slice's 180 (57 draws); at most 64 and 34 were not run. As at the
+top, the draws return to the same windows, and no more were run.

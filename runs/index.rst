@@ -499,9 +499,9 @@ read on extracted parasitics.
      - 0
      - 421.25 x 264.33
    * - runs/drc-windows.rst
-     - d989061 to b690a39
+     - d989061 to 346fef0
      - all
-     - drc alone, more draws of windows (seeds 1 to 25 at the top, 1 to 48 in the slice, 1 to 23 in the prefill)
+     - drc alone, more draws of windows (seeds 1 to 25 at the top, 1 to 56 in the slice, 1 to 35 in the prefill)
      - 
      - 
      - 
