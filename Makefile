@@ -10,6 +10,18 @@ PARTITIONS := btb_slice btb_prefill
 .PHONY: all FORCE
 all: $(foreach level,$(LEVELS),place-$(level))
 
+# SRAM VIEWS
+# Slow and fast views of the SRAM macros, derived from the kit's typical one.
+SRAM_MACROS := fakeram_256x64 fakeram_256x128 fakeram7_256x32
+SRAM_VIEW_LIBS := $(foreach macro,$(SRAM_MACROS),$(foreach corner,SS FF,$(BUILD)/sram_views/$(macro)_$(corner).lib))
+export SRAM_VIEWS := $(abspath $(BUILD)/sram_views)
+
+$(SRAM_VIEW_LIBS) &: scripts/sram_views.py
+	python3 scripts/sram_views.py $(PLATFORM_DIR)/lib/NLDM $(BUILD)/sram_views $(SRAM_MACROS)
+
+.PHONY: sram-views
+sram-views: $(SRAM_VIEW_LIBS)
+
 include $(wildcard tools/*.mk)
 include flow/gds.mk
 include flow/handoff.mk
@@ -25,7 +37,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
 endef
 
-FLOW_COMMON := flow/open.tcl flow/kit.tcl $(PNR_HOOKS)
+FLOW_COMMON := flow/open.tcl flow/kit.tcl $(PNR_HOOKS) $(SRAM_VIEW_LIBS)
 
 # EXTRACTION
 # $(1) level, $(2) stage whose DEF is read, $(3) SPEF, $(4) log, appended to

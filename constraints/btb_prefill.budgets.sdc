@@ -8,11 +8,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM models have only a typical view and take 10% each way.
-set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
-set_timing_derate -early -cell_delay 0.90 $sram_cells
-set_timing_derate -late -cell_delay 1.10 $sram_cells
-
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]

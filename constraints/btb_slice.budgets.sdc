@@ -8,11 +8,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM models have only a typical view and take 10% each way.
-set sram_cells [get_lib_cells */fakeram_256x64]
-set_timing_derate -early -cell_delay 0.90 $sram_cells
-set_timing_derate -late -cell_delay 1.10 $sram_cells
-
 # PORT BUDGETS
 # Every pin meets the top's steering or BIST logic in one cycle. The slice
 # keeps 150 ps from an output register to its pin and 120 ps from a pin to an

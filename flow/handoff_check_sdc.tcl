@@ -23,7 +23,7 @@ while {[gets $input line] >= 0} {
 close $input
 
 # DESIGN
-foreach file [concat [corner_libs $corner] $macro_libs $::env(PARTITION_LIBS)] {
+foreach file [concat [corner_libs $corner] [macro_libs $corner] $::env(PARTITION_LIBS)] {
   read_liberty $file
 }
 read_verilog $::env(NETLIST)

@@ -6,7 +6,7 @@ set ports_file $::env(PORTS)
 set faults {}
 
 # LIBRARIES
-set libraries [concat [corner_libs $corner] $macro_libs $::env(PARTITION_LIBS)]
+set libraries [concat [corner_libs $corner] [macro_libs $corner] $::env(PARTITION_LIBS)]
 set lefs [concat $cell_lefs $macro_lefs $::env(PARTITION_LEFS)]
 if {$check eq "views"} {
   lappend libraries $::env(LIBERTY)

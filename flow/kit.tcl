@@ -19,11 +19,27 @@ proc corner_libs {corner} {
   return $files
 }
 
+# The kit models each SRAM at TT alone. Its SS and FF views are derived
+# from that one by the kit's own corner ratios (scripts/sram_views.py), so
+# every SRAM path timed at SS or FF is an estimate.
+set macros {fakeram_256x64 fakeram_256x128 fakeram7_256x32}
+set sram_views [expr {[info exists ::env(SRAM_VIEWS)] ? $::env(SRAM_VIEWS)
+  : "[file dirname [file dirname [file normalize [info script]]]]/build/sram_views"}]
 set macro_lefs {}
-set macro_libs {}
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
+foreach macro $macros {
   lappend macro_lefs $platform/lef/$macro.lef
-  lappend macro_libs $lib_dir/$macro.lib
+}
+proc macro_libs {corner} {
+  global macros lib_dir sram_views
+  set files {}
+  foreach macro $macros {
+    if {$corner eq "TT"} {
+      lappend files $lib_dir/$macro.lib
+    } else {
+      lappend files $sram_views/${macro}_$corner.lib
+    }
+  }
+  return $files
 }
 
 # CELL CHOICES

@@ -38,7 +38,7 @@ PARTITION_LIBS = $(LIB_btb_slice) $(LIB_btb_prefill)
 
 # $(1) level, $(2) partition views it places
 define estimate_rule
-$(CHECKS)/estimate/$(1).spef: $(DEF_$(1)) $(2) scripts/estimate_spef.tcl
+$(CHECKS)/estimate/$(1).spef: $(DEF_$(1)) $(2) scripts/estimate_spef.tcl $(SRAM_VIEW_LIBS)
 	@mkdir -p $$(@D)
 	DEF=$(DEF_$(1)) SPEF=$$@ THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PARTITION_LEFS="$(filter %.lef,$(2))" PARTITION_LIBS="$(filter %.lib,$(2))" \
@@ -75,7 +75,7 @@ FLAT_SESSIONS := $(foreach mode,func bist shift,$(foreach corner,SS FF,$(mode)_$
 
 # $(1) mode, $(2) corner
 define flat_session
-$(CHECKS)/flat/$(1)_$(2).log: $(CHECK_NETLISTS) $(call spef_inputs,$(2)) scripts/timing.tcl \
+$(CHECKS)/flat/$(1)_$(2).log: $(CHECK_NETLISTS) $(call spef_inputs,$(2)) scripts/timing.tcl $(SRAM_VIEW_LIBS) \
     $(wildcard constraints/btb_top.*.sdc)
 	$$(call timing_session,$$@,btb_top,$(1),$(2),constraints/btb_top.$(1).sdc,\
 	  slack crossing$(if $(filter func_SS,$(1)_$(2)), sram),$(CHECK_NETLISTS),$(call spef_files,$(2)))
@@ -85,7 +85,7 @@ $(foreach mode,func bist shift,$(foreach corner,SS FF,$(eval $(call flat_session
 # CLOCK TREES
 # Insertion delay and skew to the registers of every partition instance and
 # of the top, on the flat extracted design, in func at both corners.
-$(foreach corner,SS FF,$(eval $(CHECKS)/clocks/$(corner).log: $(CHECK_NETLISTS) $(call spef_inputs,$(corner)) scripts/timing.tcl \
+$(foreach corner,SS FF,$(eval $(CHECKS)/clocks/$(corner).log: $(CHECK_NETLISTS) $(call spef_inputs,$(corner)) scripts/timing.tcl $(SRAM_VIEW_LIBS) \
     $(wildcard constraints/btb_top.*.sdc) ; $$(call timing_session,$$@,btb_top,func,$(corner),constraints/btb_top.func.sdc,clocks,$(CHECK_NETLISTS),$(call spef_files,$(corner)))))
 
 .PHONY: clock-trees
@@ -99,7 +99,7 @@ check-flat-timing: $(foreach session,$(FLAT_SESSIONS),$(CHECKS)/flat/$(session).
 # Every path into or out of an SRAM in func at SS, in each partition and
 # flat at the top.
 define sram_session
-$(CHECKS)/sram/$(1).log: $(NETLIST_$(1)) $(SPEF_$(1)_SS) scripts/timing.tcl $(wildcard constraints/$(1).*.sdc)
+$(CHECKS)/sram/$(1).log: $(NETLIST_$(1)) $(SPEF_$(1)_SS) scripts/timing.tcl $(SRAM_VIEW_LIBS) $(wildcard constraints/$(1).*.sdc)
 	$$(call timing_session,$$@,$(1),func,SS,constraints/$(1).func.sdc,sram,$(NETLIST_$(1)),top $(SPEF_$(1)_SS))
 endef
 $(foreach level,btb_slice btb_prefill,$(eval $(call sram_session,$(level))))
@@ -201,7 +201,7 @@ $(CHECKS)/power/workload.tcl: $(CHECKS)/power/workload.vcd $(CHECK_NETLISTS) scr
 # Power is taken at TT, with the slow corner's parasitics, since the kit has
 # one set of wire values.
 $(CHECKS)/power/power.log: $(CHECKS)/power/idle.tcl $(CHECKS)/power/workload.tcl $(CHECK_NETLISTS) \
-    $(call spef_inputs,SS) scripts/timing.tcl
+    $(call spef_inputs,SS) scripts/timing.tcl $(SRAM_VIEW_LIBS)
 	$(call timing_session,$@,btb_top,func,TT,constraints/btb_top.func.sdc,power,$(CHECK_NETLISTS),\
 	  $(call spef_files,SS),ACTIVITY="idle $(CHECKS)/power/idle.tcl workload $(CHECKS)/power/workload.tcl")
 
@@ -476,11 +476,11 @@ TIMING_CASE_SPEF := top $(CASE)/timing_case_top.spef u_first $(CASE)/timing_case
   u_second $(CASE)/timing_case_part.spef
 
 $(CHECKS)/cases/flat.log: $(CASE)/timing_case.v $(CASE)/timing_case.sdc $(CASE)/timing_case_top.spef \
-    $(CASE)/timing_case_part.spef scripts/timing.tcl
+    $(CASE)/timing_case_part.spef scripts/timing.tcl $(SRAM_VIEW_LIBS)
 	$(call timing_session,$@,case_top,func,SS,$(CASE)/timing_case.sdc,slack crossing,$(CASE)/timing_case.v,\
 	  $(TIMING_CASE_SPEF),PARASITICS=extracted)
 
-$(CHECKS)/cases/sram.log: $(CASE)/timing_case.v $(CASE)/timing_case.sdc $(CASE)/timing_case_part.spef scripts/timing.tcl
+$(CHECKS)/cases/sram.log: $(CASE)/timing_case.v $(CASE)/timing_case.sdc $(CASE)/timing_case_part.spef scripts/timing.tcl $(SRAM_VIEW_LIBS)
 	$(call timing_session,$@,case_part,func,SS,$(CASE)/timing_case.sdc,sram,$(CASE)/timing_case.v,\
 	  top $(CASE)/timing_case_part.spef,PARASITICS=extracted)
 
@@ -556,7 +556,7 @@ check-reset-x-case: $(CHECKS)/cases/reset/files.f
 # stuck, must miss the idle target. It comes last, since activities set in
 # one run stay for the next.
 $(CHECKS)/cases/power.log: $(CHECKS)/power/idle.tcl $(CHECKS)/power/workload.tcl $(CASE)/idle_gates_open.tcl \
-    $(CHECK_NETLISTS) $(call spef_inputs,SS) scripts/timing.tcl
+    $(CHECK_NETLISTS) $(call spef_inputs,SS) scripts/timing.tcl $(SRAM_VIEW_LIBS)
 	$(call timing_session,$@,btb_top,func,TT,constraints/btb_top.func.sdc,power,$(CHECK_NETLISTS),\
 	  $(call spef_files,SS),ACTIVITY="workload $(CHECKS)/power/workload.tcl idle {$(CHECKS)/power/idle.tcl $(CASE)/idle_gates_open.tcl}")
 

@@ -3,7 +3,7 @@ source $root/flow/kit.tcl
 set_thread_count $::env(THREADS)
 
 # DESIGN
-foreach file [concat [corner_libs SS] $macro_libs $::env(PARTITION_LIBS)] {
+foreach file [concat [corner_libs SS] [macro_libs SS] $::env(PARTITION_LIBS)] {
   read_liberty $file
 }
 read_lef $tech_lef

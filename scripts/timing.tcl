@@ -36,7 +36,7 @@ proc unconditioned_gates {file} {
   close $output
   return $copy
 }
-foreach file [concat [corner_libs $corner] $macro_libs] {
+foreach file [concat [corner_libs $corner] [macro_libs $corner]] {
   read_liberty [unconditioned_gates $file]
 }
 

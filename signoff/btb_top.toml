@@ -7,17 +7,22 @@ def = "build/btb_top/final.def"
 gds = "build/btb_top/final.gds"
 
 # MACROS
+# The SRAMs' slow and fast views are derived from the kit's typical one
+# (make sram-views), so their figures at SS and FF are estimates.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
+lib = { slow = "build/sram_views/fakeram_256x64_SS.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", fast = "build/sram_views/fakeram_256x64_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
+lib = { slow = "build/sram_views/fakeram_256x128_SS.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", fast = "build/sram_views/fakeram_256x128_FF.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/fakeram7_256x32.sv"]
+lib = { slow = "build/sram_views/fakeram7_256x32_SS.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib", fast = "build/sram_views/fakeram7_256x32_FF.lib" }
 
 # PARTITIONS
 # Hardened blocks: the abstract and a timing model at each corner, written
