@@ -16,7 +16,7 @@ synth: $(addprefix synth-,$(SYNTH_LEVELS))
 define synth_level
 synth-$(1): build/$(1)/synth.v
 
-build/$(1)/synth.v: tools/synth.tcl $(wildcard constraints/$(1).*.sdc) $(SYNTH_RTL_$(1))
+build/$(1)/synth.v: tools/synth.tcl $(wildcard constraints/$(1).*.sdc) $(SYNTH_RTL_$(1)) $(SRAM_VIEW_LIBS)
 	@mkdir -p build/$(1)
 	rm -rf build/$(1)/synth.v build/$(1)/stages build/$(1)/hints
 	gatesyn --run-record build/$(1)/synth.run.json tools/synth.tcl $(1) build/$(1) \

@@ -12,9 +12,9 @@ read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
 read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
 read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x32} {
+  read_liberty $::env(SRAM_VIEWS)/${macro}_SS.lib
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
