@@ -29,7 +29,7 @@ detailed_placement
 # the slow corner's latency up to its gate at the fast corner too.
 estimate_parasitics -placement
 repair_design_all_modes
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 detailed_placement
 check_placement -verbose
 

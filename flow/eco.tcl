@@ -43,7 +43,7 @@ regsub {\.func\.sdc$} $::env(SDC) .shift.sdc shift_sdc
 read_mode $shift_sdc
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 read_mode $::env(SDC)
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_setup $eco_setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt

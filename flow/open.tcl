@@ -23,7 +23,7 @@ proc partition_corner_lib {file corner} {
   return $file
 }
 if {[llength $corners] == 0} {
-  foreach file [concat [corner_libs $corner] $macro_libs] {
+  foreach file [concat [corner_libs $corner] [macro_libs $corner]] {
     read_liberty $file
   }
   foreach file $partition_libs {
@@ -32,7 +32,7 @@ if {[llength $corners] == 0} {
 } else {
   define_corners {*}$corners
   foreach analysis_corner $corners {
-    foreach file [concat [corner_libs $analysis_corner] $macro_libs] {
+    foreach file [concat [corner_libs $analysis_corner] [macro_libs $analysis_corner]] {
       read_liberty -corner $analysis_corner $file
     }
     foreach file $partition_libs {
@@ -112,6 +112,28 @@ proc save_stage {name} {
   write_db $build/$name.odb
   write_def $build/$name.def
   write_verilog $build/$name.v
+}
+
+# SETUP REPAIR
+# Every path into or out of an SRAM must keep 45 ps at SS beyond the clock's
+# uncertainty. Setup repair sees those paths through a maximum delay of the
+# period less 45 ps, which is taken off again before any report, since the
+# sign-off's constraints do not carry it.
+proc repair_setup {margin} {
+  set srams [get_cells -quiet -filter "ref_name =~ fakeram*" *]
+  set clock [get_clocks -quiet clk]
+  if {[llength $srams] == 0 || [llength $clock] == 0} {
+    repair_timing -setup -setup_margin $margin
+    return
+  }
+  set limit [expr {[get_property $clock period] - 45.0}]
+  set outputs [get_pins -of_objects $srams -filter "direction == output"]
+  set inputs [get_pins -of_objects $srams -filter "direction == input && name != clk"]
+  set_max_delay $limit -through $outputs
+  set_max_delay $limit -to $inputs
+  repair_timing -setup -setup_margin $margin
+  unset_path_exceptions -through $outputs
+  unset_path_exceptions -to $inputs
 }
 
 # ELECTRICAL REPAIR

@@ -80,7 +80,7 @@ source $flow_dir/stitch.tcl
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 repair_design_all_modes
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -23,7 +23,7 @@ if {$route_allow_congestion} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_all_modes
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
 report_worst_slack -max -digits 1
