@@ -100,14 +100,16 @@ module btb_prefill_merge (
     end
   end
 
+  // The committed entry's place is free at this edge, so it counts as free
+  // for a new entry, which may take that very place.
   assign hit0         = |match[0];
-  assign alloc0       = take[0] && !hit0 && (count != 3'd4);
+  assign alloc0       = take[0] && !hit0 && ((count - 3'(commit)) != 3'd4);
   assign slot0        = head + count[1:0];
   assign count_after0 = count + 3'(alloc0);
   assign same_region  = record_region[0] == record_region[1];
   assign join_new     = take[1] && alloc0 && same_region;
   assign hit1         = (|match[1]) || join_new;
-  assign alloc1       = take[1] && !hit1 && (count_after0 != 3'd4);
+  assign alloc1       = take[1] && !hit1 && ((count_after0 - 3'(commit)) != 3'd4);
   assign slot1        = head + count_after0[1:0];
   assign drop0        = (record_valid[0] && records_drop) || (take[0] && !hit0 && !alloc0);
   assign drop1        = (record_valid[1] && records_drop) || (take[1] && !hit1 && !alloc1);
