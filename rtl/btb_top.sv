@@ -125,6 +125,8 @@ module btb_top
   logic [4:0]   partition_idle;   // slices 0 to 3, then prefill
   logic         core_ready;
   logic         steer_enable;
+  logic         redirect_ready;
+  logic         bist_starting;
   logic         flush;
   logic         bist_start;
   logic         bist_running;
@@ -148,7 +150,8 @@ module btb_top
     .partition_idle  (partition_idle),
     .core_ready      (core_ready),
     .steer_enable    (steer_enable),
-    .redirect_ready  (ftq_redir_ready),
+    .redirect_ready  (redirect_ready),
+    .starting        (bist_starting),
     .flush         (flush),
     .running         (bist_running),
     .done            (bist_done),
@@ -231,6 +234,14 @@ module btb_top
     .head          (queue_head[1])
   );
 
+  logic [THREADS-1:0] flush_next;
+
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      flush_next[t] = (ftq_redir_valid && ftq_redir_ready && (ftq_redir_tid == t[0])) || bist_starting;
+    end
+  end
+
   btb_top_pred_port u_pred_port (
     .clk             (clk),
     .rst_n           (reset_n_q),
@@ -238,6 +249,7 @@ module btb_top
     .filled_kept   (queue_filled_kept),
     .filled_taken  (queue_filled_taken),
     .flush         (queue_flush),
+    .flush_next    (flush_next),
     .pop           (queue_pop),
     .offered_now     (queue_offered),
     .ftq_pred_valid  (ftq_pred_valid),
@@ -434,15 +446,27 @@ module btb_top
   // PREFILL
   logic [14:0] prefill_scan_out;
   logic [14:0] prefill_scan_tail;   // last stage of the prefill's chains
+  logic        prefill_fill_ready;
+  logic        line_valid;
+  logic [1:0]  record_valid;
+
+  // Nothing is taken while rst_n is low at the port, so the readies and the
+  // line's valid take rst_n straight from the pin, ahead of its register.
+  // Retire records wait for core ready, so that the merge buffer counts none
+  // before the sweeps end and cannot hold the partitions busy.
+  assign ftq_redir_ready = redirect_ready && rst_n;
+  assign fill_ready      = prefill_fill_ready && rst_n;
+  assign line_valid      = fill_valid && rst_n;
+  assign record_valid    = ret_valid & {2{core_ready}};
 
   btb_prefill u_prefill (
     .clk             (clk),
     .rst_n           (reset_n_q),
-    .fill_valid      (fill_valid),
-    .fill_ready      (fill_ready),
+    .fill_valid      (line_valid),
+    .fill_ready      (prefill_fill_ready),
     .fill_addr       (fill_addr),
     .fill_data       (fill_data),
-    .ret_valid       (ret_valid),
+    .ret_valid       (record_valid),
     .ret_pc          (ret_pc),
     .ret_type        (ret_type),
     .ret_taken       (ret_taken),
@@ -471,7 +495,7 @@ module btb_top
   );
 
   // TOP SCAN CHAINS
-  // Chains 0 to 3 are stitched after placement; until then their outputs are 0.
+  // Chains 0 and 1 are stitched after placement; until then their outputs are 0.
   assign scan_out[1:0] = 2'd0;
 
   // SCAN OUTPUT STAGE

@@ -10,6 +10,7 @@ module btb_top_bist (
   output logic        core_ready,
   output logic        steer_enable,
   output logic        redirect_ready,
+  output logic        starting,         // both threads stop at this edge
   output logic        flush,
   output logic        running,
   output logic        done,
@@ -250,6 +251,7 @@ module btb_top_bist (
   // STEERING CONTROL
   // The threads are flushed in the cycle after the start, together with a
   // redirect taken in the start cycle, and the flush wins.
+  assign starting     = start;
   assign flush        = bist_clear;
   assign steer_enable = core_ready && !running;
 

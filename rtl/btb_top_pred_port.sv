@@ -11,6 +11,7 @@ module btb_top_pred_port
   input  logic [THREADS-1:0]        filled_kept,
   input  logic [THREADS-1:0]        filled_taken,
   input  logic [THREADS-1:0]        flush,        // redirect or BIST acting this cycle
+  input  logic [THREADS-1:0]        flush_next,   // redirect or BIST start taken this cycle
   output logic [THREADS-1:0]        pop,
   output logic [THREADS-1:0]        offered_now,  // the registered offer names this thread
 
@@ -65,7 +66,8 @@ module btb_top_pred_port
   // bits pick one result just ahead of the registers, because they arrive
   // late in the cycle. A thread that is ready now is preferred, and a tie
   // goes to the thread not served last. An untaken offer stays unless the
-  // other thread is the better choice.
+  // other thread is the better choice. A thread redirected this cycle has
+  // nothing to offer next cycle.
   logic [READY_CASES-1:0][THREADS-1:0] case_ready;
   logic [READY_CASES-1:0]              case_taken;
   logic [READY_CASES-1:0][THREADS-1:0] case_filled;
@@ -79,9 +81,9 @@ module btb_top_pred_port
     for (int r = 0; r < READY_CASES; r++) begin
       case_ready[r]  = THREADS'(r);
       case_taken[r]  = ftq_pred_valid && case_ready[r][offer_tid_q];
-      case_filled[r] = filled_kept;
+      case_filled[r] = filled_kept & ~flush_next;
       if (case_taken[r]) begin
-        case_filled[r][offer_tid_q] = filled_taken[offer_tid_q];
+        case_filled[r][offer_tid_q] = filled_taken[offer_tid_q] && !flush_next[offer_tid_q];
       end
       case_preferred[r] = case_filled[r] & case_ready[r];
       case_choice[r]    = (case_preferred[r] != '0) ? case_preferred[r] : case_filled[r];
