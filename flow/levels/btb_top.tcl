@@ -38,10 +38,15 @@ set partition_places {
 # PINS
 # Fractions of each edge: the fetch unit's ports sit over the spine, the
 # retire ports under the prefill partition, and the control ports where the
-# central channel meets the west edge.
+# central channel meets the west edge. Both readies take rst_n straight
+# from its pin, so the three pins share the north-east corner, where the
+# 64 ps left between the reset's and fill_ready's budgets can be met.
 set pin_groups {
+  {ftq_redir_ready top 0.965 0.985}
+  {rst_n right 0.975 0.99}
+  {fill_ready right 0.96 0.975}
   {ftq_* top 0.37 0.41}
-  {fill_* right 0.04 0.96}
+  {fill_* right 0.04 0.955}
   {ret_* bottom 0.81 0.97}
   {* left 0.30 0.70}
 }
