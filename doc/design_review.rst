@@ -164,8 +164,8 @@ run records and the testbench's output.
        with the six or seven stages it needs.
      - serious
      - ``fill_ready`` is a register meaning a free entry of P0's two-entry skid
-       buffer, and never depends on ``fill_valid`` or ``fill_addr`` in the
-       same cycle.
+       buffer, ANDed at the top with the ``rst_n`` pin alone, and never
+       depends on ``fill_valid`` or ``fill_addr`` in the same cycle.
      - Port timing of ``fill_`` at the top in ``func`` and ``bist``. The
        assertion in every run.
    * - R10
@@ -231,8 +231,9 @@ run records and the testbench's output.
      - A start stops launches and fills, kills lookups in flight and waits
        until every lookup has returned and every queue, buffer and the merge
        buffer are empty before the collars take the SRAMs. Each thread then
-       waits for a redirect. ``fill_ready`` falls within two cycles of the
-       start, and lines taken until then are written before the test.
+       waits for a redirect. ``ftq_redir_ready`` falls in the cycle after the
+       start and ``fill_ready`` two cycles after ``ftq_redir_ready``, and
+       lines taken until then are written before the test.
      - Run ``bist``: BIST started while thread 0 predicts and four lines of
        slice 2 have just been taken; no thread offers a prediction until its
        redirect, and every stream of those lines misses afterwards.
@@ -265,7 +266,7 @@ run records and the testbench's output.
      - Twelve ways, and both partitions reshaped to meet 62% inside a 1.6:1
        outline.
      - Placement and global-route trials of each shape with their congestion
-       maps (doc/plan.rst, Floorplan). The floorplan check fails on a ratio
+       maps (the plan, section Floorplan). The floorplan check fails on a ratio
        outside 1.58 to 1.62 (``check-floorplan-case``).
    * - R18
      - An outline ceiling summed from partition outlines at exactly 62% is

@@ -6,8 +6,8 @@ of the slice partition (``u_slice0`` to ``u_slice3``), the prefill partition
 (``u_prefill``) and the top's own logic. The block runs on one clock, ``clk``,
 at 1.11 GHz (900.9 ps at SS, 0.63 V, 100 C), with the AXI4-Lite registers on
 ``aclk``, which the block gates from ``clk`` itself. Its ports and behaviour
-are specified in ``doc/interface.rst``, and the positions of its signal pins
-are listed in ``doc/pin-order.rst``.
+are specified in the interface specification, and the positions of its signal
+pins are listed in the pin-order document.
 
 These notes cover what the chip needs around the block: supplies, clocks,
 resets, test, port budgets and layers. Figures that depend on the layout are
@@ -328,18 +328,20 @@ Both resets are synchronous and active low, and each can be asserted alone.
      - 4 ``clk`` cycles
      - clears the core (threads, queues, partition pipelines, BIST
        controller, fail bits and counters), and each partition then writes
-       zeros to its SRAMs. ``STATUS.core_ready`` rises at most 270 ``clk``
-       cycles after ``rst_n`` rises. The AXI4-Lite interface keeps working.
+       zeros to its SRAMs. The redirect and fill ports are not ready from the
+       first cycle of the reset to the end of the sweep. The AXI4-Lite
+       interface keeps working.
    * - ``ctl_aresetn``
      - ``aclk``
      - 2 ``aclk`` cycles (4 ``clk`` cycles)
      - clears the AXI4-Lite channels and loses a transfer in progress. The
        core runs on, and a BIST run in progress completes.
 
-``rst_n`` must be synchronous to ``clk`` at the block's pin, where it is timed
-as an input with the west edge's budget. The block registers it at its port
-and again at each partition.
-What each domain sees while the other is in reset is given in the
+``rst_n`` must be synchronous to ``clk`` at the block's pin. The block
+registers it at its port and again at each partition. It also reaches the
+``ftq_redir_ready`` and ``fill_ready`` pins through logic alone, so that both
+readies fall in the same cycle as ``rst_n``, and the fetch unit and the cache
+see no ready while the reset is low. What each domain sees while the other is in reset is given in the
 specification, section "Clocks and resets".
 
 Scan
@@ -347,12 +349,12 @@ Scan
 
 The block has 45 scan chains, with ``scan_in[44:0]`` and ``scan_out[44:0]`` on
 the west edge. Chains 0 and 1 are the top's, slice s has chains 2 + 7s to
-8 + 7s, and chains 30 to 44 are the prefill's. Each partition's chain is closed
-by one flop of the top before its port. The longest chain holds 549 flops
-(chains 36 to 39, in the prefill) on the final layout, against a limit of
-800, and every chain shifts in simulation of the routed netlists (the
-project's scan checks, ``make check-chains check-scan-shift``, at commit 22ef3cd on the final
-layout).
+8 + 7s, and chains 30 to 44 are the prefill's. Chains 30 to 44 each end in one
+flop of the top before the port, and the slices' chains go straight to the
+ports. The longest chain holds 549 flops (chains 36 to 39, in the prefill) on
+the final layout, against a limit of 800, and every chain shifts in
+simulation of the routed netlists (the project's scan checks, ``make
+check-chains check-scan-shift``, at commit 22ef3cd on the final layout).
 
 .. list-table::
    :header-rows: 1
@@ -407,15 +409,20 @@ figures are the specification's, from ``signoff/btb_top.limits.toml``.
      - Input budget
      - Output budget
    * - ``ftq_``
-     - north
+     - north, ``ftq_redir_ready`` at the east end
      - ``clk``
      - 360 ps
      - 360 ps
    * - ``fill_``
-     - east
+     - east, ``fill_ready`` at the north end
      - ``clk``
      - 450 ps
      - 450 ps
+   * - ``rst_n``
+     - east, at the north end
+     - ``clk``
+     - 360 ps
+     - (input only)
    * - ``ret_``
      - south
      - ``clk``
@@ -426,8 +433,7 @@ figures are the specification's, from ``signoff/btb_top.limits.toml``.
      - ``aclk``
      - 810 ps
      - 810 ps
-   * - ``rst_n``, ``aclk_en``, ``scan_en``, ``scan_mode``, ``scan_in``,
-       ``scan_out``
+   * - ``aclk_en``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - west
      - ``clk``
      - 360 ps
@@ -438,10 +444,17 @@ figures are the specification's, from ``signoff/btb_top.limits.toml``.
      - 3,000 ps
      - 3,000 ps
 
+The path from the ``rst_n`` pin to the ``ftq_redir_ready`` and ``fill_ready``
+pins passes no register. It is timed with the budgets of both ends, 360 ps at
+``rst_n`` and 360 ps or 450 ps at the ready, like any other port path.
+
 Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives
 5 fF. The clock uncertainty is 27 ps for setup and 8 ps for hold. Cell and net
-delays are derated by 5% early and late, and the partitions' models and the
-SRAMs, which have a single corner or only a typical view, by 10%.
+delays are derated by 5% early and late, the SRAMs included, and the
+partitions' models, which have a single corner, by 10%. The kit models the
+SRAMs at the typical corner alone, and their SS and FF views are derived from
+it by the kit's own corner ratios, so every figure of a path into or out of an
+SRAM at SS or FF is an estimate.
 
 Some input pins reach no logic and have no arc in the top's model (151 pins
 on the final layout, from ``make handoff-check``):
@@ -499,6 +512,3 @@ The open items stand in ``signoff/pending``. Those that matter to the chip:
 The two other items, ``placed_slack_btb_prefill`` and
 ``placed_slack_btb_top``, are slack at placement before repair, and the
 routed levels meet setup.
-
-``doc/pin-order.rst`` was written from the top's final DEF (layout at
-22ef3cd).

@@ -67,11 +67,22 @@ the root clock gate's enable and one active edge inside the partition. The
 prediction and prefill credit handshakes need no more, because both ends of
 every handshake are reset on the same edge.
 
+``ftq_redir_ready`` and ``fill_ready`` also take ``rst_n`` from its pin
+through logic alone, so both are 0 in every cycle in which ``rst_n`` is 0 at
+the port, and no redirect or line is taken then. ``ftq_pred_valid`` can still
+be 1 in the first two cycles of ``rst_n`` low, and a prediction taken then is
+a normal transfer. It is 0 from the third cycle on.
+
 After ``rst_n`` rises, each partition writes zeros to every word of its SRAMs
-(256 cycles). Until the last partition has finished, ``ftq_redir_ready`` and
-``fill_ready`` are 0, retire records are ignored (not counted), and
-``STATUS.core_ready`` is 0. ``core_ready`` rises at most 270 ``clk`` cycles
-after ``rst_n`` rises.
+(256 cycles), and ``ftq_redir_ready``, ``fill_ready`` and
+``STATUS.core_ready`` stay 0 while the partitions sweep. Counting the first
+cycle with ``rst_n`` high as cycle 0, and without other traffic,
+``fill_ready`` rises in cycle 259, and ``ftq_redir_ready`` and ``core_ready``
+rise together in cycle 261. Whatever the fill and retire ports do,
+``fill_ready`` rises no later than ``ftq_redir_ready``, and ``core_ready``
+rises at most 270 ``clk`` cycles after ``rst_n`` rises. Retire records are
+ignored (not counted) before the first cycle in which ``ftq_redir_ready`` is
+1, and counted from that cycle on.
 
 What each domain sees while the other is in reset:
 
@@ -79,7 +90,6 @@ What each domain sees while the other is in reset:
   ``ID``, ``CONFIG`` and ``STATUS`` read normally. From the first cycle after
   ``rst_n`` is registered low, a read of any other register answers SLVERR with
   data 0, and a write to ``BIST_CTRL`` answers SLVERR and has no effect.
-  Writes to other registers answer OKAY and have no effect, as they always do.
 * Every output of the AXI4-Lite slave is a register, and every ``aclk`` edge
   that samples ``ctl_aresetn`` low clears these registers. ``ctl_awready``,
   ``ctl_wready``, ``ctl_arready``, ``ctl_bvalid`` and ``ctl_rvalid`` are thus 0
@@ -89,7 +99,9 @@ What each domain sees while the other is in reset:
   may still show their values from before the reset. Nothing offered or
   answered in that cycle is a transfer: an address or data offered is not
   taken, and a response shown then is lost, like any write or read that was
-  accepted but not answered when the reset came.
+  accepted but not answered when the reset came. A write of a start to
+  ``BIST_CTRL`` whose response was lost may or may not have started a run,
+  and ``STATUS`` shows which.
 * The AXI4-Lite master holds its valids low while ``ctl_aresetn`` is low.
 * The core runs on through ``ctl_aresetn``, and a BIST run in progress
   completes. Its result can be read once the reset has ended.
@@ -98,17 +110,19 @@ What each domain sees while the other is in reset:
   in the first cycle that ``ftq_redir_ready`` or ``fill_ready`` is 1 after
   ``rst_n`` is accepted.
 
-No port accepts a transfer while the logic behind it is in reset: the
+No port accepts a transfer while the logic behind it is in reset. The
 AXI4-Lite slave takes nothing from the edge that samples ``ctl_aresetn`` low
-on, nor in the cycle before it, and ``ftq_redir_ready`` and ``fill_ready`` are
-0 during ``rst_n`` and the sweep.
+on, nor in the cycle before it.
 
 Top ports
 ---------
 
 All ports are synchronous to ``clk`` except the ``ctl_`` ports, which are
 synchronous to ``aclk``. Outputs come from registers through at most a small
-mux and a port buffer.
+mux and a port buffer. ``ftq_redir_ready`` and ``fill_ready`` also pass an
+AND with ``rst_n`` (see Clocks and resets), and neither depends on the
+redirect or line offered. A redirect or a line that has not been taken may be
+withdrawn or changed.
 
 Fetch target queue (north)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,7 +141,7 @@ Fetch target queue (north)
    * - ``ftq_redir_ready``
      - out
      - 1
-     - a register; 1 when the core is ready and no BIST runs
+     - 1 when the core is ready and no BIST runs
    * - ``ftq_redir_tid``
      - in
      - 1
@@ -243,7 +257,7 @@ Cache fill (east)
    * - ``fill_ready``
      - out
      - 1
-     - a register: 1 when the line would be taken
+     - 1 when an offered line would be taken
    * - ``fill_addr``
      - in
      - 42
@@ -253,10 +267,8 @@ Cache fill (east)
      - 512
      - the line; slot i is bits 32i+31 to 32i
 
-``fill_ready`` is a register output. It never depends on ``fill_valid``,
-``fill_addr`` or ``fill_data`` in the same cycle, and a line offered while
-``fill_ready`` is 1 is always taken. ``fill_ready`` is 0 during reset, the sweep
-and BIST.
+A line offered while ``fill_ready`` is 1 is always taken. ``fill_ready`` is 0
+during reset, the sweep and BIST.
 
 Retire (south)
 ~~~~~~~~~~~~~~
@@ -310,12 +322,17 @@ A 32-bit AXI4-Lite slave on ``aclk`` with 12-bit addresses: ``ctl_awvalid``,
 ``ctl_aresetn``. The protection signals are not implemented.
 
 The slave takes one write and one read at a time. The write address and data
-may arrive in either order or together; the response follows both. Address
+may arrive in either order or together. A write response is valid in the
+second ``aclk`` cycle after the later of its address and data handshakes, and
+a read response in the ``aclk`` cycle after its address handshake. Address
 bits 1:0 are ignored. ``ctl_wstrb`` is honoured for ``BIST_CTRL``, which is the
 only writable register (byte 0 must be strobed for a start).
 
-Clock, reset and scan (west)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is on the east edge beside ``fill_ready``, and the other ports of
+this group are on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -354,8 +371,9 @@ Clock, reset and scan (west)
      - chain outputs
 
 Chains 0 and 1 are the top's, slice s has chains 2 + 7s to 8 + 7s, and 30 to
-44 are the prefill's, each closed by one flop of the top before its port. The count was fixed from the first synthesis at no more
-than 750 flops a chain. Until the chains are stitched, ``scan_out`` is 0.
+44 are the prefill's. Chains 30 to 44 each end in one flop of the top before
+the port, and the slices' chains go straight to the ports. A chain holds at
+most 750 flops. Until the chains are stitched, ``scan_out`` is 0.
 
 Registers
 ---------
@@ -401,7 +419,8 @@ for ``ID`` and ``CONFIG``, which are constants.
      - ``BIST_CYCLES``
      - RO
      - 15:0
-     - ``clk`` cycles of the last BIST run, from start to done
+     - ``clk`` cycles of the last BIST run, from start to done, or during a
+       run the cycles so far
      - 0x0
    * - 0x020 + 4s
      - ``BIST_FAIL_S0`` to ``_S3``
@@ -428,12 +447,16 @@ for ``ID`` and ``CONFIG``, which are constants.
      - footprint records dropped (wraps)
      - 0x0
 
-Reads of an offset not listed answer DECERR with data 0. ``bist_done`` is set
-when a run ends and cleared when one starts, and ``bist_pass`` is 1 when
-``bist_done`` is 1 and every fail bit is 0. ``core_ready`` is 1 from the end of
-the sweep until ``rst_n`` is registered low. ``BIST_CTRL``, ``BIST_CYCLES``,
-the fail bits and the counters are core state (cleared by ``rst_n``), and the reset rule above
-applies to them.
+Reads of an offset not listed answer DECERR with data 0. A write to an offset
+not listed answers OKAY and has no effect, as does a write to any register
+other than ``BIST_CTRL``.
+
+``bist_done`` is set when a run ends and cleared when one starts, and
+``bist_pass`` is 1 when ``bist_done`` is 1 and every fail bit is 0.
+``core_ready`` is 1 from the end of the sweep until ``rst_n`` is registered
+low, and ``bist_done`` and ``bist_pass`` clear one cycle after ``core_ready``.
+``BIST_CTRL``, ``BIST_CYCLES``, the fail bits and the counters are core state
+(cleared by ``rst_n``), and the reset rule above applies to them.
 
 A write to ``BIST_CTRL`` while BIST runs, or while ``core_ready`` is 0, answers
 SLVERR and starts nothing.
@@ -474,8 +497,7 @@ For example, bit 7 of ``BIST_FAIL_S2`` (offset 0x028) names
 Running BIST
 ~~~~~~~~~~~~
 
-1. Wait until ``STATUS.core_ready`` is 1, which it is at most 270 ``clk``
-   cycles after ``rst_n`` rises.
+1. Wait until ``STATUS.core_ready`` is 1.
 2. Write 0x1 to ``BIST_CTRL`` with ``ctl_wstrb[0]`` set. An OKAY response
    means that the run has started. SLVERR means that a run was already going
    or the core was not ready, and nothing was started.
@@ -620,8 +642,8 @@ A footprint record with address ``P`` sets bit ``P[5:2]`` of line ``P[8:6]`` in
 region ``P[41:9]``. Records go into a merge buffer of four regions, each with a
 128-bit mask of new exits. Two records in one cycle are merged in order,
 record 0 first. A record whose region is in the buffer, or is being taken in
-the same cycle, merges into that entry; otherwise it takes a free entry, and if
-none is free it is dropped and counted in ``RET_DROPPED``. Every record that is
+the same cycle, merges into that entry. Otherwise it takes a free entry, or is
+dropped and counted in ``RET_DROPPED`` if none is free. Every record that is
 not dropped is counted in ``RET_MERGED``.
 
 The oldest buffer entry is written back by read, modify and write while no fill
@@ -630,6 +652,12 @@ mask ORed into the bitmap. A region not found takes the first invalid way, or
 else the way of age 3, and gets the tag and the mask; the new way's age is 0
 and every other valid way's age goes up by one, at most 3. Ages do not change
 on a hit.
+
+A record that arrives during the write-back of its region's entry joins that
+entry, except in the cycle in which the entry is written to the footprint
+table. A record arriving then takes a new entry, and the place that the write
+frees counts as free, so no record is dropped while four or fewer regions are
+active.
 
 Line predecode and stream forming
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -745,17 +773,36 @@ one to four streams and two on average, is therefore accepted at one line a
 cycle while both threads look up at their full rate, one lookup every four
 cycles each. ``fill_ready`` stays 1 over such a burst.
 
+Without other traffic, the block answers with these latencies, where n is the
+cycle in which the event happens at its port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event in cycle n
+     - Result
+   * - a redirect of thread t is taken
+     - t's first prediction is offered in cycle n+6
+   * - a line is taken
+     - its streams are found by a redirect taken in cycle n+12 or later
+   * - a footprint record is valid
+     - it is seen by a fill taken in cycle n+5 or later
+
 BIST
 ----
 
-A write of 1 to ``BIST_CTRL`` starts a test of all 56 SRAMs:
+A write of 1 to ``BIST_CTRL`` starts a test of all 56 SRAMs. The run starts
+in the ``clk`` cycle in which ``ctl_bvalid`` rises with the write's OKAY
+response, and goes on as follows:
 
-* ``ftq_redir_ready`` falls in the cycle after the start and ``fill_ready``
-  within two cycles of it. Lines taken until then are written before the
-  test. Retire records are dropped and counted in ``RET_DROPPED``, and both
-  threads stop, as if redirected,
-  with their predictions and lookups in flight removed. No lookup is launched
-  from then on.
+* ``ftq_redir_ready`` falls in the cycle after the start, and ``fill_ready``
+  two cycles after ``ftq_redir_ready``. Lines taken until then are written
+  before the test. Both threads stop, as if redirected, with their
+  predictions and lookups in flight removed, and no lookup is launched from
+  then on. A redirect taken in the cycle of the start is discarded.
+* retire records are dropped and counted in ``RET_DROPPED`` from the cycle in
+  which ``ftq_redir_ready`` falls for the run to the cycle before it rises
+  again.
 * the block waits until every partition's queues and pipelines are empty:
   lookups in flight have returned (and are discarded), lines in the prefill
   pipeline, its output buffers and the slices' write queues are written, and
@@ -940,3 +987,7 @@ btb_prefill
 work already taken is finished. The top raises ``bist_sel`` once every
 ``bist_idle`` is 1, sends the March operations, and lowers ``bist_sel`` and
 ``bist_run`` together at the end.
+
+The top passes ``fill_valid`` to the prefill only while ``rst_n`` is 1 at its
+pin and ``ret_valid`` only while ``core_ready`` is 1, and ANDs the prefill's
+``fill_ready`` with ``rst_n`` on its way to the port.

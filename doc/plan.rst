@@ -22,8 +22,9 @@ the run record under ``runs/`` that holds it. The plan was made for 12 ways.
 The first counts set ``WAYS`` to 16, and the first full pass was built so, but
 16 ways give 72 SRAMs where the requirements name 56, and a die of 2.06:1
 where they name 1.6:1 (R16, R17). ``WAYS`` is 12 again, and every figure here
-is for 12 ways. Timing figures at SRAM pins, and those of the top that cross
-a partition, rest on typical-only or one-corner models and are estimates.
+is for 12 ways. Timing figures at SRAM pins at SS and FF rest on SRAM views
+derived from the kit's typical one, and those of the top that cross a
+partition on one-corner models, so both are estimates.
 
 Levels and sizes
 ----------------
@@ -289,9 +290,10 @@ synchronous and active low. No flop has an asynchronous reset, because ASAP7
 has no scan flop with one. ``rst_n`` is registered at the top's port and again
 at each partition's pin, on the partition's ungated clock. After it rises,
 each partition writes zeros to all 256 words of its SRAMs, and the ports that
-lead into the tables stay not ready until all sweeps have ended. Minimum reset
-lengths and what each domain sees while the other is in reset are in the
-interface specification, section Clocks and resets.
+lead into the tables stay not ready from the first cycle of the reset until
+all sweeps have ended. Minimum reset lengths and what each domain sees while
+the other is in reset are in the interface specification, section Clocks and
+resets.
 
 Modes
 ~~~~~
@@ -469,10 +471,10 @@ The figures below are from the run of ``runs/floorplan-twelve-ways.rst``
 
 ::
 
-                    north: ftq_ pins over the spine
+                    north: ftq_ pins over the spine      ftq_redir_ready
        +--------------------------------------------------------------+
-       |                    port-buffer row                           |
-       |  +----------------+      +----------------+   +----------+   |
+       |                    port-buffer row                           |  rst_n,
+       |  +----------------+      +----------------+   +----------+   |  fill_ready
        |  | SRAM row       |      | SRAM row       |   |          |   |
        |  |     logic band |[s] [s| logic band     |   | u_prefill|   |
        |  | u_slice0 (MY)  |  p   | u_slice1 (R0)  |   | bitmaps  |   |
@@ -487,7 +489,7 @@ The figures below are from the run of ``runs/floorplan-twelve-ways.rst``
        |  +----------------+      +----------------+   +----------+   |
        |                    port-buffer row                           |
        +--------------------------------------------------------------+
-        west: ctl_, scan_, clk, rst_n, aclk_en     south: ret_ pins
+        west: ctl_, scan_, clk, aclk_en            south: ret_ pins
 
         east-west:   6 + 145.26 + 20 + 145.26 + 10.10 + 84.73 + 6 = 417.47 um
         north-south: 6.48 + 117.72 + 11.88 + 117.72 + 6           = 260.01 um
@@ -562,16 +564,23 @@ channel is therefore 11.88 um, the step of that grid nearest 12 um.
      - Placement
    * - north
      - ``ftq_``
-     - over the spine, 37% to 41% of the edge
+     - over the spine, 37% to 41% of the edge, and ``ftq_redir_ready`` at the
+       east end
    * - east
-     - ``fill_``
-     - along ``u_prefill``
+     - ``fill_``, ``rst_n``
+     - along ``u_prefill``, with ``rst_n`` and ``fill_ready`` together at the
+       north end
    * - south
      - ``ret_``
      - under ``u_prefill``, 81% to 97% of the edge
    * - west
-     - ``ctl_``, ``scan_``, ``clk``, ``rst_n``, ``aclk_en``
+     - ``ctl_``, ``scan_``, ``clk``, ``aclk_en``
      - 30% to 70% of the edge, ``aclk`` gate beside ``aclk_en``
+
+The requirements place the fetch unit north, the cache fill east, retire
+south, and AXI4-Lite, scan and clock west, but do not place ``rst_n``. We put
+it on the east edge next to ``fill_ready`` and near ``ftq_redir_ready``,
+because both readies take it through logic alone (see Budgets, Top ports).
 
 Floorplan trials
 ~~~~~~~~~~~~~~~~
@@ -728,6 +737,14 @@ by a ``clk`` register at the next ``clk`` edge, half an ``aclk`` period later,
 would have 900.9 - 810 - 27 = 63.9 ps. The ``ctl_`` outputs come from ``aclk``
 registers for the same reason.
 
+``ftq_redir_ready`` and ``fill_ready`` are each a register ANDed with the
+``rst_n`` pin, so that neither port takes a transfer in a cycle in which the
+reset is low at the port. The ``rst_n`` pin thus reaches both outputs in the
+same cycle, with 900.9 - 360 - 360 - 27 = 153.9 ps to ``ftq_redir_ready`` and
+900.9 - 360 - 450 - 27 = 63.9 ps to ``fill_ready``. That covers the port
+buffers, the AND and a short wire, so the three pins are placed together at
+the north-east corner of the die (see Top and pins).
+
 The prefill's chains end at ``scan_out[44:30]`` on the west edge, about
 480 um from the prefill's pins, which took up to 114 ps more than the 513.9 ps
 of the port budget at placement. Each of these chains therefore ends in one
@@ -825,12 +842,33 @@ confirm the split, has not been run yet.
 SRAM pins
 ~~~~~~~~~
 
-The ``fakeram`` Liberty gives an access time of 218 ps from ``clk`` to
-``rd_out`` and a setup of 50 ps on ``ce_in``, ``we_in``, ``addr_in`` and
-``wd_in``, and it has only a typical view. A macro with only a typical view is
-timed with a 10% derate, so we budget 218 x 1.1 = 239.8 ps and
-50 x 1.1 = 55 ps. Every functional path into or out of an SRAM must close with
-45 ps of slack.
+The kit models each SRAM (``fakeram_256x64``, ``fakeram_256x128`` and
+``fakeram7_256x32``) at the typical corner only (0.7 V, 25 C), with 218 ps
+from ``clk`` to ``rd_out`` and 50 ps of setup and hold on ``ce_in``,
+``we_in``, ``addr_in`` and ``wd_in``. We derive the slow and fast views from
+it by the kit's own corner ratios, taken from the LVT ``BUFx2`` and
+``DFFHQNx1`` cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Delays
+     - Transitions
+     - Setup, hold and minimum period
+   * - SS (0.63 V, 100 C)
+     - x 1.525
+     - x 1.566
+     - x 1.525
+   * - FF (0.77 V, 0 C)
+     - x 0.697
+     - x 0.709
+     - as at TT
+
+The SRAMs take the same 5% early and late derates as every cell, so at SS we
+budget the read at 218 x 1.525 x 1.05 = 349.1 ps and the setup at
+50 x 1.525 = 76.3 ps. Every functional path into or out of an SRAM must close
+with 45 ps of slack.
 
 .. list-table::
    :header-rows: 1
@@ -839,14 +877,15 @@ timed with a 10% derate, so we budget 218 x 1.1 = 239.8 ps and
      - Budget
      - Used by
    * - register to SRAM input pin
-     - 900.9 - 27 - 55 - 45 = 773.9 ps
+     - 900.9 - 27 - 76.3 - 45 = 752.6 ps
      - cycle A, P1, merge write-back, sweep, BIST commands through the collar
        mux
    * - SRAM output to register, setup included
-     - 900.9 - 27 - 239.8 - 45 = 589.1 ps
+     - 900.9 - 27 - 349.1 - 45 = 479.7 ps
      - cycle B compare, P2 capture, collar compare
 
-These are estimates until the SRAMs have a slow-corner view. The SRAMs' clock
+These budgets, and every figure of a path into or out of an SRAM at SS or FF,
+are estimates, since the kit has no slow or fast SRAM model. The SRAMs' clock
 pins are on the same tree as the registers around them, so a skew between
 them comes out of these budgets.
 
