@@ -32,6 +32,9 @@ module btb_tb;
   localparam addr_t SUSTAIN_BASE = 42'h0C3_0000_9000; // slice sets 90-9f, footprint sets 48-4f
   localparam addr_t RING_BASE    = 42'h0A1_2345_7000; // slice sets 70-71, footprint set 38
   localparam addr_t QUEUE_BASE   = 42'h1E5_9A30_F000; // slice sets f0-f4, footprint sets 78-7a and f8-fa
+  localparam addr_t MERGE_BASE   = 42'h05B_ED00_B000; // slice sets b0-b7, footprint sets 58-5b
+  localparam addr_t KEEP_BASE    = 42'h05B_ED00_BC00; // slice set bc of each slice, footprint set 5e
+  localparam addr_t STALL_BASE   = 42'h05B_ED00_A400; // never filled, so every lookup misses
   localparam int    SUSTAIN_LINES = 64;
 
   localparam int TIMEOUT = 4000;
@@ -179,6 +182,7 @@ module btb_tb;
   bit        mid_valid;
   logic      mid_fill_ready;
   logic      mid_redir_ready;
+  logic      mid_rst_n;
   bit        held_valid;
   bit [136:0] held_pred;
   bit        redir_prev_taken;
@@ -238,6 +242,13 @@ module btb_tb;
   longint    first_fill_cycle;
   longint    fill_cycles [$];
   int        fill_count;
+
+  // Port rules in reset and around redirects
+  int        reset_low_cycles;
+  bit        offer_open;          // the last edge passed an offer without taking it
+  bit        offer_redirect;      // and took a redirect of the other thread
+  bit [136:0] offer_seen;
+  int        kept_cases;
 
   // Driver locks and modes
   bit        redir_busy;
@@ -313,6 +324,7 @@ module btb_tb;
       #(period_ns * 0.05);
       mid_fill_ready  = fill_ready;
       mid_redir_ready = ftq_redir_ready;
+      mid_rst_n       = rst_n;
       mid_valid       = checks_on;
       #(period_ns * 0.05);
       aclk_en = ~aclk_en;
@@ -364,6 +376,8 @@ module btb_tb;
       check_axi_outputs();
       check_reset_window();
       check_held_prediction();
+      check_reset_ports();
+      check_kept_offer();
       check_offer();
       if (ftq_pred_valid && ftq_pred_ready[ftq_pred_tid]) check_prediction();
       if (fill_taken) take_fill();
@@ -377,11 +391,13 @@ module btb_tb;
     redir_prev_tid   = ftq_redir_tid;
   end
 
-  // fill_ready and ftq_redir_ready are registers: they hold from just after an edge to the next
-  // edge, although the bench moves fill_valid and the redirect in between.
+  // fill_ready and ftq_redir_ready are registers gated by the rst_n pin: they hold from just
+  // after an edge to the next edge, although the bench moves fill_valid and the redirect in
+  // between, unless rst_n moves too.
   function automatic void check_ready_registers();
-    if (mid_valid && fill_ready !== mid_fill_ready) fail("fill_ready changed within a cycle");
-    if (mid_valid && ftq_redir_ready !== mid_redir_ready) fail("ftq_redir_ready changed within a cycle");
+    if (!mid_valid || rst_n !== mid_rst_n) return;
+    if (fill_ready !== mid_fill_ready) fail("fill_ready changed within a cycle");
+    if (ftq_redir_ready !== mid_redir_ready) fail("ftq_redir_ready changed within a cycle");
   endfunction
 
   // The block's aclk must rise with the master's: its outputs change only after aclk edges.
@@ -459,6 +475,44 @@ module btb_tb;
     end
     held_valid = ftq_pred_valid && !ftq_pred_ready[ftq_pred_tid];
     held_pred  = now;
+  endfunction
+
+  // Both readies are 0 in every cycle with rst_n low at the port, from the first one on, and
+  // the prediction port from the third.
+  function automatic void check_reset_ports();
+    if (rst_n !== 1'b0) return;
+    reset_low_cycles++;
+    if (ftq_redir_ready !== 1'b0 || fill_ready !== 1'b0)
+      fail($sformatf("readies in reset: ftq_redir_ready %b and fill_ready %b in cycle %0d of rst_n low", ftq_redir_ready,
+                     fill_ready, cycle - rst_fall_cycle + 1));
+    if (redir_taken) fail($sformatf("readies in reset: a redirect was taken in cycle %0d of rst_n low",
+                                    cycle - rst_fall_cycle + 1));
+    if (fill_taken) fail($sformatf("readies in reset: a line was taken in cycle %0d of rst_n low",
+                                   cycle - rst_fall_cycle + 1));
+    if (cycle >= rst_fall_cycle + 2 && ftq_pred_valid !== 1'b0)
+      fail($sformatf("readies in reset: ftq_pred_valid %b in cycle %0d of rst_n low", ftq_pred_valid,
+                     cycle - rst_fall_cycle + 1));
+  endfunction
+
+  // A redirect removes the predictions of its own thread only. If it is taken while the other
+  // thread's offer waits on the port, that thread is the only one with a prediction in the
+  // next cycle, so the same offer must still be there.
+  function automatic void check_kept_offer();
+    bit [136:0] now;
+    now = {ftq_pred_tid, ftq_pred_hit, ftq_pred_start, ftq_pred_length, ftq_pred_exit,
+           ftq_pred_next, ftq_pred_target};
+    if (offer_open && offer_redirect && !in_reset && !bist_on) begin
+      kept_cases++;
+      if (ftq_pred_valid !== 1'b1)
+        fail($sformatf("kept offer: the offer of thread %0d at %h fell after a redirect of thread %0d",
+                       offer_seen[136], offer_seen[134:93], !offer_seen[136]));
+      else if (now != offer_seen)
+        fail($sformatf("kept offer: the offer of thread %0d at %h became thread %0d at %h after a redirect of thread %0d",
+                       offer_seen[136], offer_seen[134:93], ftq_pred_tid, ftq_pred_start, !offer_seen[136]));
+    end
+    offer_open     = ftq_pred_valid === 1'b1 && ftq_pred_ready[ftq_pred_tid] !== 1'b1;
+    offer_redirect = redir_taken && ftq_redir_tid !== ftq_pred_tid;
+    offer_seen     = now;
   endfunction
 
   // Every offer, taken or not, is the oldest prediction of its thread. After a BIST start a
@@ -3391,6 +3445,424 @@ module btb_tb;
     check_counters("random start, end");
   endtask
 
+  // OFFERS ACROSS A RESET
+  // A redirect and a line are offered in every cycle, each held until taken and replaced by
+  // the next, and stay offered while rst_n is low. They are withdrawn as rst_n rises, so a
+  // redirect or line taken during the reset is the only way either could act afterwards.
+  bit    offers_on;
+  addr_t offered_line;   // the line on the fill port when the offers end
+
+  task automatic offer_redirects();
+    while (redir_busy) next();
+    redir_busy      = 1'b1;
+    ftq_redir_valid = 1'b1;
+    ftq_redir_tid   = bit'(below(2));
+    ftq_redir_addr  = CODE_BASE + 42'(4 * below(CODE_LINES * 16));
+    while (1) begin
+      next();
+      if (!offers_on) break;
+      if (redir_taken) begin
+        ftq_redir_tid  = bit'(below(2));
+        ftq_redir_addr = CODE_BASE + 42'(4 * below(CODE_LINES * 16));
+      end
+    end
+    ftq_redir_valid = 1'b0;
+    redir_busy      = 1'b0;
+  endtask
+
+  task automatic offer_lines();
+    addr_t line;
+    while (fill_busy) next();
+    fill_busy  = 1'b1;
+    line       = CODE_BASE + 42'(64 * below(CODE_LINES));
+    fill_valid = 1'b1;
+    fill_addr  = line;
+    fill_data  = line_data(line);
+    while (1) begin
+      offered_line = line;
+      next();
+      if (!offers_on) break;
+      if (fill_taken) begin
+        line      = CODE_BASE + 42'(64 * below(CODE_LINES));
+        fill_addr = line;
+        fill_data = line_data(line);
+      end
+    end
+    fill_valid = 1'b0;
+    fill_busy  = 1'b0;
+  endtask
+
+  task automatic test_reset_offers();
+    pred_t     seen;
+    int        count;
+    int        taken_lines;
+    install_parking();
+    prepare_code(30);
+    settle(300);
+    pred_ready_mode = '{1, 1};
+    offers_on       = 1'b1;
+    fork
+      offer_redirects();
+      offer_lines();
+    join_none
+
+    // Normal operation: the offers are taken in most cycles.
+    count = fill_count;
+    wait_cycles(60);
+    taken_lines = fill_count - count;
+    if (taken_lines < 20) fail($sformatf("readies in reset: only %0d lines taken in 60 cycles before the reset", taken_lines));
+
+    // The minimum reset with both offers held
+    reset_low_cycles  = 0;
+    core_reset_start();
+    wait_cycles(4);
+    offers_on = 1'b0;
+    core_reset_end();
+    ftq_redir_valid = 1'b0;
+    fill_valid      = 1'b0;
+    wait_ready();
+    if (reset_low_cycles != 4) fail($sformatf("bench: %0d cycles of rst_n low checked, not 4", reset_low_cycles));
+    if (first_redirect_cycle >= 0 || first_fill_cycle >= 0)
+      fail($sformatf("readies in reset: a redirect (cycle %0d) or a line (cycle %0d) was taken after the reset with none offered",
+                     first_redirect_cycle, first_fill_cycle));
+
+    // Nothing offered during the reset acted: both threads stay stopped and the last line
+    // offered writes nothing.
+    for (int i = 0; i < 100; i++) begin
+      next();
+      if (ftq_pred_valid) begin
+        fail($sformatf("readies in reset: thread %0d offers a prediction at %h after the reset", ftq_pred_tid,
+                       ftq_pred_start));
+        break;
+      end
+    end
+    check_counters("offers across rst_n");
+    install_parking();
+    probe(1'b0, offered_line, seen);
+    if (seen.hit) fail($sformatf("readies in reset: line %h, offered during rst_n, hit after the sweep", offered_line));
+    park(1'b0);
+  endtask
+
+  // RETIRE RECORDS DURING THE SWEEP
+  // Records at random addresses arrive in the cycles that the pattern gives, counted from
+  // the first cycle with rst_n high. Those before ftq_redir_ready first rises must be
+  // ignored and must not delay the end of the sweep. Records after it may merge or be
+  // dropped, so only their sum is known, and the model takes the counters as read.
+  function automatic int sweep_last_cycle(int pattern);
+    return pattern == 1 ? 258 : pattern == 2 ? 639 : pattern == 3 ? 599 : 0;
+  endfunction
+
+  function automatic bit sweep_record_cycle(int pattern, int index);
+    case (pattern)
+      1:       return index == 257 || index == 258;
+      2:       return index >= 240 && index < 640;
+      3:       return index < 600 && below(10) < 6;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic sweep_under_records(int pattern, string name);
+    int        fill_rise;
+    int        redir_rise;
+    int        counted;
+    int        ignored;
+    int        index;
+    bit [31:0] status;
+    bit [31:0] merged;
+    bit [31:0] dropped;
+    core_reset_start();
+    wait_cycles(4);
+    core_reset_end();
+    fill_rise  = -1;
+    redir_rise = -1;
+    counted    = 0;
+    ignored    = 0;
+    while (ret_busy) next();
+    ret_busy = 1'b1;
+    fork
+      begin
+        for (index = 0; index < 1500; index++) begin
+          if (index > sweep_last_cycle(pattern) && index > 280 && redir_rise >= 0 && fill_rise >= 0) break;
+          if (fill_ready === 1'b1 && fill_rise < 0) fill_rise = index;
+          if (ftq_redir_ready === 1'b1 && redir_rise < 0) redir_rise = index;
+          ret_valid = '0;
+          if (sweep_record_cycle(pattern, index)) begin
+            for (int r = 0; r < 2; r++) begin
+              ret_valid[r]           = 1'b1;
+              ret_tid[r]             = random32()[0];
+              ret_pc[42*r +: 42]     = {random32()[9:0], random32()};
+              ret_target[42*r +: 42] = {random32()[9:0], random32()};
+              ret_type[3*r +: 3]     = 3'(1 + below(5));
+              ret_taken[r]           = 1'b1;
+            end
+            if (redir_rise >= 0) counted += 2;
+            else ignored += 2;
+          end
+          next();
+        end
+        ret_valid = '0;
+      end
+
+      // STATUS during the sweep and at the latest end
+      begin
+        while (cycle + 1 - rst_rise_cycle < 200) next();
+        read_reg(REG_STATUS, status);
+        if (status[0]) fail($sformatf("records in the sweep (%s): STATUS.core_ready is 1 200 cycles after rst_n rose", name));
+        while (cycle + 1 - rst_rise_cycle < 271) next();
+        read_reg(REG_STATUS, status);
+        if (!status[0])
+          fail($sformatf("records in the sweep (%s): STATUS.core_ready is 0 271 cycles after rst_n rose", name));
+      end
+    join
+    ret_busy = 1'b0;
+
+    $display("FIGURE sweep_%s_fill_ready %0d", name, fill_rise);
+    $display("FIGURE sweep_%s_redir_ready %0d", name, redir_rise);
+    note($sformatf("records in the sweep (%s): %0d before ftq_redir_ready rose, %0d after", name, ignored, counted));
+    if (redir_rise < 0 || redir_rise > 270 || fill_rise < 0 || fill_rise > 270)
+      fail($sformatf("records in the sweep (%s): fill_ready rose in cycle %0d and ftq_redir_ready in cycle %0d, after cycle 270",
+                     name, fill_rise, redir_rise));
+    else if (fill_rise > redir_rise)
+      fail($sformatf("records in the sweep (%s): fill_ready rose in cycle %0d, after ftq_redir_ready in cycle %0d", name,
+                     fill_rise, redir_rise));
+    if (pattern == 0 && (fill_rise != 259 || redir_rise != 261))
+      fail($sformatf("records in the sweep (%s): fill_ready rose in cycle %0d and ftq_redir_ready in cycle %0d, not 259 and 261",
+                     name, fill_rise, redir_rise));
+    wait_ready();
+    wait_cycles(40);
+    read_reg(REG_MERGED, merged);
+    read_reg(REG_DROPPED, dropped);
+    note($sformatf("records in the sweep (%s): RET_MERGED %0d, RET_DROPPED %0d", name, merged, dropped));
+    if (merged + dropped != counted)
+      fail($sformatf("records in the sweep (%s): RET_MERGED %0d and RET_DROPPED %0d, expected %0d records in all",
+                     name, merged, dropped, counted));
+    model.merged  = merged;
+    model.dropped = dropped;
+  endtask
+
+  // The quiet case comes last, so that its reset leaves the model exact.
+  task automatic test_sweep_records();
+    sweep_under_records(1, "late");
+    sweep_under_records(2, "steady");
+    sweep_under_records(3, "random");
+    sweep_under_records(0, "quiet");
+    check_counters("records in the sweep");
+  endtask
+
+  // OFFER KEPT OVER A REDIRECT OF THE OTHER THREAD
+  // The runner loops on a line whose slot 0 jumps to itself and is served every fourth
+  // cycle, while the held thread's ready bit is 0 and its queue is full. The runner is
+  // redirected 40 times, at every phase of its loop. In the first pass the held thread loops
+  // on a line of its own; in the second it runs round two lines, so that a prediction lost
+  // or offered twice breaks the chain of start addresses once it is released.
+  task automatic test_kept_offer();
+    addr_t lines [4];
+    addr_t targets [4];
+    for (int s = 0; s < 4; s++) lines[s] = KEEP_BASE + 42'(64 * s);
+    targets = '{lines[0], lines[1], lines[3], lines[2]};
+    for (int s = 0; s < 4; s++) begin
+      bit [511:0] data;
+      for (int slot = 0; slot < line_slots; slot++) data[32*slot +: 32] = op_addi(3, 3, slot);
+      data[31:0] = op_jal(lines[s], targets[s], 0);
+      install(lines[s], data, 16'h0001);
+    end
+    settle(60);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      int runner;
+      int held;
+      int held_count;
+      int cases;
+      runner = pass;
+      held   = 1 - pass;
+      pred_ready_mode[runner] = 0;
+      pred_ready_mode[held]   = 2;
+      redirect(bit'(held), lines[1 + 2 * pass]);
+      redirect(bit'(runner), lines[0]);
+      wait_cycles(40);
+      held_count       = pred_count[held];
+      cases            = kept_cases;
+      for (int i = 0; i < 40; i++) begin
+        int count;
+        int waited;
+        count  = pred_count[runner];
+        waited = 0;
+        while (pred_count[runner] == count && waited < 100) begin
+          next();
+          waited++;
+        end
+        if (waited >= 100) fail($sformatf("kept offer: thread %0d stopped predicting on its loop", runner));
+        wait_cycles(i % 8);
+        redirect(bit'(runner), lines[0]);
+      end
+      wait_cycles(20);
+      note($sformatf("kept offer: %0d redirects of thread %0d met an untaken offer of thread %0d", kept_cases - cases,
+                     runner, held));
+      if (kept_cases - cases < 20)
+        fail($sformatf("kept offer: only %0d of 40 redirects of thread %0d met an offer of thread %0d", kept_cases - cases,
+                       runner, held));
+      if (pred_count[held] != held_count) fail($sformatf("kept offer: thread %0d predicted with its ready bit at 0", held));
+
+      // Release: the held thread starts at its redirect address and runs on in order.
+      pred_ready_mode[held] = 0;
+      wait_cycles(60);
+      if (pred_count[held] - held_count < 10)
+        fail($sformatf("kept offer: thread %0d took only %0d predictions after its ready bit rose", held,
+                       pred_count[held] - held_count));
+      if (first_pred[held].start != lines[1 + 2 * pass])
+        fail($sformatf("kept offer: thread %0d resumed at %h, not at %h", held, first_pred[held].start,
+                       lines[1 + 2 * pass]));
+      park(1'b0);
+      park(1'b1);
+    end
+  endtask
+
+  // MERGE BUFFER WITH FOUR REGIONS
+  // Four regions in four footprint sets get records on both lanes, first in every cycle and
+  // then in about half. Each line carries four branches, and each branch gets exactly one
+  // record at a random place in the stream. The other records mark slots without an exit,
+  // which a fill ignores. Four regions fit the buffer, so every record must merge, and the
+  // lines filled afterwards must form every stream that the records imply.
+  task automatic test_merge_regions();
+    addr_t     lines[$];
+    addr_t     records[$];
+    addr_t     spare [4][$];
+    bit [31:0] merged_before;
+    bit [31:0] dropped_before;
+    bit [31:0] merged;
+    bit [31:0] dropped;
+    int        count;
+    int        sent;
+    for (int region = 0; region < 4; region++)
+      for (int l = 0; l < 8; l++) begin
+        addr_t     line;
+        bit [15:0] exits;
+        line  = MERGE_BASE + 42'(512 * region + 64 * l);
+        exits = random_exits(4);
+        image[line] = exit_line(line, exits, '0);
+        for (int slot = 0; slot < line_slots; slot++)
+          if (exits[slot]) records.push_back(slot_pc(line, slot));
+          else spare[region].push_back(slot_pc(line, slot));
+        lines.push_back(line);
+      end
+
+    // 400 records in 200 cycles, then about 200 in the next 200
+    count = 600;
+    while (records.size() < count) begin
+      int region;
+      region = below(4);
+      records.push_back(spare[region][below(spare[region].size())]);
+    end
+    for (int i = records.size() - 1; i > 0; i--) begin
+      int    j;
+      addr_t swap;
+      j          = below(i + 1);
+      swap       = records[i];
+      records[i] = records[j];
+      records[j] = swap;
+    end
+
+    read_reg(REG_MERGED, merged_before);
+    read_reg(REG_DROPPED, dropped_before);
+    while (ret_busy) next();
+    ret_busy = 1'b1;
+    sent     = 0;
+    for (int index = 0; index < 400 && records.size() > 0; index++) begin
+      ret_valid = '0;
+      for (int r = 0; r < 2 && records.size() > 0; r++) begin
+        if (index >= 200 && below(2) == 0 && records.size() > 1) continue;
+        ret_valid[r]           = 1'b1;
+        ret_tid[r]             = random32()[0];
+        ret_pc[42*r +: 42]     = records.pop_front();
+        ret_target[42*r +: 42] = {random32()[9:0], random32()};
+        ret_type[3*r +: 3]     = 3'(1 + below(5));
+        ret_taken[r]           = 1'b1;
+        sent++;
+      end
+      next();
+    end
+    while (records.size() > 0) begin
+      ret_valid              = 2'b01;
+      ret_pc[41:0]           = records.pop_front();
+      ret_type[2:0]          = EXIT_COND;
+      ret_taken[0]           = 1'b1;
+      sent++;
+      next();
+    end
+    ret_valid = '0;
+    ret_busy  = 1'b0;
+    wait_cycles(60);
+
+    read_reg(REG_MERGED, merged);
+    read_reg(REG_DROPPED, dropped);
+    note($sformatf("merge buffer: %0d records over four regions, %0d merged, %0d dropped", sent, merged - merged_before,
+                   dropped - dropped_before));
+    if (merged - merged_before != sent || dropped != dropped_before)
+      fail($sformatf("merge buffer: of %0d records over four regions %0d merged and %0d dropped, expected all merged",
+                     sent, merged - merged_before, dropped - dropped_before));
+    check_counters("merge buffer");
+
+    // The exits landed in the footprint.
+    foreach (lines[i]) fill_line(lines[i]);
+    settle(200);
+    probe_lines(lines);
+  endtask
+
+  // STALLED WINDOW
+  // Both threads run on misses with both ready bits at 0, so each queue holds two
+  // predictions and no lookup can launch. Once that settles, nothing may reach an SRAM and
+  // the offer must stay as it is, since neither thread is served.
+  task automatic test_stall();
+    bit [136:0] offer;
+    int         counts [2];
+    pred_ready_mode = '{2, 2};
+    redirect(1'b0, STALL_BASE);
+    redirect(1'b1, STALL_BASE + 42'h300);
+    wait_cycles(60);
+    if (ftq_pred_valid !== 1'b1) fail("stall: no offer with both queues full");
+    counts = pred_count;
+    offer  = {ftq_pred_tid, ftq_pred_hit, ftq_pred_start, ftq_pred_length, ftq_pred_exit, ftq_pred_next,
+              ftq_pred_target};
+    btb_fault_pkg::arm_watch("u_slice", -1, 64);
+    btb_fault_pkg::arm_watch("u_prefill", -1, 32);
+    btb_fault_pkg::arm_watch("u_prefill", -1, 128);
+    $display("FIGURE stall_start_ns %0.1f", $realtime);
+    for (int i = 0; i < 3000; i++) begin
+      next();
+      if (ftq_pred_valid !== 1'b1 || {ftq_pred_tid, ftq_pred_hit, ftq_pred_start, ftq_pred_length, ftq_pred_exit,
+                                     ftq_pred_next, ftq_pred_target} != offer) begin
+        fail($sformatf("stall: the offer changed to valid %b thread %0d at %h", ftq_pred_valid, ftq_pred_tid,
+                       ftq_pred_start));
+        break;
+      end
+    end
+    $display("FIGURE stall_end_ns %0.1f", $realtime);
+
+    // No lookup, fill or write-back reaches an SRAM, nor does a clock edge.
+    foreach (btb_fault_pkg::faults[k])
+      if (btb_fault_pkg::faults[k].accesses != 0)
+        fail($sformatf("stall: %0d accesses to the %0d-bit SRAMs of %s", btb_fault_pkg::faults[k].accesses,
+                       btb_fault_pkg::faults[k].width, btb_fault_pkg::faults[k].scope));
+    foreach (btb_fault_pkg::faults[k])
+      if (btb_fault_pkg::faults[k].edges != 0)
+        fail($sformatf("stall: %0d clock edges at the %0d-bit SRAMs of %s", btb_fault_pkg::faults[k].edges,
+                       btb_fault_pkg::faults[k].width, btb_fault_pkg::faults[k].scope));
+    btb_fault_pkg::disarm();
+
+    // Release: both threads go on from their redirect addresses.
+    pred_ready_mode = '{0, 0};
+    wait_cycles(40);
+    for (int t = 0; t < 2; t++) begin
+      if (pred_count[t] - counts[t] < 4)
+        fail($sformatf("stall: thread %0d took only %0d predictions after its ready bit rose", t, pred_count[t] - counts[t]));
+      if (first_pred[t].start != (t == 0 ? STALL_BASE : STALL_BASE + 42'h300))
+        fail($sformatf("stall: thread %0d resumed at %h", t, first_pred[t].start));
+    end
+    park(1'b0);
+    park(1'b1);
+    check_counters("stall");
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -3422,6 +3894,12 @@ module btb_tb;
     gap_count        = 0;
     offer_switches   = 0;
     measure_gaps     = 1'b0;
+    reset_low_cycles = 0;
+    offer_open       = 1'b0;
+    offer_redirect   = 1'b0;
+    offer_seen       = '0;
+    kept_cases       = 0;
+    offers_on        = 1'b0;
     in_reset         = 1'b0;
     rst_released     = 1'b0;
     rst_fall_cycle   = 0;
@@ -3521,15 +3999,28 @@ module btb_tb;
       wait_ready();
       case (test)
         "workload":  test_workload();
-        "idle":      test_idle();
+        "idle": begin
+          test_idle();
+          test_stall();
+        end
         "bist":      test_bist();
         "axi":       test_axi();
-        "redirects": test_redirects();
+        "redirects": begin
+          test_redirects();
+          test_kept_offer();
+        end
         "exits":     test_exits();
-        "refill":    test_refill();
+        "refill": begin
+          test_refill();
+          test_merge_regions();
+        end
         "burst":     test_burst();
         "wake":      test_wake();
         "resets":    test_resets();
+        "sweep": begin
+          test_reset_offers();
+          test_sweep_records();
+        end
         "select":    test_select();
         default:     fail($sformatf("unknown test %s", test));
       endcase
