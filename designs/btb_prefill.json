@@ -51,7 +51,6 @@
       "+test=idle",
       "+test=bist",
       "+test=resets",
-      "+test=sweep",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi",
       "+test=redirects",

@@ -4016,8 +4016,8 @@ module btb_tb;
         end
         "burst":     test_burst();
         "wake":      test_wake();
-        "resets":    test_resets();
-        "sweep": begin
+        "resets": begin
+          test_resets();
           test_reset_offers();
           test_sweep_records();
         end
