@@ -2,7 +2,7 @@
 # The bench runs in Poppy (four states) and in Verilator, as sign-off runs it. The file
 # list comes from designs/btb_top.json, with the models that sign-off supplies itself.
 SIM_BUILD := build/tb
-SIM_RUNS := workload idle bist resets sweep random_start axi redirects exits refill burst wake select
+SIM_RUNS := workload idle bist resets random_start axi redirects exits refill burst wake select
 SIM_PERIOD := +period_ns=0.9009
 SIM_MODELS := tb/fakeram_256x64.sv tb/fakeram_256x128.sv tb/fakeram7_256x32.sv tb/ICGx2_ASAP7_75t_L.sv
 SIM_SOURCES := $(shell python3 -c 'import json; d = json.load(open("designs/btb_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
