@@ -173,8 +173,8 @@ def main():
     parser.add_argument("--top", default="btb_top")
     parser.add_argument("--scope", default="btb_tb.dut")
     parser.add_argument("--period-ps", type=float, default=900.9)
-    parser.add_argument("--window", choices=["idle", "load", "ready"], required=True,
-                        help="idle or load: between the bench's marks of that name; "
+    parser.add_argument("--window", choices=["idle", "stall", "load", "ready"], required=True,
+                        help="idle, stall or load: between the bench's marks of that name; "
                              "ready: from the first ready to the end")
     parser.add_argument("--out", required=True, help="Tcl file of activity commands")
     args = parser.parse_args()
@@ -190,7 +190,7 @@ def main():
         return 1
 
     # WINDOW
-    if args.window in ("idle", "load"):
+    if args.window in ("idle", "stall", "load"):
         name = args.window
         marks = dict(re.findall(rf"^FIGURE ({name}_start_ns|{name}_end_ns) ([0-9.]+)$", log, re.M))
         if len(marks) != 2:

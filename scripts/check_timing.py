@@ -130,12 +130,17 @@ def power(args, report):
         print(f"note  {run}: standard cells {cells * 1e3:.3f} mW (sequential {rows.get('Sequential', 0) * 1e3:.3f}, "
               f"combinational {rows.get('Combinational', 0) * 1e3:.3f}, clock {rows.get('Clock', 0) * 1e3:.3f}), "
               f"SRAMs {rows.get('Macro', 0) * 1e3:.3f} mW{note}")
-    if "idle" not in figures or "workload" not in figures or figures["workload"] <= 0:
-        report.item(False, "idle and workload power not both reported")
+    if "workload" not in figures or figures["workload"] <= 0:
+        report.item(False, "no workload power reported")
         return
-    share = 100.0 * figures["idle"] / figures["workload"]
-    report.item(share <= IDLE_LIMIT,
-                f"idle standard-cell power {share:.1f}% of full load, at most {IDLE_LIMIT:.0f}%{note}")
+    for run, threads in (("idle", "stopped"), ("stall", "stalled")):
+        if run not in figures:
+            report.item(False, f"no {run} power reported")
+            continue
+        share = 100.0 * figures[run] / figures["workload"]
+        report.item(share <= IDLE_LIMIT,
+                    f"idle standard-cell power with both threads {threads} {share:.1f}% of full load, "
+                    f"at most {IDLE_LIMIT:.0f}%{note}")
 
 
 def main():

@@ -183,7 +183,8 @@ check-reset-x: $(CHECKS)/reset/files.f
 # The bench's idle and workload runs are dumped by the simulator. Flops,
 # clock gates, SRAM outputs and input ports take their activity from the
 # run, and the timer carries it through the logic between them. Idle is
-# the idle run's window with both threads stalled; full load is the
+# each of the idle run's two windows, both threads stopped and both
+# threads stalled on full prediction queues; full load is the
 # workload run's window with both threads, fills and retires under way,
 # each between the bench's marks.
 $(CHECKS)/power/%.vcd: $(SIM_BUILD)/files.f $(SIM_SOURCES) $(SIM_MODELS)
@@ -194,16 +195,20 @@ $(CHECKS)/power/idle.tcl: $(CHECKS)/power/idle.vcd $(CHECK_NETLISTS) scripts/act
 	python3 scripts/activity.py --vcd $< --log $(CHECKS)/power/idle.log --netlist $(CHECK_NETLISTS) \
 	  --window idle --out $@
 
+$(CHECKS)/power/stall.tcl: $(CHECKS)/power/idle.vcd $(CHECK_NETLISTS) scripts/activity.py
+	python3 scripts/activity.py --vcd $< --log $(CHECKS)/power/idle.log --netlist $(CHECK_NETLISTS) \
+	  --window stall --out $@
+
 $(CHECKS)/power/workload.tcl: $(CHECKS)/power/workload.vcd $(CHECK_NETLISTS) scripts/activity.py
 	python3 scripts/activity.py --vcd $< --log $(CHECKS)/power/workload.log --netlist $(CHECK_NETLISTS) \
 	  --window load --out $@
 
 # Power is taken at TT, with the slow corner's parasitics, since the kit has
 # one set of wire values.
-$(CHECKS)/power/power.log: $(CHECKS)/power/idle.tcl $(CHECKS)/power/workload.tcl $(CHECK_NETLISTS) \
-    $(call spef_inputs,SS) scripts/timing.tcl $(SRAM_VIEW_LIBS)
+$(CHECKS)/power/power.log: $(CHECKS)/power/idle.tcl $(CHECKS)/power/stall.tcl $(CHECKS)/power/workload.tcl \
+    $(CHECK_NETLISTS) $(call spef_inputs,SS) scripts/timing.tcl $(SRAM_VIEW_LIBS)
 	$(call timing_session,$@,btb_top,func,TT,constraints/btb_top.func.sdc,power,$(CHECK_NETLISTS),\
-	  $(call spef_files,SS),ACTIVITY="idle $(CHECKS)/power/idle.tcl workload $(CHECKS)/power/workload.tcl")
+	  $(call spef_files,SS),ACTIVITY="idle $(CHECKS)/power/idle.tcl stall $(CHECKS)/power/stall.tcl workload $(CHECKS)/power/workload.tcl")
 
 check-idle-power: $(CHECKS)/power/power.log
 	python3 scripts/check_timing.py power $(ALLOW_ESTIMATE) --log $<
@@ -555,10 +560,10 @@ check-reset-x-case: $(CHECKS)/cases/reset/files.f
 # An idle run whose clock gates are held open, as if the root enables were
 # stuck, must miss the idle target. It comes last, since activities set in
 # one run stay for the next.
-$(CHECKS)/cases/power.log: $(CHECKS)/power/idle.tcl $(CHECKS)/power/workload.tcl $(CASE)/idle_gates_open.tcl \
-    $(CHECK_NETLISTS) $(call spef_inputs,SS) scripts/timing.tcl $(SRAM_VIEW_LIBS)
+$(CHECKS)/cases/power.log: $(CHECKS)/power/idle.tcl $(CHECKS)/power/stall.tcl $(CHECKS)/power/workload.tcl \
+    $(CASE)/idle_gates_open.tcl $(CHECK_NETLISTS) $(call spef_inputs,SS) scripts/timing.tcl $(SRAM_VIEW_LIBS)
 	$(call timing_session,$@,btb_top,func,TT,constraints/btb_top.func.sdc,power,$(CHECK_NETLISTS),\
-	  $(call spef_files,SS),ACTIVITY="workload $(CHECKS)/power/workload.tcl idle {$(CHECKS)/power/idle.tcl $(CASE)/idle_gates_open.tcl}")
+	  $(call spef_files,SS),ACTIVITY="workload $(CHECKS)/power/workload.tcl idle {$(CHECKS)/power/idle.tcl $(CASE)/idle_gates_open.tcl} stall {$(CHECKS)/power/stall.tcl $(CASE)/idle_gates_open.tcl}")
 
 check-idle-power-case: $(CHECKS)/cases/power.log
 	$(call expect_failure,python3 scripts/check_timing.py power $(ALLOW_ESTIMATE) --log $<,FAIL  idle standard-cell power)
