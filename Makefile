@@ -297,5 +297,5 @@ ci-bench: $(foreach level,$(LEVELS),bench-$(level))
 ci-flow: $(foreach level,$(LEVELS),check-$(level) check-placed-$(level) early-$(level) \
       check-routed-$(level) equiv-$(level)) \
     check-floorplan-case check-placed-case check-routed-case gds-case \
-    check-chains check-scan-shift check-bist-netlist check-reset-x check-view-corners check-bist-proofs check-queue-reset-proof check-queue-credit-proof handoff-check-cases \
+    check-chains check-scan-shift check-bist-netlist check-reset-x check-view-corners check-bist-proofs check-queue-reset-proof check-queue-credit-proof check-records-proof handoff-check-cases \
     $(filter-out check-idle-power-case,$(CHECK_CASES))

@@ -13,10 +13,10 @@ CHECK_NETLISTS = $(foreach level,$(CHECK_LEVELS),$(NETLIST_$(level)))
 
 .PHONY: checks check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
     check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x check-ir-levels \
-    check-view-corners check-bist-proofs check-queue-reset-proof check-queue-credit-proof
+    check-view-corners check-bist-proofs check-queue-reset-proof check-queue-credit-proof check-records-proof
 checks: check-flat-timing check-sram-slack check-utilization check-channels check-slvt \
     check-chains check-idle-power check-scan-shift check-bist-netlist check-reset-x check-ir-levels \
-    check-view-corners check-bist-proofs check-queue-reset-proof check-queue-credit-proof
+    check-view-corners check-bist-proofs check-queue-reset-proof check-queue-credit-proof check-records-proof
 
 # PARASITICS
 # Extracted files come from the layout. Estimated ones are written here
@@ -455,17 +455,65 @@ check-queue-credit-proof-case: $(QUEUE_CREDIT_FILES) $(QUEUE_CREDIT_BROKEN) $(QU
 	  || { cat $$log; echo "the bad readers were not caught"; exit 1; }; \
 	echo "bad case caught: $$(grep -c '^FAIL' $$log) readers' checks fail on a slice whose fail register takes the queue's empty and an engine that reads one flag alone"
 
+# The prefill's guard on retire records, reset_n_q && !sweep_q in records_on,
+# which the prefill's mutant 0 holds at 1 with no test failing, proved
+# redundant on the top's RTL (formal/records_guard.sv): a record registered in
+# the prefill always finds it out of reset with its sweep ended, for resets
+# of four cycles or more, so the merge buffer takes the same records with the
+# guard or without it. The slices and the prefill's busy flags are cut and
+# free in every cycle. The bad case passes every record to the prefill
+# without waiting for core_ready, and a bounded run must find a record
+# during the sweep.
+RECORDS_PROOF := $(CHECKS)/proofs/records_guard
+RECORDS_PROOF_FILES = $(PROOF_RTL) formal/black_boxes.sv formal/records_guard.sv
+RECORDS_CUTS := btb_top/u_slice0 btb_top/u_slice1 btb_top/u_slice2 btb_top/u_slice3 \
+  btb_prefill/w:busy btb_prefill/w:fill_valid_q btb_prefill/w:merge_counting
+
+# $(1) job folder, $(2) mode and depth lines, $(3) the top's source file
+define records_proof
+	@rm -rf $(1) && mkdir -p $(1)
+	@{ printf '[options]\n$(2)\n\n[engines]\nsmtbmc yices\n\n[script]\nread_slang'; \
+	   for file in $(notdir $(RECORDS_PROOF_FILES)); do printf ' %s' $$file; done; \
+	   printf ' --top btb_top\nprep -top btb_top\ncutpoint $(RECORDS_CUTS)\nmemory_map\nopt -fast\n\n[files]\n'; \
+	   for file in $(filter-out rtl/btb_top.sv,$(RECORDS_PROOF_FILES)) $(3); do realpath $$file; done; \
+	 } > $(1)/job.sby
+	@cd $(1) && timeout $(PROOF_TIMEOUT) sby -f job.sby -d run > sby.log 2>&1; echo "proof exit $$?" >> sby.log
+endef
+
+.PHONY: check-records-proof check-records-proof-case
+check-records-proof: $(RECORDS_PROOF_FILES)
+	$(call records_proof,$(RECORDS_PROOF)/prove,mode prove\ndepth 10,rtl/btb_top.sv)
+	@log=$(RECORDS_PROOF)/prove/sby.log; \
+	grep -q "DONE (PASS, rc=0)" $$log && grep -q "^proof exit 0$$" $$log \
+	  || { grep "ERROR\|failed assertion\|DONE\|proof exit" $$log; echo "FAIL records guard proof"; exit 1; }
+	@echo "PASS records guard proof: a record registered in the prefill finds it out of reset with its sweep ended, by k-induction at depth 10 with $$(grep -c '// lemma:' formal/records_guard.sv) lemmas, so the prefill's mutant 0 is equivalent"
+
+$(RECORDS_PROOF)/case/btb_top.sv: rtl/btb_top.sv
+	@mkdir -p $(@D)
+	@sed -e 's/^\( *assign record_valid *= \)ret_valid & {2{core_ready}};/\1ret_valid;/' $< > $@
+	@! cmp -s $< $@ || { echo "the bad case no longer changes the RTL"; exit 1; }
+
+check-records-proof-case: $(RECORDS_PROOF_FILES) $(RECORDS_PROOF)/case/btb_top.sv
+	$(call records_proof,$(RECORDS_PROOF)/case_run,mode bmc\ndepth 12,$(RECORDS_PROOF)/case/btb_top.sv)
+	@log=$(RECORDS_PROOF)/case_run/sby.log; \
+	grep -q "DONE (FAIL, rc=2)" $$log || { grep "ERROR\|DONE\|proof exit" $$log; echo "the bad case was not disproved"; exit 1; }; \
+	line=$$(sed -n 's/.*failed assertion .* at records_guard\.sv:\([0-9]*\)\..*/\1/p' $$log | head -n 1); \
+	test -n "$$line" && sed -n "$${line}p" formal/records_guard.sv | grep -q "property: guard" \
+	  || { grep "failed assertion" $$log; echo "the bad case failed for another reason"; exit 1; }; \
+	echo "bad case caught: records passed before core_ready reach the prefill during its sweep (formal/records_guard.sv:$$line)"
+
 # BAD CASES
 # Each case holds one miss that its check must report; a case that passes
 # fails the target.
 .PHONY: checks-cases check-flat-timing-case check-sram-slack-case check-utilization-case \
     check-channels-case check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case \
     check-reset-x-case check-bist-netlist-case check-ir-levels-case check-view-corners-case \
-    check-bist-proofs-case check-queue-reset-proof-case check-queue-credit-proof-case
+    check-bist-proofs-case check-queue-reset-proof-case check-queue-credit-proof-case \
+    check-records-proof-case
 CHECK_CASES := check-flat-timing-case check-sram-slack-case check-utilization-case check-channels-case \
     check-slvt-case check-chains-case check-idle-power-case check-scan-shift-case check-reset-x-case \
     check-bist-netlist-case check-ir-levels-case check-view-corners-case check-bist-proofs-case \
-    check-queue-reset-proof-case check-queue-credit-proof-case
+    check-queue-reset-proof-case check-queue-credit-proof-case check-records-proof-case
 checks-cases: $(CHECK_CASES)
 
 # $(1) command, $(2) text that the failure must print
