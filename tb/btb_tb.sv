@@ -245,6 +245,7 @@ module btb_tb;
 
   // Port rules in reset and around redirects
   int        reset_low_cycles;
+  bit [1:0]  holding;             // threads known to hold an untaken prediction
   bit        offer_open;          // the last edge passed an offer without taking it
   bit        offer_redirect;      // and took a redirect of the other thread
   bit [136:0] offer_seen;
@@ -378,6 +379,7 @@ module btb_tb;
       check_held_prediction();
       check_reset_ports();
       check_kept_offer();
+      check_port_busy();
       check_offer();
       if (ftq_pred_valid && ftq_pred_ready[ftq_pred_tid]) check_prediction();
       if (fill_taken) take_fill();
@@ -513,6 +515,20 @@ module btb_tb;
     offer_open     = ftq_pred_valid === 1'b1 && ftq_pred_ready[ftq_pred_tid] !== 1'b1;
     offer_redirect = redir_taken && ftq_redir_tid !== ftq_pred_tid;
     offer_seen     = now;
+  endfunction
+
+  // A thread whose offer was not taken still holds that prediction until it is taken or the
+  // thread is redirected, so the port offers in every cycle in which such a thread exists.
+  function automatic void check_port_busy();
+    if (in_reset || bist_on) begin
+      holding = '0;
+      return;
+    end
+    if (holding != 2'b00 && ftq_pred_valid !== 1'b1)
+      fail($sformatf("no offer while thread %0d holds a prediction that was offered and not taken",
+                     holding[0] ? 0 : 1));
+    if (ftq_pred_valid === 1'b1) holding[ftq_pred_tid] = ftq_pred_ready[ftq_pred_tid] !== 1'b1;
+    if (redir_taken) holding[ftq_redir_tid] = 1'b0;
   endfunction
 
   // Every offer, taken or not, is the oldest prediction of its thread. After a BIST start a
@@ -3703,6 +3719,30 @@ module btb_tb;
                        runner, held));
       if (pred_count[held] != held_count) fail($sformatf("kept offer: thread %0d predicted with its ready bit at 0", held));
 
+      // Taken and redirected: the runner's queue fills while its ready bit is 0, then it is
+      // redirected in the cycle in which its offer is taken. Only the held thread has a
+      // prediction in the next cycle, so the port offers it there.
+      for (int i = 0; i < 8; i++) begin
+        int waited;
+        pred_ready_mode[runner] = 2;
+        wait_cycles(24);
+        pred_ready_mode[runner] = 0;
+        waited = 0;
+        do begin
+          next();
+          waited++;
+        end while (!(ftq_pred_valid === 1'b1 && ftq_pred_tid === bit'(runner)) && waited < 100);
+        if (waited >= 100) begin
+          fail($sformatf("taken redirect: thread %0d offered nothing with its ready bit at 1", runner));
+          break;
+        end
+        redirect(bit'(runner), lines[0]);
+        if (ftq_pred_valid !== 1'b1 || ftq_pred_tid !== bit'(held))
+          fail($sformatf("taken redirect: after thread %0d was taken and redirected, the port offered %b thread %0d, not thread %0d",
+                         runner, ftq_pred_valid, ftq_pred_tid, held));
+      end
+      wait_cycles(20);
+
       // Release: the held thread starts at its redirect address and runs on in order.
       pred_ready_mode[held] = 0;
       wait_cycles(60);
@@ -3895,6 +3935,7 @@ module btb_tb;
     offer_switches   = 0;
     measure_gaps     = 1'b0;
     reset_low_cycles = 0;
+    holding          = '0;
     offer_open       = 1'b0;
     offer_redirect   = 1'b0;
     offer_seen       = '0;
