@@ -3719,9 +3719,10 @@ module btb_tb;
                        runner, held));
       if (pred_count[held] != held_count) fail($sformatf("kept offer: thread %0d predicted with its ready bit at 0", held));
 
-      // Taken and redirected: the runner's queue fills while its ready bit is 0, then it is
-      // redirected in the cycle in which its offer is taken. Only the held thread has a
-      // prediction in the next cycle, so the port offers it there.
+      // The runner's queue fills while its ready bit is 0. Then its two predictions are taken
+      // on consecutive edges, since the runner is the only ready thread; or it is redirected
+      // in the cycle in which its first offer is taken, and then only the held thread has a
+      // prediction in the next cycle, so the port offers that one.
       for (int i = 0; i < 8; i++) begin
         int waited;
         pred_ready_mode[runner] = 2;
@@ -3736,10 +3737,17 @@ module btb_tb;
           fail($sformatf("taken redirect: thread %0d offered nothing with its ready bit at 1", runner));
           break;
         end
-        redirect(bit'(runner), lines[0]);
-        if (ftq_pred_valid !== 1'b1 || ftq_pred_tid !== bit'(held))
-          fail($sformatf("taken redirect: after thread %0d was taken and redirected, the port offered %b thread %0d, not thread %0d",
-                         runner, ftq_pred_valid, ftq_pred_tid, held));
+        if (i % 2 == 0) begin
+          next();
+          if (ftq_pred_valid !== 1'b1 || ftq_pred_tid !== bit'(runner))
+            fail($sformatf("taken twice: after thread %0d was taken from a full queue, the port offered %b thread %0d, not thread %0d again",
+                           runner, ftq_pred_valid, ftq_pred_tid, runner));
+        end else begin
+          redirect(bit'(runner), lines[0]);
+          if (ftq_pred_valid !== 1'b1 || ftq_pred_tid !== bit'(held))
+            fail($sformatf("taken redirect: after thread %0d was taken and redirected, the port offered %b thread %0d, not thread %0d",
+                           runner, ftq_pred_valid, ftq_pred_tid, held));
+        end
       end
       wait_cycles(20);
 
