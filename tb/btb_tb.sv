@@ -3760,6 +3760,29 @@ module btb_tb;
       if (first_pred[held].start != lines[1 + 2 * pass])
         fail($sformatf("kept offer: thread %0d resumed at %h, not at %h", held, first_pred[held].start,
                        lines[1 + 2 * pass]));
+
+      // With the held thread stopped and both ready bits at 1, the runner's two queued
+      // predictions are still taken on consecutive edges.
+      park(bit'(held));
+      for (int i = 0; i < 4; i++) begin
+        int waited;
+        pred_ready_mode[runner] = 2;
+        wait_cycles(24);
+        pred_ready_mode[runner] = 0;
+        waited = 0;
+        do begin
+          next();
+          waited++;
+        end while (!(ftq_pred_valid === 1'b1 && ftq_pred_tid === bit'(runner)) && waited < 100);
+        if (waited >= 100) begin
+          fail($sformatf("taken twice: thread %0d offered nothing with both ready bits at 1", runner));
+          break;
+        end
+        next();
+        if (ftq_pred_valid !== 1'b1 || ftq_pred_tid !== bit'(runner))
+          fail($sformatf("taken twice: with both ready bits at 1, after thread %0d was taken from a full queue, the port offered %b thread %0d",
+                         runner, ftq_pred_valid, ftq_pred_tid));
+      end
       park(1'b0);
       park(1'b1);
     end
