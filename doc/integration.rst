@@ -11,12 +11,13 @@ pins are listed in the pin-order document.
 
 These notes cover what the chip needs around the block: supplies, clocks,
 resets, test, port budgets and layers. Figures that depend on the layout are
-of the final layout of 12 ways (56 SRAMs), in a die of 421.25 x 264.33 um
-with slices of 147.80 x 119.88 um and a prefill of 83.43 x 249.21 um, and
-each is marked with the run that made it. The slice's layout is of commit
-cae7dd7, the prefill's of 51fdf35 and the top's of 22ef3cd, each built from
-synthesis (``runs/fourth-pass.rst``), and every level's whole sign-off run
-is of commit 22ef3cd (``runs/signoff-<level>.rst``).
+of the final layout of 12 ways (56 SRAMs), in a die of 420.61 x 264.33 um
+with slices of 147.58 x 119.88 um and a prefill of 83.21 x 249.21 um, and
+each is marked with the run that made it. Every level was built from
+synthesis with the RTL, constraints and flow of commit d49165c
+(``runs/fifth-pass.rst``). The partitions' whole sign-off runs are of
+commit 7cd985b, and the top's, with the final bench, of b758890
+(``runs/signoff-<level>.rst``).
 
 Hand-off views
 --------------
@@ -109,8 +110,8 @@ On the final layout every check passes at every level, and
 ``handoff-check-registers`` finds 12 registers and 56 fail bits, each naming
 an SRAM of the partitions' netlists.
 
-The hand-off timing as read by these checks (``make handoff-check`` at
-commit 22ef3cd on the final layouts, slack in ps):
+The hand-off timing as read by these checks (``make handoff-check`` on the
+final layouts, slack in ps):
 
 .. list-table::
    :header-rows: 1
@@ -121,33 +122,38 @@ commit 22ef3cd on the final layouts, slack in ps):
      - Setup FF
      - Hold FF
    * - ``btb_top`` (func)
-     - +31.2
-     - +23.6
-     - +176.0
-     - +4.4
+     - +6.4
+     - +18.1
+     - +30.1
+     - +1.6
    * - ``btb_slice`` (func)
-     - +21.9
-     - +5.8
-     - +65.5
-     - +2.4
+     - +25.2
+     - +4.3
+     - +66.0
+     - +0.7
    * - ``btb_prefill`` (func)
-     - +12.2
-     - +2.2
-     - +51.7
-     - +1.8
+     - +15.6
+     - +6.2
+     - +54.8
+     - -0.3
 
-The top's flow on the same layout reads +30.6 ps of setup at SS and +4.4 ps
-of hold at FF, and its whole sign-off run +30.7 ps and +4.4 ps, so the
-hand-off files time the top as the flow and the sign-off do to within
-0.6 ps. The top's setup margin lies on the retire inputs (``ret_type[4]``
-into ``u_prefill``), so the retire unit must keep within the south edge's
-budget. Flat timing, with the partitions' netlists and parasitics in place
-of their models, meets every mode on the same layouts (``make
-check-flat-timing``: setup +24.2 ps at SS on the same input, hold +2.4 ps at
-FF). The partitions' sign-off runs read setup +20.9 ps (slice) and
-+11.2 ps (prefill) and hold +2.4 ps and +0.9 ps. The partitions' figures
-count the budgets from the mean arrival and not from the flow's reference
-register, so they differ from the flow's own by a few picoseconds.
+The top's flow on the same layout reads +6.4 ps of setup at SS and +1.2 ps
+of hold at FF, and its whole sign-off run +6.4 ps and +1.3 ps. The top's
+setup margin lies on the path from ``rst_n`` to ``fill_ready``, which passes
+no register, so the chip must keep ``rst_n`` and ``fill_ready`` within their
+budgets at the north-east corner. Flat timing, with the partitions' netlists
+and parasitics in place of their models, meets every mode on the same
+layouts (``make check-flat-timing``: setup +6.4 ps at SS on the same path,
+hold +0.6 ps at FF). The partitions' sign-off runs read setup +25.6 ps
+(slice) and +15.4 ps (prefill) and hold +0.6 ps and +2.0 ps.
+
+The hand-off constraints give each partition's mean clock arrival as a
+number, where the sign-off takes it from a register at that arrival. For
+the prefill at FF this puts the hold of the output ``pw_set[11]`` at
+-0.3 ps in the hand-off timing, against +2.0 ps in the sign-off's. A chip
+flow that times the prefill alone from its hand-off constraints will see
+that 0.3 ps. Flat timing, which times the same path into the slices' own
+registers, meets hold at FF (worst +0.6 ps over the block).
 
 Power
 -----
@@ -185,20 +191,20 @@ The drops measured by level (``runs/ir-top.rst``):
      - Drop
      - Run
    * - slice, own grid
-     - 0.17% VDD, 0.19% VSS
-     - the slice's whole sign-off run at 22ef3cd (layout of cae7dd7)
+     - 0.17%
+     - the slice's whole sign-off run at 7cd985b
    * - prefill, own grid
-     - 0.26% VDD, 0.25% VSS
-     - the prefill's whole sign-off run at 22ef3cd (layout of 51fdf35)
+     - 0.28%
+     - the prefill's whole sign-off run at 7cd985b
    * - top, own cells
-     - 0.42% VDD, 0.43% VSS
-     - the top's whole sign-off run at 22ef3cd, read by ``make
+     - 0.47% VDD, 0.51% VSS
+     - the top's whole sign-off run at b758890, read by ``make
        check-ir-levels``
    * - sum at the worst level
-     - 0.69%
+     - 0.79%
      - ``make check-ir-levels``, against 2.5%
 
-The sign-off's own ir check of the top reads 2.14% (VDD) and 2.07% (VSS) on
+The sign-off's own ir check of the top reads 2.13% (VDD) and 2.07% (VSS) on
 a slice's middle row, where it feeds the slice's whole current into the
 middle of each supply pin shape; see Open at hand-off.
 
@@ -210,26 +216,25 @@ middle of each supply pin shape; see Open at hand-off.
      - Current at 0.70 V
      - Source
    * - func, at the workload test, whole block
-     - 179.6 mW at TT (177.6 mW in the partitions and their SRAMs)
-     - about 257 mA
-     - the top's whole sign-off run at 22ef3cd
+     - 179.2 mW at TT (177.3 mW in the partitions and their SRAMs)
+     - about 256 mA
+     - the top's whole sign-off run at b758890
    * - func, at the workload test, partitions
-     - 34.7 mW each slice, 38.7 mW the prefill
+     - 34.7 mW each slice, 38.4 mW the prefill
      - about 50 mA each slice, 55 mA the prefill
-     - the partitions' whole sign-off runs at 22ef3cd
-   * - idle, clock running and no requests
-     - 11.07 mW at TT (3.86 mW standard cells, 7.22 mW SRAMs)
+     - the partitions' whole sign-off runs at 7cd985b
+   * - idle, both threads stalled, no fills or records
+     - 11.29 mW at TT (4.07 mW standard cells, 7.22 mW SRAMs)
      - about 16 mA
-     - the project's idle power check (``make check-idle-power``) at
-       22ef3cd (``runs/timing-idle-power.rst``)
+     - the project's idle power check (``make check-idle-power``)
+       (``runs/fifth-pass.rst``)
 
 The sign-off reports no idle figure, so the idle current comes from the
-project's own check. Its window is the 3,000 cycles of the bench's idle test,
-in which the clock runs, both threads are stopped and no fill or retire
-record arrives. Idle standard-cell power is 12.1% of that at full load
-(31.85 mW, the bench's traffic window), against the specification's 15%.
-The SRAMs are the largest share of the func power (32.0 mW of each slice's
-and 28.9 mW of the prefill's).
+project's own check. Its window is 3,000 cycles of the bench's idle test in
+which the clock runs, both threads are stalled on full prediction queues,
+and no fill or retire record arrives. Idle standard-cell power is then
+13.0% of that at full load (31.31 mW, the bench's traffic window), against
+the specification's 15%, and 11.3% with both threads stopped.
 
 Clocks
 ------
@@ -279,37 +284,38 @@ against the registers of the fetch unit, the cache and the retire logic.
      - FF
      - Skew at the port registers (SS, TT, FF)
    * - ``btb_top``, ``clk``
-     - 379.3 ps
-     - 293.3 ps
-     - 246.1 ps
-     - 7.9, 8.8, 9.2 ps
+     - 417.4 ps
+     - 323.5 ps
+     - 271.1 ps
+     - 19.1, 12.6, 8.6 ps
    * - ``btb_top``, ``aclk``
-     - 371.7 ps
-     - 290.9 ps
-     - 246.5 ps
-     - 7.9, 8.3, 8.4 ps
+     - 412.5 ps
+     - 323.4 ps
+     - 274.6 ps
+     - 4.3, 3.7, 3.5 ps
    * - ``btb_slice``, ``clk`` pin
-     - 192.1 ps
-     - 146.8 ps
-     - 121.6 ps
-     - 3.6, 4.9, 6.0 ps
+     - 197.2 ps
+     - 151.0 ps
+     - 125.6 ps
+     - 4.0, 2.8, 2.6 ps
    * - ``btb_prefill``, ``clk`` pin
-     - 228.4 ps
-     - 174.0 ps
-     - 144.1 ps
-     - 17.7, 19.4, 20.1 ps
+     - 219.7 ps
+     - 166.7 ps
+     - 137.9 ps
+     - 21.0, 17.4, 15.5 ps
 
-Every figure is from the level's whole sign-off run at 22ef3cd
+Every figure is from the level's whole sign-off run
 (``runs/signoff-<level>.rst``). The partitions' count from their own
 ``clk`` pins, the top's from its ``clk`` port, through ``u_aclk_gate`` for
-``aclk``. The sign-off's clock skew over all registers is 16.6 ps in the
-top, 10.3 ps in the slice and 35.1 ps in the prefill. The hand-off's own
+``aclk``. The sign-off's clock skew over all registers is 24.3 ps in the
+top, 8.1 ps in the slice and 32.1 ps in the prefill. The hand-off's own
 measure on the final top, the mean of early and late arrivals at the top's
-816 registers, gives 379.0 ps at SS, within 0.3 ps of the sign-off's. Each
-partition's registers, reached through the top's tree and their own, sit
-within 14 ps of the top's own registers at SS and FF (``make clock-trees``,
-``runs/timing-clock-trees.rst``): the top's tree gives each partition's
-clock pin its own buffer, placed for the partition's latency.
+816 registers, gives 417.1 ps at SS, within 0.3 ps of the sign-off's. The
+top's tree gives each partition's clock pin its own buffer, placed for the
+partition's latency, and on the flat extracted design the slices' registers
+sit 19.5 to 21.9 ps and the prefill's 10.5 ps after the top's own registers
+at SS, and 23.9 to 25.6 ps and 2.1 ps after at FF (``make clock-trees``).
+Flat timing meets with these offsets.
 
 Resets
 ------
@@ -354,7 +360,7 @@ flop of the top before the port, and the slices' chains go straight to the
 ports. The longest chain holds 549 flops (chains 36 to 39, in the prefill) on
 the final layout, against a limit of 800, and every chain shifts in
 simulation of the routed netlists (the project's scan checks, ``make
-check-chains check-scan-shift``, at commit 22ef3cd on the final layout).
+check-chains check-scan-shift`` on the final layout).
 
 .. list-table::
    :header-rows: 1
@@ -485,30 +491,37 @@ Open at hand-off
 The open items stand in ``signoff/pending``. Those that matter to the chip:
 
 * The block is not signed off. The slice and the prefill each give SIGNOFF
-  PASS in their whole runs at 22ef3cd; the top gives SIGNOFF OPEN, with
-  every check passed but ir. Its ir check reads 2.14% on VDD and 2.07% on
+  PASS in their whole runs at 7cd985b; the top gives SIGNOFF OPEN at b758890, with
+  every check passed but ir. Its ir check reads 2.13% on VDD and 2.07% on
   VSS on the middle row of ``u_slice1``, where it feeds the slice's whole
-  current into the middle of each of its supply pin shapes. We hold this to be a fault of the check (``btb_top:ir``), and
-  ``make check-ir-levels`` stands in with the drops by level given under
-  Power. The supply pins stay as listed there.
+  current into the middle of each of its supply pin shapes. We hold this to
+  be a fault of the check (``btb_top:ir``), and ``make check-ir-levels``
+  stands in with the drops by level given under Power. The supply pins stay
+  as listed there.
 * The release runs: see the README, section Release.
-* Four mutants survive the sign-off's draws (whole runs at 8de12f6), with
-  the bars met at every level (``runs/mutants.rst``). Two are proved
-  equivalent by ``make check-bist-proofs``: a collar's BIST compare term
+* Five mutants survive the sign-off's draws (the whole runs above), with
+  the bars met at every level (``runs/mutants.rst``), and each is proved
+  equivalent. ``make check-bist-proofs`` covers a collar's BIST compare term
   without ``!bist_we``, since a write and a compare never reach a collar
-  together, and a BIST address loaded in every cycle, since every partition's
-  BIST address, background and polarity are the same in each cycle in which
-  its ``bist_valid`` is 1. A third, the lost reset of the write queue's
-  ``read_sent``, is proved by ``make check-queue-reset-proof`` to change no
+  together, and a BIST address loaded in every cycle, since every
+  partition's BIST address, background and polarity are the same in each
+  cycle in which its ``bist_valid`` is 1. ``make check-queue-reset-proof``
+  shows that the lost reset of the write queue's ``read_sent`` changes no
   port of the queue that the slice uses under any reset of two edges or
-  more; the interface's reset gives four. The fourth, the slot term of the
-  queue's ``empty`` in the slice's BIST idle flag, is shown invisible at the
-  top's ports by ``make check-queue-credit-proof``: a line in a slot keeps
-  the prefill's output buffer busy, so the prefill's own idle flag is low
-  whenever the slot term matters, and the same check shows on the flattened
-  RTL that the flags have no other reader. The bench's idle run checks that no SRAM is
-  accessed or clocked while every partition is idle.
+  more, and the interface's reset gives four. ``make
+  check-queue-credit-proof`` shows the slot term of the queue's ``empty`` in
+  the slice's BIST idle flag invisible at the top's ports: a line in a slot
+  keeps the prefill's output buffer busy, so the prefill's own idle flag is
+  low whenever the slot term matters, and the flags have no other reader on
+  the flattened RTL. ``make check-records-proof`` shows that the prefill's
+  guard on retire records, ``reset_n_q && !sweep_q``, never matters, since
+  the top passes records only while ``core_ready`` is 1. The bench's idle
+  run checks that no SRAM is accessed or clocked while every partition is
+  idle.
+* Every figure of a path into or out of an SRAM at SS or FF rests on the
+  SRAM views derived from the kit's typical one, and is an estimate.
+* The hand-off constraints read -0.3 ps of hold at FF on the prefill's
+  ``pw_set[11]`` (see Hand-off views).
 
-The two other items, ``placed_slack_btb_prefill`` and
-``placed_slack_btb_top``, are slack at placement before repair, and the
-routed levels meet setup.
+The other item, ``placed_slack_btb_prefill``, is slack at placement before
+repair, and the routed prefill meets setup.
