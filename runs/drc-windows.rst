@@ -1,6 +1,50 @@
 DRC over more windows
 =====================
 
+Fifth pass
+----------
+
+The fifth pass rebuilt every level (runs/fifth-pass.rst), so the draws
+below on the earlier layouts no longer count for the final ones. On the
+fifth pass's GDS files (MD5 afb21741 top, f3f2ad9a slice, 65f8aacb
+prefill), each extra draw ran as ``signoff run signoff/<level>.toml --only
+drc --seed N -j 2 --out build/so_drc/<level>.seedN`` between 12:18 and
+15:12 on 25 December, beside the whole runs, and the windows were counted
+as below::
+
+    $PYTHON_EXE scripts/drc_windows.py build/signoff_full/btb_slice build/so_drc/btb_slice.seed{1..18}
+    windows checked in all runs: 104
+    $PYTHON_EXE scripts/drc_windows.py build/signoff_full/btb_prefill build/so_drc/btb_prefill.seed{1..13}
+    windows checked in all runs: 140
+    $PYTHON_EXE scripts/drc_windows.py build/so_try_btb_top build/so_drc/btb_top.seed{1..4}
+    windows checked in all runs: 626
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Windows checked, at least
+     - Violations
+   * - btb_slice
+     - whole run and seeds 1 to 18
+     - 104 of 180
+     - 0 in every draw
+   * - btb_prefill
+     - whole run and seeds 1 to 13
+     - 140 of 225
+     - 0 in every draw
+   * - btb_top
+     - a run of the layout checks alone (the whole run's draw) and seeds 1 to 4
+     - 626 of 1,161
+     - 0 in every draw
+
+The other windows (at most 76 of the slice, 85 of the prefill and 535 of
+the top) were not run.
+
+Earlier layouts
+---------------
+
 The sign-off's drc check runs the kit's deck on a fifth of a die's 10 um
 windows (36 at least), and ``--seed`` draws others. Every whole run so far
 checked one draw: the top's 233 of 1,161 windows, the slice's 36 of 180 and

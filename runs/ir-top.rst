@@ -224,3 +224,19 @@ same figures::
     fail drop/VDD: 2.1419 % (at most 1.5), 15 mV at u_slice1 (247.852, 198.18)
     fail drop/VSS: 2.0747 % (at most 1.5), 14.5 mV at u_slice1 (247.66, 198.18)
     note: static, with ideal supplies: VDD over its 39 pin shapes on M9; VSS over its 39 pin shapes on M9
+
+The fifth pass rebuilt every level (runs/fifth-pass.rst). The top's whole
+runs at 7cd985b and b758890 read the same figures as each other, close to
+those of the earlier layout and at the same place in ``u_slice1``::
+
+    fail drop/VDD: 2.1323 % (at most 1.5), 14.9 mV at u_slice1 (247.636, 198.18)
+    fail drop/VSS: 2.071 % (at most 1.5), 14.5 mV at u_slice1 (247.444, 198.18)
+
+``make check-ir-levels`` on the same runs::
+
+    pass  u_slice: own drop 0.17% fed at its pins, at most 1.0%
+    pass  u_prefill: own drop 0.28% fed at its pins, at most 1.0%
+    pass  VDD: top's own cells drop 0.47% at FILLER_572_2852 (155.1420, 155.7900), at most 1.5%
+    pass  VSS: top's own cells drop 0.51% at clkbal_u_prefill_delay3845 (330.0210, 84.2400), at most 1.5%
+    pass  levels added: 0.51% + 0.28% = 0.79%, at most 2.5%
+    IR LEVELS PASS

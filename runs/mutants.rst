@@ -614,3 +614,64 @@ alone. All five of its checks fail. The top's ``all_idle`` is read by the
 engine alone, and it is the same under the mutant. Control 105 is therefore
 equivalent at the top's ports, and all four survivors of the draws at
 8de12f6 are now proved equivalent.
+
+Fifth pass
+----------
+
+The fifth pass changed the RTL of the top and the prefill (runs/fifth-pass.rst),
+so the draws changed too. The whole runs drew (the partitions at 7cd985b, the top at b758890):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control
+     - Survivors
+   * - btb_top
+     - 30 of 30
+     - 19 of 20
+     - control 93, as before
+   * - btb_slice
+     - 29 of 30
+     - 18 of 20
+     - all 23, control 104 and 105, as before
+   * - btb_prefill
+     - 29 of 30
+     - 20 of 20
+     - all 0
+
+Two survivors were new in these draws:
+
+- The top's all 17 holds ``flush_next[offer_tid_q]`` at 1 in the next
+  offer's choice for the case of both ready bits at 1, so that a thread
+  whose offer is taken is not chosen for the next cycle, even when it has
+  another prediction and the other thread has none. The port then falls
+  idle for a cycle between two predictions of that thread. Two tests added
+  on the way missed it, because they held the other thread's ready bit at
+  0: a thread redirected in the cycle of its take (7cd985b) and a thread
+  that alone is ready taking its two queued predictions (fedc581). The
+  ``redirects`` run now also stops the other thread, sets both ready bits
+  to 1 and checks that the two queued predictions are taken on consecutive
+  edges (b758890). With that copy of the choice mutated by hand in the RTL,
+  the run fails::
+
+      ERROR cycle 4436: taken twice: with both ready bits at 1, after thread 0 was taken from a full queue, the port offered 0 thread 0
+
+- The prefill's all 0 holds ``reset_n_q && !sweep_q`` at 1 in
+  ``records_on``. The top now passes records to the prefill only while
+  ``core_ready`` is 1, so the guard never matters. ``make
+  check-records-proof`` proves on the top's RTL, by k-induction at depth 10
+  with six lemmas and for resets of four cycles or more, that a record
+  registered in the prefill always finds it out of reset with its sweep
+  ended. The merge buffer's take is therefore the same with the guard or
+  without it, and the mutant is equivalent. The slices and the prefill's
+  busy flags are cut and free in the proof. Its bad case, a top that passes
+  records before ``core_ready``, is disproved in a bounded run::
+
+      PASS records guard proof: a record registered in the prefill finds it out of reset with its sweep ended, by k-induction at depth 10 with 6 lemmas, so the prefill's mutant 0 is equivalent
+      bad case caught: records passed before core_ready reach the prefill during its sweep (formal/records_guard.sv:40)
+
+The top's control 93 loads the BIST engine's address registers in every
+cycle, which ``make check-bist-proofs`` proves equivalent, as in the draws
+before.

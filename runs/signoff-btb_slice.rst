@@ -1,6 +1,32 @@
 Sign-off runs of the slice
 ==========================
 
+Fifth pass at 7cd985b
+---------------------
+
+The layouts of the fifth pass (runs/fifth-pass.rst) with the bench of 7cd985b, run
+as ``signoff run signoff/btb_slice.toml -j 6 --record --out
+build/signoff_full/btb_slice``, 14:03 to 14:17 on 25 December, beside the
+prefill's::
+
+    SIGNOFF PASS btb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The run reads setup +25.6 ps at SS, hold +0.6 ps at FF, 34.7 mW, drop 0.17%.
+Lines and branches are covered 100%. The mutant draw catches 29 of 30 and
+18 of 20; its survivors are all 23 and control 104 and 105, the same as in
+the draws before, and each is proved equivalent (``make check-bist-proofs``,
+``make check-queue-reset-proof``, ``make check-queue-credit-proof``;
+runs/mutants.rst).
+
+A whole run at fedc581 (``--out build/signoff_final/btb_slice -j 4``, 15:12
+to 15:32) gave the same verdict and figures and the same three survivors.
+
+The release run at b758890, with the final bench (the top's prediction
+port tests added since 7cd985b), ``--release --out
+build/signoff_release/btb_slice -j 3``, 15:33 to 15:52::
+
+    SIGNOFF PASS btb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Fourth pass, again at d0dab92
 -----------------------------
 
