@@ -508,3 +508,73 @@ read on extracted parasitics.
      - 
      - 0
      - 
+   * - runs/fifth-pass.rst
+     - d49165c
+     - slice
+     - routed, ECO, finished (SRAM views at SS, margin on SRAM paths)
+     - +25.5
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 147.58 x 119.88
+   * - runs/fifth-pass.rst
+     - d49165c
+     - prefill
+     - routed, ECO, finished (merge buffer repair, SRAM views at SS)
+     - +15.4
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 83.21 x 249.21
+   * - runs/fifth-pass.rst
+     - d49165c
+     - top
+     - routed, ECO, finished (port repairs, rst_n and the readies at the north-east corner)
+     - +6.4
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 420.61 x 264.33
+   * - runs/signoff-btb_slice.rst
+     - 7cd985b
+     - slice
+     - whole sign-off run of the fifth pass, SIGNOFF PASS; release run at b758890 PASS
+     - +25.6
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 147.58 x 119.88
+   * - runs/signoff-btb_prefill.rst
+     - 7cd985b
+     - prefill
+     - whole sign-off run of the fifth pass, SIGNOFF PASS; release run at b758890 PASS
+     - +15.4
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 83.21 x 249.21
+   * - runs/signoff-btb_top.rst
+     - b758890
+     - top
+     - whole sign-off run of the fifth pass, SIGNOFF OPEN (ir, a fault of the check); release run at b758890 FAIL on ir alone
+     - +6.4
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 420.61 x 264.33
+   * - runs/drc-windows.rst
+     - d49165c to fedc581
+     - all
+     - drc alone on the fifth pass's layouts, more draws of windows (seeds 1 to 4 at the top, 1 to 18 in the slice, 1 to 13 in the prefill)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 

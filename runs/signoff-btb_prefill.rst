@@ -1,6 +1,29 @@
 Sign-off runs of the prefill
 ============================
 
+Fifth pass at 7cd985b
+---------------------
+
+The layouts of the fifth pass (runs/fifth-pass.rst) with the bench of 7cd985b, run
+as ``signoff run signoff/btb_prefill.toml -j 6 --record --out
+build/signoff_full/btb_prefill``, 14:03 to 14:32 on 25 December, beside the
+slice's::
+
+    SIGNOFF PASS btb_prefill: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The run reads setup +15.4 ps at SS, hold +2.0 ps at FF, 38.4 mW, drop 0.28%.
+Lines and branches are covered 100%. The mutant draw catches 29 of 30 and
+20 of 20. Its survivor is all 0, the guard ``reset_n_q && !sweep_q`` on the
+merge buffer's records held at 1, which the top's gating of records by
+``core_ready`` has made redundant; ``make check-records-proof`` proves it
+equivalent (runs/mutants.rst).
+
+The release run at b758890, with the final bench (the top's prediction
+port tests added since 7cd985b), ``--release --out
+build/signoff_release/btb_prefill -j 3``, 15:33 to 16:15::
+
+    SIGNOFF PASS btb_prefill: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Fourth pass, again at d0dab92
 -----------------------------
 

@@ -1,6 +1,34 @@
 Sign-off runs of the top
 ========================
 
+Fifth pass at b758890
+---------------------
+
+The layouts of the fifth pass (runs/fifth-pass.rst) with the final bench,
+after the partitions' whole runs at 7cd985b, run as ``signoff run
+signoff/btb_top.toml -j 8 --record --out build/signoff_full/btb_top``,
+15:33 to 15:50 on 25 December::
+
+    SIGNOFF OPEN btb_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run reads setup +6.4 ps at SS, on ``rst_n`` to ``fill_ready``, hold
++1.3 ps at FF, 179.2 mW, and a die of 111,179 um2 at 1.591:1. Lines are
+covered 99.8% and branches 99.5%. The mutant draw catches 30 of 30 and 19
+of 20; the survivor, control 93, is proved equivalent by ``make
+check-bist-proofs`` (runs/mutants.rst). The ir check stays open as a fault
+of the check (runs/ir-top.rst)::
+
+    fail drop/VDD: 2.1323 % (at most 1.5), 14.9 mV at u_slice1 (247.636, 198.18)
+    fail drop/VSS: 2.071 % (at most 1.5), 14.5 mV at u_slice1 (247.444, 198.18)
+
+The release run, ``--release --out build/signoff_release/btb_top -j 10``,
+15:53 to 16:09::
+
+    SIGNOFF FAIL btb_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+It fails on ir alone, the open ``btb_top:ir`` row, which a release does
+not let stand.
+
 Fourth pass, again at d0dab92
 -----------------------------
 
