@@ -552,6 +552,7 @@ buffer for that slice busy.
   proved again on the slice's RTL in the same check. They are the hold after
   reset, and the root gate open while the queue is reset or busy.
 - 29 facts of the top's RTL are proved by ABC's PDR on the whole top:
+
   - the wires between the partitions' write channels and credits, and into
     the buffer and the queue;
   - the clocks and resets of both partitions;
@@ -559,20 +560,24 @@ buffer for that slice busy.
   - the prefill's loading of a buffer only while it accepts a line;
   - the prefill's busy taking each buffer's;
   - the prefill's idle flag being 0 after any cycle in which it is busy.
+
 - SymbiYosys with yosys-smtbmc and Yices proves the property by k-induction
   at depth three. 30 lemma lines, some for every slot, make it inductive:
+
   - every credit out is one line, in a slot, on its way, or a credit
     coming back;
   - the buffer sends a line's streams on consecutive edges;
   - slots fill in ring order from the oldest line;
   - lines pass the read, KEY and SELECT stages in that order;
   - at most three lines lie between the read and the write.
+
 - A cover run reaches four cases: a line in a slot while the queue's write
   stage is empty (the cycle in which the two forms of the slice's flag
   differ), every credit out, a credit coming back, and a line in a slot
   beside a write.
 - ``make check-queue-credit-proof-case`` has two bad cases, and each must
   fail:
+
   - A buffer whose ``busy`` leaves out the credit count, made from the RTL.
     A bounded run from reset finds the property failing at step 13.
   - A top with the credits of slices 0 and 1 crossed. It fails a channel
