@@ -784,7 +784,7 @@ cycle in which the event happens at its port:
    * - a redirect of thread t is taken
      - t's first prediction is offered in cycle n+6
    * - a line is taken
-     - its streams are found by a redirect taken in cycle n+12 or later
+     - its streams are found by a redirect taken in cycle n+13 or later
    * - a footprint record is valid
      - it is seen by a fill taken in cycle n+5 or later
 
